@@ -1,0 +1,58 @@
+// Sarmiento-XBAR shared definitions
+
+package xbar_pkg;
+
+  // link and flit
+  localparam int PORTS = 4;
+  localparam int FLIT_WIDTH = 66;
+  localparam int PAYLOAD_WIDTH = 64;
+  localparam int FLIT_HEAD = 65;
+  localparam int FLIT_TAIL = 64;
+  localparam int FIFO_DEPTH = 5;
+  localparam int CREDIT_WIDTH = 3;
+  localparam int AGENTS = 16;
+  localparam int TILES = 8;
+  localparam int COPIES = 3;
+
+  // credits returned after reset, and their start after reset release
+  localparam int CREDIT_START_DELAY = 8;
+
+  // ring frame fields
+  localparam int FRAME_WIDTH = 48;
+  localparam int FRAME_STATUS_HI = 47;
+  localparam int FRAME_STATUS_LO = 46;
+  localparam int FRAME_WRITE = 45;
+  localparam int FRAME_PARITY = 44;
+  localparam int FRAME_NODE_HI = 43;
+  localparam int FRAME_NODE_LO = 40;
+  localparam int FRAME_ADDR_HI = 39;
+  localparam int FRAME_ADDR_LO = 32;
+  localparam int FRAME_DATA_HI = 31;
+  localparam int FRAME_DATA_LO = 0;
+
+  localparam logic [1:0] STATUS_IDLE = 2'd0;
+  localparam logic [1:0] STATUS_REQUEST = 2'd1;
+  localparam logic [1:0] STATUS_DONE = 2'd2;
+  localparam logic [1:0] STATUS_ERROR = 2'd3;
+
+  // node numbers
+  localparam logic [3:0] NODE_TOP = 4'd8;
+  localparam logic [3:0] NODE_MARKER = 4'd15;
+  localparam logic [7:0] ADDR_MARKER = 8'hFF;
+
+  // tile register map
+  localparam logic [7:0] ADDR_ROUTE_LAST = 8'h0F;
+  localparam logic [7:0] ADDR_MISMATCH0 = 8'h10;
+  localparam logic [7:0] ADDR_MISMATCH1 = 8'h11;
+  localparam logic [7:0] ADDR_MISMATCH2 = 8'h12;
+  localparam logic [7:0] ADDR_TILE_INFO = 8'h13;
+
+  // top register map (node 8)
+  localparam logic [7:0] ADDR_SCRUB_INTERVAL = 8'h00;
+  localparam logic [7:0] ADDR_SCRUB_ENABLE = 8'h01;
+  localparam logic [15:0] SCRUB_INTERVAL_RESET = 16'd256;
+
+  // ring master timeout in ring cycles
+  localparam int RING_TIMEOUT = 1024;
+
+endpackage
