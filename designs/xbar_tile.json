@@ -1,0 +1,37 @@
+{
+  "top": "xbar_tile",
+  "files": [
+    "rtl/xbar_pkg.sv",
+    "rtl/xbar_voter.sv",
+    "rtl/xbar_sync2.sv",
+    "rtl/xbar_clock_gate.sv",
+    "rtl/xbar_clock_mux.sv",
+    "rtl/xbar_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "clk_ring", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "xbar_tile_tb",
+    "files": ["tb/xbar_ref_model.sv", "tb/xbar_tile_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/xbar_ref_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/xbar_tile/config.mk", "sdc": ["constraints/xbar_tile.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": [
+    "Balancing Soft Error Coverage with Lifetime Reliability in Redundantly Multithreaded Processors",
+    "Run-time Redundancy Management of Processor Functional Units"
+  ]}
+}

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -u
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+rm -rf "$log_dir"
+mkdir -p "$log_dir"
+threads=${CI_THREADS:-4}
+
+# run one named step, log it, and record its verdict
+run_step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "ci: start $name"
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    echo "PASS" >"$log_dir/$name.verdict"
+    echo "ci: pass  $name ($((SECONDS - started)) s)"
+  else
+    echo "FAIL" >"$log_dir/$name.verdict"
+    echo "ci: FAIL  $name ($((SECONDS - started)) s), last lines of $log_dir/$name.log:"
+    tail -n 25 "$log_dir/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# function checks of both levels
+function_checks() {
+  run_step tile_function signoff run signoff/xbar_tile.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_tile_function
+  run_step top_function signoff run signoff/xbar_top.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_top_function
+  run_step upset_bench make --no-print-directory upset
+}
+
+# tile flow through global placement, then proofs and constraint checks
+layout_checks() {
+  run_step tile_place make --no-print-directory tile-place FLOW_THREADS="$threads"
+  run_step tile_eqcheck make --no-print-directory tile-eqcheck
+  run_step tile_floorplan make --no-print-directory tile-check-floorplan
+  run_step tile_early make --no-print-directory tile-early
+  run_step top_synth make --no-print-directory top-synth
+  run_step top_early make --no-print-directory top-early
+}
+
+function_checks &
+function_pid=$!
+layout_checks &
+layout_pid=$!
+wait $function_pid $layout_pid
+
+passed=$(grep -l PASS "$log_dir"/*.verdict 2>/dev/null | wc -l)
+failed=$(grep -l FAIL "$log_dir"/*.verdict 2>/dev/null | wc -l)
+echo "ci: verdicts"
+for verdict in "$log_dir"/*.verdict; do
+  echo "  $(basename "$verdict" .verdict): $(cat "$verdict")"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
