@@ -1,0 +1,628 @@
+Sarmiento-XBAR specification
+============================
+
+Sarmiento-XBAR is the fabric of a radiation-tolerant payload processor. It
+joins sixteen agents (compute clusters, memory and I/O ports) through eight
+switch tiles placed along a central spine, in ASAP7 at 1.1 GHz. Each tile is a
+4-port switch built three times in lockstep, with a majority voter on every
+output and on the feedback of every state register. A single upset in one
+copy is therefore masked at the outputs and is gone from the voted state one
+cycle later. The tile is hardened once and placed eight times. The spine top holds a
+pipeline stage on every link, the ring master and the scrub sequencer.
+
+This page is the plan of both levels. What you see at the ports and registers,
+the flit and frame formats, the link protocol and the outcome wherever
+requests meet are given in ``doc/interface.rst``, and are not repeated here.
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module and sign-off name
+     - Contents
+   * - Tile (hardened partition)
+     - ``xbar_tile``
+     - Three switch copies, their voters, the ring node, the mismatch counters
+       and the synchronizers
+   * - Spine top
+     - ``xbar_top``
+     - Eight tiles, a pipeline stage on each of the 24 links, the ring master
+       and the scrub sequencer
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+   * - ``clk_core``
+     - 0.909 ns (1.1 GHz)
+     - 10 ns (100 MHz scan shift on the same pin)
+   * - ``clk_ring``
+     - 5.0 ns (200 MHz), asynchronous to ``clk_core``
+     - Replaced by ``clk_core`` through the test clock mux
+
+Tile ports 0 and 3 face the west and east neighbors, and ports 1 and 2 serve
+the two local agents. The eight tiles and their links form a ring, so every
+tile port carries a link. Every link, between two tiles or between a tile and
+an agent, passes one spine stage in each direction.
+
+Switch copy and pipeline
+------------------------
+
+A copy contains one flop FIFO of ``FIFO_DEPTH`` slots for each input port, a
+route table, one round-robin arbiter for each output with its wormhole lock and
+credit counter, a 4x4 crossbar and an output register for each port. The three
+copies run on the same clock edge with no skew between them.
+
+The FIFO slots are the input port registers. An incoming flit is written
+straight from the pin into the slot at the write pointer of every copy, with
+no register in front. Route lookup, arbitration and the crossbar take one
+cycle, and the output register is the output port register. A flit that meets
+no contention therefore leaves one cycle after it is written, against the
+specification's limit of five cycles for each tile crossed.
+
+An output's wormhole lock is released in the cycle in which the tail leaves,
+so that a new head can win the output in the next cycle and back-to-back
+packets leave no bubble. A returned credit can be spent in the cycle in which
+it arrives. This is the one path from an input pin into arbitration, and it
+sets the tile's input budget (see Timing budgets).
+
+The head, tail and destination bits of each input's oldest flit are voted
+across the copies before the route lookup. Without this vote, an upset in the
+destination of a head that waits for its output would make that copy's
+arbiter request a different output, and the copy would drift in and out of
+agreement at every arbitration boundary. With the vote, every copy routes the
+same way, the upset shows as one unbroken disagreement at the output voter,
+and it counts once. The other bits of the flit are voted only at the output.
+
+A body or tail flit at an input that holds no lock is discarded, and its
+credit is returned. Such a flit has lost its head, for example when a packet
+was cut by a core reset. Discarding it keeps the input from blocking and keeps
+the sender's credit count right.
+
+Voters and voted feedback
+-------------------------
+
+Every outgoing beat (``tx{p}_valid`` and ``tx{p}_flit``) and every returned
+credit (``rx{p}_credit``) is registered in each copy and voted by one majority
+voter at the pin. This voter is in series with the three copies, and it bounds
+the gain of the triplication. Section 5.6.1 (Theoretical Evaluation) of
+"Run-time Redundancy Management of Processor Functional Units for
+Mixed-Critical Scenarios" gives the reliability of such an arrangement as the
+voter's reliability times that of the 2-of-3 copies. "Balancing Soft Error
+Coverage with Lifetime Reliability in Redundantly Multithreaded Processors"
+makes the same point in Section 2.1 (Soft Errors), where the structures outside
+the sphere of replication need other protection, and in the series failure
+model of Chapter 4 (Results). The output voter is therefore kept to one cell
+per bit, placed at the pin with only the output buffer after it. A transient in
+that cell that reaches the spine stage at its capture edge enters all three
+copies there, and it is the one single event in a tile that is not masked.
+
+Each state register is triplicated, and each copy computes its next state from
+the majority of the three copies. This is the arrangement with triplicated
+voters in Section 2.4.1 (N-Modular Redundancy) of "Run-time Redundancy
+Management of Processor Functional Units for Mixed-Critical Scenarios", in
+which a fault in one voter is also masked. The vote lies inside the one-cycle
+feedback loop. Voted state is never clock-gated, so a copy hit by an upset
+reloads the vote at the next edge. The voted state is:
+
+- the FIFO read and write pointers,
+- the wormhole locks and round-robin pointers,
+- the credit counters,
+- the route table,
+- the scrub pointers and pending steps,
+- the core side of the ring handshake and its held request,
+- the reset and request synchronizers.
+
+FIFO data are not voted every cycle, because a vote in the feedback of every
+slot bit would add 3,960 voters to a tile and their wiring across the copies.
+An upset in one copy's slot is masked by the output voter when the flit
+leaves. The scrub removes it from a flit that waits, before a second upset in
+another copy can meet it.
+
+Corresponding registers of different copies lie at least 3 um apart at both
+levels, so that one particle strike cannot upset two copies of one bit.
+
+Credit loop and FIFO depth
+--------------------------
+
+The credit loop of a link passes five registers: the sender's output register,
+the spine stage, the receiver's FIFO slot, the receiver's credit register and
+the spine stage of the return. The loop is therefore five cycles long (the
+table in ``doc/interface.rst``, Link protocol, gives it edge by edge). A
+sender that holds ``FIFO_DEPTH`` credits can send ``FIFO_DEPTH`` flits in each
+loop, so the rate of a link is ``FIFO_DEPTH / 5`` of a flit per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FIFO_DEPTH``
+     - Flit rate
+     - Payload rate at 1.1 GHz
+   * - 5
+     - 1
+     - 70.4 Gb/s
+   * - 4
+     - 4/5
+     - 56.3 Gb/s
+   * - 3
+     - 3/5
+     - 42.2 Gb/s
+
+Full rate needs five slots, so ``FIFO_DEPTH`` is 5. Note that the
+requirements' three-quarter rate at depth 3 implies a four-cycle loop, which
+a link with one spine stage in each direction does not give. Each slot of depth
+costs 792 flops in a tile (4 ports, 66 bits, 3 copies). The trial synthesis
+records the cell count at depths 3, 4 and 5. If depth 5 is not the nearest to
+the planned 27,000 cells, the planned size is corrected and the depth stays.
+
+A credit counter is 3 bits wide. After a core reset, each receiver grants its
+depth in credits, one a cycle, starting eight cycles after its reset ends. The
+last initial credit arrives before the credit of the first forwarded flit
+could.
+
+An agent reaches full rate only if it meets the same loop. It must spend a
+credit in the cycle in which the credit arrives, write an arriving flit on the
+first edge and hold at least five slots. An agent that registers the credit
+first closes the loop in six cycles and runs at five sixths of the rate.
+
+Route table and reset routing
+-----------------------------
+
+The route table has 16 entries of 2 bits, one for each destination agent. A
+core reset loads line routing from ``tile_id``. The tile's two agents go to
+ports 1 and 2, agents of higher tiles to port 3 and agents of lower tiles to
+port 0. Tile 7 sends agents 0 and 1 to port 3, and tile 0 sends agents 14 and
+15 to port 0. Without these two exceptions the link between tiles 7 and 0 would
+carry no traffic, and the power-virus run would leave both its directions and
+their spine stages idle. With them, a packet crosses that link only to end at
+the tile on its far side, so the channel dependencies stay acyclic and every
+link carries traffic.
+
+You can rewrite the table over the ring. A table is free of deadlock when its
+channel dependency graph has no cycle. A change under traffic is allowed only
+where the union of the old and the new tables is free of deadlock, because
+packets routed by both tables are in flight together. Moving the cut from the
+link between tiles 7 and 0 to the link between tiles 3 and 4 one tile at a
+time, for example, passes a mixed table with a westward cycle of four
+packets. For such a change you must drain the fabric first.
+
+Every agent must accept each flit addressed to it, whatever it can send
+itself, and a requester must reserve space for the responses it has asked
+for. Without these rules two memories and two clusters at opposite ends can
+stall, each memory's responses queued behind the other cluster's requests.
+
+Scrub and upset monitoring
+--------------------------
+
+The scrub sequencer at the top pulses ``scrub_step`` into each tile once in
+each interval that you set over the ring, staggered by tile so that no two
+tiles scrub in the same cycle. On each step the walker of each copy scrubs the
+next occupied entry of every input port, in the first cycle in which that port
+has no incoming flit. It reads the entry from all three copies, votes it and
+writes the vote back into each copy that differs. Empty entries are skipped,
+because an entry is always written before it is read.
+
+Each copy raises a disagreement flag in every cycle in which any of its inputs
+to a voter differs from the vote. Its mismatch counter counts the cycles in
+which that flag rises. An upset that persists, such as one in the destination
+of a waiting head, is one unbroken disagreement and counts once. Two upsets in
+one copy whose disagreements overlap in time also count once, so the count is a
+lower bound on the upsets. The counters are monitors, outside the redundant
+set, and you read and clear them over the ring. Counting a unit's detected
+errors as a measure of its health follows Section 2.4.4 (Dependable Processor
+Designs) and Section 3.5 (Design Space Exploration, under Units Health
+Monitoring and Re-Adaptation when Degraded) of "Run-time Redundancy Management
+of Processor Functional Units for Mixed-Critical Scenarios".
+
+The voters of the asynchronous-input synchronizers vote but are left out of
+mismatch detection. These are the synchronizers of the core reset, of the ring
+reset into the core domain and of the handshake request. An asynchronous edge
+reaches the three first-stage flops with up to 80 ps of skew between them, so
+about 9% of edges (80 ps of the 909 ps period) are sampled one cycle apart in
+one copy. Counting these would make every ring access look like upsets. Note
+that a simulation with zero delays samples all three copies alike, so only the
+structure of the monitor shows this exclusion.
+
+Register ring and clock crossings
+---------------------------------
+
+The register ring runs on ``clk_ring`` from the master through tiles 0 to 7
+and back to the master. Each tile registers ``ring_in`` and ``ring_out`` at its
+pins, which keeps the ring's paths inside each level. Nodes 0 to 7 are the
+tiles and node 8 is the top's own registers, served by the master. Requests to
+nodes 9 to 15 end with an error at once, without a frame.
+
+The master keeps one request outstanding and takes a returning frame as its
+answer only if the frame's node, address and write bit match the request. An
+upset that sets the status of an idle ring stage is then dropped instead of
+being taken for the answer. A frame that does not return times out. After a
+ring reset the master holds ``host_req_ready`` low until a marker frame has
+come back round the ring, because a tile can leave ring reset a cycle after the
+master and would clear the first frame.
+
+A target tile holds its frame, makes the access in the core domain and then
+forwards the frame with done or error. A node that sees bad parity does not
+act and sets the error status. The parity travels with the held request and is
+checked again in the core domain before a write, and the core-side request
+registers are triplicated and voted. An upset in the held frame after the
+first check therefore ends in an error instead of a wrong route in all three
+copies.
+
+Core-domain accesses cross through a four-phase level handshake with two-flop
+synchronizers behind the ``xbar_sync2`` wrapper. The address and data are held
+stable while the request is up, so they need no synchronizer. The paths that
+cross between the two clocks are bounded by a maximum delay of one core period
+and are not cut. The core side of the handshake is reset by the ring reset
+through its own synchronizers, never by the core reset. A core reset that
+cleared it in the middle of a read would complete the read with zero data and
+no error.
+
+Resets
+------
+
+Each reset is asynchronous at the pin and enters each domain of each level
+through a two-stage synchronizer. The synchronizers of the core reset are
+triplicated and voted, so that one upset in one stage cannot reset a tile
+alone. Every flop has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one.
+
+A core reset alone clears the switch, its route table and the mismatch
+counters, and loses every flit in flight. The ring node and an access in
+progress are kept. An access that reaches the core side while the core is in
+reset ends with the error status and has no effect. After the reset ends,
+each receiver grants its initial credits as described above.
+
+A ring reset alone clears the ring nodes, the core side of the handshake and
+the master. The switch keeps running on its current route table, and the
+counters keep their counts.
+
+The core reset must be held low for at least 16 core cycles. Every link
+partner, agents included, is reset by ``rst_core_n`` and must enter reset
+within 8 core cycles after the tile and leave it within 8 core cycles after the
+tile. The fabric and its agents are one core reset domain, so no handshake on
+the links is needed. A four-cycle minimum with a window only on the exit is not
+enough. An agent whose reset arrives seven cycles late still runs on its old
+state while the tile is already out of reset. It sends body flits without a
+head into the fresh FIFO and returns old credits, so the tile holds seven
+credits for five slots. With 16 cycles and an entry window of 8, every partner
+is in reset together with the tile, and it leaves reset before the tile's
+first credit reaches it.
+
+Test and clock gating
+---------------------
+
+Every flop is a scan flop. In ``test_mode`` a clock mux behind the
+``xbar_clock_mux`` wrapper clocks the ring domain from ``clk_core``, so that
+every chain shifts at 100 MHz on the core clock pin. The ring domain keeps
+chains of its own. The tile has 8 chains and the top 16.
+
+Clock gates behind the ``xbar_clock_gate`` wrapper enable the FIFO slots and
+the mismatch counters. Their enables include reset, so that a gated register
+sees the edges of its synchronous reset, and ``scan_en`` forces them open.
+Voted state is never gated, because a gated register would not reload the vote
+and an upset in it would stay until a second upset in another copy changed
+the value.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile's cell area is about 3,800 um2 (see Cell and area estimates). At 52%
+starting utilization it needs about 7,300 um2, and at an aspect ratio of 2.5 to
+1 that is a rectangle of about 135 by 54 um. The crossbar is bound by wiring,
+which sets the low utilization.
+
+All link pins lie on the long edge that faces the spine, in the order port 0,
+1, 2, 3 from the west end, and ``scrub_step`` lies on the same edge. That edge
+holds 545 pins (136 for each port), about 250 nm apart on average along 135 um.
+Ring, clock, reset, test and strap pins, 121 in all, lie on the opposite edge.
+The pins sit on M5, and metals 1 to 6 carry the tile's signals and grid.
+
+From the spine edge inward the tile holds these bands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height
+     - Contents
+   * - Pin strip
+     - about 4 um
+     - Output voters, input and output buffers. No clock sinks.
+   * - Copy 0, copy 1, copy 2
+     - about 14 um each
+     - A fence for each copy, with the FIFOs under their ports' pins, the
+       crossbar and the output registers
+   * - Back strip
+     - about 4 um
+     - Ring node, handshake, mismatch counters, reset synchronizers and clock
+       entry
+
+The bands fill about 50 um of the 54 um height, and the rest is margin. The
+three copies' crossbars and read muxes converge on the voters in the pin strip.
+The highest toggle density and the heaviest wiring meet there, and so do the
+denser power straps and the clock buffers that drive the strip.
+
+Top
+~~~
+
+Tiles 0 to 3 are placed west to east below a horizontal spine, at R0. Tiles 4
+to 7 are placed east to west above it, at R180. A tile's port 3 then faces the
+next tile's port 0 across a channel of at most 10 um, and the links between
+tiles 3 and 4 and between tiles 7 and 0 cross the spine at its east and west
+ends. Along the spine, the link pins lie in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Orientation
+     - Pins from west to east
+   * - Above the spine
+     - R180
+     - tile 7 ports 3 to 0, tile 6, tile 5, tile 4 ports 3 to 0
+   * - Below the spine
+     - R0
+     - tile 0 ports 0 to 3, tile 1, tile 2, tile 3 ports 0 to 3
+
+One pin order in the tile therefore serves both rows, and one abstract serves
+all eight placements.
+
+The spine is about 20 um high. It holds the three copies of each stage in
+sub-bands and their voters beside the tile pins. Agent pins lie on the die edge
+behind their tile and reach the spine over the tile on M7, which the tile
+leaves free. Clock, reset, host and test pins enter at the west end, where the
+ring master and the scrub sequencer sit.
+
+The die is about 590 by 144 um. The width is four tiles of 135 um and three
+channels of 10 um (570 um), with about 10 um at each end for the links that
+cross the spine there. The height is two tile rows of 54 um and the spine of
+20 um (128 um), with about 16 um left for the gaps between the tile rows and
+the spine and the margin at the die edge.
+
+Power grid and IR drop
+----------------------
+
+The tile grid has M2 rails and M5 and M6 straps, with its supply pins on M6.
+The straps are denser over the pin strip. The top has M7 straps onto the tiles'
+M6 and over the spine, and an M8 and M9 mesh of at most 2.4 ohms a square for
+each net. Bumps of 16 um sit on a 50 um pitch over the die, alternating VDD and
+VSS. In sign-off each rail is fed only at the M9 points under its own bumps'
+pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Consumer
+     - Power-virus power at TT (estimate)
+   * - Each tile
+     - 16 mW
+   * - Eight tiles
+     - 128 mW
+   * - Spine
+     - 65 mW
+   * - Die
+     - about 195 mW (2.3 W/mm2 over 0.085 mm2)
+
+The die has room for about 36 bumps (12 by 3), 18 of them VDD. At 0.7 V the
+die draws about 280 mA, about 15 mA for each VDD bump.
+
+The static drops of the two levels add, so the 3% limit of each rail is shared
+out. Static drop scales with current, and the sign-off runs at the
+power-virus power, so each share is divided by 1.25 for the sign-off limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share at 1.25 times power-virus power
+     - Sign-off limit at power-virus power
+   * - Tile
+     - 1.0%
+     - 0.8%
+   * - Top
+     - 2.0%
+     - 1.6%
+   * - Sum
+     - 3.0%
+     - 2.4%
+
+The top gets the larger share because it carries the current of the whole die
+through the bumps and the mesh, while a tile's current reaches the M7 straps
+over a few micrometres of M5 and M6. Each VDD bump serves about 4,700 um2, the
+area of a disc of radius :math:`R` = 39 um. A mesh of :math:`R_s` ohms a square
+that carries the bump's current :math:`I` from that disc into a feed of radius
+:math:`r` drops about :math:`R_s I (\ln(R/r) - 1/2) / 2\pi`. With the feed
+spread under a 16 um pad (:math:`r` of about 9 um), 2.4 ohms a square and 15
+mA, the mesh drops about 5.7 mV, or 0.8% of 0.7 V. With one feed point of about
+1 um it would drop about 2.7%, more than the top's whole share. The fed pads
+therefore leave about 0.8% of the top's share for the M7 straps, the vias down
+to the tiles' M6 and the spine's rails, where 65 mW is drawn in a strip 20 um
+high. These are estimates until the sign-off IR check has run.
+
+IR maps at 1.25 times power-virus power are made before and after each change
+to the grid, and the setup slack must not fall between them.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+     - Derivation
+   * - Setup corner
+     - SS, 0.63 V, 100 C
+     - The specification's
+   * - Hold corners
+     - SS and FF
+     - The specification's
+   * - Clock uncertainty
+     - 27 ps setup, 8 ps hold
+     - The specification's
+   * - On-chip variation
+     - 5%
+     - The specification's
+   * - Tile link input and output delay, maximum
+     - 360 ps
+     - Against the mean clock arrival at the port registers, with the spine
+       flops adjacent. The 360 ps cover the spine flop, its voter and the
+       channel, and leave the tile 549 ps for a credit into arbitration.
+   * - Tile link input delay, minimum
+     - -50 ps
+     - The spine stage's own clock-to-output and vote at FF (50 ps) less the
+       100 ps of tile-to-spine skew
+   * - Tile link output delay, minimum
+     - -100 ps
+     - The 100 ps of tile-to-spine skew
+   * - Ring ports, both levels
+     - 2.2 ns in and out
+     - ``ring_in`` and ``ring_out`` are registered at the pins, so the path
+       between two tiles stays inside one ring period when timed flat
+   * - Top agent ports
+     - 360 ps in and out
+     - The agents' link flops are adjacent to the pins
+   * - ``ag{a}_rx_credit``
+     - 549 ps output delay
+     - The agent has as long as a tile to spend a credit in its arrival cycle
+       (909 ps less 360 ps)
+   * - Host port
+     - 2.2 ns in and out
+     - On ``clk_ring``, as the ring ports
+   * - Ports in ``shift``
+     - 2.0 ns in and out
+     - Against the 10 ns shift clock
+   * - Paths between ``clk_core`` and ``clk_ring``
+     - 909 ps maximum delay
+     - Through synchronizers, bounded to one core period and not cut
+   * - Clock skew in a tile
+     - 80 ps
+     - The specification's
+   * - Clock skew from a tile's port registers to the spine flops
+     - 100 ps
+     - The specification's, for both clocks
+   * - SLVT cells
+     - at most 32% of the cells
+     - The specification's
+
+The two longest paths are the credit return into arbitration and the voted
+state loop, and both must close in one cycle. The loop runs from the voted
+FIFO pointer through the read mux, route lookup, arbiter, grant fan-out and
+crossbar. A first estimate at SS puts it at about 700 ps in LVT and about 940
+ps in RVT, against about 878 ps required. Both levels are therefore mapped to
+LVT first, so that flops and clock buffers are LVT, and SLVT serves only
+repair.
+
+Cell and area estimates
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+     - Basis
+   * - Tile cells at ``FIFO_DEPTH`` 5
+     - about 20,400
+     - Of these, 3,960 are FIFO flops (4 ports, 5 slots, 66 bits, 3 copies)
+   * - Tile cells with clock tree and hold buffers
+     - about 24,000
+     -
+   * - Tile cell area
+     - about 3,800 um2
+     - Sets the tile outline
+   * - Top's own cells
+     - about 17,000
+     - 3,264 stage bits (24 links of 136 bits) in three copies with a voter
+       each (13,056 cells), a
+       buffer at each of about 2,300 switching ports, the ring master, the
+       scrub sequencer and the clock tree
+
+The requirements plan 27,000 cells for a tile and 14,000 for the top's own.
+The sign-off ceilings of 54,000 and 28,000 stand. The trial synthesis replaces
+these estimates, and runs/ records its figures.
+
+Verification
+------------
+
+A transaction-level reference model in SystemVerilog serves as the scoreboard
+of both testbenches. Each level has a self-checking testbench written from
+this specification and ``doc/interface.rst``. Every run ends by reading the
+mismatch counters of every tile over the ring and expects zero. The installed
+sign-off command signs off each level with the limits in
+``signoff/xbar_tile.limits.toml`` and ``signoff/xbar_top.limits.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - What it checks
+   * - ``workload``
+     - tile, top
+     - The power virus. Measures the port rate and gives the activity for
+       power. Fails if any port idles.
+   * - ``latency``
+     - tile, top
+     - Latency without contention
+   * - ``contention``
+     - tile, top
+     - Round-robin order and wormhole locks under competing heads
+   * - ``route_change``
+     - tile, top
+     - An allowed route change in mid-traffic
+   * - ``core_reset``
+     - tile, top
+     - A core reset alone in mid-traffic, a core reset at each core cycle of a
+       ring read, and an access in the first cycle after the reset ends
+   * - ``ring_reset``
+     - tile, top
+     - A ring reset alone in mid-traffic, and an access in the first cycle
+       after the reset ends
+   * - ``reset_pulse``
+     - tile, top
+     - The shortest core reset, with partners entering and leaving reset at
+       the edges of their window
+   * - ``ring_access``
+     - tile
+     - Every tile register, read and write
+   * - ``parity_error``
+     - tile
+     - Frames with bad parity
+   * - ``headless``
+     - tile
+     - Body and tail flits at an input without a lock
+   * - ``host_access``
+     - top
+     - Host requests to every node, including nodes 8 and 9
+   * - ``memory_agent``
+     - top
+     - An agent that answers requests, with reserved space for responses
+   * - ``random``
+     - tile, top
+     - Random legal traffic and accesses
+
+In the power virus, agent ``2i`` streams to agent ``2i+2`` and agent ``2i+1``
+to agent ``2i-1``, modulo 16. Every packet has two flits, a head with payload
+P and a tail with the inverse of P. Every crossbar then carries a permutation,
+and every bit of every port of every tile toggles in each cycle with all three
+copies busy. The test agents meet only the minimum of the agent rules.
+
+A separate upset testbench forces upsets into one copy and checks that they
+are masked, that the copy is back in step at the next edge and that each upset
+counts once.
+
+Protocol model findings
+-----------------------
+
+The protocol models are in ``model/`` and are run by ``make model``.
+
+The findings of the protocol models are listed here once the models have run.
