@@ -442,7 +442,7 @@ that carries the bump's current :math:`I` from that disc into a feed of radius
 :math:`r` drops about :math:`R_s I (\ln(R/r) - 1/2) / 2\pi`. With the feed
 spread under a 16 um pad (:math:`r` of about 9 um), 2.4 ohms a square and 15
 mA, the mesh drops about 5.7 mV, or 0.8% of 0.7 V. With one feed point of about
-1 um it would drop about 2.7%, more than the top's whole share. The fed pads
+1 um it would drop more than 2.5%, beyond the top's whole share. The fed pads
 therefore leave about 0.8% of the top's share for the M7 straps, the vias down
 to the tiles' M6 and the spine's rails, where 65 mW is drawn in a strip 20 um
 high. These are estimates until the sign-off IR check has run.
