@@ -253,9 +253,10 @@ Forwarding takes one cycle. A flit written at edge N can leave at edge N+1, at
 the earliest: ``tx{q}_valid`` and ``tx{q}_flit`` then show it in the cycle
 after edge N+1, and ``rx{p}_credit`` pulses in that same cycle. The latency
 from input port register to output port register is therefore one cycle
-without contention. At the top, a flit between two agents of the same tile
-passes four edges from ``ag{a}_rx_valid`` to ``ag{b}_tx_valid``, and each
-further tile adds two.
+without contention. At the top, a flit that ``ag{a}_rx_valid`` presents at
+edge E shows on ``ag{b}_tx_valid`` after edge E+3 when both agents are on the
+same tile. Each further tile adds three edges (a spine stage, a FIFO slot and
+an output register).
 
 The credit loop across one spine stage in each direction takes five cycles:
 
@@ -477,9 +478,10 @@ Agents and link partners
 ------------------------
 
 Every link partner, agents included, is reset by ``rst_core_n``. It must enter
-reset within 8 core cycles after the tile and leave reset within 8 core cycles
-after the tile, so that it holds no old flit or credit when the tile's first
-credits reach it. An agent reaches full rate only if it spends a credit in the
+reset no later than 8 core cycles after the tile enters it, and leave reset no
+later than 8 core cycles after the tile leaves it. It may do either earlier.
+It then holds no old flit or credit when the tile leaves reset, and is out of
+reset when the tile's first credits reach it. An agent reaches full rate only if it spends a credit in the
 cycle in which it arrives, writes an arriving flit into its buffer at that
 edge, and holds at least five slots. ``ag{a}_rx_credit`` leaves the top 549 ps
 before the agent's edge, as long as a tile has for the same path.
