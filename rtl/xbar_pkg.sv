@@ -55,4 +55,20 @@ package xbar_pkg;
   // ring master timeout in ring cycles
   localparam int RING_TIMEOUT = 1024;
 
+  // one copy's voted state and cross-copy words
+  localparam int DEST_WIDTH = 4;
+  localparam int CONTROL_WIDTH = DEST_WIDTH + 2;
+  localparam int FIFO_STATE_WIDTH = 3 * FIFO_DEPTH;
+  localparam int SCRUB_STATE_WIDTH = FIFO_DEPTH + 1;
+  localparam int OUTPUT_STATE_WIDTH = 2 * PORTS + CREDIT_WIDTH + 1;
+  localparam int ROUTE_STATE_WIDTH = 2 * AGENTS;
+  localparam int START_WIDTH = 4;
+  localparam int COPY_STATE_WIDTH = PORTS * (FIFO_STATE_WIDTH + SCRUB_STATE_WIDTH + OUTPUT_STATE_WIDTH) + ROUTE_STATE_WIDTH + START_WIDTH;
+
+  // core side of the ring handshake
+  localparam int REQUEST_WIDTH = FRAME_WRITE + 1;
+  localparam int DATA_WIDTH = FRAME_DATA_HI + 1;
+  localparam int CORE_STATE_WIDTH = 3 + DATA_WIDTH + REQUEST_WIDTH;
+  localparam int COUNT_WIDTH = 16;
+
 endpackage
