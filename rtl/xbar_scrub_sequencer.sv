@@ -12,9 +12,9 @@ module xbar_scrub_sequencer
   output logic [7:0]  scrub_step
 );
 
-  logic [35:0] state_copy0;
-  logic [35:0] state_copy1;
-  logic [35:0] state_copy2;
+  logic [34:0] state_copy0;
+  logic [34:0] state_copy1;
+  logic [34:0] state_copy2;
   logic [7:0]  step_copy0;
   logic [7:0]  step_copy1;
   logic [7:0]  step_copy2;

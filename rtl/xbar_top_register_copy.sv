@@ -31,7 +31,6 @@ module xbar_top_register_copy
   logic        finish;
   logic        parity_bad;
   logic        address_known;
-  logic        request_good;
   logic        fail;
   logic [15:0] read_value;
   logic [15:0] read_data;
@@ -77,18 +76,10 @@ module xbar_top_register_copy
   assign parity_bad = ^{request_write, NODE_TOP, request_addr, request_wdata, request_parity};
   assign address_known = (request_addr == ADDR_SCRUB_INTERVAL) | (request_addr == ADDR_SCRUB_ENABLE);
 
-  // Check the held request a cycle before it is used. Its fields come from
-  // the ring domain and are stable while the request is up, so the crossing
-  // path ends in this register and stays well inside one core cycle.
-  always_ff @(posedge clk) begin
-    if (ring_reset) begin
-      request_good <= 1'b0;
-    end else begin
-      request_good <= ~parity_bad & address_known;
-    end
-  end
-
-  assign fail = core_reset | ~request_good;
+  // Check the parity in the cycle that acts on the fields, so an upset in the
+  // held request can never be written. The fields come from the ring domain
+  // and are stable while the request is up.
+  assign fail = core_reset | parity_bad | ~address_known;
   assign read_value = (request_addr == ADDR_SCRUB_INTERVAL) ? interval : {15'd0, enable};
   assign read_data = (fail | request_write) ? 16'd0 : read_value;
 

@@ -9,24 +9,28 @@ module xbar_top_scrub_copy
   input  logic [15:0] interval_copy1,
   input  logic [15:0] interval_copy2,
   input  logic [2:0]  enable_copy,
-  input  logic [35:0] state_copy0,
-  input  logic [35:0] state_copy1,
-  input  logic [35:0] state_copy2,
-  output logic [35:0] state,
+  input  logic [34:0] state_copy0,
+  input  logic [34:0] state_copy1,
+  input  logic [34:0] state_copy2,
+  output logic [34:0] state,
   output logic [7:0]  step
 );
 
   logic [15:0] interval;
   logic        enable;
-  logic [35:0] state_voted;
-  logic [15:0] count;
-  logic [15:0] next_offset;
+  logic [34:0] state_voted;
+  logic [15:0] cycles_left;
+  logic [12:0] gap;
   logic [3:0]  next_tile;
-  logic [15:0] spacing;
-  logic [16:0] count_plus_one;
   logic        interval_end;
-  logic        hit;
+  logic        gap_end;
+  logic [12:0] spacing;
+  logic [15:0] interval_last;
+  logic        due;
   logic        all_tiles;
+  logic [12:0] gap_next;
+  logic        gap_end_next;
+  logic [3:0]  tile_after;
   logic [7:0]  step_next;
 
   // vote the settings and the state
@@ -51,7 +55,7 @@ module xbar_top_scrub_copy
   );
 
   xbar_voter #(
-    .WIDTH (36)
+    .WIDTH (35)
   ) u_vote_state (
     .copy0   (state_copy0),
     .copy1   (state_copy1),
@@ -60,35 +64,46 @@ module xbar_top_scrub_copy
     .differs ()
   );
 
-  assign count = state_voted[35:20];
-  assign next_offset = state_voted[19:4];
-  assign next_tile = state_voted[3:0];
+  assign cycles_left = state_voted[34:19];
+  assign gap = state_voted[18:6];
+  assign next_tile = state_voted[5:2];
+  assign interval_end = state_voted[1];
+  assign gap_end = state_voted[0];
 
-  // Tile i steps at i * (interval / 8) cycles into the interval. The offsets
-  // are accumulated one tile at a time, which avoids eight multipliers.
-  assign spacing = {3'd0, interval[15:3]};
-  assign count_plus_one = {1'b0, count} + 17'd1;
-  assign interval_end = count_plus_one >= {1'b0, interval};
-  assign hit = (count == next_offset) & ~next_tile[3];
+  // Count down both the interval and the gap to the next tile. Their zero
+  // flags are registered a cycle ahead, so no decision waits for a count.
+  // Tile i then steps i * spacing cycles into the interval. An interval of 0
+  // acts as 1.
+  assign spacing = interval[15:3];
+  assign interval_last = (interval == 16'd0) ? 16'd0 : interval - 16'd1;
+  assign due = gap_end & ~next_tile[3];
 
   // Below an interval of 8 every offset is zero, so all tiles step together.
-  assign all_tiles = (spacing == 16'd0) & (count == 16'd0);
+  assign all_tiles = spacing == 13'd0;
 
   // decode the step of each tile
   always_comb begin
     for (int tile = 0; tile < TILES; tile++) begin
-      step_next[tile] = enable & ((hit & (next_tile[2:0] == tile[2:0])) | all_tiles);
+      step_next[tile] = enable & due & ((next_tile[2:0] == tile[2:0]) | all_tiles);
     end
   end
 
-  // advance the interval count and the next offset
+  // move to the next tile after a step
+  assign tile_after = all_tiles ? 4'd8 : next_tile + 4'd1;
+  assign gap_next = due ? spacing - 13'd1 : (gap_end ? gap : gap - 13'd1);
+  assign gap_end_next = due ? (spacing == 13'd1) : (gap_end | (gap == 13'd1));
+
+  // Hold the last cycle of an interval with every tile done while in reset or
+  // disabled, so the first enabled cycle starts a new interval.
   always_ff @(posedge clk) begin
-    if (reset | ~enable | interval_end) begin
-      state <= 36'd0;
-    end else if (hit) begin
-      state <= {count_plus_one[15:0], next_offset + spacing, next_tile + 4'd1};
+    if (reset | ~enable) begin
+      state <= {16'd0, 13'd0, 4'd8, 1'b1, 1'b1};
+    end else if (interval_end) begin
+      state <= {interval_last, 13'd0, 4'd0, interval_last == 16'd0, 1'b1};
+    end else if (due) begin
+      state <= {cycles_left - 16'd1, gap_next, tile_after, cycles_left == 16'd1, gap_end_next};
     end else begin
-      state <= {count_plus_one[15:0], next_offset, next_tile};
+      state <= {cycles_left - 16'd1, gap_next, next_tile, cycles_left == 16'd1, gap_end_next};
     end
   end
 
