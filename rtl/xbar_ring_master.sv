@@ -231,8 +231,8 @@ module xbar_ring_master
       held_node <= host_req_node;
       local_write <= host_req_write;
       local_addr <= host_req_addr;
-      local_wdata <= host_req_wdata;
-      local_parity <= ^{host_req_write, host_req_node, host_req_addr, host_req_wdata};
+      local_wdata <= request_data;
+      local_parity <= request_parity;
     end
   end
 
