@@ -35,8 +35,8 @@ module xbar_ring_master
     STATE_RELEASE
   } state_t;
 
-  // ring cycles from reset release to the first marker, so that every tile
-  // has left its own ring reset when the marker reaches it
+  // Send the first marker three ring cycles after reset, so that a tile whose
+  // synchronizer releases a cycle late has left reset when the marker arrives.
   localparam logic [9:0] MARKER_DELAY = 10'd3;
   localparam logic [9:0] TIMER_LAST = 10'(RING_TIMEOUT - 1);
 
@@ -194,6 +194,7 @@ module xbar_ring_master
     endcase
   end
 
+  // choose the outgoing frame
   assign frame_out_next = send_request ? request_frame : (send_marker ? marker_frame : '0);
 
   // Take the next request only after the response cycle, so a request is
