@@ -7,7 +7,7 @@ SHELL := /bin/bash
 -include flow/xbar_tile.mk
 -include flow/xbar_top.mk
 -include model/model.mk
--include tb/bench.mk
+-include tb/upset.mk
 
 .PHONY: help ci signoff lock
 
