@@ -40,13 +40,13 @@ module xbar_input_fifo
   logic [FIFO_DEPTH-1:0]                 occupied_next;
   logic                                  full;
   logic                                  push;
-  logic [FIFO_DEPTH-1:0]                 load_flit;
-  logic [FIFO_DEPTH-1:0]                 load_vote;
+  logic [FLIT_WIDTH-1:0]                 write_data;
+  logic [FIFO_DEPTH-1:0]                 slot_enable;
   logic [FIFO_DEPTH-1:0][FLIT_WIDTH-1:0] slot;
   logic [FLIT_WIDTH-1:0]                 scrub_vote;
   logic                                  scrub_write;
-  logic [2:0]                            control_differs;
-  logic [2:0]                            scrub_differs;
+  logic                                  control_differs;
+  logic                                  scrub_differs;
 
   assign state = {occupied, read_pointer, write_pointer};
   assign {voted_occupied, voted_read_pointer, voted_write_pointer} = voted;
@@ -71,20 +71,19 @@ module xbar_input_fifo
     rx_credit <= ~reset & (pop | start_credit);
   end
 
-  // write a slot with an arriving flit or a scrub vote
-  assign load_flit = {FIFO_DEPTH{push}} & voted_write_pointer;
-  assign load_vote = {FIFO_DEPTH{scrub_write}} & scrub_select;
+  // Every slot of a FIFO sees the same write data, and only the clock gates
+  // choose the slot. The data is zero in reset, when every gate opens.
+  assign scrub_write = |scrub_select;
+  assign write_data = ({FLIT_WIDTH{push}} & rx_flit) | ({FLIT_WIDTH{scrub_write}} & scrub_vote);
+  assign slot_enable = {FIFO_DEPTH{reset}} | ({FIFO_DEPTH{push}} & voted_write_pointer) | scrub_select;
 
   for (genvar s = 0; s < FIFO_DEPTH; s++) begin : g_slot
     xbar_fifo_slot u_slot (
-      .clk       (clk),
-      .scan_en   (scan_en),
-      .reset     (reset),
-      .load_flit (load_flit[s]),
-      .load_vote (load_vote[s]),
-      .flit      (rx_flit),
-      .vote      (scrub_vote),
-      .data      (slot[s])
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .enable     (slot_enable[s]),
+      .write_data (write_data),
+      .data       (slot[s])
     );
   end
 
@@ -101,31 +100,30 @@ module xbar_input_fifo
   // vote head, tail and destination before route lookup
   assign control = {oldest[FLIT_HEAD], oldest[FLIT_TAIL], oldest[DEST_WIDTH-1:0]};
 
-  xbar_voter #(
+  xbar_copy_voter #(
     .WIDTH (CONTROL_WIDTH)
   ) u_control_voter (
-    .copy0   (control),
-    .copy1   (peer1_control),
-    .copy2   (peer2_control),
+    .own     (control),
+    .peer1   (peer1_control),
+    .peer2   (peer2_control),
     .voted   (voted_control),
     .differs (control_differs)
   );
 
-  // vote the scrubbed slot and write it back where this copy differs
-  xbar_voter #(
+  // The vote is written back into every copy. Where a copy already agrees the
+  // write changes nothing, and the enable need not wait for the flag.
+  xbar_copy_voter #(
     .WIDTH (FLIT_WIDTH)
   ) u_scrub_voter (
-    .copy0   (scrub_data),
-    .copy1   (peer1_scrub_data),
-    .copy2   (peer2_scrub_data),
+    .own     (scrub_data),
+    .peer1   (peer1_scrub_data),
+    .peer2   (peer2_scrub_data),
     .voted   (scrub_vote),
     .differs (scrub_differs)
   );
 
-  assign scrub_write = scrub_differs[0];
-
   // An empty FIFO still shows a stale slot at its read pointer, so its
   // control bits count only while a flit waits there.
-  assign disagree = (nonempty & control_differs[0]) | scrub_differs[0];
+  assign disagree = (nonempty & control_differs) | scrub_differs;
 
 endmodule

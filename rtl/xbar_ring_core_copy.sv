@@ -29,7 +29,7 @@ module xbar_ring_core_copy
   logic                      captured;
   logic [REQUEST_WIDTH-1:0]  held;
   logic [CORE_STATE_WIDTH-1:0] voted_state;
-  logic [2:0]                state_differs;
+  logic                      state_differs;
   logic                      voted_captured;
   logic                      voted_ack;
   logic                      voted_error;
@@ -48,18 +48,18 @@ module xbar_ring_core_copy
   // vote the copies' registers
   assign state = {captured, ack, error, read_data, held};
 
-  xbar_voter #(
+  xbar_copy_voter #(
     .WIDTH (CORE_STATE_WIDTH)
   ) u_state_voter (
-    .copy0   (state),
-    .copy1   (peer1_state),
-    .copy2   (peer2_state),
+    .own     (state),
+    .peer1   (peer1_state),
+    .peer2   (peer2_state),
     .voted   (voted_state),
     .differs (state_differs)
   );
 
   assign {voted_captured, voted_ack, voted_error, voted_read_data, voted_held} = voted_state;
-  assign disagree = state_differs[0];
+  assign disagree = state_differs;
 
   // capture a new request, then act on it in the next cycle
   assign start = request & ~voted_ack & ~voted_captured;

@@ -19,8 +19,6 @@ module xbar_route_table
   logic [AGENTS-1:0][1:0]    voted_entry;
   logic [AGENTS-1:0][1:0]    entry_next;
   logic [AGENTS-1:0][1:0]    reset_entry;
-  logic [PORTS-1:0][AGENTS-1:0] entry_is;
-  logic [AGENTS-1:0]         dest_decoded;
   logic [2:0]                pair;
 
   assign state = entry;
@@ -57,22 +55,11 @@ module xbar_route_table
     entry <= entry_next;
   end
 
-  // decode each entry to its output, ahead of the lookup
-  always_comb begin
-    for (int q = 0; q < PORTS; q++) begin
-      for (int d = 0; d < AGENTS; d++) begin
-        entry_is[q][d] = voted_entry[d] == 2'(q);
-      end
-    end
-  end
-
   // look up the voted destination of each input's oldest flit
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
-      dest_decoded = '0;
-      dest_decoded[dest[i]] = 1'b1;
       for (int q = 0; q < PORTS; q++) begin
-        route[i][q] = |(dest_decoded & entry_is[q]);
+        route[i][q] = voted_entry[dest[i]] == 2'(q);
       end
     end
   end

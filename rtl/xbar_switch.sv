@@ -32,7 +32,7 @@ module xbar_switch
 );
 
   logic [COPY_STATE_WIDTH-1:0]              voted_state;
-  logic [2:0]                               state_differs;
+  logic                                     state_differs;
   logic [PORTS-1:0][FIFO_STATE_WIDTH-1:0]   fifo_state;
   logic [PORTS-1:0][FIFO_STATE_WIDTH-1:0]   fifo_voted;
   logic [PORTS-1:0][SCRUB_STATE_WIDTH-1:0]  scrub_state;
@@ -64,19 +64,19 @@ module xbar_switch
   // vote every state register of the three copies
   assign state = {start_state, route_state, output_state, scrub_state, fifo_state};
 
-  xbar_voter #(
+  xbar_copy_voter #(
     .WIDTH (COPY_STATE_WIDTH)
   ) u_state_voter (
-    .copy0   (state),
-    .copy1   (peer1_state),
-    .copy2   (peer2_state),
+    .own     (state),
+    .peer1   (peer1_state),
+    .peer2   (peer2_state),
     .voted   (voted_state),
     .differs (state_differs)
   );
 
   assign {start_voted, route_voted, output_voted, scrub_voted, fifo_voted} = voted_state;
   assign route_table = route_voted;
-  assign disagree = state_differs[0] | |fifo_disagree;
+  assign disagree = state_differs | |fifo_disagree;
 
   // input FIFOs
   xbar_input_fifo u_input0 (
