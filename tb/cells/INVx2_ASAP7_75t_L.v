@@ -1,0 +1,10 @@
+// Simulation model of the kit's inverter
+
+module INVx2_ASAP7_75t_L (
+  output Y,
+  input  A
+);
+
+  assign Y = ~A;
+
+endmodule

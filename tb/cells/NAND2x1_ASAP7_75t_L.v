@@ -1,0 +1,11 @@
+// Simulation model of the kit's two-input NAND
+
+module NAND2x1_ASAP7_75t_L (
+  output Y,
+  input  A,
+  input  B
+);
+
+  assign Y = ~(A & B);
+
+endmodule
