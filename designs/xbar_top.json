@@ -1,0 +1,93 @@
+{
+  "top": "xbar_top",
+  "files": [
+    "rtl/xbar_pkg.sv",
+    "rtl/xbar_clock_gate.sv",
+    "rtl/xbar_clock_mux.sv",
+    "rtl/xbar_copy_voter.sv",
+    "rtl/xbar_credit_start.sv",
+    "rtl/xbar_fifo_slot.sv",
+    "rtl/xbar_input_fifo.sv",
+    "rtl/xbar_link_stage.sv",
+    "rtl/xbar_mismatch_counter.sv",
+    "rtl/xbar_output.sv",
+    "rtl/xbar_register.sv",
+    "rtl/xbar_ring_core.sv",
+    "rtl/xbar_ring_core_copy.sv",
+    "rtl/xbar_ring_master.sv",
+    "rtl/xbar_ring_node.sv",
+    "rtl/xbar_route_table.sv",
+    "rtl/xbar_scrub_sequencer.sv",
+    "rtl/xbar_scrub_walker.sv",
+    "rtl/xbar_switch.sv",
+    "rtl/xbar_sync2.sv",
+    "rtl/xbar_tile.sv",
+    "rtl/xbar_top.sv",
+    "rtl/xbar_top_register_copy.sv",
+    "rtl/xbar_top_registers.sv",
+    "rtl/xbar_top_reset_sync.sv",
+    "rtl/xbar_top_scrub_copy.sv",
+    "rtl/xbar_triple_sync.sv",
+    "rtl/xbar_voter.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "xbar_top_tb",
+    "files": [
+      "tb/xbar_ref_model.sv",
+      "tb/xbar_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/xbar_ref_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/xbar_top/config.mk",
+    "sdc": [
+      "constraints/xbar_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Balancing Soft Error Coverage with Lifetime Reliability in Redundantly Multithreaded Processors",
+      "Run-time Redundancy Management of Processor Functional Units"
+    ]
+  }
+}
