@@ -71,7 +71,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/xbar_ref_model.sv",
-  "macros": [],
+  "macros": [
+    "xbar_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/xbar_top/config.mk",
