@@ -155,6 +155,7 @@ package xbar_ref_model;
     longint packets_delivered;
     longint flits_delivered;
     longint packets_expected;
+    int last_source;
 
     function int key(int source, int dest);
       return source * AGENTS + dest;
@@ -190,6 +191,7 @@ package xbar_ref_model;
                            index, packet.flits[index], flit);
         end
         sent_edge = packet.sent_edge.size() > index ? packet.sent_edge[index] : -1;
+        last_source = packet.source;
         flits_delivered++;
         if (index + 1 == packet.flits.size()) begin
           active.delete(link);
@@ -225,6 +227,7 @@ package xbar_ref_model;
       packet = pending[pair][found];
       pending[pair].delete(found);
       sent_edge = packet.sent_edge.size() > 0 ? packet.sent_edge[0] : -1;
+      last_source = packet.source;
       flits_delivered++;
       if (packet.flits.size() > 1) begin
         active[link] = packet;
