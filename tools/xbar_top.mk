@@ -1,0 +1,5 @@
+# Spine top tool commands
+
+# Synthesis of the top with the tile as a macro; the script reads SYNTH_TOP,
+# SYNTH_SOURCES, SYNTH_SDC, SYNTH_OUT, SYNTH_TILE_LIB and SYNTH_TILE_LEF
+SYNTHESIZE_TOP = $(GATESYN) $(TOOLS_DIR)/xbar_top_synth.tcl
