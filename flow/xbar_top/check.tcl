@@ -1,0 +1,158 @@
+# Placed top checks
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file dirname [info script]]/plan.tcl
+read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+set failures {}
+
+# Read the constraints with object queries that fail when they match nothing
+set queries {get_ports get_pins get_cells get_nets get_clocks}
+foreach query $queries {
+  rename $query ::xbar_top::loose_$query
+  proc $query {args} [string map [list QUERY $query] {
+    set found [::xbar_top::loose_QUERY {*}$args]
+    if {![llength $found] && "-quiet" ni $args} {
+      error "QUERY $args matches nothing"
+    }
+    return $found
+  }]
+}
+puts "Reading constraints $::env(TOP_SDC)"
+if {[catch {read_sdc $::env(TOP_SDC)} message]} {
+  lappend failures "constraints: $message"
+}
+puts "Constraints read"
+foreach query $queries {
+  rename $query {}
+  rename ::xbar_top::loose_$query $query
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Constraints cover every endpoint and clock pin. The reset pins are
+# asynchronous and have no input delay, so a port or endpoint that the report
+# lists for that passes only where a set_max_delay bounds its paths.
+proc bounded {option name} {
+  set objects [get_ports -quiet $name]
+  if {![llength $objects]} {
+    set objects [get_pins -quiet $name]
+  }
+  if {![llength $objects]} {
+    return 0
+  }
+  sta::with_output_to_variable text {
+    report_checks $option $objects -path_delay max -format end
+  }
+  return [string match "*max_delay*" $text]
+}
+
+check_setup -verbose > $reports/3_6_check_setup.rpt
+set channel [open $reports/3_6_check_setup.rpt]
+set section ""
+foreach line [split [read $channel] \n] {
+  if {[regexp {^Warning: (.*)$} $line -> message]} {
+    switch -glob -- $message {
+      "*missing set_input_delay*" { set section -from }
+      "*unconstrained endpoints*" { set section -to }
+      default {
+        set section ""
+        lappend failures "constraints: $message (see $reports/3_6_check_setup.rpt)"
+      }
+    }
+  } elseif {[regexp {^\s+(\S+)$} $line -> name] && $section ne ""} {
+    if {[bounded $section $name]} {
+      puts "Bounded by a set_max_delay: $name"
+    } else {
+      lappend failures "constraints: $name is not constrained (see $reports/3_6_check_setup.rpt)"
+    }
+  } elseif {[regexp {^(Error|.*Warning)} $line]} {
+    lappend failures "constraints: $line"
+  }
+}
+close $channel
+report_checks -unconstrained -format end -path_delay max > $reports/3_6_unconstrained.rpt
+
+# Every cell pin of a supply is on its net, and each rail's grid is whole.
+# The cells are not legal yet, so the grid is checked as at the floorplan.
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+      if {$open_supplies <= 10} {
+        puts "Unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+if {$open_supplies} {
+  lappend failures "$open_supplies supply pins unconnected"
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -floorplanning -net $net} message]} {
+    lappend failures "power grid of $net: $message"
+  }
+}
+
+# Tiles lie where the plan puts them, fixed, on the site grid, inside the core
+lassign [::xbar_top::site] site_width row_height
+set core [$block getCoreArea]
+set placed_tiles 0
+foreach tile [dict get [::xbar_top::geometry] tiles] {
+  lassign $tile name x y orient
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set at_x [::xbar_top::microns [$box xMin]]
+  set at_y [::xbar_top::microns [$box yMin]]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED} || [$inst getOrient] ne $orient
+      || abs($at_x - $x) > 0.001 || abs($at_y - $y) > 0.001
+      || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]
+      || abs(fmod($at_x - [::xbar_top::microns [$core xMin]] + 1e-6, $site_width)) > 2e-6
+      || abs(fmod($at_y - [::xbar_top::microns [$core yMin]] + 1e-6, $row_height)) > 2e-6} {
+    lappend failures "tile $name is at ($at_x, $at_y) [$inst getOrient] [$inst getPlacementStatus], planned ($x, $y) $orient"
+  }
+  incr placed_tiles
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr placed_tiles -1
+  }
+}
+if {$placed_tiles != 0} {
+  lappend failures "the macros in the design are not the planned tiles"
+}
+
+# Every cell of the top's own logic is placed
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+if {$unplaced} {
+  lappend failures "$unplaced cells are not placed"
+}
+
+# Timing at the slow corner
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} -digits 1 \
+  > $reports/3_6_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/3_6_hold.rpt
+
+# Placed layout for the early sign-off and the picture
+write_def $::env(RESULTS_DIR)/xbar_top_placed.def.new
+
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts "FAILED: $failure"
+  }
+  exit 1
+}
+file rename -force $::env(RESULTS_DIR)/xbar_top_placed.def.new $::env(RESULTS_DIR)/xbar_top_placed.def
+puts "Placed top checks passed"
