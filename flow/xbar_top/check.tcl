@@ -8,16 +8,32 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 set failures {}
 
-# Read the constraints with object queries that fail when they match nothing
+# Read the constraints with object queries that fail when any of their
+# patterns matches nothing
 set queries {get_ports get_pins get_cells get_nets get_clocks}
 foreach query $queries {
   rename $query ::xbar_top::loose_$query
   proc $query {args} [string map [list QUERY $query] {
-    set found [::xbar_top::loose_QUERY {*}$args]
-    if {![llength $found] && "-quiet" ni $args} {
-      error "QUERY $args matches nothing"
+    set options {}
+    set patterns {}
+    for {set i 0} {$i < [llength $args]} {incr i} {
+      set word [lindex $args $i]
+      if {$word in {-filter -of_objects -hsc}} {
+        lappend options $word [lindex $args [incr i]]
+      } elseif {[string match -* $word]} {
+        lappend options $word
+      } else {
+        lappend patterns {*}$word
+      }
     }
-    return $found
+    if {"-quiet" ni $options} {
+      foreach pattern $patterns {
+        if {![llength [::xbar_top::loose_QUERY {*}$options $pattern]]} {
+          error "QUERY $pattern matches nothing"
+        }
+      }
+    }
+    return [::xbar_top::loose_QUERY {*}$args]
   }]
 }
 puts "Reading constraints $::env(TOP_SDC)"
