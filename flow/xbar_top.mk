@@ -25,10 +25,14 @@ TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_HOOKS)/,plan.tcl floorplan.tcl footprin
   spine.tcl pdn.tcl bumps.tcl)
 TOP_POWER_SOURCES := $(TOP_HOOKS)/power_sources.toml
 
-# The tile's own views once they exist, else provisional ones from its port list
+# The tile's own views once they exist. Before that, an abstract of the
+# tile's floorplan, or else provisional views from its port list.
 TOP_TILE_VIEWS := $(TOP_ROOT)/build/xbar_tile/views
+TOP_TILE_FLOORPLAN := $(TOP_ROOT)/build/xbar_tile/orfs/results/asap7/xbar_tile/base/2_floorplan.odb
 ifneq ($(wildcard $(TOP_TILE_VIEWS)/xbar_tile.lef),)
 TOP_TILE_LEF := $(TOP_TILE_VIEWS)/xbar_tile.lef
+else ifneq ($(wildcard $(TOP_TILE_FLOORPLAN)),)
+TOP_TILE_LEF := $(TOP_BUILD)/tile/abstract/xbar_tile.lef
 else
 TOP_TILE_LEF := $(TOP_BUILD)/tile/xbar_tile.lef
 endif
@@ -72,6 +76,15 @@ $(TOP_KEYS)/tile.key: $(TOP_ROOT)/rtl/xbar_tile.sv $(TOP_HOOKS)/tile_provisional
 
 $(TOP_BUILD)/tile/xbar_tile.lef $(TOP_BUILD)/tile/xbar_tile.lib &: $(TOP_KEYS)/tile.key
 	tclsh $(TOP_HOOKS)/tile_provisional.tcl $(TOP_ROOT)/rtl/xbar_tile.sv $(TOP_BUILD)/tile
+
+$(TOP_KEYS)/abstract.key: $(TOP_TILE_FLOORPLAN) $(TOP_HOOKS)/tile_abstract.tcl top-force
+	$(call top_key,$(TOP_TILE_FLOORPLAN) $(TOP_HOOKS)/tile_abstract.tcl,$(shell $(LAYOUT_TOOL) -version))
+
+$(TOP_BUILD)/tile/abstract/xbar_tile.lef: $(TOP_KEYS)/abstract.key
+	@mkdir -p $(@D)
+	TILE_DB=$(TOP_TILE_FLOORPLAN) TILE_LEF=$@ $(LAYOUT_TOOL) -no_splash -exit -threads $(TOP_THREADS) \
+	  $(TOP_HOOKS)/tile_abstract.tcl > $(@D)/abstract.log 2>&1 || { tail -20 $(@D)/abstract.log; exit 1; }
+	@grep -E "^Wrote|SIZE" $(@D)/abstract.log $@
 
 top-tile-views: $(TOP_TILE_LEF) $(TOP_TILE_LIB)
 	@echo "tile views: $(TOP_TILE_LEF) $(TOP_TILE_LIB)"

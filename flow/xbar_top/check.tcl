@@ -113,10 +113,13 @@ foreach net {VDD VSS} {
   }
 }
 
-# Tiles lie where the plan puts them, fixed, on the site grid, inside the core
-lassign [::xbar_top::site] site_width row_height
+# Tiles lie where the plan puts them, within the track snap of the macro
+# placer, fixed, on the manufacturing grid and inside the core
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set snap [::xbar_top::microns [[[[ord::get_db] getTech] findLayer M5] getPitch]]
 set core [$block getCoreArea]
 set placed_tiles 0
+set boxes {}
 foreach tile [dict get [::xbar_top::geometry] tiles] {
   lassign $tile name x y orient
   set inst [$block findInst $name]
@@ -124,14 +127,22 @@ foreach tile [dict get [::xbar_top::geometry] tiles] {
   set at_x [::xbar_top::microns [$box xMin]]
   set at_y [::xbar_top::microns [$box yMin]]
   if {[$inst getPlacementStatus] ni {FIRM LOCKED} || [$inst getOrient] ne $orient
-      || abs($at_x - $x) > 0.001 || abs($at_y - $y) > 0.001
+      || abs($at_x - $x) > $snap || abs($at_y - $y) > $snap
+      || [$box xMin] % $grid || [$box yMin] % $grid
       || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
-      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]
-      || abs(fmod($at_x - [::xbar_top::microns [$core xMin]] + 1e-6, $site_width)) > 2e-6
-      || abs(fmod($at_y - [::xbar_top::microns [$core yMin]] + 1e-6, $row_height)) > 2e-6} {
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend failures "tile $name is at ($at_x, $at_y) [$inst getOrient] [$inst getPlacementStatus], planned ($x, $y) $orient"
   }
   incr placed_tiles
+  lappend boxes $name $box
+}
+foreach {name box} $boxes {
+  foreach {other other_box} $boxes {
+    if {$name < $other && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend failures "tiles $name and $other overlap"
+    }
+  }
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -76,8 +76,10 @@ proc ::xbar_top::orientations {} {
   set port0_west [expr {$center_x(rx0_valid) < $center_x(rx3_valid)}]
   set below [dict get {11 R0 01 MX 10 MY 00 R180} "$links_north$port0_west"]
   set above [dict get {R0 R180 MX MY MY MX R180 R0} $below]
-  if {$below ne "R0"} {
+  variable told
+  if {$below ne "R0" && ![info exists told]} {
     puts "xbar_top: deviation: the tile's link pins are not on its north edge in port order at R0, so the tiles are placed at $below and $above"
+    set told 1
   }
   return [list $below $above]
 }
