@@ -7,10 +7,11 @@ module xbar_fifo_slot
   input  logic                  scan_en,
   input  logic                  enable,
   input  logic [FLIT_WIDTH-1:0] write_data,
-  output logic [FLIT_WIDTH-1:0] data
+  output logic [FLIT_WIDTH-1:0] flit
 );
 
-  logic gated_clk;
+  logic                  gated_clk;
+  logic [FLIT_WIDTH-1:0] data;
 
   xbar_clock_gate u_gate (
     .clk         (clk),
@@ -19,8 +20,12 @@ module xbar_fifo_slot
     .gated_clk   (gated_clk)
   );
 
+  // The register holds the complement of the flit. The kit's flops have only
+  // an inverted output, which then feeds both read muxes without an inverter.
   always_ff @(posedge gated_clk) begin
-    data <= write_data;
+    data <= ~write_data;
   end
+
+  assign flit = ~data;
 
 endmodule

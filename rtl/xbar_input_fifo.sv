@@ -83,7 +83,7 @@ module xbar_input_fifo
       .scan_en    (scan_en),
       .enable     (slot_enable[s]),
       .write_data (write_data),
-      .data       (slot[s])
+      .flit       (slot[s])
     );
   end
 

@@ -43,6 +43,9 @@ module xbar_output
   logic [PORTS-1:0]        lock_next;
   logic [PORTS-1:0]        round_robin_next;
   logic [CREDIT_WIDTH-1:0] credit_count_next;
+  logic                    up_available;
+  logic                    down_available;
+  logic                    credit_available_next;
 
   assign state = {credit_available, credit_count, round_robin, lock};
   assign {voted_credit_available, voted_credit_count, voted_round_robin, voted_lock} = voted;
@@ -106,11 +109,29 @@ module xbar_output
     end
   end
 
+  // Derive the next credit flag from the voted count ahead of the grant, so
+  // that only a select follows the late send decision.
+  assign up_available = |count_up;
+  assign down_available = |count_down;
+
+  always_comb begin
+    credit_available_next = voted_credit_available;
+    if (tx_credit & ~sent) begin
+      credit_available_next = up_available;
+    end
+    if (sent & ~tx_credit) begin
+      credit_available_next = down_available;
+    end
+    if (reset) begin
+      credit_available_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     lock <= lock_next;
     round_robin <= round_robin_next;
     credit_count <= credit_count_next;
-    credit_available <= |credit_count_next;
+    credit_available <= credit_available_next;
   end
 
   // register the beat, holding the voted flit while idle

@@ -68,7 +68,7 @@ package xbar_pkg;
   // core side of the ring handshake
   localparam int REQUEST_WIDTH = FRAME_WRITE + 1;
   localparam int DATA_WIDTH = FRAME_DATA_HI + 1;
-  localparam int CORE_STATE_WIDTH = 3 + DATA_WIDTH + REQUEST_WIDTH;
+  localparam int CORE_STATE_WIDTH = 4 + DATA_WIDTH + REQUEST_WIDTH;
   localparam int COUNT_WIDTH = 16;
 
 endpackage

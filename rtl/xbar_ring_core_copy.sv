@@ -27,10 +27,12 @@ module xbar_ring_core_copy
 );
 
   logic                      captured;
+  logic                      checked;
   logic [REQUEST_WIDTH-1:0]  held;
   logic [CORE_STATE_WIDTH-1:0] voted_state;
   logic                      state_differs;
   logic                      voted_captured;
+  logic                      voted_checked;
   logic                      voted_ack;
   logic                      voted_error;
   logic [DATA_WIDTH-1:0]     voted_read_data;
@@ -40,13 +42,14 @@ module xbar_ring_core_copy
   logic [7:0]                address;
   logic                      parity_good;
   logic                      mapped;
+  logic                      rejected;
   logic                      failed;
   logic                      succeeded;
   logic [DATA_WIDTH-1:0]     register_data;
   logic [AGENTS-1:0][1:0]    route_entry;
 
   // vote the copies' registers
-  assign state = {captured, ack, error, read_data, held};
+  assign state = {captured, checked, ack, error, read_data, held};
 
   xbar_copy_voter #(
     .WIDTH (CORE_STATE_WIDTH)
@@ -58,19 +61,22 @@ module xbar_ring_core_copy
     .differs (state_differs)
   );
 
-  assign {voted_captured, voted_ack, voted_error, voted_read_data, voted_held} = voted_state;
+  assign {voted_captured, voted_checked, voted_ack, voted_error, voted_read_data, voted_held} = voted_state;
   assign disagree = state_differs;
 
-  // capture a new request, then act on it in the next cycle
-  assign start = request & ~voted_ack & ~voted_captured;
+  // capture a new request, check it in the next cycle and act in the one after
+  assign start = request & ~voted_ack & ~voted_captured & ~voted_checked;
 
   // recheck the parity and decode the address of the held request
   assign write = voted_held[FRAME_WRITE];
   assign address = voted_held[FRAME_ADDR_HI:FRAME_ADDR_LO];
   assign parity_good = ~^voted_held;
   assign mapped = address <= ADDR_TILE_INFO;
-  assign failed = ~parity_good | core_reset | ~mapped | (write & (address == ADDR_TILE_INFO));
-  assign succeeded = voted_captured & ~failed;
+  assign rejected = ~parity_good | ~mapped | (write & (address == ADDR_TILE_INFO));
+
+  // fail the access if the check failed or the core is in reset now
+  assign failed = voted_error | core_reset;
+  assign succeeded = voted_checked & ~failed;
 
   // read a register
   assign route_entry = route_table;
@@ -103,14 +109,20 @@ module xbar_ring_core_copy
   always_ff @(posedge clk) begin
     if (reset) begin
       captured <= 1'b0;
+      checked <= 1'b0;
       ack <= 1'b0;
       error <= 1'b0;
       read_data <= '0;
       held <= '0;
     end else begin
       captured <= start;
+      checked <= voted_captured;
       held <= start ? frame : voted_held;
       if (voted_captured) begin
+        ack <= 1'b0;
+        error <= rejected;
+        read_data <= voted_read_data;
+      end else if (voted_checked) begin
         ack <= 1'b1;
         error <= failed;
         read_data <= (failed | write) ? '0 : register_data;
