@@ -64,7 +64,7 @@ define top_key
 endef
 
 .PHONY: top top-tile-views top-synth top-floorplan top-place top-check top-image top-early \
-  top-power-sources top-clean top-force
+  top-early-placed top-power-sources top-clean top-force
 
 top-force:
 
@@ -156,7 +156,11 @@ top-image: $(TOP_BUILD)/xbar_top_placed.png
 
 # Constraints and taps before routing, on the synthesized netlist as in CI
 top-early: $(TOP_SYNTH)/xbar_top.v
-	cd $(TOP_ROOT) && signoff run signoff/xbar_top.toml --early $(TOP_SYNTH)/xbar_top.v
+	cd $(TOP_ROOT) && signoff run signoff/xbar_top.toml --early build/xbar_top/synth/xbar_top.v
+
+# The same on the placed layout, taps included
+top-early-placed: $(TOP_RESULTS)/xbar_top_placed.def
+	cd $(TOP_ROOT) && signoff run signoff/xbar_top.toml --early $(patsubst $(TOP_ROOT)/%,%,$<)
 
 top-clean:
 	rm -rf $(TOP_BUILD)

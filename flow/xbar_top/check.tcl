@@ -164,6 +164,22 @@ if {$unplaced} {
   lappend failures "$unplaced cells are not placed"
 }
 
+# Count the top's own cells and their area, taps aside
+set cells 0
+set taps 0
+set area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  if {[$master getType] in {CORE_WELLTAP ENDCAP}} {
+    incr taps
+    continue
+  }
+  incr cells
+  set area [expr {$area + [::xbar_top::microns [$master getWidth]] * [::xbar_top::microns [$master getHeight]]}]
+}
+puts [format "Own cells %d, cell area %.1f um2, taps and end caps %d" $cells $area $taps]
+
 # Timing at the slow corner
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
