@@ -1,0 +1,44 @@
+# Upset testbench
+
+UPSET_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+UPSET_BUILD := $(UPSET_ROOT)/build/upset
+UPSET_CASES := $(UPSET_ROOT)/tests/cases/upset_cases.txt
+UPSET_SEED ?= 1
+SIMULATE ?= $(UPSET_ROOT)/tools/xbar_sim.sh
+
+# The package goes first, then every other RTL file and the kit cell models.
+UPSET_RTL = $(UPSET_ROOT)/rtl/xbar_pkg.sv $(filter-out %/xbar_pkg.sv,$(sort $(wildcard $(UPSET_ROOT)/rtl/*.sv)))
+UPSET_CELLS = $(sort $(wildcard $(UPSET_ROOT)/tb/cells/*.v))
+UPSET_BENCH_tile = $(UPSET_ROOT)/tb/xbar_upset_tb.sv
+UPSET_TOP_tile = xbar_upset_tb
+
+.PHONY: upset upset-lists
+
+upset-lists:
+	@mkdir -p $(UPSET_BUILD)
+	@printf '%s\n' $(UPSET_RTL) $(UPSET_CELLS) $(UPSET_BENCH_tile) > $(UPSET_BUILD)/tile.f
+
+# Run every case in the list. A case passes only if the simulator exits 0 and
+# the bench printed its pass line.
+upset: upset-lists
+	@passed=0; failed=0; started=$${EPOCHREALTIME/./}; \
+	while read -r name level; do \
+	  case "$$name" in ''|'#'*) continue ;; esac; \
+	  case "$$level" in tile) top=$(UPSET_TOP_tile) ;; *) top= ;; esac; \
+	  log=$(UPSET_BUILD)/$$name.log; case_start=$${EPOCHREALTIME/./}; \
+	  if [ -z "$$top" ]; then \
+	    echo "unknown level '$$level'" > $$log; status=1; \
+	  else \
+	    $(SIMULATE) $(UPSET_BUILD)/$$level.f $$top $(UPSET_SEED) +test=$$name > $$log 2>&1; status=$$?; \
+	  fi; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log; then \
+	    passed=$$((passed + 1)); verdict=pass; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; \
+	  fi; \
+	  printf 'upset: %-4s %-24s %-4s %6d ms\n' $$verdict $$name $$level $$(( ($${EPOCHREALTIME/./} - case_start) / 1000 )); \
+	  if [ $$verdict = FAIL ]; then grep -m 5 -E "BENCH FAIL|error" $$log | sed 's/^/    /'; fi; \
+	done < $(UPSET_CASES); \
+	echo "upset: $$(( ($${EPOCHREALTIME/./} - started) / 1000 )) ms in all, logs in $(UPSET_BUILD)"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
