@@ -10,13 +10,16 @@ SIMULATE ?= $(UPSET_ROOT)/tools/xbar_sim.sh
 UPSET_RTL = $(UPSET_ROOT)/rtl/xbar_pkg.sv $(filter-out %/xbar_pkg.sv,$(sort $(wildcard $(UPSET_ROOT)/rtl/*.sv)))
 UPSET_CELLS = $(sort $(wildcard $(UPSET_ROOT)/tb/cells/*.v))
 UPSET_BENCH_tile = $(UPSET_ROOT)/tb/xbar_upset_tb.sv
+UPSET_BENCH_top = $(UPSET_ROOT)/tb/xbar_upset_top_tb.sv
 UPSET_TOP_tile = xbar_upset_tb
+UPSET_TOP_top = xbar_upset_top_tb
 
 .PHONY: upset upset-lists
 
 upset-lists:
 	@mkdir -p $(UPSET_BUILD)
 	@printf '%s\n' $(UPSET_RTL) $(UPSET_CELLS) $(UPSET_BENCH_tile) > $(UPSET_BUILD)/tile.f
+	@printf '%s\n' $(UPSET_RTL) $(UPSET_CELLS) $(UPSET_BENCH_top) > $(UPSET_BUILD)/top.f
 
 # Run every case in the list. A case passes only if the simulator exits 0 and
 # the bench printed its pass line.
@@ -24,7 +27,7 @@ upset: upset-lists
 	@passed=0; failed=0; started=$${EPOCHREALTIME/./}; \
 	while read -r name level; do \
 	  case "$$name" in ''|'#'*) continue ;; esac; \
-	  case "$$level" in tile) top=$(UPSET_TOP_tile) ;; *) top= ;; esac; \
+	  case "$$level" in tile) top=$(UPSET_TOP_tile) ;; top) top=$(UPSET_TOP_top) ;; *) top= ;; esac; \
 	  log=$(UPSET_BUILD)/$$name.log; case_start=$${EPOCHREALTIME/./}; \
 	  if [ -z "$$top" ]; then \
 	    echo "unknown level '$$level'" > $$log; status=1; \
