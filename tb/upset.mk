@@ -1,4 +1,4 @@
-# Upset testbench
+# Upset testbench and four-state reset simulation
 
 UPSET_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 UPSET_BUILD := $(UPSET_ROOT)/build/upset
@@ -14,12 +14,13 @@ UPSET_BENCH_top = $(UPSET_ROOT)/tb/xbar_upset_top_tb.sv
 UPSET_TOP_tile = xbar_upset_tb
 UPSET_TOP_top = xbar_upset_top_tb
 
-.PHONY: upset upset-lists
+.PHONY: upset xstate upset-lists
 
 upset-lists:
 	@mkdir -p $(UPSET_BUILD)
 	@printf '%s\n' $(UPSET_RTL) $(UPSET_CELLS) $(UPSET_BENCH_tile) > $(UPSET_BUILD)/tile.f
 	@printf '%s\n' $(UPSET_RTL) $(UPSET_CELLS) $(UPSET_BENCH_top) > $(UPSET_BUILD)/top.f
+	@printf '%s\n' $(UPSET_RTL) $(UPSET_CELLS) $(UPSET_ROOT)/tb/xbar_xstate_tb.sv > $(UPSET_BUILD)/xstate.f
 
 # Run every case in the list. A case passes only if the simulator exits 0 and
 # the bench printed its pass line.
@@ -45,3 +46,21 @@ upset: upset-lists
 	echo "upset: $$(( ($${EPOCHREALTIME/./} - started) / 1000 )) ms in all, logs in $(UPSET_BUILD)"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# Four-state run of each level from unknown state through its resets
+xstate: upset-lists
+	@passed=0; failed=0; \
+	for level in tile top; do \
+	  log=$(UPSET_BUILD)/xstate_$$level.log; \
+	  if [ $$level = top ]; then parameter=TOP_LEVEL=1; else parameter=TOP_LEVEL=0; fi; \
+	  $(SIMULATE) $(UPSET_BUILD)/xstate.f xbar_xstate_tb $(UPSET_SEED) $$parameter > $$log 2>&1; status=$$?; \
+	  grep -E "^xstate" $$log | sed 's/^/  /'; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log; then \
+	    passed=$$((passed + 1)); echo "xstate: pass $$level"; \
+	  else \
+	    failed=$$((failed + 1)); echo "xstate: FAIL $$level, see $$log"; \
+	    grep -m 5 -E "BENCH FAIL|error" $$log | sed 's/^/    /'; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
