@@ -11,7 +11,6 @@ module xbar_mismatch_counter
   output logic [COUNT_WIDTH-1:0] count
 );
 
-  logic                   flag_seen;
   logic                   flag_last;
   logic                   onset;
   logic                   increment;
@@ -19,13 +18,12 @@ module xbar_mismatch_counter
   logic                   gated_clk;
   logic [COUNT_WIDTH-1:0] count_next;
 
-  // register the flag and find its rising edge
+  // find the rising edge of the flag, which comes from registers
   always_ff @(posedge clk) begin
-    flag_seen <= flag & ~reset;
-    flag_last <= flag_seen & ~reset;
+    flag_last <= flag & ~reset;
   end
 
-  assign onset = flag_seen & ~flag_last;
+  assign onset = flag & ~flag_last;
   assign increment = onset & ~&count;
 
   // clock the count only to change it, and in reset

@@ -62,7 +62,6 @@ module xbar_ring_core_copy
   );
 
   assign {voted_captured, voted_checked, voted_ack, voted_error, voted_read_data, voted_held} = voted_state;
-  assign disagree = state_differs;
 
   // capture a new request, check it in the next cycle and act in the one after
   assign start = request & ~voted_ack & ~voted_captured & ~voted_checked;
@@ -107,6 +106,7 @@ module xbar_ring_core_copy
 
   // answer, and hold the answer until the request falls
   always_ff @(posedge clk) begin
+    disagree <= ~reset & state_differs;
     if (reset) begin
       captured <= 1'b0;
       checked <= 1'b0;

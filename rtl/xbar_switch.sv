@@ -76,7 +76,11 @@ module xbar_switch
 
   assign {start_voted, route_voted, output_voted, scrub_voted, fifo_voted} = voted_state;
   assign route_table = route_voted;
-  assign disagree = state_differs | |fifo_disagree;
+
+  // register this copy's disagreement for the mismatch counter
+  always_ff @(posedge clk) begin
+    disagree <= ~reset & (state_differs | |fifo_disagree);
+  end
 
   // input FIFOs
   xbar_input_fifo u_input0 (

@@ -80,6 +80,8 @@ module xbar_tile
   logic [1:0]                           route_data2;
   logic [COPIES-1:0]                    copy_disagree;
   logic [PORTS-1:0][2:0]                port_differs;
+  logic [COPIES-1:0]                    port_disagree;
+  logic [COPIES-1:0]                    port_flag;
   logic                                 ring_request;
   logic [REQUEST_WIDTH-1:0]             ring_frame;
   logic                                 ring_ack;
@@ -312,15 +314,22 @@ module xbar_tile
     .q   (ring_flag[2])
   );
 
-  // raise each copy's flag on any disagreement
+  // register the pin voters' flags, as the copies register theirs
   always_comb begin
     for (int k = 0; k < COPIES; k++) begin
-      flag[k] = copy_disagree[k] | core_disagree[k] | ring_flag[k];
+      port_disagree[k] = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
-        flag[k] = flag[k] | port_differs[p][k];
+        port_disagree[k] = port_disagree[k] | port_differs[p][k];
       end
     end
   end
+
+  always_ff @(posedge clk_core) begin
+    port_flag <= {COPIES{~core_reset}} & port_disagree;
+  end
+
+  // raise each copy's flag on any disagreement
+  assign flag = copy_disagree | core_disagree | ring_flag | port_flag;
 
   // mismatch counters
   xbar_mismatch_counter u_mismatch0 (
