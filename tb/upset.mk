@@ -14,7 +14,7 @@ UPSET_BENCH_top = $(UPSET_ROOT)/tb/xbar_upset_top_tb.sv
 UPSET_TOP_tile = xbar_upset_tb
 UPSET_TOP_top = xbar_upset_top_tb
 
-.PHONY: upset xstate upset-lists
+.PHONY: upset xstate upset-lists upset-verilator
 
 upset-lists:
 	@mkdir -p $(UPSET_BUILD)
@@ -64,3 +64,31 @@ xstate: upset-lists
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The same cases built by Verilator, in which sign-off runs the benches
+UPSET_VERILATOR_FLAGS = --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
+
+upset-verilator: upset-lists
+	@for level in tile top; do \
+	  echo "upset-verilator: building the $$level bench"; \
+	  top=$$( [ $$level = tile ] && echo $(UPSET_TOP_tile) || echo $(UPSET_TOP_top) ); \
+	  rm -rf $(UPSET_BUILD)/verilator_$$level; \
+	  verilator $(UPSET_VERILATOR_FLAGS) --top-module $$top --Mdir $(UPSET_BUILD)/verilator_$$level \
+	    -f $(UPSET_BUILD)/$$level.f > $(UPSET_BUILD)/verilator_$$level.log 2>&1 \
+	    || { echo "upset-verilator: build of the $$level bench failed, see $(UPSET_BUILD)/verilator_$$level.log"; exit 1; }; \
+	done
+	@passed=0; failed=0; \
+	while read -r name level; do \
+	  case "$$name" in ''|'#'*) continue ;; esac; \
+	  top=$$( [ $$level = tile ] && echo $(UPSET_TOP_tile) || echo $(UPSET_TOP_top) ); \
+	  log=$(UPSET_BUILD)/verilator_$$name.log; \
+	  $(UPSET_BUILD)/verilator_$$level/V$$top +test=$$name > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log; then \
+	    passed=$$((passed + 1)); verdict=pass; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; \
+	  fi; \
+	  printf 'upset-verilator: %-4s %-24s %s\n' $$verdict $$name $$level; \
+	done < $(UPSET_CASES); \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
