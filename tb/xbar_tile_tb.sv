@@ -1005,7 +1005,7 @@ module xbar_tile_tb;
         end
         1: begin
           enter_delay = '{0, 7, 7, 2};
-          leave_delay = '{0, 7, 5, 7};
+          leave_delay = '{-1, 7, 5, 7};
         end
         default: begin
           enter_delay = '{1, 2, 3, 4};
