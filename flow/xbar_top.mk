@@ -22,7 +22,7 @@ TOP_SOURCES := $(addprefix $(TOP_ROOT)/rtl/,xbar_pkg.sv xbar_voter.sv xbar_sync2
   xbar_top_scrub_copy.sv xbar_scrub_sequencer.sv xbar_top_reset_sync.sv xbar_top.sv)
 TOP_HOOKS := $(TOP_ROOT)/flow/xbar_top
 TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_HOOKS)/,plan.tcl floorplan.tcl footprint.tcl tiles.tcl pins.tcl \
-  spine.tcl pdn.tcl bumps.tcl)
+  spine.tcl steps.tcl pdn.tcl bumps.tcl)
 TOP_POWER_SOURCES := $(TOP_HOOKS)/power_sources.toml
 
 # The tile's own views once they exist. Before that, an abstract of the
@@ -42,9 +42,20 @@ else
 TOP_TILE_LIB := $(TOP_BUILD)/tile/xbar_tile.lib
 endif
 
+# Only the views built here are prerequisites. The tile's own files are read
+# by hash alone, so that no rule of the top ever rebuilds them.
+TOP_TILE_BUILT := $(filter $(TOP_BUILD)/%,$(TOP_TILE_LEF) $(TOP_TILE_LIB))
+
+# Flops stay LVT, as synthesis maps them, and keep a scan twin. The platform
+# overwrites this list unless it is given on make's command line. The top is
+# timed at SS alone, whatever corners another level's settings export.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* \
+  DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
+
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(LAYOUT_TOOL) TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)' CORNERS= \
   XBAR_TOP_POWER_SOURCES=$(TOP_RESULTS)/power_sources.toml
 
 # Run a stage and log its wall time: $(call top_timed,STAGE,COMMANDS)
@@ -77,7 +88,7 @@ $(TOP_KEYS)/tile.key: $(TOP_ROOT)/rtl/xbar_tile.sv $(TOP_HOOKS)/tile_provisional
 $(TOP_BUILD)/tile/xbar_tile.lef $(TOP_BUILD)/tile/xbar_tile.lib &: $(TOP_KEYS)/tile.key
 	tclsh $(TOP_HOOKS)/tile_provisional.tcl $(TOP_ROOT)/rtl/xbar_tile.sv $(TOP_BUILD)/tile
 
-$(TOP_KEYS)/abstract.key: $(TOP_TILE_FLOORPLAN) $(TOP_HOOKS)/tile_abstract.tcl top-force
+$(TOP_KEYS)/abstract.key: $(TOP_HOOKS)/tile_abstract.tcl top-force
 	$(call top_key,$(TOP_TILE_FLOORPLAN) $(TOP_HOOKS)/tile_abstract.tcl,$(shell $(LAYOUT_TOOL) -version))
 
 $(TOP_BUILD)/tile/abstract/xbar_tile.lef: $(TOP_KEYS)/abstract.key
@@ -86,11 +97,11 @@ $(TOP_BUILD)/tile/abstract/xbar_tile.lef: $(TOP_KEYS)/abstract.key
 	  $(TOP_HOOKS)/tile_abstract.tcl > $(@D)/abstract.log 2>&1 || { tail -20 $(@D)/abstract.log; exit 1; }
 	@grep -E "^Wrote|SIZE" $(@D)/abstract.log $@
 
-top-tile-views: $(TOP_TILE_LEF) $(TOP_TILE_LIB)
+top-tile-views: $(TOP_TILE_BUILT)
 	@echo "tile views: $(TOP_TILE_LEF) $(TOP_TILE_LIB)"
 
 # Synthesis of the top's own logic, the tiles as macros
-$(TOP_KEYS)/synth.key: $(TOP_SOURCES) $(TOP_SDC) $(TOOLS_DIR)/xbar_top_synth.tcl $(TOP_TILE_LEF) $(TOP_TILE_LIB) top-force
+$(TOP_KEYS)/synth.key: $(TOP_SOURCES) $(TOP_SDC) $(TOOLS_DIR)/xbar_top_synth.tcl $(TOP_TILE_BUILT) top-force
 	$(call top_key,$(TOP_SOURCES) $(TOP_SDC) $(TOOLS_DIR)/xbar_top_synth.tcl $(TOP_TILE_LEF) $(TOP_TILE_LIB),$(shell $(GATESYN) --version 2>&1))
 
 $(TOP_SYNTH)/xbar_top.v: $(TOP_KEYS)/synth.key
@@ -107,9 +118,9 @@ top-synth: $(TOP_SYNTH)/xbar_top.v
 
 # Floorplan: die, tiles, pins, spine bands, taps, power grid and feed points
 $(TOP_KEYS)/floorplan.key: $(TOP_SYNTH)/xbar_top.v $(TOP_SDC) $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS) \
-  $(TOP_TILE_LEF) $(TOP_TILE_LIB) top-force
+  $(TOP_TILE_BUILT) top-force
 	$(call top_key,$(TOP_SYNTH)/xbar_top.v $(TOP_SDC) $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS) $(TOP_TILE_LEF) \
-	  $(TOP_TILE_LIB),$(TOP_THREADS) $(shell $(LAYOUT_TOOL) -version))
+	  $(TOP_TILE_LIB),$(TOP_THREADS) $(TOP_DONT_USE) $(shell $(LAYOUT_TOOL) -version))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_KEYS)/floorplan.key
 	@rm -rf $(TOP_RESULTS) $(TOP_LOGS) $(TOP_REPORTS) && mkdir -p $(TOP_RESULTS)
