@@ -174,9 +174,6 @@ module xbar_upset_tb;
   // expected counts of the upset tile, one for each copy
   int expected_count [COPIES];
 
-  // value loaded into an upset FIFO slot
-  logic [FLIT_WIDTH-1:0] slot_forced_value;
-
   // the edge at which a deposit may still show, in each clock
   longint grace_edge = -1;
   longint ring_grace_edge = -1;
@@ -229,30 +226,16 @@ module xbar_upset_tb;
     $display("[%t edge %0d] %s", $realtime, cycle, message);
   endfunction
 
-  // Deposit an upset in a stored value. The register reloads at its next edge,
-  // as a flop hit by a particle does.
+  // Deposit an upset in a stored value, as a particle flips a flop. A voted
+  // register reloads the vote at its next edge, and a FIFO slot keeps the
+  // flipped bit until it is written again. A slot stores the complement of its
+  // flit, so a flipped bit there flips the same bit of the flit.
 `define XBAR_UPSET(TARGET, MASK, COPY) \
   begin \
     TARGET = TARGET ^ (MASK); \
     grace_edge = cycle + 1; \
     if ((COPY) >= 0) expected_count[COPY]++; \
     note($sformatf("upset %s ^ %0h", `"TARGET`", (MASK))); \
-  end
-
-// The simulator can miss the next rewrite of a gated FIFO slot after a
-// deposit, so a slot upset is loaded through the slot's own write port at one
-// edge instead. The register then holds the flipped bit with nothing forced.
-`define XBAR_SLOT_UPSET(COPY_NAME, PORT, SLOT, MASK, COPY) \
-  begin \
-    slot_forced_value = u_upset.COPY_NAME.u_input``PORT.slot[SLOT] ^ (MASK); \
-    force u_upset.COPY_NAME.u_input``PORT.g_slot[SLOT].u_slot.write_data = slot_forced_value; \
-    force u_upset.COPY_NAME.u_input``PORT.g_slot[SLOT].u_slot.enable = 1'b1; \
-    @(posedge clk_core); \
-    #0.1; \
-    release u_upset.COPY_NAME.u_input``PORT.g_slot[SLOT].u_slot.write_data; \
-    release u_upset.COPY_NAME.u_input``PORT.g_slot[SLOT].u_slot.enable; \
-    if ((COPY) >= 0) expected_count[COPY]++; \
-    note($sformatf("upset u_upset.%s.u_input%0d slot %0d ^ %0h", `"COPY_NAME`", PORT, SLOT, (MASK))); \
   end
 
 `define XBAR_RING_UPSET(TARGET, MASK, COPY) \
@@ -804,15 +787,15 @@ module xbar_upset_tb;
     park_packet(slot);
     slot_exempt[0][slot] = 1;
     case (slot)
-      0: `XBAR_SLOT_UPSET(u_copy1, 0, 0, 66'h1 << 40, 1)
-      1: `XBAR_SLOT_UPSET(u_copy1, 0, 1, 66'h1 << 40, 1)
-      2: `XBAR_SLOT_UPSET(u_copy1, 0, 2, 66'h1 << 40, 1)
-      3: `XBAR_SLOT_UPSET(u_copy1, 0, 3, 66'h1 << 40, 1)
-      default: `XBAR_SLOT_UPSET(u_copy1, 0, 4, 66'h1 << 40, 1)
+      0: `XBAR_UPSET(u_upset.u_copy1.u_input0.g_slot[0].u_slot.data, 66'h1 << 40, 1)
+      1: `XBAR_UPSET(u_upset.u_copy1.u_input0.g_slot[1].u_slot.data, 66'h1 << 40, 1)
+      2: `XBAR_UPSET(u_upset.u_copy1.u_input0.g_slot[2].u_slot.data, 66'h1 << 40, 1)
+      3: `XBAR_UPSET(u_upset.u_copy1.u_input0.g_slot[3].u_slot.data, 66'h1 << 40, 1)
+      default: `XBAR_UPSET(u_upset.u_copy1.u_input0.g_slot[4].u_slot.data, 66'h1 << 40, 1)
     endcase
     wait_core(10);
-    if (upset_slot[1][0][slot] === reference_slot[0][0][slot])
-      fail("the upset slot does not differ");
+    if (upset_slot[1][0][slot] !== (reference_slot[0][0][slot] ^ (66'h1 << 40)))
+      fail("the upset slot does not hold the flipped bit");
 
     // step the scrub until the walker reaches the slot
     steps = 0;
@@ -843,13 +826,15 @@ module xbar_upset_tb;
     slot_exempt[0][slot] = 1;
     check_output_copies = 0;
     case (slot)
-      0: `XBAR_SLOT_UPSET(u_copy1, 0, 0, 66'h1 << 40, 1)
-      1: `XBAR_SLOT_UPSET(u_copy1, 0, 1, 66'h1 << 40, 1)
-      2: `XBAR_SLOT_UPSET(u_copy1, 0, 2, 66'h1 << 40, 1)
-      3: `XBAR_SLOT_UPSET(u_copy1, 0, 3, 66'h1 << 40, 1)
-      default: `XBAR_SLOT_UPSET(u_copy1, 0, 4, 66'h1 << 40, 1)
+      0: `XBAR_UPSET(u_upset.u_copy1.u_input0.g_slot[0].u_slot.data, 66'h1 << 40, 1)
+      1: `XBAR_UPSET(u_upset.u_copy1.u_input0.g_slot[1].u_slot.data, 66'h1 << 40, 1)
+      2: `XBAR_UPSET(u_upset.u_copy1.u_input0.g_slot[2].u_slot.data, 66'h1 << 40, 1)
+      3: `XBAR_UPSET(u_upset.u_copy1.u_input0.g_slot[3].u_slot.data, 66'h1 << 40, 1)
+      default: `XBAR_UPSET(u_upset.u_copy1.u_input0.g_slot[4].u_slot.data, 66'h1 << 40, 1)
     endcase
     wait_core(30);
+    if (upset_slot[1][0][slot] !== (reference_slot[0][0][slot] ^ (66'h1 << 40)))
+      fail("the upset slot does not hold the flipped bit");
     receiver_stall[3] = 0;
     while (occupancy[0][slot] !== 1'b0)
       wait_core(1);
@@ -881,11 +866,11 @@ module xbar_upset_tb;
     slot_exempt[2][slot] = 1;
     check_output_copies = 0;
     case (slot)
-      0: `XBAR_SLOT_UPSET(u_copy1, 2, 0, 66'h8, 1)
-      1: `XBAR_SLOT_UPSET(u_copy1, 2, 1, 66'h8, 1)
-      2: `XBAR_SLOT_UPSET(u_copy1, 2, 2, 66'h8, 1)
-      3: `XBAR_SLOT_UPSET(u_copy1, 2, 3, 66'h8, 1)
-      default: `XBAR_SLOT_UPSET(u_copy1, 2, 4, 66'h8, 1)
+      0: `XBAR_UPSET(u_upset.u_copy1.u_input2.g_slot[0].u_slot.data, 66'h8, 1)
+      1: `XBAR_UPSET(u_upset.u_copy1.u_input2.g_slot[1].u_slot.data, 66'h8, 1)
+      2: `XBAR_UPSET(u_upset.u_copy1.u_input2.g_slot[2].u_slot.data, 66'h8, 1)
+      3: `XBAR_UPSET(u_upset.u_copy1.u_input2.g_slot[3].u_slot.data, 66'h8, 1)
+      default: `XBAR_UPSET(u_upset.u_copy1.u_input2.g_slot[4].u_slot.data, 66'h8, 1)
     endcase
     wait_core(2);
     if (u_upset.u_copy1.u_input2.control[DEST_WIDTH-1:0] !== 4'd12)
