@@ -25,11 +25,11 @@ upset-lists:
 # Run every case in the list. A case passes only if the simulator exits 0 and
 # the bench printed its pass line.
 upset: upset-lists
-	@passed=0; failed=0; started=$${EPOCHREALTIME/./}; \
+	@passed=0; failed=0; started=$$(date +%s%3N); \
 	while read -r name level; do \
 	  case "$$name" in ''|'#'*) continue ;; esac; \
 	  case "$$level" in tile) top=$(UPSET_TOP_tile) ;; top) top=$(UPSET_TOP_top) ;; *) top= ;; esac; \
-	  log=$(UPSET_BUILD)/$$name.log; case_start=$${EPOCHREALTIME/./}; \
+	  log=$(UPSET_BUILD)/$$name.log; case_start=$$(date +%s%3N); \
 	  if [ -z "$$top" ]; then \
 	    echo "unknown level '$$level'" > $$log; status=1; \
 	  else \
@@ -40,10 +40,10 @@ upset: upset-lists
 	  else \
 	    failed=$$((failed + 1)); verdict=FAIL; \
 	  fi; \
-	  printf 'upset: %-4s %-24s %-4s %6d ms\n' $$verdict $$name $$level $$(( ($${EPOCHREALTIME/./} - case_start) / 1000 )); \
+	  printf 'upset: %-4s %-24s %-4s %6d ms\n' $$verdict $$name $$level $$(( $$(date +%s%3N) - case_start )); \
 	  if [ $$verdict = FAIL ]; then grep -m 5 -E "BENCH FAIL|error" $$log | sed 's/^/    /'; fi; \
 	done < $(UPSET_CASES); \
-	echo "upset: $$(( ($${EPOCHREALTIME/./} - started) / 1000 )) ms in all, logs in $(UPSET_BUILD)"; \
+	echo "upset: $$(( $$(date +%s%3N) - started )) ms in all, logs in $(UPSET_BUILD)"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
