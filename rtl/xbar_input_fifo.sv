@@ -21,6 +21,7 @@ module xbar_input_fifo
   input  logic [CONTROL_WIDTH-1:0]    peer2_control,
   output logic [CONTROL_WIDTH-1:0]    voted_control,
   input  logic [FIFO_DEPTH-1:0]       scrub_select,
+  input  logic                        scrub_act,
   output logic [FLIT_WIDTH-1:0]       scrub_data,
   input  logic [FLIT_WIDTH-1:0]       peer1_scrub_data,
   input  logic [FLIT_WIDTH-1:0]       peer2_scrub_data,
@@ -73,9 +74,9 @@ module xbar_input_fifo
 
   // Every slot of a FIFO sees the same write data, and only the clock gates
   // choose the slot. The data is zero in reset, when every gate opens.
-  assign scrub_write = |scrub_select;
+  assign scrub_write = scrub_act & |scrub_select;
   assign write_data = ({FLIT_WIDTH{push}} & rx_flit) | ({FLIT_WIDTH{scrub_write}} & scrub_vote);
-  assign slot_enable = {FIFO_DEPTH{reset}} | ({FIFO_DEPTH{push}} & voted_write_pointer) | scrub_select;
+  assign slot_enable = {FIFO_DEPTH{reset}} | ({FIFO_DEPTH{push}} & voted_write_pointer) | ({FIFO_DEPTH{scrub_act}} & scrub_select);
 
   for (genvar s = 0; s < FIFO_DEPTH; s++) begin : g_slot
     xbar_fifo_slot u_slot (
@@ -123,7 +124,8 @@ module xbar_input_fifo
   );
 
   // An empty FIFO still shows a stale slot at its read pointer, so its
-  // control bits count only while a flit waits there.
-  assign disagree = (nonempty & control_differs) | scrub_differs;
+  // control bits count only while a flit waits there. The scrub slot is read
+  // while a step waits for a cycle without a flit, and counts only when written.
+  assign disagree = (nonempty & control_differs) | (scrub_write & scrub_differs);
 
 endmodule

@@ -10,7 +10,8 @@ module xbar_scrub_walker
   input  logic [FIFO_DEPTH-1:0]        occupied,
   output logic [SCRUB_STATE_WIDTH-1:0] state,
   input  logic [SCRUB_STATE_WIDTH-1:0] voted,
-  output logic [FIFO_DEPTH-1:0]        select
+  output logic [FIFO_DEPTH-1:0]        select,
+  output logic                         act
 );
 
   localparam logic [FIFO_DEPTH-1:0] FIRST_SLOT = FIFO_DEPTH'(1);
@@ -21,7 +22,7 @@ module xbar_scrub_walker
   logic                  voted_pending;
   logic [FIFO_DEPTH-1:0] pointer_next;
   logic                  pending_next;
-  logic                  active;
+  logic                  ready;
   logic [FIFO_DEPTH-1:0] candidate;
   logic                  passed_empty;
   logic                  found;
@@ -29,8 +30,10 @@ module xbar_scrub_walker
   assign state = {pending, pointer};
   assign {voted_pending, voted_pointer} = voted;
 
-  // step only in a cycle without an incoming flit
-  assign active = voted_pending & ~rx_valid & ~reset;
+  // Select the slot from registers alone, and let an incoming flit only
+  // hold back the write, so that rx_valid stays off the read path.
+  assign ready = voted_pending & ~reset;
+  assign act = ready & ~rx_valid;
 
   // find the first occupied slot at or after the pointer
   always_comb begin
@@ -48,11 +51,11 @@ module xbar_scrub_walker
   end
 
   assign found = |candidate;
-  assign select = {FIFO_DEPTH{active}} & candidate;
+  assign select = {FIFO_DEPTH{ready}} & candidate;
 
   // move past the scrubbed slot, and end the step either way
-  assign pointer_next = reset ? FIRST_SLOT : (active & found) ? {candidate[FIFO_DEPTH-2:0], candidate[FIFO_DEPTH-1]} : voted_pointer;
-  assign pending_next = ~reset & (scrub_step | (voted_pending & ~active));
+  assign pointer_next = reset ? FIRST_SLOT : (act & found) ? {candidate[FIFO_DEPTH-2:0], candidate[FIFO_DEPTH-1]} : voted_pointer;
+  assign pending_next = ~reset & (scrub_step | (voted_pending & ~act));
 
   always_ff @(posedge clk) begin
     pointer <= pointer_next;

@@ -49,6 +49,7 @@ module xbar_switch
   logic [PORTS-1:0][FLIT_WIDTH-1:0]         oldest;
   logic [PORTS-1:0][CONTROL_WIDTH-1:0]      voted_control;
   logic [PORTS-1:0][FIFO_DEPTH-1:0]         scrub_select;
+  logic [PORTS-1:0]                         scrub_act;
   logic [PORTS-1:0]                         fifo_disagree;
   logic [PORTS-1:0]                         head;
   logic [PORTS-1:0]                         tail;
@@ -102,6 +103,7 @@ module xbar_switch
     .peer2_control    (peer2_control[0]),
     .voted_control    (voted_control[0]),
     .scrub_select     (scrub_select[0]),
+    .scrub_act        (scrub_act[0]),
     .scrub_data       (scrub_data[0]),
     .peer1_scrub_data (peer1_scrub_data[0]),
     .peer2_scrub_data (peer2_scrub_data[0]),
@@ -127,6 +129,7 @@ module xbar_switch
     .peer2_control    (peer2_control[1]),
     .voted_control    (voted_control[1]),
     .scrub_select     (scrub_select[1]),
+    .scrub_act        (scrub_act[1]),
     .scrub_data       (scrub_data[1]),
     .peer1_scrub_data (peer1_scrub_data[1]),
     .peer2_scrub_data (peer2_scrub_data[1]),
@@ -152,6 +155,7 @@ module xbar_switch
     .peer2_control    (peer2_control[2]),
     .voted_control    (voted_control[2]),
     .scrub_select     (scrub_select[2]),
+    .scrub_act        (scrub_act[2]),
     .scrub_data       (scrub_data[2]),
     .peer1_scrub_data (peer1_scrub_data[2]),
     .peer2_scrub_data (peer2_scrub_data[2]),
@@ -177,6 +181,7 @@ module xbar_switch
     .peer2_control    (peer2_control[3]),
     .voted_control    (voted_control[3]),
     .scrub_select     (scrub_select[3]),
+    .scrub_act        (scrub_act[3]),
     .scrub_data       (scrub_data[3]),
     .peer1_scrub_data (peer1_scrub_data[3]),
     .peer2_scrub_data (peer2_scrub_data[3]),
@@ -192,7 +197,8 @@ module xbar_switch
     .occupied   (occupancy[0]),
     .state      (scrub_state[0]),
     .voted      (scrub_voted[0]),
-    .select     (scrub_select[0])
+    .select     (scrub_select[0]),
+    .act        (scrub_act[0])
   );
 
   xbar_scrub_walker u_scrub1 (
@@ -203,7 +209,8 @@ module xbar_switch
     .occupied   (occupancy[1]),
     .state      (scrub_state[1]),
     .voted      (scrub_voted[1]),
-    .select     (scrub_select[1])
+    .select     (scrub_select[1]),
+    .act        (scrub_act[1])
   );
 
   xbar_scrub_walker u_scrub2 (
@@ -214,7 +221,8 @@ module xbar_switch
     .occupied   (occupancy[2]),
     .state      (scrub_state[2]),
     .voted      (scrub_voted[2]),
-    .select     (scrub_select[2])
+    .select     (scrub_select[2]),
+    .act        (scrub_act[2])
   );
 
   xbar_scrub_walker u_scrub3 (
@@ -225,7 +233,8 @@ module xbar_switch
     .occupied   (occupancy[3]),
     .state      (scrub_state[3]),
     .voted      (scrub_voted[3]),
-    .select     (scrub_select[3])
+    .select     (scrub_select[3]),
+    .act        (scrub_act[3])
   );
 
   // initial credits
