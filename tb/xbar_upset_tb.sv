@@ -729,6 +729,9 @@ module xbar_upset_tb;
     fork
       ring_read(8'h05, reference_data, upset_data);
       begin
+        while (u_upset.u_ring_core.u_copy0.voted_checked !== 1'b1)
+          wait_core(1);
+        `XBAR_UPSET(u_upset.u_ring_core.u_copy0.checked, 1'b1, 0)
         while (u_upset.u_ring_core.u_copy0.voted_ack !== 1'b1)
           wait_core(1);
         `XBAR_UPSET(u_upset.u_ring_core.u_copy1.ack, 1'b1, 1)
