@@ -25,8 +25,10 @@ read_lef -library $::env(SYNTH_TILE_LEF)
 flow_source $platform/setRC.tcl
 
 # Bar the platform's fractional cells, the scan flops and clock gates (swapped
-# in later), and every flop or latch without a scan twin
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+# in later), and every flop or latch without a scan twin. Bar the full adder
+# too: a ripple of nine of its carries took 600 ps at SS in the scrub
+# sequencer after placement, where gates meet the clock.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* FAx1*}
 
 # Keep the three copies of every stage and synchronizer apart and in their own polarity
 set_register_policy keep
