@@ -46,10 +46,11 @@ endif
 # by hash alone, so that no rule of the top ever rebuilds them.
 TOP_TILE_BUILT := $(filter $(TOP_BUILD)/%,$(TOP_TILE_LEF) $(TOP_TILE_LIB))
 
-# Flops stay LVT, as synthesis maps them, and keep a scan twin. The platform
-# overwrites this list unless it is given on make's command line. The top is
-# timed at SS alone, whatever corners another level's settings export.
-TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* \
+# Flops stay LVT, as synthesis maps them, and keep a scan twin, and the full
+# adder stays out as in synthesis. The platform overwrites this list unless it
+# is given on make's command line. The top is timed at SS alone, whatever
+# corners another level's settings export.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* FAx1* \
   DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

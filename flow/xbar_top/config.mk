@@ -25,6 +25,7 @@ export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/footprint.tcl
 # Rows stop half a channel from each tile, so no row lies in a channel
 export MACRO_ROWS_HALO_X = 4.5
 export MACRO_ROWS_HALO_Y = 0.54
+export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/steps.tcl
 
 # Power grid up to M9 and the bumps' feed points
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
