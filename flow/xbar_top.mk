@@ -1,7 +1,7 @@
 # Spine top: synthesis through global placement, checks and picture
 
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-include $(TOP_ROOT)/tools/tools.mk
+-include $(TOP_ROOT)/tools/tools.mk
 include $(TOP_ROOT)/tools/xbar_top.mk
 
 TOP_BUILD := $(TOP_ROOT)/build/xbar_top
