@@ -363,6 +363,10 @@ Ring frames
      - data
      - write data, or read data on return
 
+An idle frame has status 0, the parity bit set and every other bit zero. Its
+parity is therefore wrong on purpose, so that an upset of its status bits can
+never pass as an answer to a read of node 0, address 0.
+
 The ring runs from the master through tiles 0 to 7 and back to the master. A
 tile registers ``ring_in`` and ``ring_out`` at its pins, so a frame that is not
 for the tile passes it in two ring cycles, unchanged.
@@ -447,9 +451,10 @@ until a marker frame (request, node 15, address 0xFF) has returned round the
 ring. A request to node 9 to 15 ends with an error in the next ring cycle and
 sends no frame. A request to nodes 0 to 7 sends a frame. The master accepts a
 returning frame as the answer only if its status is done or error and its
-node, address and write bit equal the outstanding request's. Other frames are
-dropped. An answer with status error, or with wrong parity, ends with
-``host_rsp_err``. A request that has no answer after 1024 ring cycles ends with
+node, address and write bit equal the outstanding request's, and its parity
+is right. Other frames are dropped. An answer with status error ends with
+``host_rsp_err``. An answer whose parity was damaged on the way is dropped, and
+its request ends by the timeout. A request that has no answer after 1024 ring cycles ends with
 an error, and so does a marker, which is then sent again.
 
 Scrub and mismatch counters

@@ -35,6 +35,10 @@ package xbar_pkg;
   localparam logic [1:0] STATUS_DONE = 2'd2;
   localparam logic [1:0] STATUS_ERROR = 2'd3;
 
+  // An idle frame carries odd parity, so that an upset of its status bits
+  // can never pass as a valid answer to node 0, address 0.
+  localparam logic [FRAME_WIDTH-1:0] FRAME_IDLE = {STATUS_IDLE, 1'b0, 1'b1, 44'd0};
+
   // node numbers
   localparam logic [3:0] NODE_TOP = 4'd8;
   localparam logic [3:0] NODE_MARKER = 4'd15;

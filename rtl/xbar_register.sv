@@ -1,7 +1,8 @@
 // Register with synchronous reset
 
 module xbar_register #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -11,7 +12,7 @@ module xbar_register #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      q <= '0;
+      q <= RESET_VALUE;
     end else begin
       q <= d;
     end

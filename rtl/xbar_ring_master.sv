@@ -115,7 +115,7 @@ module xbar_ring_master
   assign in_addr = frame_in[FRAME_ADDR_HI:FRAME_ADDR_LO];
   assign in_data = frame_in[FRAME_DATA_HI:FRAME_DATA_LO];
   assign in_parity_bad = ^frame_in[FRAME_WRITE:0];
-  assign answer = ((in_status == STATUS_DONE) | (in_status == STATUS_ERROR)) & (in_node == held_node) & (in_addr == local_addr) & (in_write == local_write);
+  assign answer = ~in_parity_bad & ((in_status == STATUS_DONE) | (in_status == STATUS_ERROR)) & (in_node == held_node) & (in_addr == local_addr) & (in_write == local_write);
   assign marker_back = (in_status == STATUS_REQUEST) & (in_node == NODE_MARKER) & (in_addr == ADDR_MARKER);
   assign timer_end = timer == TIMER_LAST;
 
@@ -165,7 +165,7 @@ module xbar_ring_master
       STATE_RING: begin
         if (answer) begin
           respond = 1'b1;
-          respond_err = (in_status == STATUS_ERROR) | in_parity_bad;
+          respond_err = in_status == STATUS_ERROR;
           respond_data = in_data;
           state_next = STATE_IDLE;
         end else if (timer_end) begin
@@ -195,7 +195,7 @@ module xbar_ring_master
   end
 
   // choose the outgoing frame
-  assign frame_out_next = send_request ? request_frame : (send_marker ? marker_frame : '0);
+  assign frame_out_next = send_request ? request_frame : (send_marker ? marker_frame : FRAME_IDLE);
 
   // Take the next request only after the response cycle, so a request is
   // never taken while the previous one is still being answered.
@@ -208,8 +208,8 @@ module xbar_ring_master
       timer <= 10'd0;
       host_req_ready <= 1'b0;
       local_request <= 1'b0;
-      ring_out <= '0;
-      frame_in <= '0;
+      ring_out <= FRAME_IDLE;
+      frame_in <= FRAME_IDLE;
     end else begin
       state <= state_next;
       timer <= timer_next;

@@ -57,7 +57,7 @@ module xbar_ring_node
   // register the frame at the pins
   always_ff @(posedge clk) begin
     if (reset) begin
-      in_frame <= '0;
+      in_frame <= FRAME_IDLE;
     end else begin
       in_frame <= ring_in;
     end
@@ -109,7 +109,7 @@ module xbar_ring_node
     if (refuse) begin
       out_next = {STATUS_ERROR, in_frame[REQUEST_WIDTH-1:0]};
     end else if (take) begin
-      out_next = '0;
+      out_next = FRAME_IDLE;
     end else if (emit) begin
       out_next = answer;
     end else begin
@@ -119,7 +119,8 @@ module xbar_ring_node
 
   // register the frame three times and vote it at the pins
   xbar_register #(
-    .WIDTH (FRAME_WIDTH)
+    .WIDTH       (FRAME_WIDTH),
+    .RESET_VALUE (FRAME_IDLE)
   ) u_out0 (
     .clk   (clk),
     .reset (reset),
@@ -128,7 +129,8 @@ module xbar_ring_node
   );
 
   xbar_register #(
-    .WIDTH (FRAME_WIDTH)
+    .WIDTH       (FRAME_WIDTH),
+    .RESET_VALUE (FRAME_IDLE)
   ) u_out1 (
     .clk   (clk),
     .reset (reset),
@@ -137,7 +139,8 @@ module xbar_ring_node
   );
 
   xbar_register #(
-    .WIDTH (FRAME_WIDTH)
+    .WIDTH       (FRAME_WIDTH),
+    .RESET_VALUE (FRAME_IDLE)
   ) u_out2 (
     .clk   (clk),
     .reset (reset),

@@ -228,7 +228,7 @@ module xbar_upset_top_tb;
     logic [FRAME_WIDTH-1:0] frame;
     frame = u_upset.ring_link[TILES];
     if (watching && frame[FRAME_STATUS_HI:FRAME_STATUS_LO] !== STATUS_IDLE) begin
-      if (frame[FRAME_WRITE:0] === '0 && spurious_seen < 0) begin
+      if (frame[FRAME_WRITE:0] === FRAME_IDLE[FRAME_WRITE:0] && spurious_seen < 0) begin
         spurious_seen = ring_cycle;
         note($sformatf("the upset frame reaches the master: %h", frame));
       end else if (frame[FRAME_STATUS_HI:FRAME_STATUS_LO] === STATUS_DONE &&
@@ -313,7 +313,7 @@ module xbar_upset_top_tb;
   begin \
     while (u_upset.HOLDER_NAME.u_ring_node.request !== 1'b1) \
       wait_ring(1); \
-    while (u_upset.TILE_NAME.u_ring_node.in_frame !== '0) \
+    while (u_upset.TILE_NAME.u_ring_node.in_frame !== FRAME_IDLE) \
       wait_ring(1); \
     u_upset.TILE_NAME.u_ring_node.in_frame = u_upset.TILE_NAME.u_ring_node.in_frame ^ {STATUS, 46'd0}; \
     watching = 1; \
