@@ -2,7 +2,8 @@ Spine top: first global placement
 =================================
 
 The top was placed through global placement around eight fixed tiles
-(``make top-check``), at SS with the functional constraints. The tile had no
+(``make top-check``), at SS with the functional constraints, on the RTL of
+commit 68d9246. The tile had no
 views yet. Its LEF was an abstract of the tile's floorplan database, and its
 timing a provisional Liberty model from the port list, in which link and
 scrub pins keep the tile's own 360 ps budgets and ring and scan outputs get
@@ -64,14 +65,14 @@ its way to tiles 2 and 5.
 Placement and timing
 --------------------
 
-The check step counts 20,492 of the top's own cells (3,869 um2), of which
+The check step counts 20,534 of the top's own cells (3,872 um2), of which
 2,291 are port buffers, and 2,672 taps and end caps. All flops are LVT. Global
-placement ended at an overflow of 0.097. Timing at SS on placement estimates,
+placement ended at an overflow of 0.096. Timing at SS on placement estimates,
 ideal clocks::
 
-  worst slack max -45.2
-  tns max -108.0
-  worst slack min 38.8
+  worst slack max -48.2
+  tns max -89.8
+  worst slack min 39.1
 
 Every failing path is a scan output in the functional mode, from a chain end
 in a far tile to its pin at the west end, where the plan puts the test pins:
@@ -84,13 +85,13 @@ in a far tile to its pin at the west end, where the plan puts the test pins:
      - Slack (ps)
    * - ``u_tile3`` (chain end)
      - ``scan_out[7]``
-     - -45.2
-   * - ``u_tile4``
-     - ``scan_out[8]``
-     - -32.5
+     - -48.2
    * - ``u_tile3``
      - ``scan_out[6]``
-     - -30.3
+     - -21.5
+   * - ``u_tile4``
+     - ``scan_out[8]``
+     - -20.0
 
 Such a path crosses 450 um against the 522 ps left by the 360 ps output delay
 of every functional port, less the 120 ps assumed for the tile's chain end.
@@ -102,21 +103,22 @@ The top's own paths meet timing:
    * - Paths
      - Worst slack (ps)
    * - Top registers to scrub sequencer
-     - 26.4
+     - 37.2
    * - Agent credit outputs (549 ps output delay)
-     - 92.5
+     - 99.1
    * - Agent flit outputs
-     - 146.7
+     - 129.7
    * - Stage voters to tile inputs
-     - 137.1
+     - 137.0
    * - Tile outputs to stage registers
-     - 184.3
+     - 189.2
    * - Voted scrub steps to tiles
-     - 181.8
+     - 181.7
    * - Reset pins to the tiles (set_max_delay 909 ps)
-     - 112.6
+     - 166.9
 
-In the shift mode the worst slack is 112.6 ps, on the reset bound.
+In the shift mode the worst slack was 112.6 ps, on the reset bound, in the
+run before.
 
 The same flow on the provisional LEF (135 x 54 um at R0 and R180), before the
 step registers were fixed and the full adder barred, gave:
@@ -139,9 +141,9 @@ step registers were fixed and the full adder barred, gave:
    * - Abstract of the tile's floorplan
      - 601.2 x 147.4
      - MX, MY
-     - -45.2
-     - -108.0
-     - 38.8
+     - -48.2
+     - -89.8
+     - 39.1
 
 Checks
 ------

@@ -41,32 +41,34 @@ one inverter per bit, which is what the plan counted for a voted bit.
      - 3,346
    * - 4
      - flattened, full adder barred
-     - 18,006
-     - 3,636
+     - 18,022
+     - 3,649
      - 3,345
 
 Run 3 left a ripple of nine full adder carries in the scrub sequencer, which
 its estimate passed and which missed the clock by 40 ps in one placement
 (``u_scrub_sequencer.u_copy0.state[7]`` to ``state[18]``, 906.9 ps against
 866.9 ps required). Barring the full adder cell built that sum from gates for
-101 more cells, and the path met timing after placement. Run 4 is the flow's
-setting.
+about 100 more cells, and the path met timing after placement. Run 4 is the
+flow's setting, on the RTL of commit 68d9246, whose scrub and handshake changes
+account for the rest of the difference.
 
-Of its 18,006 cells, 10,247 are registers (9,792 in the 48 stages, the rest in
+Of its 18,022 cells, 10,247 are registers (9,792 in the 48 stages, the rest in
 the ring master, the sequencer, the top registers and the synchronizers). That
 is close to the plan's estimate of about 17,000 and well under the ceiling of
 28,000. Global placement adds 2,291 port buffers (see the placement record),
 and the clock tree and hold repair will add more. The synthesis report, in
 which the tiles count as 8 cells and 58,320 um2::
 
-  cells 18014
+  cells 18030
   registers 10247
-  area 61990.471
-  worst slack 12.2745
+  area 61991.025
+  worst slack 48.3768
 
 Its estimate with wires, clock tree and port buffers misses the 909 ps clock
-by 6 ps, on the path from a stage's credit copy to ``ag11_rx_credit``, which
-has the 549 ps output delay. Placement met that path with 92 ps to spare.
+by 5 ps, on the path from a stage's credit copy to ``ag14_rx_credit``, which
+has the 549 ps output delay. Placement met the credit outputs with 99 ps to
+spare.
 
 Not checked here: equivalence of the netlist with the RTL, and any path inside
 a tile.
