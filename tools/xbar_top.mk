@@ -1,5 +1,10 @@
 # Spine top tool commands
 
+# The shared tool variables, where tools.mk has not set them
+TOOLS_DIR ?= $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+GATESYN ?= gatesyn
+LAYOUT_TOOL ?= $(shell command -v laypnr)
+
 # Synthesis of the top with the tile as a macro; the script reads SYNTH_TOP,
 # SYNTH_SOURCES, SYNTH_SDC, SYNTH_OUT, SYNTH_TILE_LIB and SYNTH_TILE_LEF
 SYNTHESIZE_TOP = $(GATESYN) $(TOOLS_DIR)/xbar_top_synth.tcl
