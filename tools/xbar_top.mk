@@ -1,7 +1,9 @@
 # Spine top tool commands
 
 # The shared tool variables, where tools.mk has not set them
-TOOLS_DIR ?= $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+ifndef TOOLS_DIR
+TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+endif
 GATESYN ?= gatesyn
 LAYOUT_TOOL ?= $(shell command -v laypnr)
 
