@@ -8,14 +8,17 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Place the M8 and M9 straps so that a strap of each rail runs through the
-# centre of its bumps. A pitch of 2/15 of the bump pitch puts the straps of a
-# rail at the centre of every bump of that rail along a row or column, with
-# one more on each side under the 16 um pad. Each rail's mesh is then
-# 0.4 ohm/sq times pitch over width, 1.7 ohm/sq, under the 2.4 ohm/sq limit.
+# Line the M8 and M9 straps up with the bumps. At a pitch of 2/15 of the bump
+# pitch for each rail, every pad of a rail covers either one of its straps at
+# the centre and one each side, or two straps a half pitch off the centre, in
+# each direction. Each rail's mesh is then 0.4 ohm/sq times pitch over width,
+# 1.7 ohm/sq, under the 2.4 ohm/sq limit. The first bump is a VDD bump.
 set plan [::xbar_top::geometry]
 lassign [dict get $plan core] core_x0 core_y0 core_x1 core_y1
 lassign [lindex [::xbar_top::bumps] 0] first_net first_x first_y
+if {$first_net ne "VDD"} {
+  error "xbar_top: the first bump is not a VDD bump"
+}
 set pitch [expr {2.0 * $::xbar_top::bump_pitch / 15}]
 set mesh_width 1.6
 set strap_width 0.544
