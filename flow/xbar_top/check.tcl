@@ -164,6 +164,35 @@ if {$unplaced} {
   lappend failures "$unplaced cells are not placed"
 }
 
+# Corresponding registers of the three copies lie at least 3 um apart
+set copy_pattern {(copy|sync)([0-2])(?=[_./\\\[]|$)}
+set closest 1e9
+set pairs 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} continue
+  set name [$inst getName]
+  if {![regexp $copy_pattern $name -> kind copy]} continue
+  set box [$inst getBBox]
+  foreach other_copy {0 1 2} {
+    if {$other_copy <= $copy} continue
+    set other [$block findInst [regsub $copy_pattern $name "$kind$other_copy"]]
+    if {$other eq "NULL"} {
+      lappend failures "register $name has no copy $other_copy"
+      continue
+    }
+    set other_box [$other getBBox]
+    set dx [expr {max(0, [$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax])}]
+    set dy [expr {max(0, [$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax])}]
+    set gap [::xbar_top::microns [expr {sqrt($dx * $dx + $dy * $dy)}]]
+    set closest [expr {min($closest, $gap)}]
+    incr pairs
+  }
+}
+puts [format "Copies: %d register pairs, closest %.2f um apart" $pairs $closest]
+if {!$pairs || $closest < 3.0} {
+  lappend failures [format "corresponding registers of two copies lie %.2f um apart" $closest]
+}
+
 # Count the top's own cells and their area, taps aside
 set cells 0
 set taps 0
