@@ -151,13 +151,16 @@ Checks
 The check step stops on a constraint query with an unknown name, an endpoint
 or port without constraint (unless a set_max_delay bounds it, as for the
 asynchronous resets), a tile off its planned place, orientation or status, an
-overlap, an unplaced cell, a supply pin off its net or a broken grid. Each
-was seen to fail on a bad input made for it::
+overlap, an unplaced cell, a supply pin off its net, a broken grid, or two
+corresponding registers of different copies closer than 3 um. The 10,056
+pairs of copies lie at least 3.24 um apart. Each check was seen to fail on a
+bad input made for it::
 
   FAILED: constraints: ... get_ports rst_rinq_n matches nothing
   FAILED: constraints: ag00_rx_credit is not constrained (see .../3_6_check_setup.rpt)
   FAILED: 1 supply pins unconnected
   FAILED: tile u_tile5 is at (308.084, 82.35) R180 FIRM, planned (307.584, 82.35000000000001) R180
+  FAILED: corresponding registers of two copies lie 0.12 um apart
 
 It also caught the first fixed step registers, which sat on the wrong rails,
 with a failed power grid check of VDD and VSS.
