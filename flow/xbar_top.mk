@@ -9,7 +9,6 @@ TOP_KEYS := $(TOP_BUILD)/keys
 TOP_SYNTH := $(TOP_BUILD)/synth
 TOP_CONFIG := $(TOP_ROOT)/flow/xbar_top/config.mk
 TOP_SDC := $(TOP_ROOT)/constraints/xbar_top_func.sdc
-TOP_SHIFT_SDC := $(TOP_ROOT)/constraints/xbar_top_shift.sdc
 TOP_WORK := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_WORK)/results/asap7/xbar_top/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/xbar_top/base
