@@ -21,7 +21,7 @@ TOP_SOURCES := $(addprefix $(TOP_ROOT)/rtl/,xbar_pkg.sv xbar_voter.sv xbar_sync2
   xbar_top_scrub_copy.sv xbar_scrub_sequencer.sv xbar_top_reset_sync.sv xbar_top.sv)
 TOP_HOOKS := $(TOP_ROOT)/flow/xbar_top
 TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_HOOKS)/,plan.tcl floorplan.tcl footprint.tcl tiles.tcl pins.tcl \
-  spine.tcl steps.tcl pdn.tcl bumps.tcl)
+  spine.tcl steps.tcl pdn.tcl bumps.tcl layer_rc.tcl)
 TOP_POWER_SOURCES := $(TOP_HOOKS)/power_sources.toml
 
 # The tile's own views once they exist. Before that, an abstract of the

@@ -45,7 +45,7 @@ foreach query $queries {
   rename $query {}
   rename ::xbar_top::loose_$query $query
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 # Constraints cover every endpoint and clock pin. The reset pins are

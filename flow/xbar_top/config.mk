@@ -30,6 +30,7 @@ export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/steps.tcl
 # Power grid up to M9 and the bumps' feed points
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
