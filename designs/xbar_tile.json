@@ -51,6 +51,7 @@
     "top": "xbar_tile_tb",
     "files": [
       "tb/xbar_ref_model.sv",
+      "tb/xbar_tb_link.sv",
       "tb/xbar_tile_tb.sv"
     ],
     "inc": [],
@@ -58,7 +59,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=contention",
+      "+test=route_change",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reset_pulse",
+      "+test=ring_access",
+      "+test=parity_error",
+      "+test=headless",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -59,6 +59,7 @@
     "top": "xbar_top_tb",
     "files": [
       "tb/xbar_ref_model.sv",
+      "tb/xbar_tb_link.sv",
       "tb/xbar_top_tb.sv"
     ],
     "inc": [],
@@ -66,7 +67,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=contention",
+      "+test=route_change",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reset_pulse",
+      "+test=host_access",
+      "+test=memory_agent",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
