@@ -130,7 +130,9 @@ local agents and port 3 faces the east neighbor.
      - in
      - 1
      - static
-     - Clocks the ring domain from ``clk_core`` for scan.
+     - Clocks the ring domain from ``clk_core`` for scan. The ring then runs
+       on ``clk_core`` as it would on ``clk_ring``, and ``clk_ring`` is not
+       used.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8
@@ -375,8 +377,11 @@ A tile takes a request frame whose node equals ``tile_id``. If its parity is
 wrong, the tile does not act and forwards it at once with status error. Else
 the tile holds the frame, sends idle frames in its place, makes the access in
 the core domain and then forwards it with status done, or error if the access
-failed. A read returns its data in the data field. The tile recomputes the
-parity of every frame it forwards with status done.
+failed. A read returns its data in the data field, and a write returns its
+frame with the data field unchanged. The tile recomputes the parity of every
+frame it forwards with status done. The answer leaves in the first idle slot
+of the incoming ring. A second request for a tile that is still holding one is
+forwarded at once with status error, and has no effect.
 
 The core side rechecks the parity of the held request before it acts. An
 access fails, with no effect, when the parity is wrong, the core is in reset,
