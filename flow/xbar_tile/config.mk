@@ -1,0 +1,57 @@
+# Switch tile layout settings
+
+export TILE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TILE_ROOT := $(abspath $(TILE_FLOW_DIR)/../..)
+
+export DESIGN_NAME = xbar_tile
+export DESIGN_NICKNAME = xbar_tile
+export PLATFORM = asap7
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(TILE_ROOT)/build/xbar_tile/synth/xbar_tile.v
+export SDC_FILE = $(TILE_ROOT)/constraints/xbar_tile.sdc
+export TILE_SDC = $(SDC_FILE)
+
+# Libraries: LVT first, RVT allowed, SLVT kept for later repair
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Floorplan: a 2.5 to 1 outline at 52% of the netlist's cell area
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.4
+export CORE_MARGIN = 0
+export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/floorplan.tcl
+
+# Bands from the spine edge inward, heights and widths in um
+export TILE_PIN_STRIP = 4.0
+export TILE_BACK_STRIP = 4.0
+export TILE_COPY_GAP = 3.0
+export TILE_BACK_BOX = 6.0
+export TILE_COPIES = 3
+export TILE_FIFO_INSTANCE = u_input
+
+# Scan
+export TILE_SCAN_CHAINS = 8
+export TILE_SCAN_ENABLE = scan_en
+export TILE_RESET_PORTS = rst_core_n rst_ring_n
+export TILE_SCAN_ENABLE_FANOUT = 32
+export TILE_SCAN_ENABLE_LEAF = BUFx4f_ASAP7_75t_L
+export TILE_SCAN_ENABLE_BRANCH = BUFx12f_ASAP7_75t_L
+
+# Power grid and pins
+export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TILE_FLOW_DIR)/pins.tcl
+export TILE_PIN_LAYER = M5
+export TILE_SPINE_PORTS = rx* tx* scrub_step
+
+# Placement
+export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/regroup.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
