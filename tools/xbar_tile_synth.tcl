@@ -33,7 +33,7 @@ set_design_rules -same_polarity
 # Read the listed sources and take the other modules from the RTL folder
 read_rtl -top $top -library_dir $::env(SYNTH_LIBRARY) {*}$::env(SYNTH_SOURCES)
 
-# Build the switch copy once and keep it, so that no logic is shared between
+# Build the switch copy once and keep it, so that no logic serves two
 # copies, and keep the wrappers of voters, synchronizers and clock cells
 set source [open [lsearch -inline $::env(SYNTH_SOURCES) */$top.sv]]
 regexp {(\w+)\s*(?:#\s*\([^;]*?\)\s*)?u_copy0\s*\(} [read $source] -> copy_module
