@@ -92,33 +92,33 @@ for {set copy 0} {$copy < $copies} {incr copy} {
 # that far apart, while the votes between the copies run a few boxes at most.
 # The other registers share the upper rows, next to the ring pins, sized for
 # their flops at half density.
-set shared {}
+set single {}
 for {set copy 0} {$copy < $copies} {incr copy} { set triplicated($copy) {} }
 foreach cell [all_registers -cells] {
   set inst [sta::sta_to_db_inst $cell]
   set name [$inst getName]
   if {[string match "u_copy*" $name]} continue
-  set where shared
+  set where single
   foreach part [lrange [split $name ./] 0 end-1] {
     if {[regexp {\D([0-9])$} $part -> copy] && $copy < $copies} {
       set where $copy
       break
     }
   }
-  if {$where eq "shared"} {
-    lappend shared $inst
+  if {$where eq "single"} {
+    lappend single $inst
   } else {
     lappend triplicated($where) $inst
   }
 }
-set shared_area [area $shared]
-set shared_rows [expr {max(2, int(ceil($shared_area / 0.5 / $width / $row_height)))}]
+set single_area [area $single]
+set single_rows [expr {max(2, int(ceil($single_area / 0.5 / $width / $row_height)))}]
 set bottom [expr {[$core yMax] - $back_rows * $row_height}]
-set split [expr {[$core yMax] - $shared_rows * $row_height}]
+set split [expr {[$core yMax] - $single_rows * $row_height}]
 
 # Other cells may share the back strip with its registers: the ring logic, the
 # port buffers of the back edge and the clock entry sit there.
-fence back INCLUSIVE [list [list [$core xMin] $split [$core xMax] [$core yMax]]] $shared
+fence back INCLUSIVE [list [list [$core xMin] $split [$core xMax] [$core yMax]]] $single
 set gap [expr {int(ceil($::env(TILE_COPY_GAP) * $micron / $site_width)) * $site_width}]
 set repeats [expr {max(1, int(round(double($width) / ($copies * ($::env(TILE_BACK_BOX) * $micron + $gap)))))}]
 set box_width [snap [expr {($width + $gap) / ($copies * $repeats) - $gap}]]
