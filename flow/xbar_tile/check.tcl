@@ -19,7 +19,7 @@ proc clean_report {file what} {
   set channel [open $file]
   set text [read $channel]
   close $channel
-  if {[regexp -line {^.*(Warning|Error).*$} $text line]} {
+  if {[regexp -nocase -line {^.*(warning|error).*$} $text line]} {
     lappend failures "$what: $line (see $file)"
   }
 }
