@@ -132,20 +132,20 @@ for {set copy 0} {$copy < $setting(TILE_COPIES)} {incr copy} {
   lappend fences $box
 }
 if {[llength $fences] == $setting(TILE_COPIES)} {
-  set strip [um [expr {[lindex $fences 0 1] - [$core yMin]}]]
+  set strip [um [expr {[$core yMax] - [lindex $fences 0 3]}]]
   if {$strip < $setting(TILE_PIN_STRIP)} {
     fail [format "pin strip %.2f um, less than %s um" $strip $setting(TILE_PIN_STRIP)]
   } else {
-    pass [format "pin strip %.2f um below copy 0" $strip]
+    pass [format "pin strip %.2f um above copy 0" $strip]
   }
   for {set copy 1} {$copy < [llength $fences]} {incr copy} {
-    set gap [um [expr {[lindex $fences $copy 1] - [lindex $fences $copy-1 3]}]]
+    set gap [um [expr {[lindex $fences $copy-1 1] - [lindex $fences $copy 3]}]]
     if {$gap < $setting(TILE_COPY_GAP)} {
       fail [format "gap %.2f um between copy fences %d and %d" $gap [expr {$copy - 1}] $copy]
     }
   }
   set back [region_box back]
-  set back_strip [expr {[llength $back] ? [um [expr {[$core yMax] - [lindex [region_box back*] 1]}]] : 0}]
+  set back_strip [expr {[llength $back] ? [um [expr {[lindex [region_box back*] 3] - [$core yMin]}]] : 0}]
   if {$back_strip < $setting(TILE_BACK_STRIP)} {
     fail [format "back strip %.2f um, less than %s um" $back_strip $setting(TILE_BACK_STRIP)]
   } else {
@@ -190,10 +190,10 @@ if {[llength $fences] == $setting(TILE_COPIES)} {
   }
 
   # No clock sink in the pin strip
-  set top [um [lindex $fences 0 1]]
+  set strip_bottom [um [lindex $fences 0 3]]
   set sinks 0
   dict for {inst centre} $registers {
-    if {[lindex $centre 1] < $top} {
+    if {[lindex $centre 1] > $strip_bottom} {
       incr sinks
       if {$sinks <= 5} { puts "    register in the pin strip: [$inst getName]" }
     }
@@ -271,7 +271,7 @@ foreach bterm [$block getBTerms] {
   foreach pattern $spine_patterns {
     if {[string match $pattern $name]} { set spine 1 }
   }
-  set edge [expr {$spine ? [$die yMin] : [$die yMax]}]
+  set edge [expr {$spine ? [$die yMax] : [$die yMin]}]
   if {[$box yMin] > $edge || [$box yMax] < $edge} {
     incr wrong_side
     if {$wrong_side <= 5} { puts "    $name is not on the [expr {$spine ? {spine} : {back}}] edge" }

@@ -11,7 +11,7 @@ set site_width [$site getWidth]
 set rows [expr {([$core yMax] - [$core yMin]) / $row_height}]
 set copies $::env(TILE_COPIES)
 
-# Size the bands in whole rows, from the spine edge (bottom) inward
+# Size the bands in whole rows, from the spine edge inward
 proc band_rows {um} {
   upvar micron micron row_height row_height
   expr {int(ceil($um * $micron / $row_height - 1e-6))}
@@ -29,12 +29,26 @@ if {$copy_rows < 1} {
   utl::error FLW 901 "The core has $rows rows, too few for the tile's bands."
 }
 
+# The bands below are laid out from the core's bottom edge up, and each box
+# is then mirrored about the core's middle row, so that the pin strip lies
+# along the north edge, which faces the spine at R0.
+if {([$core yMax] - [$core yMin]) % $row_height != 0} {
+  utl::error FLW 902 "The core height is not a whole number of rows."
+}
+proc mirror {box} {
+  upvar core core
+  lassign $box x0 y0 x1 y1
+  set sum [expr {[$core yMin] + [$core yMax]}]
+  list $x0 [expr {$sum - $y1}] $x1 [expr {$sum - $y0}]
+}
+
 # Fence each copy in its own band, copy 0 nearest the pins. Each input FIFO
-# takes the quarter of the band's lower rows that lies under its port's pins,
-# sized for its share of the copy's cell area; the copy's other cells take the
-# upper rows across the whole width.
+# takes the quarter of the band's rows nearest the pins that lies under its
+# port's pins, sized for its share of the copy's cell area; the copy's other
+# cells take the rows behind it across the whole width.
 proc fence {name type boxes insts} {
-  upvar block block micron micron
+  upvar block block micron micron core core
+  set boxes [lmap box $boxes { mirror $box }]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType $type
   foreach box $boxes { odb::dbBox_create $region {*}$box }

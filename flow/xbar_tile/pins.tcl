@@ -65,9 +65,10 @@ proc bus {name} {
   return [lmap bit [lsort -integer -index 0 $bits] { lindex $bit 1 }]
 }
 
-# Spine edge: ports 0 to 3 from the west end, scrub_step between ports 1 and 2.
-# Within a port the outputs run west to east and the inputs back, so that a
-# tile at R180 across the spine meets each bit face to face.
+# Spine edge, north at R0: ports 0 to 3 from the west end, scrub_step
+# between ports 1 and 2. Within a port the outputs run west to east and the
+# inputs back, so that a tile at R180 across the spine meets each bit face to
+# face.
 set width [expr {[$die xMax] - [$die xMin]}]
 set quarter [expr {$width / 4.0}]
 set spine {}
@@ -78,19 +79,19 @@ for {set port 0} {$port < 4} {incr port} {
   if {$port == 2} { set x0 [expr {$x0 + $micron}] }
   set ports [concat [bus tx${port}_valid] [bus tx${port}_flit] [bus tx${port}_credit] \
     [bus rx${port}_credit] [lreverse [bus rx${port}_flit]] [bus rx${port}_valid]]
-  spread $ports $x0 $x1 [$die yMin]
+  spread $ports $x0 $x1 [$die yMax]
   lappend spine {*}$ports
 }
 set middle [expr {[$die xMin] + $width / 2}]
-spread [bus scrub_step] [expr {$middle - $micron}] [expr {$middle + $micron}] [$die yMin]
+spread [bus scrub_step] [expr {$middle - $micron}] [expr {$middle + $micron}] [$die yMax]
 lappend spine scrub_step
 
-# Back edge: the ring enters at the west end and leaves at the east end in
-# mirrored bit order, which joins neighbours without crossings at R0 and R180.
-# Clocks enter at the middle, between resets, straps and scan.
+# Back edge, south at R0: the ring enters at the west end and leaves at the
+# east end in mirrored bit order, which joins neighbours without crossings at
+# R0 and R180. Clocks enter at the middle, between resets, straps and scan.
 set ring_width [expr {$width * 0.35}]
-spread [lreverse [bus ring_in]] [$die xMin] [expr {[$die xMin] + $ring_width}] [$die yMax]
-spread [bus ring_out] [expr {[$die xMax] - $ring_width}] [$die xMax] [$die yMax]
+spread [lreverse [bus ring_in]] [$die xMin] [expr {[$die xMin] + $ring_width}] [$die yMin]
+spread [bus ring_out] [expr {[$die xMax] - $ring_width}] [$die xMax] [$die yMin]
 set others {}
 set clocks {}
 foreach bterm [$block getBTerms] {
@@ -105,7 +106,7 @@ foreach bterm [$block getBTerms] {
 set others [lsort -dictionary $others]
 set half [expr {[llength $others] / 2}]
 set back [concat [lrange $others 0 $half-1] [lsort $clocks] [lrange $others $half end]]
-spread $back [expr {[$die xMin] + $ring_width}] [expr {[$die xMax] - $ring_width}] [$die yMax]
+spread $back [expr {[$die xMin] + $ring_width}] [expr {[$die xMax] - $ring_width}] [$die yMin]
 
 # Refuse a port that no rule above placed
 foreach bterm [$block getBTerms] {
