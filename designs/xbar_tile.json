@@ -80,7 +80,7 @@
   "flow": {
     "config": "flow/xbar_tile/config.mk",
     "sdc": [
-      "constraints/xbar_tile.sdc"
+      "constraints/xbar_tile_func.sdc"
     ]
   },
   "goal": {
