@@ -27,8 +27,9 @@ run_step() {
 # function checks of both levels
 function_checks() {
   run_step tile_function signoff run signoff/xbar_tile.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_tile_function
-  run_step top_function signoff run signoff/xbar_top.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_top_function
   run_step upset_bench make --no-print-directory upset
+  run_step xstate make --no-print-directory xstate
+  run_step top_function signoff run signoff/xbar_top.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_top_function
 }
 
 # tile flow through global placement, then proofs and constraint checks
@@ -37,8 +38,8 @@ layout_checks() {
   run_step tile_eqcheck make --no-print-directory tile-eqcheck
   run_step tile_floorplan make --no-print-directory tile-check-floorplan
   run_step tile_early make --no-print-directory tile-early
-  run_step top_synth make --no-print-directory top-synth
-  run_step top_early make --no-print-directory top-early
+  run_step top_place make --no-print-directory top-check FLOW_THREADS="$threads"
+  run_step top_early make --no-print-directory top-early-placed
 }
 
 function_checks &
