@@ -1,0 +1,86 @@
+Runs
+====
+
+Each row is one run of a level's flow that decided something. Slacks are at
+SS (0.63 V, 100 C) with 27 ps of setup uncertainty and 5% derates. Before the
+clock tree, hold is with ideal clocks and shows only what hold repair will
+face. Area is the standard-cell area without taps and fill. The records beside
+this page give the paths, the diagnosis and the fix of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - tile-synth-1
+     - 7291fcf
+     - tile
+     - synthesis, depth 3, 4 and 5
+     - +3 (estimate)
+     - 0
+     -
+     -
+     -
+     - 3,957
+     - ``xbar_tile-synthesis.rst``
+   * - tile-place-1
+     - 3ea6deb
+     - tile
+     - global placement, repair
+     - +21.3
+     - 0
+     - -59.8
+     -
+     -
+     - 4,618
+     - ``xbar_tile-placement.rst``
+   * - tile-place-2
+     - c8d1f04
+     - tile
+     - global placement, repair
+     - +30.4
+     - 0
+     - -47.9
+     -
+     -
+     - 4,618
+     - ``xbar_tile-placement.rst``
+   * - top-place-1
+     - 608d8b3
+     - top
+     - global placement
+     - -48.2
+     - -89.8
+     - +39.1
+     -
+     -
+     - 3,870
+     - ``xbar_top-placement.rst``
+   * - top-place-2
+     - 0fb8f1a
+     - top
+     - global placement, tiles at R0 and R180
+     - -60.0
+     - -136.1
+     - +38.9
+     -
+     -
+     - 3,871
+     - ``xbar_top-placement.rst``
+
+The top's slacks rest on a provisional timing view of the tile (link pins at
+their 360 ps budgets, ring and scan outputs at an estimate of 120 ps), so they
+are estimates until the routed tile's views exist. Its three failing paths run
+from the scan chain ends in tiles 3 and 4 to the ``scan_out`` pins at the
+west end of the die, about 450 um away. They are functional-mode paths of
+the scan outputs, and close once each top chain ends on a spine register near
+its pin, which is part of stitching the top's chains.
