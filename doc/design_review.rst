@@ -168,9 +168,9 @@ specification now does about it and the run or check that covers it.
      - The synchronizer voters of the core reset, the ring reset into the
        core domain and the handshake request vote but are left out of
        mismatch detection.
-     - The upset testbench, and the counter reads that end every bench run.
-       Simulations with zero delay sample all copies alike, so only the
-       structure shows this case.
+     - Upset cases ``request_sync_skew`` and ``reset_sync``, which sample an
+       edge a cycle apart in one copy and expect no count, and the counter
+       reads that end every bench run.
    * - S3
      - An upset in a waiting head's destination makes the copies' arbiters
        disagree anew at every arbitration boundary, so one upset counts many
@@ -178,4 +178,13 @@ specification now does about it and the run or check that covers it.
      - minor
      - The head, tail and destination bits of each input's oldest flit are
        voted across copies before route lookup.
-     - The upset testbench
+     - Upset case ``head_destination``, which expects one count while ten
+       arbitration boundaries pass
+   * - S4
+     - An idle ring frame was all zeros, so an upset of its status bits made
+       a done frame with good parity for node 0, address 0, write 0, which
+       the master took as the answer to a read of ``ROUTE[0]`` of tile 0.
+     - moderate
+     - Idle frames carry odd parity, and the master drops a returning frame
+       whose parity is wrong.
+     - Upset cases ``ring_idle_status`` and ``ring_idle_status_zero``

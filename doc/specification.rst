@@ -620,6 +620,36 @@ A separate upset testbench forces upsets into one copy and checks that they
 are masked, that the copy is back in step at the next edge and that each upset
 counts once.
 
+Known limitations
+-----------------
+
+These weaknesses were found by the upset testbench and by reading the design.
+They are accepted in this version, and each is a case that you must allow for
+at the system level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Effect
+   * - An upset in the ring node of a tile, whose registers are single
+     - An upset of its answered flag sends the last answer again as a new
+       done frame. An upset of the held address after the core side has
+       taken the request makes the write take effect, while its answer no
+       longer matches and the request ends by the timeout with an error.
+   * - An answer that arrives after its request has timed out
+     - The frame carries no tag, so it can be taken as the answer to a later
+       request with the same node, address and write bit.
+   * - A transient at an output voter
+     - The voter is in series with the copies, so its output reaches the pin.
+       On an idle port the copies reload the held flit from the voted value,
+       so the wrong value stays on the pin until the next flit.
+   * - Upsets of one register in two copies in the same cycle
+     - Not masked. The voted value is wrong.
+   * - An upset in a spine stage
+     - Masked by its voter, but the top has no mismatch counters, so it is
+       not counted.
+
 Protocol model findings
 -----------------------
 
