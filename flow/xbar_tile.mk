@@ -17,6 +17,7 @@ TILE_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/base
 FLOW_THREADS ?= 4
 TILE_THREADS ?= $(FLOW_THREADS)
 TILE_PLACE_THREADS ?= $(FLOW_THREADS)
+TILE_ROUTE_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 TILE_SOURCES := $(addprefix $(TILE_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(TILE_ROOT)/designs/xbar_tile.json"))["files"]))'))
@@ -50,6 +51,7 @@ endef
 
 .PHONY: xbar_tile xbar_tile-synth xbar_tile-floorplan xbar_tile-place xbar_tile-check \
   xbar_tile-floorplan-check xbar_tile-equivalence xbar_tile-early xbar_tile-image xbar_tile-clean tile-force \
+  xbar_tile-cts xbar_tile-grt xbar_tile-route xbar_tile-final xbar_tile-views xbar_tile-layout xbar_tile-signoff \
   tile-place tile-check-floorplan tile-early
 
 tile-force:
@@ -81,7 +83,9 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE_KEYS)/floorplan.key
 
 xbar_tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 
-# Placement, with the scan chains stitched after global placement
+# Placement, with the scan chains stitched after global placement. The
+# repaired placement also takes the flow's name 3_place.odb, which the clock
+# tree stage reads.
 TILE_PLACE_HOOKS := $(addprefix $(TILE_HOOKS)/,scan_stitch.tcl scan_enable_tree.tcl regroup.tcl repair.tcl) $(TOOLS_DIR)/xbar_tile_repair.tcl
 
 $(TILE_KEYS)/place.key: $(TILE_KEYS)/floorplan.key $(TILE_PLACE_HOOKS) tile-force
@@ -93,6 +97,7 @@ $(TILE_RESULTS)/3_6_place_repaired.odb: $(TILE_KEYS)/place.key $(TILE_RESULTS)/2
 	  do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	$(call tile_timed,repair,$(TILE_FLOW) NUM_CORES=$(TILE_PLACE_THREADS) run \
 	  RUN_SCRIPT=$(TILE_HOOKS)/repair.tcl RUN_LOG_NAME_STEM=3_6_repair TILE_REPAIR_SETTINGS=$(TOOLS_DIR)/xbar_tile_repair.tcl)
+	@cp $@ $(TILE_RESULTS)/3_place.odb
 
 xbar_tile-place: $(TILE_RESULTS)/3_6_place_repaired.odb
 
@@ -141,6 +146,104 @@ $(TILE_BUILD)/xbar_tile_placed.png: $(TILE_RESULTS)/xbar_tile_placed.def $(TILE_
 	  openroad -no_splash -exit $(TILE_HOOKS)/image.tcl > $(TILE_BUILD)/image.log 2>&1 || { tail $(TILE_BUILD)/image.log; exit 1; }
 
 xbar_tile-image: $(TILE_BUILD)/xbar_tile_placed.png
+
+# Clock tree, with setup and hold repair in both modes behind it
+TILE_CTS_HOOKS := $(addprefix $(TILE_HOOKS)/,clock.mk clock_tree.tcl post_cts.tcl shift_mode.tcl regroup.tcl report.tcl) \
+  $(TILE_ROOT)/constraints/xbar_tile_shift_layout.sdc
+
+$(TILE_KEYS)/cts.key: $(TILE_KEYS)/place.key $(TILE_CTS_HOOKS) tile-force
+	$(call tile_key,$(TILE_KEYS)/place.key $(TILE_CTS_HOOKS),$(TILE_ROUTE_THREADS))
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_KEYS)/cts.key $(TILE_RESULTS)/3_6_place_repaired.odb
+	@rm -f $@
+	$(call tile_timed,cts,$(TILE_FLOW) NUM_CORES=$(TILE_ROUTE_THREADS) do-4_1_cts do-4_cts)
+
+xbar_tile-cts: $(TILE_RESULTS)/4_cts.odb
+
+# Global route, with repair on its parasitics
+TILE_GRT_HOOKS := $(addprefix $(TILE_HOOKS)/,route.mk global_route.tcl post_global_route.tcl)
+
+$(TILE_KEYS)/grt.key: $(TILE_KEYS)/cts.key $(TILE_GRT_HOOKS) tile-force
+	$(call tile_key,$(TILE_KEYS)/cts.key $(TILE_GRT_HOOKS),)
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_KEYS)/grt.key $(TILE_RESULTS)/4_cts.odb
+	@rm -f $@
+	$(call tile_timed,global route,$(TILE_FLOW) NUM_CORES=$(TILE_ROUTE_THREADS) do-5_1_grt)
+
+xbar_tile-grt: $(TILE_RESULTS)/5_1_grt.odb
+
+# Detailed route
+$(TILE_KEYS)/route.key: $(TILE_KEYS)/grt.key tile-force
+	$(call tile_key,$(TILE_KEYS)/grt.key,)
+
+$(TILE_RESULTS)/5_2_route.odb: $(TILE_KEYS)/route.key $(TILE_RESULTS)/5_1_grt.odb
+	@rm -f $@
+	$(call tile_timed,detailed route,$(TILE_FLOW) NUM_CORES=$(TILE_ROUTE_THREADS) do-5_2_route)
+
+xbar_tile-route: $(TILE_RESULTS)/5_2_route.odb
+
+# Fill, final database, DEF, netlist and parasitics, and their checks
+TILE_FINAL_HOOKS := $(addprefix $(TILE_HOOKS)/,final_check.tcl) $(TOOLS_DIR)/check_layout_log.sh
+
+$(TILE_KEYS)/final.key: $(TILE_KEYS)/route.key $(TILE_SDCS) $(TILE_FINAL_HOOKS) tile-force
+	$(call tile_key,$(TILE_KEYS)/route.key $(TILE_SDCS) $(TILE_FINAL_HOOKS),)
+
+$(TILE_RESULTS)/6_final.odb: $(TILE_KEYS)/final.key $(TILE_RESULTS)/5_2_route.odb
+	@rm -f $@
+	$(call tile_timed,final,$(TILE_FLOW) NUM_CORES=$(TILE_ROUTE_THREADS) do-5_3_fillcell do-5_route \
+	  do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call tile_timed,routed check,$(TILE_FLOW) NUM_CORES=$(TILE_ROUTE_THREADS) run \
+	  RUN_SCRIPT=$(TILE_HOOKS)/final_check.tcl RUN_LOG_NAME_STEM=6_check || { rm -f $@; exit 1; })
+	@$(TOOLS_DIR)/check_layout_log.sh $(TILE_LOGS) 6_check || { rm -f $@; exit 1; }
+
+# GDS, merged from the final DEF and the cells' layouts
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
+	@rm -f $@
+	$(call tile_timed,gds,$(TILE_FLOW) do-gds > $(TILE_LOGS)/6_gds.log 2>&1 || { tail -20 $(TILE_LOGS)/6_gds.log; exit 1; })
+
+# Final files of the tile under names of its own
+TILE_FINAL := $(TILE_BUILD)/final
+TILE_FINAL_FILES := $(addprefix $(TILE_FINAL)/xbar_tile.,odb def v spef sdc gds)
+
+$(TILE_FINAL_FILES) &: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds
+	@mkdir -p $(TILE_FINAL)
+	@for kind in odb def v spef sdc gds; do cp $(TILE_RESULTS)/6_final.$$kind $(TILE_FINAL)/xbar_tile.$$kind; done
+	@ls -l $(TILE_FINAL)
+
+xbar_tile-final: $(TILE_FINAL_FILES)
+
+# Hand-off views: the abstract, and a timing model for each corner written in
+# a session of its own from constraints without the driving cells
+TILE_VIEWS := $(TILE_BUILD)/views
+TILE_VIEW_CORNERS := slow typical fast
+TILE_VIEW_FILES := $(TILE_VIEWS)/xbar_tile.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/xbar_tile_$(corner).lib)
+
+$(TILE_VIEWS)/xbar_tile_views.sdc: $(TILE_ROOT)/constraints/xbar_tile_func.sdc
+	@mkdir -p $(TILE_VIEWS)
+	grep -v "^set_driving_cell" $< > $@
+
+$(TILE_VIEWS)/xbar_tile.lef: $(TILE_FINAL)/xbar_tile.odb $(TILE_HOOKS)/views.tcl
+	@mkdir -p $(TILE_VIEWS) && rm -f $@
+	$(call tile_timed,abstract,$(TILE_FLOW) run RUN_SCRIPT=$(TILE_HOOKS)/views.tcl RUN_LOG_NAME_STEM=7_view_lef \
+	  TILE_VIEW=lef TILE_VIEW_OUT=$@ > /dev/null || { tail $(TILE_LOGS)/7_view_lef.log; exit 1; })
+
+$(TILE_VIEWS)/xbar_tile_%.lib: $(TILE_FINAL)/xbar_tile.odb $(TILE_HOOKS)/views.tcl $(TILE_VIEWS)/xbar_tile_views.sdc
+	@rm -f $@
+	$(call tile_timed,$* view,$(TILE_FLOW) run RUN_SCRIPT=$(TILE_HOOKS)/views.tcl RUN_LOG_NAME_STEM=7_view_$* \
+	  TILE_VIEW=$* TILE_VIEW_OUT=$@ TILE_VIEW_SDC=$(TILE_VIEWS)/xbar_tile_views.sdc > /dev/null \
+	  || { tail $(TILE_LOGS)/7_view_$*.log; exit 1; })
+	@$(TOOLS_DIR)/check_layout_log.sh $(TILE_LOGS) 7_view_$* || { rm -f $@; exit 1; }
+
+xbar_tile-views: $(TILE_VIEW_FILES)
+
+xbar_tile-layout: xbar_tile-final xbar_tile-views
+
+# Whole sign-off of the tile. One runs at a time on the machine: the file
+# SIGNOFF_RUNNING holds its start while it runs.
+xbar_tile-signoff: $(TILE_FINAL_FILES) $(TILE_SYNTH)/xbar_tile.v
+	@date "+%Y-%m-%d %H:%M:%S" > $(TILE_BUILD)/SIGNOFF_RUNNING
+	cd $(TILE_ROOT) && signoff run signoff/xbar_tile.toml -j 8 --out build/signoff/xbar_tile; \
+	  status=$$?; rm -f $(TILE_BUILD)/SIGNOFF_RUNNING; exit $$status
 
 # Names that the continuous integration script calls
 tile-place: xbar_tile-check

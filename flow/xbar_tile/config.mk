@@ -55,3 +55,8 @@ export PRE_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/regroup.tcl
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Clock tree, routing and finishing, kept apart so that a change there reruns
+# only the stages behind placement
+include $(TILE_FLOW_DIR)/clock.mk
+include $(TILE_FLOW_DIR)/route.mk

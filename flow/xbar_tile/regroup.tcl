@@ -1,38 +1,32 @@
-# Buffers into their copy's fence
+# New cells into the fence they stand in
 
-# Repair adds buffers that join no group. Give each such cell the group of the
-# cell that drives it, back through other new cells, so that legalization keeps
-# every copy's logic inside its own fence. Cells driven from outside the
-# copies stay free.
+# Repair adds cells that join no group, near the loads they serve. A new cell
+# that stands inside an exclusive fence joins that fence's group, so that
+# legalization keeps it where repair put it. Joining the fence of its driver
+# instead dragged buffers on nets between the copies up to 94 um back into the
+# driving copy. Cells outside every fence stay free.
 set block [ord::get_db_block]
-proc driver_group {inst} {
-  set seen {}
-  while {1} {
-    if {[dict exists $seen $inst]} { return NULL }
-    dict set seen $inst 1
-    set group [$inst getGroup]
-    if {$group ne "NULL"} { return $group }
-    set input NULL
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input $iterm }
-    }
-    if {$input eq "NULL"} { return NULL }
-    set driver NULL
-    foreach iterm [[$input getNet] getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "NULL"} { return NULL }
-    set inst $driver
+set fences {}
+foreach region [$block getRegions] {
+  if {[$region getRegionType] ne "EXCLUSIVE"} continue
+  foreach box [$region getBoundaries] {
+    lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
   }
 }
 
 set joined 0
 foreach inst [$block getInsts] {
   if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
-  if {[llength [$inst getITerms]] == 0} continue
-  set group [driver_group $inst]
-  if {$group eq "NULL" || ![string match copy* [$group getName]]} continue
-  $group addInst $inst
-  incr joined
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach fence $fences {
+    lassign $fence x0 y0 x1 y1 group
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      $group addInst $inst
+      incr joined
+      break
+    }
+  }
 }
-puts "Cells joined to the copy fences of their drivers: $joined"
+puts "New cells joined to the fences they stand in: $joined"

@@ -1,0 +1,36 @@
+# Stage figures of the tile
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# Cells, area and utilization, without fill and taps
+set cells 0
+set area 0.0
+set clock_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} continue
+  incr cells
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  if {[$inst getSourceType] eq "TIMING" && [string match clkbuf* [$inst getName]]} { incr clock_cells }
+}
+set core [$block getCoreArea]
+puts [format "Figures: %d cells, %.0f um2, %.1f%% of the core" $cells [expr {$area / $micron / $micron}] \
+  [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]]
+
+# Slack of each scene
+foreach scene [sta::scenes] {
+  set name [$scene name]
+  set figures {}
+  foreach side {max min} {
+    lappend figures [format "%.1f" [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
+    lappend figures [format "%.1f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+  }
+  puts [format "Figures %s: setup WNS %s TNS %s, hold WNS %s TNS %s ps" $name {*}$figures]
+}
+
+# Skew and insertion delay of each clock
+foreach scene [sta::scenes] {
+  report_clock_skew -setup -scenes [$scene name] -digits 1
+  report_clock_latency -scenes [$scene name] -digits 1
+}
