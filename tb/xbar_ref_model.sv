@@ -21,6 +21,9 @@ package xbar_ref_model;
   localparam logic [1:0] STATUS_DONE = 2'd2;
   localparam logic [1:0] STATUS_ERROR = 2'd3;
 
+  // idle frame: status 0 and the parity bit set, so its parity is wrong
+  localparam logic [47:0] FRAME_IDLE = 48'h1000_0000_0000;
+
   // register map
   localparam int ADDR_ROUTE_LAST = 8'h0F;
   localparam int ADDR_MISMATCH0 = 8'h10;

@@ -9,6 +9,7 @@ module xbar_tile_tb;
   localparam real RING_OFFSET_NS = 1.303;
   localparam int RING_TIMEOUT = 300;
   localparam int IDLE_SLACK = 3;
+  localparam int TEST_MODE_GAP = 8;
 
   // Clocks and resets
 
@@ -16,14 +17,19 @@ module xbar_tile_tb;
   logic clk_ring = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_ring_n = 1'b0;
+  logic test_mode = 1'b0;
+  bit ring_clock_stopped = 0;
   real core_period_ns = 0.909;
   real core_half_ns;
+
+  // In test_mode the ring domain runs on clk_core, and so does the ring engine
+  wire ring_clock = test_mode ? clk_core : clk_ring;
 
   // Tile pins
 
   logic [2:0] tile_id;
   logic scrub_step = 1'b0;
-  logic [47:0] ring_in = '0;
+  logic [47:0] ring_in = FRAME_IDLE;
   wire [47:0] ring_out;
   logic [3:0] rx_valid = '0;
   logic [3:0][65:0] rx_flit = '0;
@@ -39,7 +45,7 @@ module xbar_tile_tb;
     .rst_core_n (rst_core_n),
     .rst_ring_n (rst_ring_n),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    (8'h00),
     .scan_out   (scan_out),
     .tile_id    (tile_id),
@@ -99,6 +105,13 @@ module xbar_tile_tb;
   logic [3:0] stage_valid_to_partner = '0;
   logic [3:0][65:0] stage_flit_to_partner = '0;
 
+  // stage outputs held back until late in the cycle
+  bit late_inputs = 0;
+  bit late_pending = 0;
+  logic [3:0] late_valid = '0;
+  logic [3:0][65:0] late_flit = '0;
+  logic [3:0] late_credit = '0;
+
   // requests from the tests to the core engine
   bit route_begin_request = 0;
   int route_begin_dest;
@@ -144,6 +157,10 @@ module xbar_tile_tb;
   frame_t ring_response;
   longint ring_response_cycle;
   longint ring_request_sample_cycle;
+  longint ring_answer_cycle = 0;
+  bit ring_collect = 0;
+  frame_t collected_frame[$];
+  longint collected_cycle[$];
 
   // Failures
 
@@ -173,7 +190,10 @@ module xbar_tile_tb;
       forever #(core_half_ns) clk_core = ~clk_core;
       begin
         #(RING_OFFSET_NS);
-        forever #(RING_PERIOD_NS / 2.0) clk_ring = ~clk_ring;
+        forever begin
+          #(RING_PERIOD_NS / 2.0);
+          clk_ring = ring_clock_stopped ? 1'b0 : ~clk_ring;
+        end
       end
     join_none
   end
@@ -341,9 +361,19 @@ module xbar_tile_tb;
     end
 
     // load the spine stages
-    rx_valid <= next_valid;
-    rx_flit <= next_flit;
-    tx_credit <= next_credit;
+    late_pending = late_inputs;
+    if (late_inputs) begin
+      late_valid = next_valid;
+      late_flit = next_flit;
+      late_credit = next_credit;
+      rx_valid <= ~next_valid;
+      rx_flit <= ~next_flit;
+      tx_credit <= ~next_credit;
+    end else begin
+      rx_valid <= next_valid;
+      rx_flit <= next_flit;
+      tx_credit <= next_credit;
+    end
     stage_credit_to_partner <= rx_credit;
     stage_valid_to_partner <= tx_valid;
     stage_flit_to_partner <= tx_flit;
@@ -380,12 +410,41 @@ module xbar_tile_tb;
       scrub_step <= rng.chance(scrub_percent);
   end
 
+  // Settle late inputs a quarter cycle before the edge
+  //
+  // The pins carry the complement of the stage outputs from the edge until after the
+  // falling edge, so a register that took them at the falling edge would hold a
+  // complement and its copy would disagree with the other two.
+
+  always @(negedge clk_core) begin
+    if (late_pending) begin
+      #(core_half_ns / 2.0);
+      rx_valid = late_valid;
+      rx_flit = late_flit;
+      tx_credit = late_credit;
+      late_pending = 0;
+    end
+  end
+
+  // Scrub steps in about a third of the cycles, so that each walker meets its FIFO at
+  // every occupancy and pointer distance
+  function automatic void use_frequent_scrub();
+    scrub_period = 0;
+    scrub_percent = 30;
+    note("scrub steps in 30% of the cycles");
+  endfunction
+
+  function automatic void use_late_inputs();
+    late_inputs = 1;
+    note("link inputs show their complement until three quarters into each cycle");
+  endfunction
+
   // Ring engine
   //
   // A frame driven at ring edge j is sampled by the tile at j+1 and, when it passes,
   // is seen on ring_out at edge j+3.
 
-  always @(posedge clk_ring) begin
+  always @(posedge ring_clock) begin
     frame_t observed;
     frame_t next_frame;
     bit pass;
@@ -394,15 +453,22 @@ module xbar_tile_tb;
     observed = ring_out;
 
     if (ring_in_reset) begin
-      if (ring_cycle > ring_fall_cycle + IDLE_SLACK && observed[47:46] !== STATUS_IDLE)
+      if (ring_cycle > ring_fall_cycle + IDLE_SLACK && observed !== FRAME_IDLE)
         fail($sformatf("ring_out not idle in ring reset: %s", frame_text(observed)));
     end else if (ring_expect.exists(ring_cycle)) begin
       if (observed !== ring_expect[ring_cycle])
         fail($sformatf("frame for another node changed in passing: %s, expected %s",
                        frame_text(observed), frame_text(ring_expect[ring_cycle])));
       ring_expect.delete(ring_cycle);
-    end else if (observed[47:46] !== STATUS_IDLE) begin
-      if (ring_waiting) begin
+    end else if (observed[47:46] === STATUS_IDLE) begin
+      if (observed !== FRAME_IDLE)
+        fail($sformatf("idle frame on ring_out is %h, expected %h", observed, FRAME_IDLE));
+    end else begin
+      ring_answer_cycle = ring_cycle;
+      if (ring_collect) begin
+        collected_frame.push_back(observed);
+        collected_cycle.push_back(ring_cycle);
+      end else if (ring_waiting) begin
         ring_response = observed;
         ring_response_cycle = ring_cycle;
         ring_response_ready = 1;
@@ -413,7 +479,7 @@ module xbar_tile_tb;
     end
 
     // drive the next frame
-    next_frame = '0;
+    next_frame = FRAME_IDLE;
     pass = 0;
     request = 0;
     if (ring_drive_queue.size() > 0) begin
@@ -438,7 +504,7 @@ module xbar_tile_tb;
   endtask
 
   task automatic wait_ring(int count);
-    repeat (count) @(negedge clk_ring);
+    repeat (count) @(negedge ring_clock);
   endtask
 
   task automatic wait_edge(longint edge_number);
@@ -579,7 +645,7 @@ module xbar_tile_tb;
   // reset ends, so that none reaches the tile while its synchronizers release it, and the
   // task returns in the ring cycle in which the reset ends.
   task automatic ring_reset(int length);
-    @(negedge clk_ring);
+    @(negedge ring_clock);
     rst_ring_n = 1'b0;
     ring_in_reset = 1;
     ring_fall_cycle = ring_cycle;
@@ -597,10 +663,20 @@ module xbar_tile_tb;
 
   // Test helpers: ring accesses
 
+  // In test mode the tile refuses a request for up to five ring cycles after its last
+  // answer leaves, while the core side of the handshake returns to idle. The interface
+  // gives no such interval, so the bench leaves a gap between accesses there.
+  task automatic ring_pace();
+    if (test_mode)
+      while (ring_cycle < ring_answer_cycle + TEST_MODE_GAP)
+        @(negedge ring_clock);
+  endtask
+
   // Send one request and wait for its answer
   task automatic ring_request(frame_t frame, output frame_t response, output bit answered);
     int waited;
-    @(negedge clk_ring);
+    ring_pace();
+    @(negedge ring_clock);
     ring_response_ready = 0;
     ring_drive_queue.push_back(frame);
     ring_drive_pass.push_back(0);
@@ -608,7 +684,7 @@ module xbar_tile_tb;
     waited = 0;
     answered = 0;
     while (!ring_response_ready && waited < RING_TIMEOUT) begin
-      @(negedge clk_ring);
+      @(negedge ring_clock);
       waited++;
     end
     if (!ring_response_ready) begin
@@ -680,6 +756,9 @@ module xbar_tile_tb;
     if (!expect_error && !write && response[31:0] !== expect_data)
       fail($sformatf("read of 0x%02h gave 0x%08h, expected 0x%08h", addr, response[31:0],
                      expect_data));
+    if (write && response[31:0] !== wdata)
+      fail($sformatf("write of 0x%08h to 0x%02h answered with data 0x%08h", wdata, addr,
+                     response[31:0]));
   endtask
 
   task automatic read_expect(int addr);
@@ -701,7 +780,7 @@ module xbar_tile_tb;
   task automatic ring_pass_burst(int count);
     frame_t frame;
     int node;
-    @(negedge clk_ring);
+    @(negedge ring_clock);
     for (int index = 0; index < count; index++) begin
       frame = {rng.next(), rng.next()};
       node = rng.range(0, 15);
@@ -715,6 +794,172 @@ module xbar_tile_tb;
     wait_ring(count + 4);
     if (ring_expect.num() != 0)
       fail($sformatf("%0d passing frames never seen", ring_expect.num()));
+  endtask
+
+  // Send two frames, the second offset ring cycles after the first, and collect
+  // every frame that comes back. Returns the edge at which the first is driven.
+  task automatic ring_send_pair(frame_t first, frame_t second, int offset,
+                                output longint first_drive);
+    int waited;
+    ring_pace();
+    @(negedge ring_clock);
+    if (ring_drive_queue.size() != 0)
+      fail("ring frames still queued before a request pair");
+    collected_frame.delete();
+    collected_cycle.delete();
+    ring_collect = 1;
+    first_drive = ring_cycle + 1;
+    ring_drive_queue.push_back(first);
+    ring_drive_pass.push_back(0);
+    ring_drive_request.push_back(0);
+    repeat (offset - 1) begin
+      ring_drive_queue.push_back(FRAME_IDLE);
+      ring_drive_pass.push_back(0);
+      ring_drive_request.push_back(0);
+    end
+    ring_drive_queue.push_back(second);
+    ring_drive_pass.push_back(0);
+    ring_drive_request.push_back(0);
+    waited = 0;
+    while (collected_frame.size() < 2 && waited < RING_TIMEOUT) begin
+      @(negedge ring_clock);
+      waited++;
+    end
+    wait_ring(8);
+    ring_collect = 0;
+  endtask
+
+  // A second request while the tile may still hold the first. Traffic must be stopped,
+  // since the writes change the route table outside the core engine's bookkeeping.
+  task automatic ring_busy_sweep(string phase);
+    frame_t first;
+    frame_t second;
+    frame_t answer;
+    longint first_drive;
+    longint second_seen;
+    int first_index;
+    int second_index;
+    int first_addr;
+    int second_addr;
+    logic [1:0] first_port;
+    logic [1:0] second_port;
+    bit second_write;
+    int latency;
+    int held_count;
+    int taken_count;
+    int refused_count;
+
+    // time one write alone
+    first = frame_make(STATUS_REQUEST, 1, tile_number, 0, 32'(model.route[0]));
+    ring_send_pair(first, FRAME_IDLE, 1, first_drive);
+    if (collected_frame.size() != 1) begin
+      fail($sformatf("%s: %0d answers to one write", phase, collected_frame.size()));
+      return;
+    end
+    latency = int'(collected_cycle[0] - first_drive);
+    note($sformatf("%s: a write is answered %0d ring cycles after it is driven", phase, latency));
+
+    held_count = 0;
+    taken_count = 0;
+    refused_count = 0;
+    for (int offset = 1; offset <= latency + 8; offset++) begin
+      first_addr = offset % AGENTS;
+      second_addr = (offset + 7) % AGENTS;
+      first_port = model.route[first_addr] + 2'd1;
+      second_port = model.route[second_addr] + 2'd2;
+      second_write = offset % 3 != 0;
+      first = frame_make(STATUS_REQUEST, 1, tile_number, first_addr,
+                         32'hB5A0_0000 | 32'(offset << 8) | 32'(first_port));
+      if (second_write)
+        second = frame_make(STATUS_REQUEST, 1, tile_number, second_addr,
+                            32'h4C30_0000 | 32'(offset << 8) | 32'(second_port));
+      else
+        second = frame_make(STATUS_REQUEST, 0, tile_number, ADDR_TILE_INFO, 32'h0000_7E00);
+      ring_send_pair(first, second, offset, first_drive);
+      second_seen = first_drive + offset + 3;
+
+      // sort the answers
+      first_index = -1;
+      second_index = -1;
+      foreach (collected_frame[index]) begin
+        if (collected_frame[index][45:32] === first[45:32] && first_index < 0)
+          first_index = index;
+        else if (collected_frame[index][45:32] === second[45:32] && second_index < 0)
+          second_index = index;
+      end
+      if (collected_frame.size() != 2 || first_index < 0 || second_index < 0) begin
+        fail($sformatf("%s: offset %0d: %0d answers, first %s, second %s", phase, offset,
+                       collected_frame.size(), first_index < 0 ? "missing" : "seen",
+                       second_index < 0 ? "missing" : "seen"));
+        foreach (collected_frame[index])
+          note($sformatf("answer at ring edge %0d: %s", collected_cycle[index],
+                         frame_text(collected_frame[index])));
+        continue;
+      end
+
+      // the first write completes with its frame unchanged
+      answer = collected_frame[first_index];
+      if (answer !== {STATUS_DONE, first[45:0]})
+        fail($sformatf("%s: offset %0d: first request %s answered %s", phase, offset,
+                       frame_text(first), frame_text(answer)));
+      else
+        model.route[first_addr] = first_port;
+
+      // the second is forwarded at once with error while the first is held
+      answer = collected_frame[second_index];
+      if (collected_cycle[first_index] > second_seen) begin
+        held_count++;
+        if (answer !== {STATUS_ERROR, second[45:0]} || collected_cycle[second_index] != second_seen)
+          fail($sformatf("%s: offset %0d: request %s sent while the tile held another came back %s at ring edge %0d, expected it with error at %0d",
+                         phase, offset, frame_text(second), frame_text(answer),
+                         collected_cycle[second_index], second_seen));
+      end else if (answer === {STATUS_ERROR, second[45:0]} &&
+                   collected_cycle[second_index] == second_seen) begin
+        // The interface does not say when a tile that has sent its answer takes the
+        // next request, so a refusal with no effect is accepted here.
+        refused_count++;
+      end else begin
+        taken_count++;
+        if (second_write && answer !== {STATUS_DONE, second[45:0]} ||
+            !second_write && answer !== frame_make(STATUS_DONE, 0, tile_number, ADDR_TILE_INFO,
+                                                   tile_info(tile_number)))
+          fail($sformatf("%s: offset %0d: request %s reached the tile at ring edge %0d, after the first answer left at %0d, and came back %s at %0d",
+                         phase, offset, frame_text(second), second_seen - 2,
+                         collected_cycle[first_index] - 2, frame_text(answer),
+                         collected_cycle[second_index]));
+        else if (second_write)
+          model.route[second_addr] = second_port;
+      end
+    end
+    note($sformatf("%s: %0d second requests met a held request, %0d came after its answer and were taken, %0d were refused",
+                   phase, held_count, taken_count, refused_count));
+    if (held_count == 0 || taken_count == 0)
+      fail($sformatf("%s: the sweep never gave both outcomes", phase));
+
+    // the table holds exactly the writes that were taken
+    read_all_routes();
+    for (int agent = 0; agent < AGENTS; agent++)
+      write_expect(agent, 32'(reset_route(tile_number, agent)));
+  endtask
+
+  // Stop clk_ring and clock the ring domain from clk_core. Both clocks are low when
+  // test_mode changes, so neither the bench nor the tile sees a short clock pulse.
+  task automatic enter_test_mode();
+    @(negedge clk_ring);
+    ring_clock_stopped = 1;
+    #(RING_PERIOD_NS);
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    note("test mode: clk_ring stopped, ring domain on clk_core");
+    ring_reset(4);
+  endtask
+
+  task automatic leave_test_mode();
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    ring_clock_stopped = 0;
+    note("test mode off: ring domain on clk_ring");
+    ring_reset(4);
   endtask
 
   // Tests
@@ -770,6 +1015,7 @@ module xbar_tile_tb;
     int dest;
     int length;
     latency_exact = 1;
+    use_late_inputs();
 
     // every permutation of inputs to outputs, one packet each
     for (int a = 0; a < PORTS; a++)
@@ -809,6 +1055,8 @@ module xbar_tile_tb;
   task automatic test_contention();
     int lengths[5] = '{1, 2, 3, 5, 8};
     int dest;
+    use_late_inputs();
+    use_frequent_scrub();
 
     note("contention: inputs 0, 1 and 2 to output 3");
     for (int index = 0; index < 30; index++)
@@ -920,7 +1168,7 @@ module xbar_tile_tb;
       fork
         ring_request(request, response, answered);
         begin
-          @(negedge clk_ring);
+          @(negedge ring_clock);
           wait_core(offset + 1);
           core_reset(16, enter_delay, leave_delay);
         end
@@ -954,7 +1202,7 @@ module xbar_tile_tb;
 
     // a read in progress is lost with the ring node
     request = frame_make(STATUS_REQUEST, 0, tile_number, 15, '0);
-    @(negedge clk_ring);
+    @(negedge ring_clock);
     ring_drive_queue.push_back(request);
     ring_drive_pass.push_back(0);
     ring_drive_request.push_back(0);
@@ -963,7 +1211,7 @@ module xbar_tile_tb;
       ring_reset(4);
       begin
         // frames sent in reset are dropped
-        @(negedge clk_ring);
+        @(negedge ring_clock);
         for (int index = 0; index < 3; index++) begin
           ring_drive_queue.push_back(frame_make(STATUS_REQUEST, 0, tile_number, 0, '0));
           ring_drive_pass.push_back(0);
@@ -1020,7 +1268,7 @@ module xbar_tile_tb;
     end
   endtask
 
-  task automatic test_ring_access();
+  task automatic ring_access_sequence(string phase);
     int unmapped[7] = '{8'h14, 8'h1F, 8'h20, 8'h55, 8'h80, 8'hFE, 8'hFF};
     logic [1:0] port;
     traffic_dests[0] = '{0, 5, 9, 14};
@@ -1028,7 +1276,7 @@ module xbar_tile_tb;
     traffic_on[0] = 1;
     traffic_on[3] = 1;
 
-    note("ring access: route entries");
+    note($sformatf("%s: route entries", phase));
     read_all_routes();
     for (int agent = 0; agent < AGENTS; agent++) begin
       port = 2'((reset_route(tile_number, agent) + 1) % 4);
@@ -1039,7 +1287,7 @@ module xbar_tile_tb;
       write_expect(agent, 32'(reset_route(tile_number, agent)));
     read_all_routes();
 
-    note("ring access: mismatch counters and tile information");
+    note($sformatf("%s: mismatch counters and tile information", phase));
     for (int addr = ADDR_MISMATCH0; addr <= ADDR_MISMATCH2; addr++) begin
       read_expect(addr);
       write_expect(addr, 32'hFFFF_FFFF);
@@ -1049,18 +1297,32 @@ module xbar_tile_tb;
     write_expect(ADDR_TILE_INFO, 32'h0000_0000);
     read_expect(ADDR_TILE_INFO);
 
-    note("ring access: unmapped addresses");
+    note($sformatf("%s: unmapped addresses", phase));
     foreach (unmapped[index]) begin
       read_expect(unmapped[index]);
       write_expect(unmapped[index], 32'h0000_0002);
     end
     read_all_routes();
 
-    note("ring access: frames for other nodes");
+    note($sformatf("%s: frames for other nodes", phase));
     ring_pass_burst(64);
     ring_pass_burst(1);
     traffic_stop();
-    drain("ring access");
+    drain(phase);
+
+    note($sformatf("%s: a second request while the tile holds one", phase));
+    ring_busy_sweep(phase);
+  endtask
+
+  task automatic test_ring_access();
+    ring_access_sequence("ring access");
+
+    // the same accesses with the ring domain on clk_core
+    enter_test_mode();
+    ring_access_sequence("ring access in test mode");
+    leave_test_mode();
+    read_expect(ADDR_TILE_INFO);
+    read_all_routes();
   endtask
 
   task automatic test_parity_error();
@@ -1091,7 +1353,7 @@ module xbar_tile_tb;
     // a request with wrong parity for another node passes unchanged
     request = frame_make(STATUS_REQUEST, 1, (tile_number + 3) % 8, 3, 32'h5555_AAAA);
     request[44] = ~request[44];
-    @(negedge clk_ring);
+    @(negedge ring_clock);
     ring_drive_queue.push_back(request);
     ring_drive_pass.push_back(1);
     ring_drive_request.push_back(0);
@@ -1102,6 +1364,8 @@ module xbar_tile_tb;
   endtask
 
   task automatic test_headless();
+    use_late_inputs();
+    use_frequent_scrub();
     note("headless: body and tail flits at idle inputs");
     for (int port = 0; port < PORTS; port++)
       for (int index = 0; index < 4; index++)
@@ -1130,6 +1394,7 @@ module xbar_tile_tb;
     int action;
     logic [31:0] rdata;
     int addr;
+    use_late_inputs();
     for (int port = 0; port < PORTS; port++) begin
       traffic_all_dests(port);
       partner[port].idle_percent = rng.range(0, 40);
