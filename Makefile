@@ -8,8 +8,9 @@ SHELL := /bin/bash
 -include flow/xbar_top.mk
 -include model/model.mk
 -include tb/upset.mk
+-include scripts/checks.mk
 
-.PHONY: help ci signoff lock
+.PHONY: help ci signoff lock views
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -21,3 +22,13 @@ ci:
 
 lock:
 	signoff lock
+
+# Rebuild every level from the sources and sign it off, tile first
+signoff:
+	$(MAKE) --no-print-directory xbar_tile-layout
+	$(MAKE) --no-print-directory xbar_tile-signoff
+	$(MAKE) --no-print-directory top-signoff
+	$(MAKE) --no-print-directory own-checks
+
+# Hand-off views of both levels
+views: xbar_tile-views top-views
