@@ -1,4 +1,4 @@
-# Spine top: synthesis through global placement, checks and picture
+# Spine top: synthesis to GDS, checks, views and sign-off
 
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 -include $(TOP_ROOT)/tools/tools.mk
@@ -14,6 +14,7 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/xbar_top/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/xbar_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/xbar_top/base
 TOP_THREADS ?= 4
+TOP_ROUTE_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 TOP_SOURCES := $(addprefix $(TOP_ROOT)/rtl/,xbar_pkg.sv xbar_voter.sv xbar_sync2.sv xbar_clock_mux.sv \
@@ -21,7 +22,8 @@ TOP_SOURCES := $(addprefix $(TOP_ROOT)/rtl/,xbar_pkg.sv xbar_voter.sv xbar_sync2
   xbar_top_scrub_copy.sv xbar_scrub_sequencer.sv xbar_top_reset_sync.sv xbar_top.sv)
 TOP_HOOKS := $(TOP_ROOT)/flow/xbar_top
 TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_HOOKS)/,plan.tcl floorplan.tcl footprint.tcl tiles.tcl pins.tcl \
-  spine.tcl steps.tcl pdn.tcl bumps.tcl layer_rc.tcl)
+  spine.tcl steps.tcl pdn.tcl bumps.tcl layer_rc.tcl scan_swap.tcl)
+TOP_PLACE_HOOKS := $(addprefix $(TOP_HOOKS)/,scan_stitch.tcl scan_enable_tree.tcl)
 TOP_POWER_SOURCES := $(TOP_HOOKS)/power_sources.toml
 
 # The tile's own views once they exist. Before that, an abstract of the
@@ -41,6 +43,13 @@ else
 TOP_TILE_LIB := $(TOP_BUILD)/tile/xbar_tile.lib
 endif
 
+# The fast and typical views and the GDS exist only for the routed tile.
+# Stages from the clock tree on need them.
+TOP_TILE_FAST_LIB := $(TOP_TILE_VIEWS)/xbar_tile_fast.lib
+TOP_TILE_TYPICAL_LIB := $(TOP_TILE_VIEWS)/xbar_tile_typical.lib
+TOP_TILE_GDS := $(TOP_ROOT)/build/xbar_tile/final/xbar_tile.gds
+TOP_TILE_VIEW_FILES := $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(wildcard $(TOP_TILE_FAST_LIB) $(TOP_TILE_TYPICAL_LIB))
+
 # Only the views built here are prerequisites. The tile's own files are read
 # by hash alone, so that no rule of the top ever rebuilds them.
 TOP_TILE_BUILT := $(filter $(TOP_BUILD)/%,$(TOP_TILE_LEF) $(TOP_TILE_LIB))
@@ -55,8 +64,12 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(LAYOUT_TOOL) TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) \
+  TOP_TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TOP_TILE_GDS=$(TOP_TILE_GDS) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' CORNERS= \
   XBAR_TOP_POWER_SOURCES=$(TOP_RESULTS)/power_sources.toml
+
+# From the clock tree on, setup and hold are repaired at SS and FF together
+TOP_FLOW_CORNERS = $(TOP_FLOW) CORNERS='slow fast' NUM_CORES=$(TOP_ROUTE_THREADS)
 
 # Run a stage and log its wall time: $(call top_timed,STAGE,COMMANDS)
 define top_timed
@@ -75,7 +88,8 @@ define top_key
 endef
 
 .PHONY: top top-tile-views top-synth top-floorplan top-place top-check top-image top-early \
-  top-early-placed top-power-sources top-clean top-force
+  top-early-placed top-power-sources top-clean top-force top-real-views top-legal top-cts top-grt \
+  top-route top-final top-gds top-layout top-views top-signoff top-cts-check top-routed-check
 
 top-force:
 
@@ -119,8 +133,8 @@ top-synth: $(TOP_SYNTH)/xbar_top.v
 # Floorplan: die, tiles, pins, spine bands, taps, power grid and feed points
 $(TOP_KEYS)/floorplan.key: $(TOP_SYNTH)/xbar_top.v $(TOP_SDC) $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS) \
   $(TOP_TILE_BUILT) top-force
-	$(call top_key,$(TOP_SYNTH)/xbar_top.v $(TOP_SDC) $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS) $(TOP_TILE_LEF) \
-	  $(TOP_TILE_LIB),$(TOP_THREADS) $(TOP_DONT_USE) $(shell $(LAYOUT_TOOL) -version))
+	$(call top_key,$(TOP_SYNTH)/xbar_top.v $(TOP_SDC) $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS) \
+	  $(TOP_TILE_VIEW_FILES),$(TOP_THREADS) $(TOP_DONT_USE) $(shell $(LAYOUT_TOOL) -version))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_KEYS)/floorplan.key
 	@rm -rf $(TOP_RESULTS) $(TOP_LOGS) $(TOP_REPORTS) && mkdir -p $(TOP_RESULTS)
@@ -137,9 +151,10 @@ top-power-sources: $(TOP_RESULTS)/2_floorplan.odb
 	  { cp $(TOP_RESULTS)/power_sources.toml $(TOP_POWER_SOURCES); echo "updated $(TOP_POWER_SOURCES)"; }
 	@grep -c '"M9"' $(TOP_POWER_SOURCES) | sed 's/^/feed points: /'
 
-# Global placement of the top's own cells around the fixed tiles
-$(TOP_KEYS)/place.key: $(TOP_KEYS)/floorplan.key top-force
-	$(call top_key,$(TOP_KEYS)/floorplan.key,$(TOP_THREADS))
+# Global placement of the top's own cells around the fixed tiles, with the
+# scan chains stitched after a first placement and the scan enable tree
+$(TOP_KEYS)/place.key: $(TOP_KEYS)/floorplan.key $(TOP_PLACE_HOOKS) top-force
+	$(call top_key,$(TOP_KEYS)/floorplan.key $(TOP_PLACE_HOOKS),$(TOP_THREADS))
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_KEYS)/place.key $(TOP_RESULTS)/2_floorplan.odb
 	$(call top_timed,global placement,$(TOP_FLOW) NUM_CORES=$(TOP_THREADS) do-3_1_place_gp_skip_io \
@@ -172,6 +187,151 @@ top-early: $(TOP_SYNTH)/xbar_top.v
 # The same on the placed layout, taps included
 top-early-placed: $(TOP_RESULTS)/xbar_top_placed.def
 	cd $(TOP_ROOT) && signoff run signoff/xbar_top.toml --early $(patsubst $(TOP_ROOT)/%,%,$<)
+
+# The stages behind global placement need the routed tile's own views and GDS
+top-real-views:
+	@for file in $(TOP_TILE_VIEWS)/xbar_tile.lef $(TOP_TILE_VIEWS)/xbar_tile_slow.lib $(TOP_TILE_FAST_LIB) \
+	  $(TOP_TILE_TYPICAL_LIB) $(TOP_TILE_GDS); do \
+	  test -s $$file || { echo "FAILED: the routed tile's $$file is missing"; exit 1; }; done
+	@test "$(TOP_TILE_LEF) $(TOP_TILE_LIB)" = "$(TOP_TILE_VIEWS)/xbar_tile.lef $(TOP_TILE_VIEWS)/xbar_tile_slow.lib" \
+	  || { echo "FAILED: the top was placed on provisional tile views"; exit 1; }
+
+# Legal placement: slew and load repair, detailed placement
+$(TOP_KEYS)/legal.key: $(TOP_KEYS)/place.key $(TOP_HOOKS)/regroup.tcl top-force
+	$(call top_key,$(TOP_KEYS)/place.key $(TOP_HOOKS)/regroup.tcl,$(TOP_ROUTE_THREADS))
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_KEYS)/legal.key $(TOP_RESULTS)/3_3_place_gp.odb | top-real-views
+	@rm -f $@
+	$(call top_timed,legal placement,$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_THREADS) do-3_4_place_resized \
+	  do-3_5_place_dp do-3_place do-3_place.sdc)
+
+top-legal: $(TOP_RESULTS)/3_place.odb
+
+# Clock trees, with setup and hold repair in both modes at both corners
+TOP_CTS_HOOKS := $(addprefix $(TOP_HOOKS)/,clock.mk clock_tree.tcl post_cts.tcl shift_mode.tcl report.tcl) \
+  $(TOP_ROOT)/constraints/xbar_top_shift.sdc
+
+$(TOP_KEYS)/cts.key: $(TOP_KEYS)/legal.key $(TOP_CTS_HOOKS) top-force
+	$(call top_key,$(TOP_KEYS)/legal.key $(TOP_CTS_HOOKS),)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_KEYS)/cts.key $(TOP_RESULTS)/3_place.odb
+	@rm -f $@
+	$(call top_timed,cts,$(TOP_FLOW_CORNERS) do-4_1_cts do-4_cts)
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+# Skew among the top's flops and from each tile's registers to the flops
+# beside it, one corner a session: $(call top_clock_check,STAGE,DATABASE,SPEF)
+define top_clock_check
+	$(foreach corner,slow fast,$(TOP_FLOW) run RUN_SCRIPT=$(TOP_HOOKS)/clock_check.tcl \
+	  RUN_LOG_NAME_STEM=clock_check_$(1)_$(corner) TOP_CHECK_STAGE=$(1) TOP_CHECK_CORNER=$(corner) \
+	  TOP_CHECK_DB=$(2) TOP_CHECK_SPEF=$(3) > /dev/null \
+	  || { grep -E "FAILED|Error" $(TOP_LOGS)/clock_check_$(1)_$(corner).log; exit 1; };)
+	@cat $(TOP_REPORTS)/clock_check_$(1)_*.rpt
+endef
+
+top-cts-check: $(TOP_RESULTS)/4_cts.odb
+	$(call top_clock_check,cts,$(TOP_RESULTS)/4_cts.odb,)
+
+# Global route, with repair on its parasitics
+TOP_GRT_HOOKS := $(addprefix $(TOP_HOOKS)/,route.mk global_route.tcl post_global_route.tcl)
+
+$(TOP_KEYS)/grt.key: $(TOP_KEYS)/cts.key $(TOP_GRT_HOOKS) top-force
+	$(call top_key,$(TOP_KEYS)/cts.key $(TOP_GRT_HOOKS),)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_KEYS)/grt.key $(TOP_RESULTS)/4_cts.odb
+	@rm -f $@
+	$(call top_timed,global route,$(TOP_FLOW_CORNERS) do-5_1_grt)
+	@grep -E "overflow|Final congestion|Total wirelength" $(TOP_LOGS)/5_1_grt.log | tail -4
+
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+# Detailed route
+$(TOP_KEYS)/route.key: $(TOP_KEYS)/grt.key top-force
+	$(call top_key,$(TOP_KEYS)/grt.key,)
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_KEYS)/route.key $(TOP_RESULTS)/5_1_grt.odb
+	@rm -f $@
+	$(call top_timed,detailed route,$(TOP_FLOW_CORNERS) do-5_2_route)
+
+top-route: $(TOP_RESULTS)/5_2_route.odb
+
+# Fill, final database, DEF, netlist and parasitics
+$(TOP_KEYS)/final.key: $(TOP_KEYS)/route.key top-force
+	$(call top_key,$(TOP_KEYS)/route.key,)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_KEYS)/final.key $(TOP_RESULTS)/5_2_route.odb
+	@rm -f $@
+	$(call top_timed,final,$(TOP_FLOW_CORNERS) do-5_3_fillcell do-5_route do-5_route.sdc \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+# GDS, merged from the final DEF, the cells' layouts and the tile's GDS
+$(TOP_KEYS)/gds.key: $(TOP_KEYS)/final.key top-force
+	$(call top_key,$(TOP_KEYS)/final.key $(TOP_TILE_GDS),)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_KEYS)/gds.key $(TOP_RESULTS)/6_final.odb
+	@rm -f $@
+	$(call top_timed,gds,$(TOP_FLOW) do-gds > $(TOP_LOGS)/6_gds.log 2>&1 || { tail -20 $(TOP_LOGS)/6_gds.log; exit 1; })
+
+# Final files of the top under names of its own
+TOP_FINAL := $(TOP_BUILD)/final
+TOP_FINAL_FILES := $(addprefix $(TOP_FINAL)/xbar_top.,odb def v spef sdc gds)
+
+$(TOP_FINAL_FILES) &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
+	@mkdir -p $(TOP_FINAL)
+	@for kind in odb def v spef sdc gds; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/xbar_top.$$kind; done
+	@cp $(TOP_RESULTS)/scan_chains.txt $(TOP_FINAL)/xbar_top_scan_chains.txt
+	@ls -l $(TOP_FINAL)
+
+top-final: $(TOP_FINAL_FILES)
+top-gds: $(TOP_FINAL_FILES)
+
+# Checks of the routed top: slack in both modes at both corners on the
+# extracted parasitics, router markers, and skew at each corner
+TOP_ROUTED_CHECK_HOOKS := $(addprefix $(TOP_HOOKS)/,final_check.tcl clock_check.tcl) $(TOOLS_DIR)/check_layout_log.sh
+
+top-routed-check: $(TOP_RESULTS)/6_final.odb $(TOP_ROUTED_CHECK_HOOKS)
+	$(call top_timed,routed check,$(TOP_FLOW_CORNERS) run RUN_SCRIPT=$(TOP_HOOKS)/final_check.tcl \
+	  RUN_LOG_NAME_STEM=6_check > /dev/null || { grep -E "^Figures|FAILED" $(TOP_LOGS)/6_check.log; exit 1; })
+	@grep -E "^Figures|passed" $(TOP_LOGS)/6_check.log
+	$(call top_clock_check,final,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef)
+	$(TOOLS_DIR)/check_layout_log.sh $(TOP_LOGS) 6_check
+
+# Hand-off views: the abstract, and a timing model for each corner written in
+# a session of its own from constraints without the driving cells
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_VIEW_FILES := $(TOP_VIEWS)/xbar_top.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/xbar_top_$(corner).lib)
+
+$(TOP_VIEWS)/xbar_top_views.sdc: $(TOP_SDC)
+	@mkdir -p $(TOP_VIEWS)
+	grep -v "^set_driving_cell" $< > $@
+
+$(TOP_VIEWS)/xbar_top.lef: $(TOP_FINAL)/xbar_top.odb $(TOP_HOOKS)/views.tcl
+	@mkdir -p $(TOP_VIEWS) && rm -f $@
+	$(call top_timed,abstract,$(TOP_FLOW) run RUN_SCRIPT=$(TOP_HOOKS)/views.tcl RUN_LOG_NAME_STEM=7_view_lef \
+	  TOP_VIEW=lef TOP_VIEW_OUT=$@ TOP_TILE_TYPICAL_LIB=$(TOP_TILE_TYPICAL_LIB) > /dev/null \
+	  || { tail $(TOP_LOGS)/7_view_lef.log; exit 1; })
+
+$(TOP_VIEWS)/xbar_top_%.lib: $(TOP_FINAL)/xbar_top.odb $(TOP_HOOKS)/views.tcl $(TOP_VIEWS)/xbar_top_views.sdc
+	@rm -f $@
+	$(call top_timed,$* view,$(TOP_FLOW) run RUN_SCRIPT=$(TOP_HOOKS)/views.tcl RUN_LOG_NAME_STEM=7_view_$* \
+	  TOP_VIEW=$* TOP_VIEW_OUT=$@ TOP_VIEW_SDC=$(TOP_VIEWS)/xbar_top_views.sdc \
+	  TOP_TILE_TYPICAL_LIB=$(TOP_TILE_TYPICAL_LIB) > /dev/null || { tail $(TOP_LOGS)/7_view_$*.log; exit 1; })
+	@$(TOOLS_DIR)/check_layout_log.sh $(TOP_LOGS) 7_view_$* || { rm -f $@; exit 1; }
+
+top-views: $(TOP_VIEW_FILES)
+
+top-layout: top-final top-views
+
+# Whole sign-off of the top. One runs at a time on the machine: the file
+# SIGNOFF_RUNNING holds its start while it runs, and the top waits for none
+# but refuses to start beside the tile's.
+top-signoff: $(TOP_FINAL_FILES) $(TOP_SYNTH)/xbar_top.v
+	@test ! -e $(TOP_ROOT)/build/xbar_tile/SIGNOFF_RUNNING \
+	  || { echo "FAILED: the tile's sign-off is running since $$(cat $(TOP_ROOT)/build/xbar_tile/SIGNOFF_RUNNING)"; exit 1; }
+	@date "+%Y-%m-%d %H:%M:%S" > $(TOP_BUILD)/SIGNOFF_RUNNING
+	cd $(TOP_ROOT) && signoff run signoff/xbar_top.toml -j 8 --out build/signoff/xbar_top; \
+	  status=$$?; rm -f $(TOP_BUILD)/SIGNOFF_RUNNING; exit $$status
 
 top-clean:
 	rm -rf $(TOP_BUILD)

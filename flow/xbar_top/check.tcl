@@ -193,6 +193,110 @@ if {!$pairs || $closest < 3.0} {
   lappend failures [format "corresponding registers of two copies lie %.2f um apart" $closest]
 }
 
+# Walk every scan chain back from scan_out to scan_in through buffers, the
+# top's scan flops and the tile's chains in the RTL's order. Each must end on
+# a clk_core flop near its pin that is no synchronizer's first stage, and
+# every scan flop must lie on exactly one chain.
+proc driver_through_buffers {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+      }
+      return ""
+    }
+    set inst [$driver getInst]
+    set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+    if {![llength $cell] || ![get_property [lindex $cell 0] is_buffer]} { return $driver }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} { set net [$input getNet] }
+    }
+  }
+  return ""
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+set visited {}
+set end_limit $::env(TOP_SCAN_END_DISTANCE)
+set chain_report [open $reports/3_6_scan_chains.rpt w]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set tile u_tile[expr {$chain / 2}]
+  set segments [lreverse [lmap k {0 1 2 3} { expr {4 * ($chain % 2) + $k} }]]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set driver [driver_through_buffers [$port getNet]]
+  set port_box [$port getBBox]
+  set flops 0
+  set ended ""
+  while {1} {
+    if {$driver eq ""} {
+      lappend failures "scan chain $chain is broken after $flops top flops"
+      break
+    }
+    if {[string match *dbBTerm* $driver]} {
+      if {[$driver getName] ne "scan_in\[$chain\]"} {
+        lappend failures "scan chain $chain starts at [$driver getName]"
+      } elseif {[llength $segments]} {
+        lappend failures "scan chain $chain skips $tile chains $segments"
+      }
+      break
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set expected "$tile/scan_out\[[lindex $segments 0]\]"
+      if {"[$inst getName]/[[$driver getMTerm] getName]" ne $expected} {
+        lappend failures "scan chain $chain reaches [$inst getName]/[[$driver getMTerm] getName], expected $expected"
+        break
+      }
+      set driver [driver_through_buffers [[$inst findITerm "scan_in\[[lindex $segments 0]\]"] getNet]]
+      set segments [lrange $segments 1 end]
+      continue
+    }
+    if {![string match SDF* [[$inst getMaster] getName]] || [$driver getMTerm] ne [[$inst getMaster] findMTerm QN]} {
+      lappend failures "scan chain $chain meets [$inst getName] ([[$inst getMaster] getName])"
+      break
+    }
+    if {[dict exists $visited $inst]} {
+      lappend failures "[$inst getName] lies on two scan chains"
+      break
+    }
+    dict set visited $inst 1
+    if {$ended eq ""} { set ended $inst }
+    incr flops
+    set driver [driver_through_buffers [[$inst findITerm SI] getNet]]
+  }
+  if {$ended eq ""} continue
+
+  # the chain's last flop
+  set clocks [lmap clock [get_property [sta::db_to_sta_pin [$ended findITerm CLK]] clocks] { get_name $clock }]
+  set box [$ended getBBox]
+  set distance [::xbar_top::microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$port_box xMin] + [$port_box xMax]) / 2)
+    + abs(([$box yMin] + [$box yMax]) / 2 - ([$port_box yMin] + [$port_box yMax]) / 2)}]]
+  set line [format "chain %2d: %4d top flops, ends on %s (%s), %.1f um from scan_out\[%d\]" \
+    $chain $flops [$ended getName] [join $clocks ,] $distance $chain]
+  puts $line
+  puts $chain_report $line
+  if {$clocks ne "clk_core"} {
+    lappend failures "scan chain $chain ends on a flop of [join $clocks ,]"
+  }
+  if {[string match *stage1* [$ended getName]]} {
+    lappend failures "scan chain $chain ends on the synchronizer stage [$ended getName]"
+  }
+  if {$distance > $end_limit} {
+    lappend failures [format "scan chain %d ends %.1f um from its pin, over %.1f um" $chain $distance $end_limit]
+  }
+}
+close $chain_report
+if {[dict size $visited] != $scan_flops} {
+  lappend failures "[expr {$scan_flops - [dict size $visited]}] of $scan_flops scan flops lie on no chain"
+}
+
 # Count the top's own cells and their area, taps aside
 set cells 0
 set taps 0

@@ -46,10 +46,11 @@ foreach edge {south north} {
   puts "xbar_top: [llength $pins] agent pins on the $edge edge"
 }
 
-# West edge, bottom to top: scan chains of the tiles below the spine, test
-# controls, core reset, half the host port, the clocks level with the spine,
-# the ring reset, the other half of the host port and the scan chains of the
-# tiles above.
+# West edge, bottom to top: half the host port, the scan chains of the tiles
+# below the spine, test controls, core reset, the clocks level with the
+# spine, the ring reset, the scan chains of the tiles above and the other
+# half of the host port. The scan pins stay near the middle, where the
+# flops that end the chains sit at the west end.
 set host {}
 foreach bterm [$block getBTerms] {
   if {[string match host_* [$bterm getName]]} {
@@ -58,15 +59,15 @@ foreach bterm [$block getBTerms] {
 }
 set host [lsort -dictionary $host]
 set half [expr {[llength $host] / 2}]
-set west {}
+set west [lrange $host 0 [expr {$half - 1}]]
 for {set chain 0} {$chain < 8} {incr chain} {
   lappend west "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-lappend west scan_en test_mode rst_core_n {*}[lrange $host 0 [expr {$half - 1}]]
-lappend west clk_core clk_ring rst_ring_n {*}[lrange $host $half end]
+lappend west scan_en test_mode rst_core_n clk_core clk_ring rst_ring_n
 for {set chain 8} {$chain < 16} {incr chain} {
   lappend west "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
+lappend west {*}[lrange $host $half end]
 
 # Spread them evenly between the edge strips on M4 tracks
 set margin 8.0
