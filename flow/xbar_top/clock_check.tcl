@@ -1,5 +1,7 @@
 # Top clock skew check
 
+namespace eval ::xbar_top {}
+
 # Load one corner alone, as sign-off does
 set corner $::env(TOP_CHECK_CORNER)
 set library_lists {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES}
@@ -32,10 +34,12 @@ proc ::xbar_top::tree_delay {liberty pin kind slew} {
   set start [string first "pin(\"$pin\")" $liberty]
   if {$start < 0} { error "the tile's view has no pin $pin" }
   set body [string range $liberty $start [expr {$start + 4000}]]
-  if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\((\\w+)\\) \\{\\s*values\\(\"(\[^\"\]*)\"" $body -> template values]} {
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"} $kind]
+  if {![regexp $pattern $body -> template values]} {
     error "the tile's view has no ${kind}_clock_tree_path arc on $pin"
   }
-  if {![regexp "lu_table_template\\($template\\) \\{\[^\}\]*index_1\\(\"(\[^\"\]*)\"" $liberty -> index]} {
+  set pattern [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]*)"} $template]
+  if {![regexp $pattern $liberty -> index]} {
     error "the tile's view has no template $template"
   }
   set index [split $index ,]
@@ -55,12 +59,16 @@ proc ::xbar_top::spread {entries} {
   list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
 }
 
-# Arrivals at the top's own flops, by clock, with their x
+# Arrivals at the top's own flops, by clock, with their x. This timer takes
+# clk_core through the test clock mux whatever test_mode holds, so a ring
+# flop counts under clk_ring alone.
 set failures {}
 set report [open $::env(REPORTS_DIR)/clock_check_$::env(TOP_CHECK_STAGE)_$corner.rpt w]
 foreach clock {clk_core clk_ring} {
   set flops {}
   foreach pin [get_pins -of_objects [all_registers -clock [get_clocks $clock] -edge_triggered] -filter "name == CLK"] {
+    set clocks [lmap other [get_property $pin clocks] { get_name $other }]
+    if {$clock eq "clk_core" && "clk_ring" in $clocks} continue
     set inst [sta::sta_to_db_inst [$pin instance]]
     set box [$inst getBBox]
     lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] \

@@ -119,8 +119,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # Give each chain a last flop at the west end, the nearest to its scan_out
-# pin that is no synchronizer's first stage, and each odd chain a first one
-# near its scan_in pin. The even chains start with the ring domain.
+# pin that is no synchronizer's first stage, and a first one near its
+# scan_in pin. The even chains go on into the ring domain, which the scan_in
+# port must not reach directly: its input delay counts from the core clock's
+# mean arrival, which leaves a direct path to a ring flop no room for the hold
+# buffers that shift needs.
 proc ::xbar_top::nearest {pool point} {
   set best ""
   set best_distance 0
@@ -142,7 +145,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   dict set used $last($chain) 1
 }
 set free [lmap inst $west { expr {[dict exists $used $inst] ? [continue] : $inst} }]
-for {set chain 1} {$chain < 16} {incr chain 2} {
+for {set chain 0} {$chain < 16} {incr chain} {
   set first [::xbar_top::nearest $free $port_at(in,$chain)]
   if {$first eq ""} { utl::error FLW 955 "No flop at the west end can start chain $chain." }
   set head($chain) [list $first]
@@ -198,7 +201,7 @@ for {set chain 0} {$chain < 16} {incr chain 2} {
     set point [::xbar_top::centre $next]
     set part [lsearch -all -inline -exact -not $part $next]
   }
-  set head($chain) $order
+  lappend head($chain) {*}$order
   incr even
 }
 
