@@ -30,8 +30,9 @@ TOP_POWER_SOURCES := $(TOP_HOOKS)/power_sources.toml
 # tile's floorplan, or else provisional views from its port list.
 TOP_TILE_VIEWS := $(TOP_ROOT)/build/xbar_tile/views
 TOP_TILE_FLOORPLAN := $(TOP_ROOT)/build/xbar_tile/orfs/results/asap7/xbar_tile/base/2_floorplan.odb
-ifneq ($(wildcard $(TOP_TILE_VIEWS)/xbar_tile.lef),)
-TOP_TILE_LEF := $(TOP_TILE_VIEWS)/xbar_tile.lef
+TOP_TILE_SOURCE_LEF := $(TOP_TILE_VIEWS)/xbar_tile.lef
+ifneq ($(wildcard $(TOP_TILE_SOURCE_LEF)),)
+TOP_TILE_LEF := $(TOP_BUILD)/tile/views/xbar_tile.lef
 else ifneq ($(wildcard $(TOP_TILE_FLOORPLAN)),)
 TOP_TILE_LEF := $(TOP_BUILD)/tile/abstract/xbar_tile.lef
 else
@@ -110,6 +111,13 @@ $(TOP_BUILD)/tile/abstract/xbar_tile.lef: $(TOP_KEYS)/abstract.key
 	TILE_DB=$(TOP_TILE_FLOORPLAN) TILE_LEF=$@ $(LAYOUT_TOOL) -no_splash -exit -threads $(TOP_THREADS) \
 	  $(TOP_HOOKS)/tile_abstract.tcl > $(@D)/abstract.log 2>&1 || { tail -20 $(@D)/abstract.log; exit 1; }
 	@grep -E "^Wrote|SIZE" $(@D)/abstract.log $@
+
+# The tile's own abstract, its obstructions cut back to its outline
+$(TOP_KEYS)/tile_lef.key: $(TOP_HOOKS)/tile_lef.tcl top-force
+	$(call top_key,$(TOP_TILE_SOURCE_LEF) $(TOP_HOOKS)/tile_lef.tcl,)
+
+$(TOP_BUILD)/tile/views/xbar_tile.lef: $(TOP_KEYS)/tile_lef.key
+	tclsh $(TOP_HOOKS)/tile_lef.tcl $(TOP_TILE_SOURCE_LEF) $@
 
 top-tile-views: $(TOP_TILE_BUILT)
 	@echo "tile views: $(TOP_TILE_LEF) $(TOP_TILE_LIB)"
@@ -190,10 +198,10 @@ top-early-placed: $(TOP_RESULTS)/xbar_top_placed.def
 
 # The stages behind global placement need the routed tile's own views and GDS
 top-real-views:
-	@for file in $(TOP_TILE_VIEWS)/xbar_tile.lef $(TOP_TILE_VIEWS)/xbar_tile_slow.lib $(TOP_TILE_FAST_LIB) \
+	@for file in $(TOP_TILE_SOURCE_LEF) $(TOP_TILE_VIEWS)/xbar_tile_slow.lib $(TOP_TILE_FAST_LIB) \
 	  $(TOP_TILE_TYPICAL_LIB) $(TOP_TILE_GDS); do \
 	  test -s $$file || { echo "FAILED: the routed tile's $$file is missing"; exit 1; }; done
-	@test "$(TOP_TILE_LEF) $(TOP_TILE_LIB)" = "$(TOP_TILE_VIEWS)/xbar_tile.lef $(TOP_TILE_VIEWS)/xbar_tile_slow.lib" \
+	@test "$(TOP_TILE_LEF) $(TOP_TILE_LIB)" = "$(TOP_BUILD)/tile/views/xbar_tile.lef $(TOP_TILE_VIEWS)/xbar_tile_slow.lib" \
 	  || { echo "FAILED: the top was placed on provisional tile views"; exit 1; }
 
 # Legal placement: slew and load repair, detailed placement

@@ -9,17 +9,15 @@ set reports $::env(REPORTS_DIR)
 # the log of the constraints
 report_worst_slack -max
 
-# Time both modes at both corners on the extracted parasitics, read for each
-# corner on its own
+# Time both modes at both corners on the extracted parasitics. The kit has
+# one set of extraction rules, so one file serves every scene.
 set ::clock_tree_built 1
 set_mode func
 puts "Reading constraints $::env(TOP_SDC)"
 read_sdc $::env(TOP_SDC)
 puts "Constraints read"
 source $::env(TOP_FLOW_DIR)/shift_mode.tcl
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
+read_spef $::env(RESULTS_DIR)/6_final.spef
 source $::env(TOP_FLOW_DIR)/report.tcl
 foreach scene [sta::scenes] {
   set name [$scene name]

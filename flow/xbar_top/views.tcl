@@ -17,6 +17,10 @@ if {$view eq "lef"} {
   exit
 }
 
+# Link the timing graph first, so that the models' own warnings stay out of
+# the log of the constraints
+report_worst_slack -max
+
 # Time the routed top from constraints without the driving cells, which the
 # model would otherwise count into every arc of the ports
 set ::clock_tree_built 1
