@@ -12,6 +12,7 @@ module xbar_top_tb;
   localparam int IDLE_SLACK = 4;
   localparam int HOST_TIMEOUT = 1200;
   localparam int MARKER_CYCLES = 2 * TILES;
+  localparam int HOLD_TIMEOUT = 1024;
 
   // Clocks and resets
 
@@ -19,8 +20,15 @@ module xbar_top_tb;
   logic clk_ring = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_ring_n = 1'b0;
+  logic test_mode = 1'b0;
+  bit ring_clock_stopped = 0;
+  bit core_clock_stopped = 0;
   real core_period_ns = 0.909;
   real core_half_ns;
+
+  // In test_mode the ring domain and the host port run on clk_core, and so does the
+  // host engine
+  wire ring_clock = test_mode ? clk_core : clk_ring;
 
   // Top pins
 
@@ -47,7 +55,7 @@ module xbar_top_tb;
     .rst_core_n     (rst_core_n),
     .rst_ring_n     (rst_ring_n),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (16'h0000),
     .scan_out       (scan_out),
     .host_req_valid (host_req_valid),
@@ -249,10 +257,16 @@ module xbar_top_tb;
     // meets a ring edge, which all fall on odd picoseconds.
     core_half_ns = 2.0 * $floor(core_period_ns * 1000.0 / 4.0) / 1000.0;
     fork
-      forever #(core_half_ns) clk_core = ~clk_core;
+      forever begin
+        #(core_half_ns);
+        clk_core = core_clock_stopped ? 1'b0 : ~clk_core;
+      end
       begin
         #(RING_OFFSET_NS);
-        forever #(RING_PERIOD_NS / 2.0) clk_ring = ~clk_ring;
+        forever begin
+          #(RING_PERIOD_NS / 2.0);
+          clk_ring = ring_clock_stopped ? 1'b0 : ~clk_ring;
+        end
       end
     join_none
   end
@@ -450,9 +464,9 @@ module xbar_top_tb;
     step_agents();
   end
 
-  // Host engine on clk_ring
+  // Host engine on the ring clock
 
-  always @(posedge clk_ring) begin
+  always @(posedge ring_clock) begin
     ring_cycle++;
     if (ring_in_reset) begin
       if (ring_cycle > ring_fall_cycle + IDLE_SLACK &&
@@ -497,7 +511,7 @@ module xbar_top_tb;
   endtask
 
   task automatic wait_ring(int count);
-    repeat (count) @(negedge clk_ring);
+    repeat (count) @(negedge ring_clock);
   endtask
 
   task automatic wait_edge(longint edge_number);
@@ -557,7 +571,7 @@ module xbar_top_tb;
   endfunction
 
   // Wait until every packet is delivered and every credit is back
-  task automatic drain(string phase, int limit = 6000);
+  task automatic drain(string phase, int limit = 6000, bit quiet = 0);
     int waited;
     bit settled;
     waited = 0;
@@ -577,7 +591,7 @@ module xbar_top_tb;
         if (agent[a].sending() || agent[a].credits != FIFO_DEPTH || agent[a].slots.size() != 0)
           note($sformatf("agent %02d: credits %0d, slots %0d, flits to send %0d", a,
                          agent[a].credits, agent[a].slots.size(), agent[a].flits_waiting()));
-    end else begin
+    end else if (!quiet) begin
       note($sformatf("%s: drained, %0d packets delivered", phase, scoreboard.packets_delivered));
     end
     wait_core(4);
@@ -613,7 +627,7 @@ module xbar_top_tb;
 
   // Pulse rst_ring_n low; returns in the ring cycle in which it rises
   task automatic ring_reset(int length);
-    @(negedge clk_ring);
+    @(negedge ring_clock);
     rst_ring_n = 1'b0;
     ring_in_reset = 1;
     ring_fall_cycle = ring_cycle;
@@ -631,7 +645,7 @@ module xbar_top_tb;
   task automatic host_request(bit write, int node, int addr, logic [31:0] wdata,
                               output bit answered, output bit error, output logic [31:0] rdata);
     int waited;
-    @(negedge clk_ring);
+    @(negedge ring_clock);
     host_req_write = write;
     host_req_node = 4'(node);
     host_req_addr = 8'(addr);
@@ -641,7 +655,7 @@ module xbar_top_tb;
     host_answered = 0;
     waited = 0;
     while (!host_answered && waited < HOST_TIMEOUT) begin
-      @(negedge clk_ring);
+      @(negedge ring_clock);
       waited++;
     end
     answered = host_answered;
@@ -811,6 +825,111 @@ module xbar_top_tb;
     drain("contention to hot spots", 12000);
     agent[0].drain_percent = 100;
     agent[15].drain_percent = 100;
+
+    // Each agent gets packets from itself, its partner and the agents of the same
+    // parity on both neighbouring tiles, so every agent's output arbitrates among all
+    // four inputs, and slow receivers leave the links without credits.
+    note("contention: every agent from four inputs, receivers slow");
+    for (int a = 0; a < AGENTS; a++)
+      agent[a].drain_percent = 30 + 3 * a;
+    for (int packet = 0; packet < 25; packet++)
+      for (int a = 0; a < AGENTS; a++) begin
+        send(a, a, lengths[rng.range(0, 4)]);
+        send(a, a ^ 1, lengths[rng.range(0, 4)]);
+        send(a, (a + 2) % AGENTS, lengths[rng.range(0, 4)]);
+        send(a, (a + AGENTS - 2) % AGENTS, lengths[rng.range(0, 4)]);
+      end
+    drain("contention from four inputs", 20000);
+    for (int a = 0; a < AGENTS; a++)
+      agent[a].drain_percent = 100;
+
+    arbitration_patterns();
+  endtask
+
+  // Every round-robin case at every output. Heads from input w fill the slots behind the
+  // output and leave its pointer at w+1, then heads from inputs x and i wait together for
+  // a credit, with x at or after the pointer and before i, and no other input between
+  // them. The head from x must leave first. A link output has five more slots behind it
+  // (the next tile's FIFO), and only the inputs that the route tables send to it.
+  task automatic arbitration_patterns();
+    int source[PORTS];
+    int dest;
+    int fillers;
+    int pointer;
+    int first;
+    int second;
+    int filler;
+    int count;
+    int checked;
+    bit settled;
+
+    note("contention: every round-robin case at every output");
+    checked = 0;
+    log_heads = 1;
+    for (int tile = 0; tile < TILES; tile++)
+      for (int port = 0; port < PORTS; port++) begin
+        // Sources on inputs 0 to 3, or -1 where no packet for this output can arrive.
+        // Packets cross the link between tiles 7 and 0 only to end at the far tile.
+        source[1] = 2 * tile;
+        source[2] = 2 * tile + 1;
+        case (port)
+          0: begin
+            source[0] = -1;
+            source[3] = (tile > 0 && tile < 7) ? 2 * tile + 3 : -1;
+          end
+          3: begin
+            source[0] = (tile > 0 && tile < 7) ? 2 * tile - 2 : -1;
+            source[3] = -1;
+          end
+          default: begin
+            source[0] = (2 * tile + AGENTS - 2) % AGENTS + port - 1;
+            source[3] = (2 * tile + 2) % AGENTS + port - 1;
+          end
+        endcase
+        case (port)
+          0: dest = (2 * tile + AGENTS - 1) % AGENTS;
+          1: dest = 2 * tile;
+          2: dest = 2 * tile + 1;
+          default: dest = (2 * tile + 2) % AGENTS;
+        endcase
+        fillers = (port == 1 || port == 2) ? FIFO_DEPTH : 2 * FIFO_DEPTH;
+        for (int winner = 0; winner < PORTS; winner++)
+          for (int distance = 1; distance < PORTS; distance++)
+            for (int gap = 1; gap <= distance; gap++) begin
+              pointer = (winner - distance + PORTS) % PORTS;
+              first = (winner - gap + PORTS) % PORTS;
+              second = winner;
+              filler = (pointer + PORTS - 1) % PORTS;
+              if (source[first] < 0 || source[second] < 0 || source[filler] < 0)
+                continue;
+              agent[dest].hold_slots = 1;
+              repeat (fillers)
+                send(source[filler], dest, 1);
+              settled = 0;
+              for (int waited = 0; waited < 200 && !settled; waited++) begin
+                @(negedge clk_core);
+                settled = agent[dest].slots.size() == FIFO_DEPTH &&
+                          !agent[source[filler]].sending();
+              end
+              wait_core(12);
+              head_log[dest].delete();
+              send(source[first], dest, 1);
+              send(source[second], dest, 1);
+              wait_core(12);
+              agent[dest].hold_slots = 0;
+              drain("arbitration case", 400, 1);
+              count = head_log[dest].size();
+              checked++;
+              if (!settled || count != fillers - FIFO_DEPTH + 2 ||
+                  head_log[dest][count - 2] != source[first] ||
+                  head_log[dest][count - 1] != source[second])
+                fail($sformatf("contention: tile %0d output %0d with the pointer at input %0d delivered heads from agents %p to agent %02d, expected %0d then %0d last",
+                               tile, port, pointer, head_log[dest], dest, source[first],
+                               source[second]));
+            end
+      end
+    log_heads = 0;
+    note($sformatf("contention: %0d round-robin cases checked", checked));
   endtask
 
   task automatic test_route_change();
@@ -903,7 +1022,7 @@ module xbar_top_tb;
       fork
         host_request(0, 2, ADDR_TILE_INFO, '0, answered, error, rdata);
         begin
-          @(negedge clk_ring);
+          @(negedge ring_clock);
           wait_core(offset + 1);
           core_reset(16, enter_delay, leave_delay);
         end
@@ -980,12 +1099,12 @@ module xbar_top_tb;
     end
   endtask
 
-  task automatic test_host_access();
+  task automatic host_access_sequence(string phase);
     int unmapped[3] = '{8'h14, 8'h80, 8'hFF};
     logic [1:0] port;
 
     for (int node = 0; node < TILES; node++) begin
-      note($sformatf("host access: node %0d", node));
+      note($sformatf("%s: node %0d", phase, node));
       for (int addr = 0; addr <= ADDR_TILE_INFO; addr++)
         host_expect(0, node, addr, '0);
       for (int dest = 0; dest < AGENTS; dest++) begin
@@ -996,8 +1115,10 @@ module xbar_top_tb;
         host_expect(0, node, dest, '0);
       for (int dest = 0; dest < AGENTS; dest++)
         host_expect(1, node, dest, 32'(reset_route(node, dest)));
-      for (int addr = ADDR_MISMATCH0; addr <= ADDR_MISMATCH2; addr++)
+      for (int addr = ADDR_MISMATCH0; addr <= ADDR_MISMATCH2; addr++) begin
+        host_expect(0, node, addr, '0);
         host_expect(1, node, addr, 32'hFFFF_FFFF);
+      end
       host_expect(1, node, ADDR_TILE_INFO, 32'h0);
       foreach (unmapped[index]) begin
         host_expect(0, node, unmapped[index], '0);
@@ -1005,7 +1126,7 @@ module xbar_top_tb;
       end
     end
 
-    note("host access: node 8");
+    note($sformatf("%s: node 8", phase));
     host_expect(0, NODE_TOP, ADDR_SCRUB_INTERVAL, '0);
     host_expect(0, NODE_TOP, ADDR_SCRUB_ENABLE, '0);
     host_expect(1, NODE_TOP, ADDR_SCRUB_INTERVAL, 32'd40);
@@ -1016,17 +1137,146 @@ module xbar_top_tb;
     host_expect(0, NODE_TOP, 2, '0);
     host_expect(1, NODE_TOP, 8'hFF, 32'd1);
 
-    note("host access: nodes 9 to 15");
+    note($sformatf("%s: nodes 9 to 15", phase));
     for (int node = 9; node < 16; node++) begin
       host_expect(0, node, 0, '0);
       host_expect(1, node, ADDR_TILE_INFO, 32'd7);
     end
+  endtask
 
-    // traffic with the short scrub interval
+  // Hold k flits in one input FIFO of every tile while the walkers scrub it, with k from
+  // 1 to 4 and five rounds of each. Each round moves the oldest flit on by k slots, so
+  // the walkers pass from every slot to every other one. Route 0 holds them at inputs 1
+  // and 2 (agents to themselves), route 1 at input 0 and route 2 at input 3.
+  task automatic scrub_patterns();
+    int target[AGENTS];
+    string inputs[3] = '{"inputs 1 and 2", "input 0", "input 3"};
+    bit settled;
+    host_expect(1, NODE_TOP, ADDR_SCRUB_INTERVAL, 32'd4);
+    for (int route = 0; route < 3; route++) begin
+      note($sformatf("scrub patterns: flits held at %s of every tile", inputs[route]));
+      for (int a = 0; a < AGENTS; a++)
+        case (route)
+          0: target[a] = a;
+          1: target[a] = (a % 2 == 0) ? (a + 2) % AGENTS : -1;
+          default: target[a] = (a % 2 == 1) ? (a + AGENTS - 2) % AGENTS : -1;
+        endcase
+      for (int held = 1; held < FIFO_DEPTH; held++)
+        for (int round = 0; round < FIFO_DEPTH; round++) begin
+          for (int a = 0; a < AGENTS; a++)
+            if (target[a] >= 0) begin
+              agent[target[a]].hold_slots = 1;
+              repeat (FIFO_DEPTH + held)
+                send(a, target[a], 1);
+            end
+
+          // let the receivers fill, then leave the rest in the FIFOs for the walkers
+          settled = 0;
+          for (int waited = 0; waited < 200 && !settled; waited++) begin
+            @(negedge clk_core);
+            settled = 1;
+            for (int a = 0; a < AGENTS; a++)
+              if (target[a] >= 0)
+                settled &= !agent[a].sending() && agent[target[a]].slots.size() == FIFO_DEPTH;
+          end
+          if (!settled)
+            fail("scrub patterns: the receivers never filled");
+          wait_core(48);
+          for (int a = 0; a < AGENTS; a++)
+            agent[a].hold_slots = 0;
+          drain($sformatf("scrub patterns, route %0d, %0d held, round %0d", route, held, round),
+                6000, 1);
+        end
+    end
+  endtask
+
+  // Requests while clk_core is stopped. A tile then holds its request until the master
+  // ends it by the timeout, and a second request for that tile meets the held one.
+  task automatic host_held_requests();
+    bit answered;
+    bit error;
+    logic [31:0] rdata;
+    longint took;
+    longint timed_out;
+
+    @(negedge clk_core);
+    core_clock_stopped = 1;
+    note("held requests: clk_core stopped");
+    wait_ring(2);
+    for (int node = 0; node < TILES; node++) begin
+      host_request(0, node, 1, '0, answered, error, rdata);
+      timed_out = host_answer_cycle - host_taken_cycle;
+      if (answered && (!error || timed_out < HOLD_TIMEOUT || timed_out > HOLD_TIMEOUT + 10))
+        fail($sformatf("read of node %0d with clk_core stopped ended with err %b after %0d ring cycles, expected an error after %0d",
+                       node, error, timed_out, HOLD_TIMEOUT));
+
+      // the read is still held, so this write is refused and has no effect
+      host_request(1, node, 2, 32'(reset_route(node, 2) ^ 2'b11), answered, error, rdata);
+      took = host_answer_cycle - host_taken_cycle;
+      if (answered && (!error || took > 4 * TILES + 16))
+        fail($sformatf("write to node %0d while it held a read ended with err %b after %0d ring cycles, expected an error at once",
+                       node, error, took));
+      note($sformatf("held requests: node %0d timed out after %0d ring cycles, then refused a write after %0d",
+                     node, timed_out, took));
+    end
+
+    // the held reads complete once the clock runs, and the master drops their answers
+    @(negedge clk_ring);
+    core_clock_stopped = 0;
+    note("held requests: clk_core running again");
+    wait_ring(40);
+    for (int node = 0; node < TILES; node++) begin
+      host_expect(0, node, 2, '0);
+      host_expect(0, node, 1, '0);
+    end
+  endtask
+
+  // Stop clk_ring and run the ring domain and host port on clk_core. Both clocks are
+  // low when test_mode changes, so no short clock pulse reaches either side.
+  task automatic enter_test_mode();
+    @(negedge clk_ring);
+    ring_clock_stopped = 1;
+    #(RING_PERIOD_NS);
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    note("test mode: clk_ring stopped, ring domain on clk_core");
+    ring_reset(4);
+  endtask
+
+  task automatic leave_test_mode();
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    ring_clock_stopped = 0;
+    note("test mode off: ring domain on clk_ring");
+    ring_reset(4);
+  endtask
+
+  task automatic test_host_access();
+    host_access_sequence("host access");
+
+    note("host access: traffic with a scrub step every 40 cycles");
     traffic_everywhere(0);
     wait_core(600);
+
+    note("host access: slow receivers with a scrub step every 8 cycles");
+    host_expect(1, NODE_TOP, ADDR_SCRUB_INTERVAL, 32'd8);
+    for (int a = 0; a < AGENTS; a++)
+      agent[a].drain_percent = 35 + 4 * a;
+    wait_core(1000);
     traffic_stop();
-    drain("host access traffic");
+    drain("host access traffic", 12000);
+    for (int a = 0; a < AGENTS; a++)
+      agent[a].drain_percent = 100;
+
+    scrub_patterns();
+    host_expect(1, NODE_TOP, ADDR_SCRUB_INTERVAL, 32'd256);
+
+    // the same accesses with the ring domain on clk_core
+    enter_test_mode();
+    host_access_sequence("host access in test mode");
+    leave_test_mode();
+
+    host_held_requests();
   endtask
 
   task automatic test_memory_agent();
