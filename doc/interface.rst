@@ -381,7 +381,10 @@ failed. A read returns its data in the data field, and a write returns its
 frame with the data field unchanged. The tile recomputes the parity of every
 frame it forwards with status done. The answer leaves in the first idle slot
 of the incoming ring. A second request for a tile that is still holding one is
-forwarded at once with status error, and has no effect.
+forwarded at once with status error, and has no effect. The tile holds a
+request until its handshake has returned to rest, which is up to two ring
+cycles after the answer leaves (five in test mode), so a request in that window
+is refused too.
 
 The core side rechecks the parity of the held request before it acts. An
 access fails, with no effect, when the parity is wrong, the core is in reset,
@@ -459,7 +462,9 @@ returning frame as the answer only if its status is done or error and its
 node, address and write bit equal the outstanding request's, and its parity
 is right. Other frames are dropped. An answer with status error ends with
 ``host_rsp_err``. An answer whose parity was damaged on the way is dropped, and
-its request ends by the timeout. A request that has no answer after 1024 ring cycles ends with
+its request ends by the timeout. A request that ends by the timeout may still
+take effect at its tile later, so you must read back a register after a
+timed-out write. A request that has no answer after 1024 ring cycles ends with
 an error, and so does a marker, which is then sent again.
 
 Scrub and mismatch counters
