@@ -172,9 +172,9 @@ $(TILE_RESULTS)/5_1_grt.odb: $(TILE_KEYS)/grt.key $(TILE_RESULTS)/4_cts.odb
 
 xbar_tile-grt: $(TILE_RESULTS)/5_1_grt.odb
 
-# Detailed route
-$(TILE_KEYS)/route.key: $(TILE_KEYS)/grt.key tile-force
-	$(call tile_key,$(TILE_KEYS)/grt.key,)
+# Detailed route, with repair on the extracted routes
+$(TILE_KEYS)/route.key: $(TILE_KEYS)/grt.key $(TILE_HOOKS)/post_route.tcl tile-force
+	$(call tile_key,$(TILE_KEYS)/grt.key $(TILE_HOOKS)/post_route.tcl,)
 
 $(TILE_RESULTS)/5_2_route.odb: $(TILE_KEYS)/route.key $(TILE_RESULTS)/5_1_grt.odb
 	@rm -f $@
