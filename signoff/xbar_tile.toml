@@ -65,3 +65,55 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and their chains stitched after the floorplan"
+
+# Resets, each sampled by triplicated two-stage synchronizers in its domains
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.u_sync0.stage1", "u_core_reset_sync.u_sync1.stage1", "u_core_reset_sync.u_sync2.stage1"]
+modes = ["func"]
+reason = "the core reset enters through the triplicated core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_core.u_reset_sync.u_sync0.stage1", "u_ring_core.u_reset_sync.u_sync1.stage1", "u_ring_core.u_reset_sync.u_sync2.stage1", "u_ring_node.u_reset_sync.u_sync0.stage1", "u_ring_node.u_reset_sync.u_sync1.stage1", "u_ring_node.u_reset_sync.u_sync2.stage1"]
+modes = ["func"]
+reason = "the ring reset enters the ring node and the core side of the handshake through triplicated synchronizers"
+
+# Ring handshake: request and mismatch flags into clk_core, acknowledge into clk_ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.disagree"]
+reason = "the request level and the ring node's mismatch flags are sampled by two-stage synchronizers in the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_core.u_copy0.ack", "u_ring_core.u_copy1.ack", "u_ring_core.u_copy2.ack"]
+to = ["u_ring_node.u_ack_sync.stage1"]
+reason = "the acknowledge level is voted from the three copies, which switch on the same clk_core edge, and the majority gate is positive unate, so the vote does not glitch; a two-stage synchronizer samples it"
+
+# Held data, stable while the handshake level that qualifies it is up
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.frame"]
+to = ["u_ring_core.u_copy0.held", "u_ring_core.u_copy1.held", "u_ring_core.u_copy2.held"]
+reason = "the ring node holds the frame while its request is up, and the core side loads it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_core.u_copy0.read_data", "u_ring_core.u_copy1.read_data", "u_ring_core.u_copy2.read_data", "u_ring_core.u_copy0.error", "u_ring_core.u_copy1.error", "u_ring_core.u_copy2.error"]
+to = ["u_ring_node.frame", "u_ring_node.held_error"]
+reason = "read data and error status are held while the acknowledge is up, and the ring node takes them only after the synchronized acknowledge"
+
+# Straps and test
+[[crossing]]
+scheme = "static"
+from = ["tile_id"]
+reason = "tile_id is a strap tied at the top and never changes while the tile runs"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.*"]
+to = ["scan_out"]
+reason = "the ring domain's scan chain ends at a scan_out port, which shifts only in test_mode, where clk_core clocks the ring domain"
