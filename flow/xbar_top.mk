@@ -181,12 +181,16 @@ $(TOP_RESULTS)/xbar_top_placed.def: $(TOP_KEYS)/check.key $(TOP_RESULTS)/3_3_pla
 
 top-check: $(TOP_RESULTS)/xbar_top_placed.def
 
-# Picture of the placed top
+# Pictures of the placed top, full size and for the README
 $(TOP_BUILD)/xbar_top_placed.png: $(TOP_RESULTS)/xbar_top_placed.def $(TOP_HOOKS)/image.tcl
 	QT_QPA_PLATFORM=offscreen TOP_DEF=$< TOP_IMAGE=$@ TOP_IMAGE_WIDTH=2400 TOP_TILE_LEF=$(TOP_TILE_LEF) \
 	  FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit $(TOP_HOOKS)/image.tcl
 
-top-image: $(TOP_BUILD)/xbar_top_placed.png
+$(TOP_BUILD)/xbar_top_placed_small.png: $(TOP_RESULTS)/xbar_top_placed.def $(TOP_HOOKS)/image.tcl
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$< TOP_IMAGE=$@ TOP_IMAGE_WIDTH=1000 TOP_TILE_LEF=$(TOP_TILE_LEF) \
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit $(TOP_HOOKS)/image.tcl
+
+top-image: $(TOP_BUILD)/xbar_top_placed.png $(TOP_BUILD)/xbar_top_placed_small.png
 
 # Constraints and taps before routing, on the synthesized netlist as in CI
 top-early: $(TOP_SYNTH)/xbar_top.v
