@@ -18,16 +18,17 @@ SPINE_SKEW_PS := 100
 check_def = build/$(1)/final/$(1).def
 check_netlist = build/$(1)/final/$(1).v
 check_spef = build/$(1)/final/$(1).spef
-check_placed_def = build/$(1)/orfs/results/asap7/$(1)/base/$(1)_placed.def
+check_tree_db = build/$(1)/orfs/results/asap7/$(1)/base/4_cts.odb
 
 CHECK_LEVELS := xbar_tile xbar_top
 
 .PHONY: own-checks $(addprefix checks-,$(CHECK_LEVELS)) $(addprefix scan-shift-,$(CHECK_LEVELS)) \
-  $(addprefix slvt-share-,$(CHECK_LEVELS))
+  $(addprefix slvt-share-,$(CHECK_LEVELS)) $(addprefix clock-skew-,$(CHECK_LEVELS)) \
+  clock-skew-xbar_tile-estimate flat-timing
 
 own-checks: $(addprefix checks-,$(CHECK_LEVELS))
-checks-xbar_tile: scan-shift-xbar_tile slvt-share-xbar_tile
-checks-xbar_top: scan-shift-xbar_top slvt-share-xbar_top
+checks-xbar_tile: scan-shift-xbar_tile slvt-share-xbar_tile clock-skew-xbar_tile
+checks-xbar_top: scan-shift-xbar_top slvt-share-xbar_top clock-skew-xbar_top flat-timing
 
 # Scan shift through every chain of the routed or placed netlist
 $(addprefix scan-shift-,$(CHECK_LEVELS)): scan-shift-%:
@@ -39,3 +40,35 @@ $(addprefix slvt-share-,$(CHECK_LEVELS)): slvt-share-%:
 	$(CHECK_ENV) CHECK_LEVEL=$* CHECK_SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
 	  $(CHECK_STA) scripts/slvt_share.tcl > build/checks/slvt_share/$*.log 2>&1; \
 	  status=$$?; grep -E "^(slvt_share|PASS|FAIL)" $(CHECKS_ROOT)/build/checks/slvt_share/$*.log; exit $$status
+
+# Skew within the tile, from its routed layout and extraction
+CLOCK_SKEW_TILE = CHECK_LEVEL=xbar_tile CHECK_BLOCK=xbar_tile CHECK_SDC=constraints/xbar_tile_func.sdc \
+  CHECK_TILE_SKEW_PS=$(TILE_SKEW_PS) CHECK_SPINE_SKEW_PS=$(SPINE_SKEW_PS) CHECK_TIMER="$(CHECK_LAYOUT_TIMER)"
+
+clock-skew-xbar_tile:
+	$(CHECK_ENV) $(CLOCK_SKEW_TILE) CHECK_PARASITICS=spef CHECK_DESIGN=$(call check_def,xbar_tile) \
+	  CHECK_SPEF_SS=$(call check_spef,xbar_tile) CHECK_SPEF_FF=$(call check_spef,xbar_tile) \
+	  scripts/clock_skew.sh
+
+# The same on the tile's clock tree with estimated wires, before routing
+clock-skew-xbar_tile-estimate:
+	$(CHECK_ENV) $(CLOCK_SKEW_TILE) CHECK_PARASITICS=estimate CHECK_DESIGN=$(call check_tree_db,xbar_tile) \
+	  CHECK_OUT=build/checks/estimate scripts/clock_skew.sh
+
+# Skew within every tile and from each tile's port registers to the spine
+# flops, across the hierarchy
+clock-skew-xbar_top:
+	$(CHECK_ENV) CHECK_LEVEL=xbar_top CHECK_BLOCK=xbar_tile CHECK_PARASITICS=spef \
+	  CHECK_NETLISTS="$(call check_netlist,xbar_top) $(call check_netlist,xbar_tile)" \
+	  CHECK_SPEF_SS=$(call check_spef,xbar_top) CHECK_SPEF_FF=$(call check_spef,xbar_top) \
+	  CHECK_BLOCK_SPEF_SS=$(call check_spef,xbar_tile) CHECK_BLOCK_SPEF_FF=$(call check_spef,xbar_tile) \
+	  CHECK_SDC=constraints/xbar_top_func.sdc CHECK_TILE_SKEW_PS=$(TILE_SKEW_PS) CHECK_SPINE_SKEW_PS=$(SPINE_SKEW_PS) \
+	  CHECK_TIMER="$(CHECK_STA)" scripts/clock_skew.sh
+
+# Setup and hold of the top linked with every tile, in both modes at SS and FF
+flat-timing:
+	$(CHECK_ENV) CHECK_LEVEL=xbar_top CHECK_BLOCK=xbar_tile \
+	  CHECK_NETLISTS="$(call check_netlist,xbar_top) $(call check_netlist,xbar_tile)" \
+	  CHECK_SPEF_SS=$(call check_spef,xbar_top) CHECK_SPEF_FF=$(call check_spef,xbar_top) \
+	  CHECK_BLOCK_SPEF_SS=$(call check_spef,xbar_tile) CHECK_BLOCK_SPEF_FF=$(call check_spef,xbar_tile) \
+	  CHECK_TIMER="$(CHECK_STA)" scripts/flat_timing.sh
