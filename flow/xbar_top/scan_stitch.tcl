@@ -146,7 +146,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set free [lmap inst $west { expr {[dict exists $used $inst] ? [continue] : $inst} }]
 for {set chain 0} {$chain < 16} {incr chain} {
-  set first [::xbar_top::nearest $free $port_at(in,$chain)]
+  set first [::xbar_top::nearest [lmap inst $free { expr {[dict exists $first_stages $inst] ? [continue] : $inst} }] $port_at(in,$chain)]
   if {$first eq ""} { utl::error FLW 955 "No flop at the west end can start chain $chain." }
   set head($chain) [list $first]
   set free [lsearch -all -inline -exact -not $free $first]
@@ -203,6 +203,19 @@ for {set chain 0} {$chain < 16} {incr chain 2} {
   }
   lappend head($chain) {*}$order
   incr even
+}
+
+# Keep a synchronizer's first stage off every tile's scan_in pin. The pin is
+# a load that the crossing check cannot tell from logic, and a first stage
+# must feed its second stage alone.
+for {set chain 0} {$chain < 16} {incr chain} {
+  set last_index [expr {[llength $head($chain)] - 1}]
+  for {set i $last_index} {$i >= 0 && [dict exists $first_stages [lindex $head($chain) $i]]} {incr i -1} {}
+  if {$i < 0} { utl::error FLW 957 "Chain $chain has only synchronizer first stages ahead of its tile." }
+  if {$i != $last_index} {
+    set moved [lindex $head($chain) $i]
+    set head($chain) [concat [lreplace $head($chain) $i $i] [list $moved]]
+  }
 }
 
 # Order flops as a snake from east to west: strips of one bin's width, each
