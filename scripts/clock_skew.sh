@@ -18,9 +18,8 @@ for corner in $corners; do
   log=$out/$corner.log
   echo "clock_skew: $corner, log in $log"
   CHECK_CORNER=$corner CHECK_SPEF=${!spef_variable:-} CHECK_BLOCK_SPEF=${!block_spef_variable:-} \
-    $CHECK_TIMER scripts/clock_skew.tcl > "$log" 2>&1
-  status=$?
-  grep -E "^clock_skew: " "$log" | grep -vE "^clock_skew: reading "
+    $CHECK_TIMER scripts/clock_skew.tcl 2>&1 | tee "$log" | grep --line-buffered "^clock_skew: "
+  status=${PIPESTATUS[0]}
   verdict=$(grep -E "^(PASS|FAIL): clock skew" "$log" | tail -n 1)
   if [ "$status" -ne 0 ] || [[ $verdict != PASS* ]]; then
     [ -n "$verdict" ] || { tail -n 5 "$log"; verdict="FAIL: no verdict, status $status"; }
