@@ -134,5 +134,9 @@ measured=$(grep -c "^scan_shift: chain [0-9]* length " "$out/sim.log")
 total=$(awk '/^scan_shift: chain [0-9]+ length /{sum += $5} END {print sum + 0}' "$out/sim.log")
 [ "$total" -eq "$scan_flops" ] || fail "the chains hold $total flops of $scan_flops"
 
+# Every SDFH stage has only QN, so a chain of them inverts once per flop
+odd=$(awk '/^scan_shift: chain [0-9]+ length /{if (($5 % 2 == 1) != ($7 == "odd")) n++} END {print n + 0}' "$out/sim.log")
+echo "scan_shift: $odd chains whose inversions differ from their flop count's parity"
+
 echo "scan_shift: $chains chains hold all $total scan flops"
 echo "PASS: scan shift of $level"
