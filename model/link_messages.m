@@ -428,8 +428,9 @@ begin
   endfor;
 end;
 
--- Clusters take responses and memories send them as soon as they can. Only
--- sources, cluster requests and the acceptance of memories vary in timing.
+-- Memories send and clusters take as soon as they can. The scenario switches
+-- make cluster requests, source tails and sink takes eager as well, to keep
+-- the larger runs within their time limit.
 function EagerSend(var st : State; a : Agent) : boolean;
 begin
   if AgentRole(a) = CLUSTER then return EAGER_REQUESTS; endif;

@@ -1,4 +1,4 @@
--- Regs pipeline of one tile in three copies
+-- Switch pipeline of one tile in three copies
 
 const
   -- variant, set per run by model.mk
@@ -399,7 +399,8 @@ begin
   Canonical();
 end;
 
--- stimulus of one input: 0 none, 1 single, 2 head (or the tail of an open packet)
+-- stimulus of one input: 0 none, 1 and 2 a single flit, 3 and 4 a head, each for
+-- destination 0 and 1, and 1 the tail of an open packet
 function Offer(p : In; choice : 0..4; var f : Flit) : boolean;
 begin
   ClearFlit(f);
