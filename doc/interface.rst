@@ -333,7 +333,10 @@ carries traffic.
 
 A table is free of deadlock when its channel dependency graph has no cycle. A
 change under traffic is allowed only where the union of the old and the new
-tables is free of deadlock. Otherwise the fabric must be drained first. Every
+tables is free of deadlock. Otherwise the fabric must be drained first. Packets
+from one source to one destination arrive in order only while that
+destination's route is unchanged, so a source must stop sending to a
+destination whose route changes until its packets have arrived. Every
 agent must accept every flit addressed to it, whatever it can send itself,
 and a requester must reserve buffer space for the responses it has asked for.
 
@@ -496,7 +499,8 @@ Every link partner, agents included, is reset by ``rst_core_n``. It must enter
 reset no later than 8 core cycles after the tile enters it, and leave reset no
 later than 8 core cycles after the tile leaves it. It may do either earlier.
 It then holds no old flit or credit when the tile leaves reset, and is out of
-reset when the tile's first credits reach it. An agent reaches full rate only if it spends a credit in the
+reset when the tile's first credits reach it. A partner returns its own
+initial credits, at most 7, from the first edge after it leaves reset. An agent reaches full rate only if it spends a credit in the
 cycle in which it arrives, writes an arriving flit into its buffer at that
 edge, and holds at least five slots. ``ag{a}_rx_credit`` leaves the top 549 ps
 before the agent's edge, as long as a tile has for the same path.

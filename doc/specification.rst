@@ -655,4 +655,44 @@ Protocol model findings
 
 The protocol models are in ``model/`` and are run by ``make model``.
 
-The findings of the protocol models are listed here once the models have run.
+``model/README.rst`` lists each run with its size and what it leaves out.
+Every FIFO holds two flits in the models instead of five, and traffic follows
+a fixed script in which only the timing is free. The models found the
+following, and each counterexample is a directed case in ``tests/cases/``.
+
+* On every link, while ``rst_core_n`` is high, the sender's counter, the
+  credit pulses in flight, the initial credits not yet sent, the flits in
+  flight and the occupied slots add up to the receiver's slots.
+* A link partner may leave reset up to 9 cycles after its tile. At 10 cycles
+  the tile's first initial credit reaches it while it is still in reset and is
+  lost. The rule of 8 cycles leaves one cycle of margin.
+* A core reset in mid-traffic loses the flits in flight, and every link's
+  credits balance afterwards. In legal operation a body or tail flit never
+  reaches an input without a lock, so the discard rule serves only against
+  faults.
+* An agent returns its initial credits from the first edge after it leaves
+  reset.
+* At depth 5 the last initial credit (after edge R+12) comes one cycle before
+  the credit of the first forwarded flit (after R+13).
+* A route change whose union with the old table is free of cycles stays free
+  of deadlock with the entries written one at a time under traffic. A change
+  whose union has a cycle deadlocked three two-flit packets on a ring of three
+  tiles before its last entry was written.
+* Even an allowed route change can reorder the packets of one source and
+  destination whose old and new paths differ. Order is kept only while the
+  destination's route is unchanged, so a source must stop sending to a
+  destination whose route changes until its packets have arrived.
+* Memories that accept a request only when they can answer it deadlock the
+  fabric. Memories that accept every request and queue their responses do
+  not, and neither do requesters that take every response at once.
+* Every copy reads and writes its FIFOs at the voted pointers. With its own
+  pointer, one upset of a write pointer overwrote a waiting head flit and was
+  counted twice.
+* While an output is idle, each copy's output register reloads the voted
+  flit. A copy that kept its own last flit stayed out of step after an upset,
+  and its flag stayed high, so a later upset in it was not counted.
+* With these rules the voted outputs always equal the upset-free reference,
+  voted state is back in step one edge after an upset, FIFO data is back in
+  step after scrub or departure, and one upset counts exactly once. An upset
+  in a free FIFO slot counts zero, because the slot is written before it is
+  read.
