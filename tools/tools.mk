@@ -15,6 +15,10 @@ SYNTHESIZE_TILE = $(GATESYN) $(TOOLS_DIR)/xbar_tile_synth.tcl
 # Layout steps run the flow's Tcl in the place-and-route tool
 LAYOUT_TOOL = $(LAYPNR)
 
+# Settings and steps of the place-and-route tool that the tile's layout hooks source
+TILE_CLOCK_SETTINGS = $(TOOLS_DIR)/xbar_tile_clock.tcl
+TILE_ROUTED_REPAIR = $(TOOLS_DIR)/xbar_tile_routed_repair.tcl
+
 # Equivalence of a layout netlist with the RTL: TOP FOLDER NETLIST SYNTH_FOLDER RTL_FOLDER SOURCES..
 PROVE_EQUAL = $(TOOLS_DIR)/eqcheck.sh
 
