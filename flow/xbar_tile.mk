@@ -31,7 +31,8 @@ TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* FAx1* SDF* ICG* DFFHQx4* DFFLQx4* DFFA
 
 TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) FLOW_HOME=$(FLOW_HOME) \
-  OPENROAD_EXE=$(LAYOUT_TOOL) DONT_USE_CELLS='$(TILE_DONT_USE)'
+  OPENROAD_EXE=$(LAYOUT_TOOL) DONT_USE_CELLS='$(TILE_DONT_USE)' \
+  TILE_CLOCK_SETTINGS=$(TILE_CLOCK_SETTINGS) TILE_ROUTED_REPAIR=$(TILE_ROUTED_REPAIR)
 
 # Run a stage and log its wall time: $(call tile_timed,STAGE,COMMANDS)
 define tile_timed
@@ -51,7 +52,7 @@ endef
 
 .PHONY: xbar_tile xbar_tile-synth xbar_tile-floorplan xbar_tile-place xbar_tile-check \
   xbar_tile-floorplan-check xbar_tile-equivalence xbar_tile-early xbar_tile-image xbar_tile-clean tile-force \
-  xbar_tile-cts xbar_tile-grt xbar_tile-route xbar_tile-final xbar_tile-views xbar_tile-layout xbar_tile-signoff \
+  xbar_tile-cts xbar_tile-grt xbar_tile-route xbar_tile-final xbar_tile-views xbar_tile-routed-image xbar_tile-layout xbar_tile-signoff \
   tile-place tile-check-floorplan tile-early
 
 tile-force:
@@ -149,7 +150,7 @@ xbar_tile-image: $(TILE_BUILD)/xbar_tile_placed.png
 
 # Clock tree, with setup and hold repair in both modes behind it
 TILE_CTS_HOOKS := $(addprefix $(TILE_HOOKS)/,clock.mk clock_tree.tcl post_cts.tcl shift_mode.tcl regroup.tcl report.tcl) \
-  $(TILE_ROOT)/constraints/xbar_tile_shift_layout.sdc
+  $(TILE_ROOT)/constraints/xbar_tile_shift_layout.sdc $(TILE_CLOCK_SETTINGS)
 
 $(TILE_KEYS)/cts.key: $(TILE_KEYS)/place.key $(TILE_CTS_HOOKS) tile-force
 	$(call tile_key,$(TILE_KEYS)/place.key $(TILE_CTS_HOOKS),$(TILE_ROUTE_THREADS))
@@ -173,8 +174,8 @@ $(TILE_RESULTS)/5_1_grt.odb: $(TILE_KEYS)/grt.key $(TILE_RESULTS)/4_cts.odb
 xbar_tile-grt: $(TILE_RESULTS)/5_1_grt.odb
 
 # Detailed route, with repair on the extracted routes
-$(TILE_KEYS)/route.key: $(TILE_KEYS)/grt.key $(TILE_HOOKS)/post_route.tcl tile-force
-	$(call tile_key,$(TILE_KEYS)/grt.key $(TILE_HOOKS)/post_route.tcl,)
+$(TILE_KEYS)/route.key: $(TILE_KEYS)/grt.key $(TILE_HOOKS)/post_route.tcl $(TILE_ROUTED_REPAIR) tile-force
+	$(call tile_key,$(TILE_KEYS)/grt.key $(TILE_HOOKS)/post_route.tcl $(TILE_ROUTED_REPAIR),)
 
 $(TILE_RESULTS)/5_2_route.odb: $(TILE_KEYS)/route.key $(TILE_RESULTS)/5_1_grt.odb
 	@rm -f $@
@@ -236,13 +237,21 @@ $(TILE_VIEWS)/xbar_tile_%.lib: $(TILE_FINAL)/xbar_tile.odb $(TILE_HOOKS)/views.t
 
 xbar_tile-views: $(TILE_VIEW_FILES)
 
-xbar_tile-layout: xbar_tile-final xbar_tile-views
+# Picture of the routed tile
+$(TILE_BUILD)/xbar_tile_routed.png: $(TILE_FINAL)/xbar_tile.def $(TILE_HOOKS)/image.tcl
+	QT_QPA_PLATFORM=offscreen TILE_DEF=$< TILE_IMAGE=$@ FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -exit $(TILE_HOOKS)/image.tcl > $(TILE_BUILD)/image_routed.log 2>&1 || { tail $(TILE_BUILD)/image_routed.log; exit 1; }
+
+xbar_tile-routed-image: $(TILE_BUILD)/xbar_tile_routed.png
+
+xbar_tile-layout: xbar_tile-final xbar_tile-views xbar_tile-routed-image
 
 # Whole sign-off of the tile. One runs at a time on the machine: the file
-# SIGNOFF_RUNNING holds its start while it runs.
+# SIGNOFF_RUNNING holds its start while it runs. TILE_SIGNOFF_ARGS=--record
+# renews the tile's row of runs/signoff.csv.
 xbar_tile-signoff: $(TILE_FINAL_FILES) $(TILE_SYNTH)/xbar_tile.v
 	@date "+%Y-%m-%d %H:%M:%S" > $(TILE_BUILD)/SIGNOFF_RUNNING
-	cd $(TILE_ROOT) && signoff run signoff/xbar_tile.toml -j 8 --out build/signoff/xbar_tile; \
+	cd $(TILE_ROOT) && signoff run signoff/xbar_tile.toml -j 8 --out build/signoff/xbar_tile $(TILE_SIGNOFF_ARGS); \
 	  status=$$?; rm -f $(TILE_BUILD)/SIGNOFF_RUNNING; exit $$status
 
 # Names that the continuous integration script calls

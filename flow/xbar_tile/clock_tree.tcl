@@ -58,7 +58,7 @@ if {$failures} {
   utl::error FLW 940 "The clock sinks or entries break the floorplan."
 }
 
-# Build with LVT buffers, with skew and slew bounded
-set ::env(CTS_ARGS) [list -buf_list $::env(TILE_CLOCK_BUFFERS) \
-  -max_skew $::env(TILE_CLOCK_SKEW) -max_slew $::env(TILE_CLOCK_SLEW)]
+# Build with LVT buffers, with skew and slew bounded by the tool's settings
+set ::env(CTS_ARGS) [list -buf_list $::env(TILE_CLOCK_BUFFERS)]
+source $::env(TILE_CLOCK_SETTINGS)
 puts "Tree options: $::env(CTS_ARGS)"

@@ -7,7 +7,7 @@ set_mode func
 read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 source $::env(TILE_FLOW_DIR)/shift_mode.tcl
 set_propagated_clock [all_clocks]
-repair_routed_timing -hold_margin $::env(TILE_HOLD_MARGIN) -extract_args [list -ext_model_file $::env(RCX_RULES)]
+source $::env(TILE_ROUTED_REPAIR)
 puts "Repaired on the routes"
 source $::env(TILE_FLOW_DIR)/report.tcl
 set_mode func
