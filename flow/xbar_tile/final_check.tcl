@@ -42,6 +42,26 @@ foreach scene [sta::scenes] {
   }
 }
 
+# No register and no clock cell in the pin strip above the fences
+set block [ord::get_db_block]
+set strip_bottom [[$block getCoreArea] yMin]
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] { set strip_bottom [expr {max($strip_bottom, [$box yMax])}] }
+}
+set in_strip 0
+foreach inst [$block getInsts] {
+  if {[[$inst getBBox] yMax] <= $strip_bottom} continue
+  set clocked [expr {[$inst findITerm CLK] ne "NULL"}]
+  set output [$inst getFirstOutput]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} { set clocked 1 }
+  if {$clocked} {
+    incr in_strip
+    if {$in_strip <= 5} { puts "In the pin strip: [$inst getName]" }
+  }
+}
+puts "Figures: $in_strip registers and clock cells in the pin strip"
+if {$in_strip} { lappend failures "$in_strip registers and clock cells in the pin strip" }
+
 # Router's markers after the last iteration
 set markers 0
 set channel [open $reports/5_route_drc.rpt]

@@ -1,5 +1,7 @@
 # Repair behind the clock tree
 
+source $::env(TILE_FLOW_DIR)/clock_fences.tcl
+
 # Read the constraints again, now in a mode of their own, so that the port
 # budgets count from the tree's mean arrival
 set ::clock_tree_built 1
