@@ -52,7 +52,7 @@ endef
 
 .PHONY: xbar_tile xbar_tile-synth xbar_tile-floorplan xbar_tile-place xbar_tile-check \
   xbar_tile-floorplan-check xbar_tile-equivalence xbar_tile-early xbar_tile-image xbar_tile-clean tile-force \
-  xbar_tile-cts xbar_tile-grt xbar_tile-route xbar_tile-final xbar_tile-views xbar_tile-routed-image xbar_tile-layout xbar_tile-signoff \
+  xbar_tile-cts xbar_tile-grt xbar_tile-route xbar_tile-final xbar_tile-views xbar_tile-routed-image xbar_tile-routed-equivalence xbar_tile-layout xbar_tile-signoff \
   tile-place tile-check-floorplan tile-early
 
 tile-force:
@@ -237,6 +237,15 @@ $(TILE_VIEWS)/xbar_tile_%.lib: $(TILE_FINAL)/xbar_tile.odb $(TILE_HOOKS)/views.t
 
 xbar_tile-views: $(TILE_VIEW_FILES)
 
+# Equivalence of the routed netlist with the RTL, scan held in capture
+$(TILE_BUILD)/equivalence_routed/passed: $(TILE_FINAL)/xbar_tile.v $(PROVE_EQUAL) $(TILE_RTL_FILES)
+	@rm -f $@
+	$(call tile_timed,routed equivalence,$(PROVE_EQUAL) xbar_tile $(TILE_BUILD)/equivalence_routed $(TILE_FINAL)/xbar_tile.v \
+	  $(TILE_SYNTH) $(TILE_RTL) $(TILE_SOURCES))
+	@touch $@
+
+xbar_tile-routed-equivalence: $(TILE_BUILD)/equivalence_routed/passed
+
 # Picture of the routed tile
 $(TILE_BUILD)/xbar_tile_routed.png: $(TILE_FINAL)/xbar_tile.def $(TILE_HOOKS)/image.tcl
 	QT_QPA_PLATFORM=offscreen TILE_DEF=$< TILE_IMAGE=$@ FLOW_HOME=$(FLOW_HOME) \
@@ -244,7 +253,7 @@ $(TILE_BUILD)/xbar_tile_routed.png: $(TILE_FINAL)/xbar_tile.def $(TILE_HOOKS)/im
 
 xbar_tile-routed-image: $(TILE_BUILD)/xbar_tile_routed.png
 
-xbar_tile-layout: xbar_tile-final xbar_tile-views xbar_tile-routed-image
+xbar_tile-layout: xbar_tile-final xbar_tile-views xbar_tile-routed-equivalence xbar_tile-routed-image
 
 # Whole sign-off of the tile. One runs at a time on the machine: the file
 # SIGNOFF_RUNNING holds its start while it runs. TILE_SIGNOFF_ARGS=--record
