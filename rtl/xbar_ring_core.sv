@@ -9,7 +9,7 @@ module xbar_ring_core
   input  logic [2:0]                   tile_id,
   input  logic                         request,
   input  logic [REQUEST_WIDTH-1:0]     frame,
-  output logic                         ack,
+  output logic [COPIES-1:0]            ack_copy,
   output logic                         error,
   output logic [DATA_WIDTH-1:0]        read_data,
   input  logic [ROUTE_STATE_WIDTH-1:0] route_table0,
@@ -142,14 +142,19 @@ module xbar_ring_core
     .disagree      (disagree[2])
   );
 
-  // vote the answer toward the ring side; the state voters already flag it
+  // Hand each acknowledge copy to the ring side as a plain register output.
+  // The ring side synchronizes each copy on its own and votes behind the
+  // synchronizers, so no voter stands ahead of a first stage.
+  assign ack_copy = {ack2, ack1, ack0};
+
+  // vote the answer data toward the ring side; the state voters already flag it
   xbar_voter #(
-    .WIDTH (DATA_WIDTH + 2)
+    .WIDTH (DATA_WIDTH + 1)
   ) u_answer_voter (
-    .copy0   ({ack0, error0, read_data0}),
-    .copy1   ({ack1, error1, read_data1}),
-    .copy2   ({ack2, error2, read_data2}),
-    .voted   ({ack, error, read_data}),
+    .copy0   ({error0, read_data0}),
+    .copy1   ({error1, read_data1}),
+    .copy2   ({error2, read_data2}),
+    .voted   ({error, read_data}),
     .differs (unused_answer_differs)
   );
 

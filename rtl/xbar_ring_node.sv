@@ -10,7 +10,7 @@ module xbar_ring_node
   output logic [FRAME_WIDTH-1:0]   ring_out,
   output logic                     request,
   output logic [REQUEST_WIDTH-1:0] frame,
-  input  logic                     ack,
+  input  logic [COPIES-1:0]        ack_copy,
   input  logic                     error,
   input  logic [DATA_WIDTH-1:0]    read_data,
   output logic [COPIES-1:0]        disagree
@@ -18,6 +18,7 @@ module xbar_ring_node
 
   logic                     reset_n;
   logic                     reset;
+  logic [COPIES-1:0]        ack_synced;
   logic                     ack_seen;
   logic [FRAME_WIDTH-1:0]   in_frame;
   logic                     busy;
@@ -48,10 +49,33 @@ module xbar_ring_node
 
   assign reset = ~reset_n;
 
-  xbar_sync2 u_ack_sync (
+  // synchronize each acknowledge copy, then vote
+  xbar_sync2 u_ack_sync0 (
     .clk (clk),
-    .d   (ack),
-    .q   (ack_seen)
+    .d   (ack_copy[0]),
+    .q   (ack_synced[0])
+  );
+
+  xbar_sync2 u_ack_sync1 (
+    .clk (clk),
+    .d   (ack_copy[1]),
+    .q   (ack_synced[1])
+  );
+
+  xbar_sync2 u_ack_sync2 (
+    .clk (clk),
+    .d   (ack_copy[2]),
+    .q   (ack_synced[2])
+  );
+
+  xbar_voter #(
+    .WIDTH (1)
+  ) u_ack_voter (
+    .copy0   (ack_synced[0]),
+    .copy1   (ack_synced[1]),
+    .copy2   (ack_synced[2]),
+    .voted   (ack_seen),
+    .differs ()
   );
 
   // register the frame at the pins

@@ -84,7 +84,7 @@ module xbar_tile
   logic [COPIES-1:0]                    port_flag;
   logic                                 ring_request;
   logic [REQUEST_WIDTH-1:0]             ring_frame;
-  logic                                 ring_ack;
+  logic [COPIES-1:0]                    ring_ack;
   logic                                 ring_error;
   logic [DATA_WIDTH-1:0]                ring_read_data;
   logic [COPIES-1:0]                    ring_disagree;
@@ -260,7 +260,7 @@ module xbar_tile
     .ring_out   (ring_out),
     .request    (ring_request),
     .frame      (ring_frame),
-    .ack        (ring_ack),
+    .ack_copy   (ring_ack),
     .error      (ring_error),
     .read_data  (ring_read_data),
     .disagree   (ring_disagree)
@@ -273,7 +273,7 @@ module xbar_tile
     .tile_id        (tile_id),
     .request        (ring_request),
     .frame          (ring_frame),
-    .ack            (ring_ack),
+    .ack_copy       (ring_ack),
     .error          (ring_error),
     .read_data      (ring_read_data),
     .route_table0   (copy0_route_table),
