@@ -90,8 +90,8 @@ reason = "the request level and the ring node's mismatch flags are sampled by tw
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_core.u_copy0.ack", "u_ring_core.u_copy1.ack", "u_ring_core.u_copy2.ack"]
-to = ["u_ring_node.u_ack_sync.stage1"]
-reason = "the acknowledge level is voted from the three copies, which switch on the same clk_core edge, and the majority gate is positive unate, so the vote does not glitch; a two-stage synchronizer samples it"
+to = ["u_ring_node.u_ack_sync0.stage1", "u_ring_node.u_ack_sync1.stage1", "u_ring_node.u_ack_sync2.stage1"]
+reason = "each copy's acknowledge level is sampled by a two-stage synchronizer of its own in the ring domain, and the three are voted behind the synchronizers"
 
 # Held data, stable while the handshake level that qualifies it is up
 [[crossing]]
