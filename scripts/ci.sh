@@ -26,10 +26,10 @@ run_step() {
 
 # function checks of both levels
 function_checks() {
-  run_step tile_function signoff run signoff/xbar_tile.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_tile_function
+  run_step tile_function signoff run signoff/xbar_tile.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_tile_function
   run_step upset_bench make --no-print-directory upset
   run_step xstate make --no-print-directory xstate
-  run_step top_function signoff run signoff/xbar_top.toml --only lock,design,bench,mutants -j "${CI_MUTANT_THREADS:-12}" --out build/signoff/ci_top_function
+  run_step top_function signoff run signoff/xbar_top.toml --only lock,design,bench,coverage,mutants -j "${CI_MUTANT_THREADS:-12}" --out build/signoff/ci_top_function
 }
 
 # tile flow through global placement, then proofs and constraint checks
