@@ -26,30 +26,36 @@ TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_HOOKS)/,plan.tcl floorplan.tcl footprin
 TOP_PLACE_HOOKS := $(addprefix $(TOP_HOOKS)/,scan_stitch.tcl scan_enable_tree.tcl)
 TOP_POWER_SOURCES := $(TOP_HOOKS)/power_sources.toml
 
-# The tile's own views once they exist. Before that, an abstract of the
-# tile's floorplan, or else provisional views from its port list.
+# The routed tile's own views and GDS once they all exist, taken as one
+# snapshot by hash, so that a tile rebuilt during a run of the top cannot mix
+# two versions. Before that, an abstract of the tile's floorplan, or else
+# provisional views from its port list.
 TOP_TILE_VIEWS := $(TOP_ROOT)/build/xbar_tile/views
 TOP_TILE_FLOORPLAN := $(TOP_ROOT)/build/xbar_tile/orfs/results/asap7/xbar_tile/base/2_floorplan.odb
-TOP_TILE_SOURCE_LEF := $(TOP_TILE_VIEWS)/xbar_tile.lef
-ifneq ($(wildcard $(TOP_TILE_SOURCE_LEF)),)
-TOP_TILE_LEF := $(TOP_BUILD)/tile/views/xbar_tile.lef
+TOP_TILE_SOURCES := $(TOP_TILE_VIEWS)/xbar_tile.lef $(foreach corner,slow typical fast,$(TOP_TILE_VIEWS)/xbar_tile_$(corner).lib) \
+  $(TOP_ROOT)/build/xbar_tile/final/xbar_tile.gds
+TOP_TILE_ROUTED := $(TOP_BUILD)/tile/routed
+TOP_TILE_SNAPSHOT := $(TOP_TILE_ROUTED)/xbar_tile.lef $(foreach corner,slow typical fast,$(TOP_TILE_ROUTED)/xbar_tile_$(corner).lib) \
+  $(TOP_TILE_ROUTED)/xbar_tile.gds
+ifeq ($(words $(wildcard $(TOP_TILE_SOURCES))),5)
+TOP_TILE_LEF := $(TOP_TILE_ROUTED)/xbar_tile.lef
+TOP_TILE_LIB := $(TOP_TILE_ROUTED)/xbar_tile_slow.lib
+TOP_TILE_VIEW_FILES := $(filter-out %.gds,$(TOP_TILE_SNAPSHOT))
 else ifneq ($(wildcard $(TOP_TILE_FLOORPLAN)),)
 TOP_TILE_LEF := $(TOP_BUILD)/tile/abstract/xbar_tile.lef
+TOP_TILE_LIB := $(TOP_BUILD)/tile/xbar_tile.lib
+TOP_TILE_VIEW_FILES := $(TOP_TILE_LEF) $(TOP_TILE_LIB)
 else
 TOP_TILE_LEF := $(TOP_BUILD)/tile/xbar_tile.lef
-endif
-ifneq ($(wildcard $(TOP_TILE_VIEWS)/xbar_tile_slow.lib),)
-TOP_TILE_LIB := $(TOP_TILE_VIEWS)/xbar_tile_slow.lib
-else
 TOP_TILE_LIB := $(TOP_BUILD)/tile/xbar_tile.lib
+TOP_TILE_VIEW_FILES := $(TOP_TILE_LEF) $(TOP_TILE_LIB)
 endif
 
 # The fast and typical views and the GDS exist only for the routed tile.
 # Stages from the clock tree on need them.
-TOP_TILE_FAST_LIB := $(TOP_TILE_VIEWS)/xbar_tile_fast.lib
-TOP_TILE_TYPICAL_LIB := $(TOP_TILE_VIEWS)/xbar_tile_typical.lib
-TOP_TILE_GDS := $(TOP_ROOT)/build/xbar_tile/final/xbar_tile.gds
-TOP_TILE_VIEW_FILES := $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(wildcard $(TOP_TILE_FAST_LIB) $(TOP_TILE_TYPICAL_LIB))
+TOP_TILE_FAST_LIB := $(TOP_TILE_ROUTED)/xbar_tile_fast.lib
+TOP_TILE_TYPICAL_LIB := $(TOP_TILE_ROUTED)/xbar_tile_typical.lib
+TOP_TILE_GDS := $(TOP_TILE_ROUTED)/xbar_tile.gds
 
 # Only the views built here are prerequisites. The tile's own files are read
 # by hash alone, so that no rule of the top ever rebuilds them.
@@ -65,7 +71,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(LAYOUT_TOOL) TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) \
-  TOP_TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TOP_TILE_GDS=$(TOP_TILE_GDS) \
+  TOP_TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TOP_TILE_TYPICAL_LIB=$(TOP_TILE_TYPICAL_LIB) TOP_TILE_GDS=$(TOP_TILE_GDS) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' CORNERS= \
   XBAR_TOP_POWER_SOURCES=$(TOP_RESULTS)/power_sources.toml
 
@@ -112,12 +118,21 @@ $(TOP_BUILD)/tile/abstract/xbar_tile.lef: $(TOP_KEYS)/abstract.key
 	  $(TOP_HOOKS)/tile_abstract.tcl > $(@D)/abstract.log 2>&1 || { tail -20 $(@D)/abstract.log; exit 1; }
 	@grep -E "^Wrote|SIZE" $(@D)/abstract.log $@
 
-# The tile's own abstract, its obstructions cut back to its outline
-$(TOP_KEYS)/tile_lef.key: $(TOP_HOOKS)/tile_lef.tcl top-force
-	$(call top_key,$(TOP_TILE_SOURCE_LEF) $(TOP_HOOKS)/tile_lef.tcl,)
+# Snapshot of the routed tile: its abstract with the obstructions cut back to
+# its outline, its three views and its GDS. Files that the tile's flow wrote
+# less than a minute ago may be followed by more, so they are refused.
+$(TOP_KEYS)/tile_routed.key: $(TOP_HOOKS)/tile_lef.tcl top-force
+	$(call top_key,$(TOP_TILE_SOURCES) $(TOP_HOOKS)/tile_lef.tcl,)
 
-$(TOP_BUILD)/tile/views/xbar_tile.lef: $(TOP_KEYS)/tile_lef.key
-	tclsh $(TOP_HOOKS)/tile_lef.tcl $(TOP_TILE_SOURCE_LEF) $@
+$(TOP_TILE_SNAPSHOT) &: $(TOP_KEYS)/tile_routed.key
+	@test -z "$$(find $(TOP_TILE_SOURCES) -newermt '60 seconds ago')" \
+	  || { echo "FAILED: the tile's views are being written; run again when its flow has finished"; exit 1; }
+	@rm -rf $(TOP_TILE_ROUTED).new && mkdir -p $(TOP_TILE_ROUTED).new
+	tclsh $(TOP_HOOKS)/tile_lef.tcl $(TOP_TILE_VIEWS)/xbar_tile.lef $(TOP_TILE_ROUTED).new/xbar_tile.lef
+	cp $(filter-out %.lef,$(TOP_TILE_SOURCES)) $(TOP_TILE_ROUTED).new/
+	@cd $(TOP_TILE_ROUTED).new && sha256sum $(notdir $(TOP_TILE_SOURCES)) > sources.sha256
+	@rm -rf $(TOP_TILE_ROUTED) && mv $(TOP_TILE_ROUTED).new $(TOP_TILE_ROUTED)
+	@cat $(TOP_TILE_ROUTED)/sources.sha256
 
 top-tile-views: $(TOP_TILE_BUILT)
 	@echo "tile views: $(TOP_TILE_LEF) $(TOP_TILE_LIB)"
@@ -202,10 +217,9 @@ top-early-placed: $(TOP_RESULTS)/xbar_top_placed.def
 
 # The stages behind global placement need the routed tile's own views and GDS
 top-real-views:
-	@for file in $(TOP_TILE_SOURCE_LEF) $(TOP_TILE_VIEWS)/xbar_tile_slow.lib $(TOP_TILE_FAST_LIB) \
-	  $(TOP_TILE_TYPICAL_LIB) $(TOP_TILE_GDS); do \
+	@for file in $(TOP_TILE_SNAPSHOT); do \
 	  test -s $$file || { echo "FAILED: the routed tile's $$file is missing"; exit 1; }; done
-	@test "$(TOP_TILE_LEF) $(TOP_TILE_LIB)" = "$(TOP_BUILD)/tile/views/xbar_tile.lef $(TOP_TILE_VIEWS)/xbar_tile_slow.lib" \
+	@test "$(TOP_TILE_LEF) $(TOP_TILE_LIB)" = "$(TOP_TILE_ROUTED)/xbar_tile.lef $(TOP_TILE_ROUTED)/xbar_tile_slow.lib" \
 	  || { echo "FAILED: the top was placed on provisional tile views"; exit 1; }
 
 # Legal placement: slew and load repair, detailed placement
@@ -321,14 +335,14 @@ $(TOP_VIEWS)/xbar_top_views.sdc: $(TOP_SDC)
 $(TOP_VIEWS)/xbar_top.lef: $(TOP_FINAL)/xbar_top.odb $(TOP_HOOKS)/views.tcl
 	@mkdir -p $(TOP_VIEWS) && rm -f $@
 	$(call top_timed,abstract,$(TOP_FLOW) run RUN_SCRIPT=$(TOP_HOOKS)/views.tcl RUN_LOG_NAME_STEM=7_view_lef \
-	  TOP_VIEW=lef TOP_VIEW_OUT=$@ TOP_TILE_TYPICAL_LIB=$(TOP_TILE_TYPICAL_LIB) > /dev/null \
+	  TOP_VIEW=lef TOP_VIEW_OUT=$@ > /dev/null \
 	  || { tail $(TOP_LOGS)/7_view_lef.log; exit 1; })
 
 $(TOP_VIEWS)/xbar_top_%.lib: $(TOP_FINAL)/xbar_top.odb $(TOP_HOOKS)/views.tcl $(TOP_VIEWS)/xbar_top_views.sdc
 	@rm -f $@
 	$(call top_timed,$* view,$(TOP_FLOW) run RUN_SCRIPT=$(TOP_HOOKS)/views.tcl RUN_LOG_NAME_STEM=7_view_$* \
 	  TOP_VIEW=$* TOP_VIEW_OUT=$@ TOP_VIEW_SDC=$(TOP_VIEWS)/xbar_top_views.sdc \
-	  TOP_TILE_TYPICAL_LIB=$(TOP_TILE_TYPICAL_LIB) > /dev/null || { tail $(TOP_LOGS)/7_view_$*.log; exit 1; })
+	  > /dev/null || { tail $(TOP_LOGS)/7_view_$*.log; exit 1; })
 	@$(TOOLS_DIR)/check_layout_log.sh $(TOP_LOGS) 7_view_$* || { rm -f $@; exit 1; }
 
 top-views: $(TOP_VIEW_FILES)
