@@ -11,6 +11,36 @@ out=${CHECK_OUT:-build/checks}/flat_timing/$CHECK_LEVEL
 rm -rf "$out"
 mkdir -p "$out"
 
+# Copy the layout inputs first, so that a level rebuilt during the run cannot
+# mix two of its layouts. A missing file is left for the check to report.
+snapshot() {
+  local name file copy copies
+  local copied=()
+  mkdir -p "$out/inputs"
+  for name in "$@"; do
+    copies=""
+    for file in ${!name:-}; do
+      if [ -f "$file" ]; then
+        copy=$out/inputs/$(echo "$file" | tr / _)
+        cp -p "$file" "$copy"
+        copied+=("$file" "$copy")
+        file=$copy
+      fi
+      copies="$copies $file"
+    done
+    export "$name=${copies# }"
+  done
+  set -- "${copied[@]}"
+  while [ $# -gt 0 ]; do
+    if [ "$1" -nt "$2" ]; then
+      echo "flat_timing: $1 changed while the inputs were copied"
+      return 1
+    fi
+    shift 2
+  done
+}
+snapshot CHECK_NETLISTS CHECK_SPEF_SS CHECK_SPEF_FF CHECK_BLOCK_SPEF_SS CHECK_BLOCK_SPEF_FF || { echo "FAIL: flat timing of $CHECK_LEVEL, its inputs changed during the copy"; exit 1; }
+
 # Time each mode at each corner in a session of its own
 failures=0
 for mode in $modes; do
