@@ -21,7 +21,6 @@ if {$first_net ne "VDD"} {
 }
 set pitch [expr {2.0 * $::xbar_top::bump_pitch / 15}]
 set mesh_width 1.6
-set strap_width 0.544
 
 # The grid counts a strap's offset from the core's corner to its centre line.
 proc strap_offset {center pitch origin} {
@@ -39,9 +38,14 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 straps under the M9 straps, over the spine and onto the tiles' M6
-add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing [expr {$pitch / 2 - $strap_width}] \
-  -pitch $pitch -offset [strap_offset $first_x $pitch $core_x0] -starts_with POWER
+# M7 straps over the spine and onto the tiles' M6, three for each M9 strap.
+# A tile's current reaches its own grid through its M6 pins, and at the mesh
+# pitch a pin could run 6 um from its end to the first strap of its rail,
+# which alone cost 9 mV of the 14 mV seen at the tiles.
+set m7_pitch [expr {$pitch / 3}]
+set m7_width 0.288
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+  -pitch $m7_pitch -offset [strap_offset $first_x $m7_pitch $core_x0] -starts_with POWER
 
 # M8 and M9 mesh
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$pitch / 2 - $mesh_width}] \
