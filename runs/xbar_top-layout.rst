@@ -1,0 +1,569 @@
+Spine top: scan, clock trees and routing on the tile's own views
+=================================================================
+
+The top was taken from global placement to GDS (``make top-layout``, then
+``make top-routed-check``) on the routed tile's own views: its LEF, a Liberty
+view for each corner, each written in a session of its own, and its GDS. The
+figures below come from the runs named in the tables. The last run,
+top-route-9, was made on the RTL of commit 728706d and on the snapshot of the
+tile whose GDS hash begins ``816a011d9f39``, and its GDS is the one that the
+second whole sign-off reads.
+
+Every stage is keyed on the hashes of its inputs. The top takes one snapshot
+of the tile's views and GDS into ``build/xbar_top/tile/routed`` and refuses
+files that the tile's flow wrote less than a minute before, so a new tile
+reruns the top from synthesis and a tile rebuilt during a run cannot mix two
+versions. The whole flow takes about three minutes on eight threads
+(top-route-9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time (s)
+   * - Synthesis
+     - 4
+   * - Floorplan, scan swap, grid
+     - 7
+   * - Global placement, scan stitch, scan enable tree
+     - 20
+   * - Legal placement
+     - 7
+   * - Clock trees and repair in both modes at SS and FF
+     - 37
+   * - Global route and repair
+     - 59
+   * - Detailed route
+     - 10
+   * - Fill, final database, DEF, SPEF
+     - 11
+   * - GDS merge with the tile's GDS
+     - 19
+   * - Routed check
+     - 9
+   * - LEF and three Liberty views
+     - 18
+
+Tile views
+----------
+
+The tile's abstract blocks every layer it uses over the bounding box of all
+its shapes. Its implant layers reach 23 nm below the outline, so the M5
+obstruction covered the 121 pins of the tile's back edge (clocks, resets,
+ring, scan, test and strap pins) and the router found no access to any of
+them in either orientation (run top-route-1)::
+
+  [ERROR DRT-0073] No access point for u_tile7/ring_out[0] (xbar_tile).
+
+The top's snapshot cuts the obstructions back to the outline
+(``flow/xbar_top/tile_lef.tcl``), and the top is built and signed off with
+that copy. The link pins on the other edge had never been affected, because
+the obstructions end exactly on the outline there. The tile's abstract should
+keep its obstructions inside the outline, and the copy can then go.
+
+Scan
+----
+
+The top's 10,247 flops are swapped for their scan twins after the floorplan.
+After a first placement without timing, the chains are stitched by location.
+Chain ``c`` runs from ``scan_in[c]`` through a head at the west end, tile
+``c/2``'s chains ``4(c%2)`` to ``4(c%2)+3``, a body of spine flops in that
+tile's column, and a tail at the west end, to ``scan_out[c]``:
+
+- Every chain starts on a core flop near its ``scan_in`` pin. A ``scan_in``
+  port that reached a ring flop directly left hold in shift unrepairable
+  (top-cts-1, below), and one that reaches a far tile directly misses the
+  functional clock (top-route-7, below).
+- The even chains then take the top's 203 ring-domain flops, which reach the
+  tile's own ring chain (its chain 0), so each chain changes domain once.
+- The odd chains step through one flop at the east end of each column they
+  pass, so that no hop from the west end to a far tile's ``scan_in`` misses
+  the functional clock. One 450 um hop to tile 5 missed by 35.1 ps at
+  placement.
+- The body is ordered as a snake from east to west in strips of 4 um. Even
+  chains take 0.71 of their tile's share of the spine flops, because they
+  carry the tile's short ring chain.
+- Every chain ends on a sequencer flop within 15 um of its ``scan_out`` pin.
+  The scan pins sit in the middle of the west edge, next to the sequencer.
+  Before that, the nearest flops were 44 to 61 um from them.
+
+No chain ends on a synchronizer's first stage, and none drives a tile's
+``scan_in`` pin, which the crossing check reads as a second load. The chain
+order is written to ``xbar_top_scan_chains.txt`` beside the final netlist,
+one flop or tile segment a line. The tile's chains hold 257, 801, 802 and 801
+flops (chains 0 to 3) and 802, 801, 802 and 801 (chains 4 to 7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Tile, chains
+     - Head
+     - Spine
+     - Tail
+     - Top flops
+     - Length
+     - End to pin (um)
+   * - 0
+     - 0, 0-3
+     - 26
+     - 870
+     - 14
+     - 910
+     - 3,571
+     - 13.8
+   * - 1
+     - 0, 4-7
+     - 1
+     - 355
+     - 14
+     - 370
+     - 3,576
+     - 13.0
+   * - 2
+     - 1, 0-3
+     - 26
+     - 865
+     - 15
+     - 906
+     - 3,567
+     - 9.9
+   * - 3
+     - 1, 4-7
+     - 2
+     - 354
+     - 14
+     - 370
+     - 3,576
+     - 8.6
+   * - 4
+     - 2, 0-3
+     - 27
+     - 870
+     - 14
+     - 911
+     - 3,572
+     - 8.4
+   * - 5
+     - 2, 4-7
+     - 3
+     - 355
+     - 15
+     - 373
+     - 3,579
+     - 4.8
+   * - 6
+     - 3, 0-3
+     - 26
+     - 868
+     - 14
+     - 908
+     - 3,569
+     - 2.6
+   * - 7
+     - 3, 4-7
+     - 4
+     - 355
+     - 15
+     - 374
+     - 3,580
+     - 1.9
+   * - 8
+     - 4, 0-3
+     - 26
+     - 869
+     - 14
+     - 909
+     - 3,570
+     - 1.5
+   * - 9
+     - 4, 4-7
+     - 4
+     - 355
+     - 14
+     - 373
+     - 3,579
+     - 2.6
+   * - 10
+     - 5, 0-3
+     - 27
+     - 870
+     - 15
+     - 912
+     - 3,573
+     - 4.1
+   * - 11
+     - 5, 4-7
+     - 3
+     - 355
+     - 14
+     - 372
+     - 3,578
+     - 7.8
+   * - 12
+     - 6, 0-3
+     - 26
+     - 865
+     - 14
+     - 905
+     - 3,566
+     - 7.7
+   * - 13
+     - 6, 4-7
+     - 2
+     - 354
+     - 15
+     - 371
+     - 3,577
+     - 11.6
+   * - 14
+     - 7, 0-3
+     - 27
+     - 870
+     - 14
+     - 911
+     - 3,572
+     - 13.8
+   * - 15
+     - 7, 4-7
+     - 1
+     - 356
+     - 15
+     - 372
+     - 3,578
+     - 14.3
+
+The distances are from the placed check, which fails a chain that ends more
+than 30 um from its pin (seen to fail at a limit of 5 um). The shift takes
+3,580 cycles. ``scan_en`` drives 392 leaf buffers, each inside the copy band
+of its loads, under 16 branch buffers.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - top-place-2, tile views, no top scan
+     - global placement
+     - -556.8
+     - -4,644.7
+     - +43.4 (ideal)
+     -
+     -
+     - 4,700
+   * - top-place-3, chains stitched
+     - global placement
+     - +34.5
+     - 0
+     - +14.9 (ideal)
+     -
+     -
+     - 5,539
+   * - top-cts-1
+     - clock trees, repair
+     - +0.6
+     - 0
+     - -52.0 (shift, SS)
+     -
+     -
+     - 6,064
+   * - top-route-1
+     - global route, stopped
+     - +33.5 (at the tree)
+     - 0
+     - +6.4 (FF)
+     -
+     -
+     - 6,054
+   * - top-route-2
+     - GDS
+     - +24.9
+     - 0
+     - +7.8 (FF)
+     - 2 tracks, 1 edge
+     - 0
+     - 6,379
+   * - top-route-5
+     - GDS, views, whole sign-off 1
+     - +43.5
+     - 0
+     - +7.9 (FF)
+     - 2 tracks, 1 edge
+     - 0
+     - 6,390
+   * - top-route-6, M7 straps at a third of the pitch
+     - GDS, views
+     - +22.7
+     - 0
+     - +7.6 (FF)
+     - 3 tracks, 2 edges
+     - 0
+     - 6,340
+   * - top-route-7, scan_in straight to the tiles
+     - GDS, stopped at the routed check
+     - -96.1
+     - -302.8
+     - +7.7 (FF)
+     - 2 tracks, 1 edge
+     - 0
+     - 6,362
+   * - top-route-8, wider late wires
+     - GDS, stopped at the routed check
+     - -96.0
+     - -307.1
+     - +7.6 (FF)
+     - 2 tracks, 1 edge
+     - 0
+     - 6,358
+   * - top-route-9
+     - GDS, views
+     - +46.3
+     - 0
+     - +7.3 (FF)
+     - 2 tracks, 1 edge
+     - 0
+     - 6,427
+
+Slacks are setup at SS and the worst hold of both modes and corners, from the
+routed check on the extracted parasitics where the run reached it. Area is
+the top's own cell area without taps and fill. Runs 3 and 4 repeated run 2
+on two later builds of the tile and decided nothing new.
+
+top-place-2 put the real views in place of the abstract and the provisional
+timing model. Every failing path then ran from a ``scan_in`` pin to a far
+tile, or from a tile's chain end to its ``scan_out`` pin, in the functional
+mode (``u_tile3`` to ``scan_out[7]``, -556.8 ps). The chains of top-place-3
+start and end at the west end, which removed all of them.
+
+In top-cts-1 hold in shift stayed at -52.0 ps after repair, on the paths from
+``scan_in[10]`` and its neighbours straight into ring flops of the ring
+master. In the functional mode the same paths are crossings, bounded to
+909 ps without clock latency, while the input delay counts from the core
+clock's mean arrival of about 410 ps. That left them 23 ps of setup slack and
+no room for hold buffers. Each chain now starts on a core flop.
+
+top-route-1 stopped at global route on the tile's abstract (see above).
+top-route-2 first read the routed SPEF for each corner alone, which left the
+shift scenes without parasitics and showed -0.0 ps of hold in shift at FF.
+Read once for every scene, the kit having one set of extraction rules, that
+became +7.8 ps. top-route-5 kept synchronizer first stages off the tiles'
+``scan_in`` pins and went to the first whole sign-off.
+
+top-route-6 answered that sign-off's IR failure (below) with M7 straps at a
+third of the M9 pitch. top-route-7 tried to keep each tile's ``scan_in`` on
+its port, as the RTL has it, because the equivalence check compares the
+tiles' inputs: the even chains' ports were timed against clk_ring and the
+ring flops moved to the tails. The odd chains then missed the functional
+clock from the west edge to the far tiles, with about 220 ps left for up to
+600 um once the tile's own 85 ps of setup at its pin and its clock tree are
+counted::
+
+  scan_in[9]  to u_tile4 (scan_in[4])   -96.1 ps
+  scan_in[7]  to u_tile3 (scan_in[4])   -94.9 ps
+  scan_in[11] to u_tile5 (scan_in[4])   -54.8 ps
+
+Wider wires for long late nets in the repair on the global routes
+(top-route-8) left the worst path at -96.0 ps, so the heads came back in
+top-route-9. The tiles' ``scan_in`` pins then differ from the RTL in the
+functional mode, where they carry no data, and the equivalence check passes
+once it holds them at 0 (see Sign-off).
+
+Clock trees and timing
+----------------------
+
+The tree builder balances each tile's clock pins by the insertion delay of
+its view (clk_core 140 to 190 ps, clk_ring 115 to 160 ps at SS), so the
+top's flops are clocked that much after the tiles' pins. The tree uses LVT
+buffers, with 40 ps of skew and 60 ps of slew aimed at, and clock wires
+estimated on M6. Repair behind the tree works in both modes at SS and FF
+(``SKIP_CTS_REPAIR_TIMING``, with the constraints read again after
+``set ::clock_tree_built 1``), and again on the global routes.
+
+Figures of top-route-9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Own cells
+     - Area (um2)
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+     - Hold, shift FF
+   * - Placement (ideal clocks)
+     - 28,059
+     - 5,549
+     - -32.2
+     - +14.2
+     -
+     -
+     -
+   * - Clock trees, before repair
+     - 28,368
+     - 5,604
+     - -37.7
+     - -58.2
+     - +133.3
+     - -43.6
+     - -43.6
+   * - Clock trees, repaired
+     - 29,608
+     - 6,029
+     - +46.6
+     - +22.5
+     - +157.3
+     - +6.7
+     - +6.7
+   * - Global route, before repair
+     - 29,608
+     - 6,029
+     - +46.2
+     - +11.7
+     - +170.7
+     - -9.2
+     - -18.5
+   * - Global route, repaired
+     - 36,034
+     - 6,427
+     - +36.7
+     - +26.4
+     - +164.3
+     - +8.1
+     - +8.1
+   * - Routed, extracted
+     - 36,034
+     - 6,427
+     - +46.3
+     - +25.5
+     - +166.4
+     - +7.3
+     - +7.3
+
+TNS is 0 wherever the slack is positive. The tree stage added 284 clock
+buffers and 1,240 hold buffers, global route 1,681 more hold buffers and the
+slew, load and length repairs on the real routes. The routed check reads the
+functional and shift constraints at both corners on the extracted SPEF. The
+setup miss at placement is on estimated wires, and the tree stage repairs it.
+
+Skew, from the routed check one corner a session (``clock_check.tcl``). The
+tile's registers are taken at the arrival at its clock pin plus the range of
+its view's tree delays, so the tile-to-spine figure bounds the skew from
+above. It includes the tile's own range of about 75 ps at SS and 47 ps at FF
+for clk_core, derates included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - clk_core insertion at the top's flops (ps)
+     - 373 to 439
+     - 241 to 287
+     -
+   * - clk_ring insertion at the top's flops (ps)
+     - 346 to 406
+     - 220 to 259
+     -
+   * - Spread over the top's flops, clk_core (ps)
+     - 65.1
+     - 46.0
+     - 80
+   * - Spread over the top's flops, clk_ring (ps)
+     - 60.1
+     - 39.4
+     - 80
+   * - Tile registers to the spine flops beside them, clk_core, worst (ps)
+     - 80.2
+     - 56.5
+     - 100
+   * - Tile registers to the ring flops, clk_ring, worst (ps)
+     - 61.6
+     - 46.5
+     - 100
+
+The spreads are taken from the late arrival at one flop to the early arrival
+at another, derates included, so they overstate skew on any one path.
+
+Routing
+-------
+
+The top routes on M2 to M7, the agent pins reaching the spine over the tiles
+on M7. In top-route-9 global route starts with 18,943 tracks of overflow on
+12,008 gcell edges. After 25 extra iterations 2 tracks stay on one M7 edge,
+at a clk_ring leaf net by tile 7's back edge (``clknet_leaf_2_clk_ring``),
+and the congestion report names no other place. Usage is 20.9% over all
+layers and 26.6% on M4, the busiest. Detailed routing leaves no marker. The
+82,911 filler and decap cells go in after routing. The kit has no density
+fill rules for the flow, so no metal fill was added.
+
+Power grid
+----------
+
+In the first whole sign-off the static drop at power-virus power, with each
+tile at its own run's 30.36 mW, was 2.02% on VDD and 1.74% on VSS, against
+the specification's 1.6%::
+
+  fail drop/VDD: 2.0231 % (at most 1.6), 14.2 mV at u_tile2 (315.798, 36.351)
+
+The IR check takes most of a tile's current in at the ends of its M6 pins,
+and with M7 straps at the mesh pitch of 6.667 um for each rail the first
+strap of the rail could lie 6.2 um along the pin. That stretch of M6 alone carried 1.1 mA and cost about
+9 mV. With three M7 straps of 0.288 um for each M9 strap (top-route-6), the
+same check, run on its own with the tiles' power given, read 1.41% on VDD
+(9.86 mV at the same place) and 1.39% on VSS. Signal routing then uses
+23.9% of M7.
+
+Sign-off
+--------
+
+The first whole sign-off ran on top-route-5 (``make top-signoff``, 43
+minutes). It passed 20 checks, among them slack (setup +81.7 ps, hold
++7.3 ps), drc on 180 of 900 windows, lvs, routing, grid, crossings, power
+(286.8 mW) and gatesim, and failed these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause and state
+   * - ir
+     - 2.02% VDD, 1.74% VSS (at most 1.6%)
+     - M7 pitch, mended in top-route-6 (1.41% and 1.39%)
+   * - equiv, rtl
+     - 16 of 2,704 macro inputs differ
+     - the heads drive the tiles' ``scan_in[0]`` and ``scan_in[4]``; passes
+       with those pins held at 0 in ``[[inserted]]``
+   * - sdc, clocks, constrained, exceptions
+     - not run
+     - the tile's views were rewritten during the run; the snapshot mends it,
+       and all four passed on top-route-6
+   * - levels
+     - the tile's run says FAIL
+     - the tile's own sign-off
+   * - mutants
+     - 25 of 30 (83.3%, at least 85%)
+     - the top's bench
+   * - record
+     - no row for xbar_top in ``runs/signoff.csv``
+     - the record of the runs
+
+Not run or not judged here
+--------------------------
+
+Flat timing across the tiles, flat skew and the scan shift simulation are
+left to the project's own scripts. The tile-to-spine skew above rests on the
+tile's Liberty view, and the IR figures on the tile's power from its own run.
