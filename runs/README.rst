@@ -2,7 +2,9 @@ Runs
 ====
 
 Each row is one run of a level's flow that decided something. Slacks are at
-SS (0.63 V, 100 C) with 27 ps of setup uncertainty and 5% derates. Before the
+SS (0.63 V, 100 C) with 27 ps of setup uncertainty and 5% derates, and hold
+is at FF once the clock tree is built. Slacks of a run that went through
+sign-off are the sign-off command's, on extracted parasitics. Before the
 clock tree, hold is with ideal clocks and shows only what hold repair will
 face. Area is the standard-cell area without taps and fill. The records beside
 this page give the paths, the diagnosis and the fix of each run.
@@ -76,6 +78,28 @@ this page give the paths, the diagnosis and the fix of each run.
      -
      - 3,871
      - ``xbar_top-placement.rst``
+   * - tile-route-2
+     - ccf1e69
+     - tile
+     - GDS, views, first whole sign-off
+     - +13.8
+     - 0
+     - +0.8
+     - 1,336
+     - 0
+     - 4,929
+     - ``xbar_tile-routing.rst``
+   * - tile-route-6
+     - 23b30ac, RTL cfb8e29
+     - tile
+     - GDS, views, whole sign-off (27 checks pass, record open)
+     - +25.9
+     - 0
+     - +5.8
+     - 2,223
+     - 0
+     - 5,030
+     - ``xbar_tile-routing.rst``
 
 The top's slacks rest on a provisional timing view of the tile (link pins at
 their 360 ps budgets, ring and scan outputs at an estimate of 120 ps), so they

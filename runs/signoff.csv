@@ -1,0 +1,16 @@
+name,figure,value
+xbar_tile,bench_latency_cycles,1
+xbar_tile,bench_port_gbps,70.4
+xbar_tile,cell_area_um2,5029.53
+xbar_tile,core_area_um2,7535.5
+xbar_tile,die_area_um2,7566.41
+xbar_tile,excepted_endpoints,720
+xbar_tile,exceptions,12
+xbar_tile,hold_slack_ns,0.005767
+xbar_tile,max_delays_ns,0.909
+xbar_tile,period_ns,0.909
+xbar_tile,power_mw,31.0104
+xbar_tile,setup_slack_ns,0.02592
+xbar_tile,synth_cells,27446
+xbar_tile,timed_endpoints,24250
+xbar_tile,wire_length_um,339115
