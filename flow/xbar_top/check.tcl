@@ -211,7 +211,11 @@ proc driver_through_buffers {net} {
     }
     set inst [$driver getInst]
     set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
-    if {![llength $cell] || ![get_property [lindex $cell 0] is_buffer]} { return $driver }
+    # Repair may put a buffer or an inverter pair on a chain's wire, so walk
+    # through both.
+    if {![llength $cell]} { return $driver }
+    set cell [lindex $cell 0]
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} { return $driver }
     foreach input [$inst getITerms] {
       if {[$input isInputSignal]} { set net [$input getNet] }
     }
