@@ -130,7 +130,7 @@ $(TOP_TILE_SNAPSHOT) &: $(TOP_KEYS)/tile_routed.key
 	@rm -rf $(TOP_TILE_ROUTED).new && mkdir -p $(TOP_TILE_ROUTED).new
 	tclsh $(TOP_HOOKS)/tile_lef.tcl $(TOP_TILE_VIEWS)/xbar_tile.lef $(TOP_TILE_ROUTED).new/xbar_tile.lef
 	cp $(filter-out %.lef,$(TOP_TILE_SOURCES)) $(TOP_TILE_ROUTED).new/
-	@cd $(TOP_TILE_ROUTED).new && sha256sum $(notdir $(TOP_TILE_SOURCES)) > sources.sha256
+	@sha256sum $(TOP_TILE_SOURCES) | sed 's| .*/| |' > $(TOP_TILE_ROUTED).new/sources.sha256
 	@rm -rf $(TOP_TILE_ROUTED) && mv $(TOP_TILE_ROUTED).new $(TOP_TILE_ROUTED)
 	@cat $(TOP_TILE_ROUTED)/sources.sha256
 
