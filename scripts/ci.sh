@@ -29,7 +29,10 @@ function_checks() {
   run_step tile_function signoff run signoff/xbar_tile.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_tile_function
   run_step upset_bench make --no-print-directory upset
   run_step xstate make --no-print-directory xstate
-  run_step top_function signoff run signoff/xbar_top.toml --only lock,design,bench,coverage,mutants -j "${CI_MUTANT_THREADS:-12}" --out build/signoff/ci_top_function
+  # The top's mutants run in make signoff, not here: on the same RTL their
+  # score moved between 25 and 26 of 30 with the load on the machine, because
+  # one survivor is taken or not by a proof that has to finish in time.
+  run_step top_function signoff run signoff/xbar_top.toml --only lock,design,bench,coverage -j "$threads" --out build/signoff/ci_top_function
 }
 
 # tile flow through global placement, then proofs and constraint checks
@@ -38,6 +41,11 @@ layout_checks() {
   run_step tile_eqcheck make --no-print-directory tile-eqcheck
   run_step tile_floorplan make --no-print-directory tile-check-floorplan
   run_step tile_early make --no-print-directory tile-early
+  run_step tile_layout make --no-print-directory xbar_tile-layout FLOW_THREADS="$threads"
+
+  # Let the tile's views age past the minute in which the top refuses them
+  # as still being written.
+  sleep 61
   run_step top_place make --no-print-directory top-check FLOW_THREADS="$threads"
   run_step top_early make --no-print-directory top-early-placed
 }
