@@ -124,43 +124,37 @@ proc set_divider {file} {
   }
   sta::set_path_divider $divider
 }
-proc annotate {} {
-  global parasitics platform spef block_spef level block tiles
-  switch $parasitics {
-    spef {
-      puts "clock_skew: reading $spef"
-      set_divider $spef
-      read_spef $spef
-      if {$level ne $block} {
-        set_divider $block_spef
-        foreach tile $tiles {
-          puts "clock_skew: reading $block_spef for $tile"
-          read_spef -path $tile $block_spef
-        }
+switch $parasitics {
+  spef {
+    puts "clock_skew: reading $spef"
+    set_divider $spef
+    read_spef $spef
+    if {$level ne $block} {
+      set_divider $block_spef
+      foreach tile $tiles {
+        puts "clock_skew: reading $block_spef for $tile"
+        read_spef -path $tile $block_spef
       }
-      set_divider ""
     }
-    estimate {
-      puts "clock_skew: estimating parasitics from placement"
-      source $platform/setRC.tcl
-      estimate_parasitics -placement
-    }
-    none {
-      puts "clock_skew: no parasitics, wires are ideal"
-    }
+    set_divider ""
+  }
+  estimate {
+    puts "clock_skew: estimating parasitics from placement"
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+  }
+  none {
+    puts "clock_skew: no parasitics, wires are ideal"
   }
 }
-annotate
 
-# Constrain with the built tree, whose mean arrival sets the port budgets
+# Constrain with the built tree, whose mean arrival sets the port budgets.
+# The parasitics are read only once, before the SDC: read again after input
+# delays with a reference pin, they gave a port a clock that no constraint sets.
 set ::clock_tree_built 1
 puts "clock_skew: reading $sdc"
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-
-# Annotate again, since the timer keeps the wire models that it reduced for
-# the SDC's arrival queries and a later set_load misses them
-annotate
 
 # Refuse a net that the SPEF files leave without parasitics
 if {$parasitics eq "spef"} {

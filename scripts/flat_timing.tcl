@@ -74,40 +74,34 @@ if {![llength $tiles]} {
 puts "flat_timing: $level linked with [llength $tiles] instances of $block"
 
 # Annotate the top's wires, then each tile's. The timer splits SPEF names at
-# its own path divider, so it is set to the file's for the read.
-proc read_parasitics {} {
-  global spef block_spef tiles
-  foreach file [list $spef $block_spef] {
-    set header [open $file]
-    set divider /
-    while {[gets $header line] >= 0 && ![regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {}
-    close $header
-    sta::set_path_divider $divider
-    if {$file eq $spef} {
-      puts "flat_timing: reading $spef"
-      read_spef $spef
-    } else {
-      foreach tile $tiles {
-        puts "flat_timing: reading $block_spef for $tile"
-        read_spef -path $tile $block_spef
-      }
-    }
-    sta::set_path_divider /
-  }
+# its own path divider, so it is set to each file's for the read.
+proc set_divider {file} {
+  set divider /
+  set header [open $file]
+  while {[gets $header line] >= 0 && ![regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {}
+  close $header
+  sta::set_path_divider $divider
 }
-read_parasitics
+puts "flat_timing: reading $spef"
+set_divider $spef
+read_spef $spef
+set_divider $block_spef
+foreach tile $tiles {
+  puts "flat_timing: reading $block_spef for $tile"
+  read_spef -path $tile $block_spef
+}
+sta::set_path_divider /
 
-# Constrain with the built tree, whose mean arrival sets the port budgets
+# Constrain with the built tree, whose mean arrival sets the port budgets.
+# The parasitics are read only once, before the SDC: read again after input
+# delays with a reference pin, they gave scan_in[4] a clk_ring arrival that no
+# constraint sets. Every SDC here sets its loads before it asks for an arrival.
 set ::clock_tree_built 1
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 puts "flat_timing: reading $sdc"
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-
-# Read the parasitics again, since the timer keeps the wire models that it
-# reduced for the SDC's arrival queries and a later set_load misses them
-read_parasitics
 
 # Refuse a net that the SPEF files leave without parasitics
 sta::redirect_string_begin
