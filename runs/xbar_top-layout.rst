@@ -325,7 +325,7 @@ Runs
      - 0
      - 6,358
    * - top-route-9
-     - GDS, views
+     - GDS, views, whole sign-off 2
      - +46.3
      - 0
      - +7.3 (FF)
@@ -530,9 +530,7 @@ Sign-off
 --------
 
 The first whole sign-off ran on top-route-5 (``make top-signoff``, 43
-minutes). It passed 20 checks, among them slack (setup +81.7 ps, hold
-+7.3 ps), drc on 180 of 900 windows, lvs, routing, grid, crossings, power
-(286.8 mW) and gatesim, and failed these:
+minutes). It passed 20 checks and failed these:
 
 .. list-table::
    :header-rows: 1
@@ -542,15 +540,13 @@ minutes). It passed 20 checks, among them slack (setup +81.7 ps, hold
      - Cause and state
    * - ir
      - 2.02% VDD, 1.74% VSS (at most 1.6%)
-     - M7 pitch, mended in top-route-6 (1.41% and 1.39%)
-   * - equiv, rtl
-     - 16 of 2,704 macro inputs differ
-     - the heads drive the tiles' ``scan_in[0]`` and ``scan_in[4]``; passes
-       with those pins held at 0 in ``[[inserted]]``
+     - M7 pitch, mended in top-route-6
    * - sdc, clocks, constrained, exceptions
      - not run
-     - the tile's views were rewritten during the run; the snapshot mends it,
-       and all four passed on top-route-6
+     - the tile's views were rewritten during the run; the snapshot mends it
+   * - equiv, rtl
+     - 16 of 2,704 macro inputs differ
+     - see below
    * - levels
      - the tile's run says FAIL
      - the tile's own sign-off
@@ -560,6 +556,40 @@ minutes). It passed 20 checks, among them slack (setup +81.7 ps, hold
    * - record
      - no row for xbar_top in ``runs/signoff.csv``
      - the record of the runs
+
+The second whole sign-off ran on top-route-9, after the tile's own run had
+passed on the same GDS (46 minutes). It passed 27 checks and failed three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup +58.8 ps at SS, hold +7.1 ps at FF, both modes
+   * - clocks
+     - skew 18.5 ps, latency 411 ps, port skew 12.7 ps, clock slew 43.2 ps
+   * - ir
+     - 1.42% (9.92 mV) at power-virus power, each tile at its run's 31.01 mW
+   * - power
+     - 291.9 mW, of which the tiles 248.1 mW
+   * - drc, routing, lvs
+     - 0 violations on 180 of 900 windows, 0 router markers, pins traced
+   * - levels, crossings, gatesim, bench, coverage, mutants (86.7%)
+     - pass
+   * - equiv, rtl
+     - fail: 16 of 2,704 macro inputs differ, ``scan_in[0]`` and
+       ``scan_in[4]`` of each tile
+   * - record
+     - error: no row for xbar_top in ``runs/signoff.csv``
+
+The heads drive each tile's ``scan_in[0]`` and ``scan_in[4]``, which the RTL
+ties to the ``scan_in`` ports, so these inputs differ in the functional mode,
+where the tiles ignore them. ``[[inserted]]`` lists only ports, so the tiles'
+pins cannot go there. Held at 0 in the comparison
+(``hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }``), equiv and rtl pass 6
+of 6 items each on top-route-9. Keeping the ports on the tiles instead
+(top-route-7) costs up to 96 ps of setup.
 
 Not run or not judged here
 --------------------------
