@@ -100,11 +100,33 @@ this page give the paths, the diagnosis and the fix of each run.
      - 0
      - 5,030
      - ``xbar_tile-routing.rst``
+   * - top-route-5
+     - 1a43ab4
+     - top
+     - GDS, first whole sign-off (IR 2.02% fails)
+     - +81.7
+     - 0
+     - +7.3
+     -
+     - 0
+     - 6,427
+     - ``xbar_top-layout.rst``
+   * - top-route-9
+     - d18541e
+     - top
+     - GDS, second whole sign-off (27 of 30 pass, IR 1.42%)
+     - +58.8
+     - 0
+     - +7.1
+     - 2
+     - 0
+     - 6,428
+     - ``xbar_top-layout.rst``
 
-The top's slacks rest on a provisional timing view of the tile (link pins at
-their 360 ps budgets, ring and scan outputs at an estimate of 120 ps), so they
-are estimates until the routed tile's views exist. Its three failing paths run
-from the scan chain ends in tiles 3 and 4 to the ``scan_out`` pins at the
-west end of the die, about 450 um away. They are functional-mode paths of
-the scan outputs, and close once each top chain ends on a spine register near
-its pin, which is part of stitching the top's chains.
+The slacks of top-place-1 and top-place-2 rest on a provisional timing view
+of the tile (link pins at their 360 ps budgets, ring and scan outputs at an
+estimate of 120 ps), so they are estimates. Their three failing paths ran
+from the scan chain ends in tiles 3 and 4 to the ``scan_out`` pins at the west
+end of the die, about 450 um away, and closed once each top chain ended on a
+spine register near its pin (commit ce2b6da). The top's later runs use the
+routed tile's own views, and ``xbar_top-layout.rst`` lists all of them.
