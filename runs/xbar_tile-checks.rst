@@ -59,7 +59,7 @@ buffers.
 Equivalence
 -----------
 
-The first equivalence job named no reset. After eight minutes eqcheck gave no
+The first equivalence job named no reset. After eight minutes the equivalence checker gave no
 answer ("no relation between the registers was found; name the reset"), and
 the flow counts that as a failure. With both resets held low at the start the
 proof takes 9 seconds.

@@ -38,7 +38,7 @@ function_checks() {
 # tile flow through global placement, then proofs and constraint checks
 layout_checks() {
   run_step tile_place make --no-print-directory tile-place FLOW_THREADS="$threads"
-  run_step tile_eqcheck make --no-print-directory tile-eqcheck
+  run_step tile_equivalence make --no-print-directory xbar_tile-equivalence
   run_step tile_floorplan make --no-print-directory tile-check-floorplan
   run_step tile_early make --no-print-directory tile-early
   run_step tile_layout make --no-print-directory xbar_tile-layout FLOW_THREADS="$threads"
