@@ -59,9 +59,8 @@ buffers.
 Equivalence
 -----------
 
-The first equivalence job named no reset. After eight minutes the equivalence checker gave no
-answer ("no relation between the registers was found; name the reset"), and
-the flow counts that as a failure. With both resets held low at the start the
+The first equivalence job named no reset. After eight minutes the
+equivalence checker gave no answer, and the flow counts that as a failure. With both resets held low at the start the
 proof takes 9 seconds.
 
 Not checked
