@@ -32,9 +32,7 @@ A name that matches nothing
 
 A copy of the constraints with ``set_input_delay 100 -clock clk_core
 [get_ports no_such_port]`` added was read by the placed check. The timer only
-warns::
-
-    [WARNING STA-0366] port 'no_such_port' not found.
+printed a warning that the port was not found.
 
 The first log check looked for "Warning" in its own case and passed; it now
 ignores case and fails with "the constraints left warnings".

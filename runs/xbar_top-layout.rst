@@ -51,9 +51,8 @@ The tile's abstract blocks every layer it uses over the bounding box of all
 its shapes. Its implant layers reach 23 nm below the outline, so the M5
 obstruction covered the 121 pins of the tile's back edge (clocks, resets,
 ring, scan, test and strap pins) and the router found no access to any of
-them in either orientation (run top-route-1)::
-
-  [ERROR DRT-0073] No access point for u_tile7/ring_out[0] (xbar_tile).
+them in either orientation (run top-route-1), starting with
+``u_tile7/ring_out[0]``.
 
 The top's snapshot cuts the obstructions back to the outline
 (``flow/xbar_top/tile_lef.tcl``), and the top is built and signed off with

@@ -3,7 +3,7 @@
 # Copy the tile's LEF with its obstructions cut back to the outline. The
 # abstract blocks every used layer over the bounding box of all the tile's
 # shapes, whose implant layers reach 23 nm below the outline, so the M5
-# obstruction covers the back edge's pins and shuts them in (DRT-0073).
+# obstruction covers the back edge's pins and shuts them in.
 lassign $argv source target
 set channel [open $source]
 set lines [split [read $channel] \n]
