@@ -72,3 +72,39 @@ flat-timing:
 	  CHECK_SPEF_SS=$(call check_spef,xbar_top) CHECK_SPEF_FF=$(call check_spef,xbar_top) \
 	  CHECK_BLOCK_SPEF_SS=$(call check_spef,xbar_tile) CHECK_BLOCK_SPEF_FF=$(call check_spef,xbar_tile) \
 	  CHECK_TIMER="$(CHECK_STA)" scripts/flat_timing.sh
+
+# Maps of the static IR drop of each level, drawn from the pin voltages that
+# the whole sign-off's ir check leaves in build/signoff/LEVEL/ir. The check
+# solves the grid at the typical corner's 0.7 V with each cell at its
+# power-virus power. The pictures are generated files, committed in
+# doc/images by this rule.
+IR_VENV := $(CHECKS_ROOT)/build/venv
+IR_PYTHON := $(IR_VENV)/bin/python
+IR_SUPPLY_V := 0.7
+ir_map_args = --title "$(1): static IR drop at power-virus power (make ir-map-$(1))" --supply $(IR_SUPPLY_V) \
+  --limits signoff/$(1).limits.toml --def $(call check_def,$(1))
+
+.PHONY: ir-maps $(addprefix ir-map-,$(CHECK_LEVELS)) ir-map-rejects
+
+$(IR_PYTHON):
+	python3 -m venv $(IR_VENV)
+	$(IR_VENV)/bin/pip install --quiet matplotlib==3.11.2 numpy==2.4.6
+
+ir-maps: $(addprefix ir-map-,$(CHECK_LEVELS))
+
+$(addprefix ir-map-,$(CHECK_LEVELS)): ir-map-%: $(IR_PYTHON)
+	$(CHECK_ENV) $(IR_PYTHON) scripts/ir_map.py $(call ir_map_args,$*) \
+	  --net VDD=build/signoff/$*/ir/VDD.voltage.csv --net VSS=build/signoff/$*/ir/VSS.voltage.csv \
+	  --out doc/images/$*_ir.png
+
+# The map refuses an unparsed row: it must fail on this case and draw nothing
+ir-map-rejects:
+	@mkdir -p $(CHECKS_ROOT)/build/checks/ir_map
+	@rm -f $(CHECKS_ROOT)/build/checks/ir_map/rejected.png
+	@$(CHECK_ENV) python3 scripts/ir_map.py --title rejected --supply $(IR_SUPPLY_V) \
+	  --limits signoff/xbar_tile.limits.toml --def tests/cases/ir_map_die.def \
+	  --net VDD=tests/cases/ir_map_unparsed.csv --out build/checks/ir_map/rejected.png \
+	  > build/checks/ir_map/rejected.log 2>&1; status=$$?; cat build/checks/ir_map/rejected.log; \
+	  if [ $$status -eq 1 ] && grep -q "unparsed row" build/checks/ir_map/rejected.log \
+	    && [ ! -e build/checks/ir_map/rejected.png ]; then echo "PASS: the map refused the unparsed row"; \
+	  else echo "FAIL: the map took an unparsed row (exit $$status)"; exit 1; fi
