@@ -27,7 +27,9 @@ lock:
 signoff:
 	$(MAKE) --no-print-directory xbar_tile-layout
 	$(MAKE) --no-print-directory xbar_tile-signoff
+	$(MAKE) --no-print-directory top-layout
 	$(MAKE) --no-print-directory top-signoff
+	$(MAKE) --no-print-directory ir-maps
 	$(MAKE) --no-print-directory own-checks
 
 # Hand-off views of both levels

@@ -94,7 +94,7 @@ define top_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
 endef
 
-.PHONY: top top-tile-views top-synth top-floorplan top-place top-check top-image top-early \
+.PHONY: top top-tile-views top-synth top-floorplan top-place top-check top-image top-routed-image top-early \
   top-early-placed top-power-sources top-clean top-force top-real-views top-legal top-cts top-grt \
   top-route top-final top-gds top-layout top-views top-signoff top-cts-check top-routed-check
 
@@ -206,6 +206,14 @@ $(TOP_BUILD)/xbar_top_placed_small.png: $(TOP_RESULTS)/xbar_top_placed.def $(TOP
 	  FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit $(TOP_HOOKS)/image.tcl
 
 top-image: $(TOP_BUILD)/xbar_top_placed.png $(TOP_BUILD)/xbar_top_placed_small.png
+
+# Picture of the routed top, supply nets hidden
+$(TOP_BUILD)/xbar_top_routed.png: $(TOP_BUILD)/final/xbar_top.def $(TOP_HOOKS)/image.tcl
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$< TOP_IMAGE=$@ TOP_IMAGE_WIDTH=2400 TOP_IMAGE_ROUTED=1 \
+	  TOP_TILE_LEF=$(TOP_TILE_LEF) FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit $(TOP_HOOKS)/image.tcl \
+	  > $(TOP_BUILD)/image_routed.log 2>&1 || { tail $(TOP_BUILD)/image_routed.log; exit 1; }
+
+top-routed-image: $(TOP_BUILD)/xbar_top_routed.png
 
 # Constraints and taps before routing, on the synthesized netlist as in CI
 top-early: $(TOP_SYNTH)/xbar_top.v
@@ -351,12 +359,13 @@ top-layout: top-final top-views
 
 # Whole sign-off of the top. One runs at a time on the machine: the file
 # SIGNOFF_RUNNING holds its start while it runs, and the top waits for none
-# but refuses to start beside the tile's.
+# but refuses to start beside the tile's. TOP_SIGNOFF_ARGS=--record renews
+# the top's row of runs/signoff.csv.
 top-signoff: $(TOP_FINAL_FILES) $(TOP_SYNTH)/xbar_top.v
 	@test ! -e $(TOP_ROOT)/build/xbar_tile/SIGNOFF_RUNNING \
 	  || { echo "FAILED: the tile's sign-off is running since $$(cat $(TOP_ROOT)/build/xbar_tile/SIGNOFF_RUNNING)"; exit 1; }
 	@date "+%Y-%m-%d %H:%M:%S" > $(TOP_BUILD)/SIGNOFF_RUNNING
-	cd $(TOP_ROOT) && signoff run signoff/xbar_top.toml -j 8 --out build/signoff/xbar_top; \
+	cd $(TOP_ROOT) && signoff run signoff/xbar_top.toml -j 8 --out build/signoff/xbar_top $(TOP_SIGNOFF_ARGS); \
 	  status=$$?; rm -f $(TOP_BUILD)/SIGNOFF_RUNNING; exit $$status
 
 top-clean:

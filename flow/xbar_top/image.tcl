@@ -1,4 +1,4 @@
-# Placed top picture
+# Top picture: placed (every layer hidden) or routed (supply nets hidden)
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -8,10 +8,17 @@ foreach vt {L R SL} {
 read_lef $::env(TOP_TILE_LEF)
 read_def $::env(TOP_DEF)
 
-# Hide the metal, whose straps cover the cells
+# Placed: hide the metal, whose straps cover the cells. Routed: hide the
+# supply nets, so that the signal and clock wires show over the cells.
 set options {}
-foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad} {
-  lappend options -display_option [list Layers/$layer false]
+if {[info exists ::env(TOP_IMAGE_ROUTED)]} {
+  foreach kind {Power Ground} {
+    lappend options -display_option [list Nets/$kind false]
+  }
+} else {
+  foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad} {
+    lappend options -display_option [list Layers/$layer false]
+  }
 }
 save_image -width $::env(TOP_IMAGE_WIDTH) {*}$options $::env(TOP_IMAGE)
 puts "Wrote $::env(TOP_IMAGE)"
