@@ -73,16 +73,20 @@ flat-timing:
 	  CHECK_BLOCK_SPEF_SS=$(call check_spef,xbar_tile) CHECK_BLOCK_SPEF_FF=$(call check_spef,xbar_tile) \
 	  CHECK_TIMER="$(CHECK_STA)" scripts/flat_timing.sh
 
-# Maps of the static IR drop of each level, drawn from the pin voltages that
-# the whole sign-off's ir check leaves in build/signoff/LEVEL/ir. The check
-# solves the grid at the typical corner's 0.7 V with each cell at its
-# power-virus power. The pictures are generated files, committed in
-# doc/images by this rule.
+# Maps of the static IR drop of each level at 1.25 times power-virus power,
+# drawn from the pin voltages that the whole sign-off's ir check leaves in
+# build/signoff/LEVEL/ir. The check solves the grid at the typical corner's
+# 0.7 V with each cell at its power-virus power, and the map scales the drop
+# by 1.25, as the specification's 3% are stated. The pictures are generated
+# files, committed in doc/images by this rule.
 IR_VENV := $(CHECKS_ROOT)/build/venv
 IR_PYTHON := $(IR_VENV)/bin/python
 IR_SUPPLY_V := 0.7
-ir_map_args = --title "$(1): static IR drop at power-virus power (make ir-map-$(1))" --supply $(IR_SUPPLY_V) \
-  --limits signoff/$(1).limits.toml --def $(call check_def,$(1))
+IR_SCALE := 1.25
+IR_MACRO_LEF_xbar_top := --macro-lef build/xbar_top/tile/routed/xbar_tile.lef
+ir_map_args = --title "$(1): static IR drop at $(IR_SCALE) times power-virus power (make ir-map-$(1))" \
+  --supply $(IR_SUPPLY_V) --scale $(IR_SCALE) \
+  --limits signoff/$(1).limits.toml --def $(call check_def,$(1)) $(IR_MACRO_LEF_$(1))
 
 .PHONY: ir-maps $(addprefix ir-map-,$(CHECK_LEVELS)) ir-map-rejects
 
@@ -108,3 +112,8 @@ ir-map-rejects:
 	  if [ $$status -eq 1 ] && grep -q "unparsed row" build/checks/ir_map/rejected.log \
 	    && [ ! -e build/checks/ir_map/rejected.png ]; then echo "PASS: the map refused the unparsed row"; \
 	  else echo "FAIL: the map took an unparsed row (exit $$status)"; exit 1; fi
+
+# The top rebuilt with its grid before the M7 change, timed, solved and drawn
+.PHONY: grid-before
+grid-before: $(IR_PYTHON)
+	$(CHECK_ENV) scripts/grid_before.sh

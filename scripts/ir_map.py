@@ -14,7 +14,11 @@ pixel shows the worst drop of the pins that fall in it.
         --out doc/images/xbar_tile_ir.png
 
 The die comes from the DEF's DIEAREA and the limit from ir_drop_pct under
-[limits] in the limits file. A missing file, column or key, an unparsed row,
+[limits] in the limits file. With --scale 1.25 the map shows the drop at 1.25
+times the power of the run, and the limit scaled with it: the grid is a linear
+network of resistors fed by the cells' currents, so its drop scales exactly
+with power. With --macro-lef, the instances of the LEF's macros are outlined,
+since the check gives a macro's supply pins as points only. A missing file, column or key, an unparsed row,
 an empty net or a pin outside the die stops it with exit status 1 and no
 picture.
 """
@@ -51,6 +55,45 @@ def read_die(path):
     if units is None or die is None:
         fail(f"{path}: no UNITS DISTANCE MICRONS or no rectangular DIEAREA before COMPONENTS")
     return [value / units for value in die]
+
+
+def read_macros(def_path, lef_path):
+    """Outlines of the instances of every macro in the LEF, from the DEF."""
+    if not os.path.isfile(lef_path):
+        fail(f"{lef_path}: no such file")
+    sizes, name = {}, None
+    with open(lef_path) as handle:
+        for line in handle:
+            match = re.match(r"\s*MACRO (\S+)", line)
+            if match:
+                name = match.group(1)
+            match = re.match(r"\s*SIZE ([\d.]+) BY ([\d.]+)", line)
+            if match and name:
+                sizes[name] = (float(match.group(1)), float(match.group(2)))
+    if not sizes:
+        fail(f"{lef_path}: no MACRO with a SIZE")
+    units, boxes, inside = 1000, [], False
+    pattern = re.compile(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)")
+    with open(def_path) as handle:
+        for line in handle:
+            match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = pattern.match(line)
+                if match and match.group(2) in sizes:
+                    width, height = sizes[match.group(2)]
+                    if match.group(5) in ("E", "W", "FE", "FW"):
+                        width, height = height, width
+                    x, y = int(match.group(3)) / units, int(match.group(4)) / units
+                    boxes.append((match.group(1), x, y, width, height))
+    if not boxes:
+        fail(f"{def_path}: no placed instance of {', '.join(sorted(sizes))}")
+    return boxes
 
 
 def read_limit(path):
@@ -101,17 +144,22 @@ def main():
     parser.add_argument("--title", required=True)
     parser.add_argument("--supply", type=float, required=True, help="supply voltage in V")
     parser.add_argument("--limits", required=True, help="the level's limits file, with ir_drop_pct under [limits]")
+    parser.add_argument("--scale", type=float, default=1.0, help="power relative to the ir check's run")
     parser.add_argument("--net", action="append", required=True, help="NET=FILE; a net named VSS or GND is a ground")
     parser.add_argument("--def", dest="def_file", required=True, help="the level's DEF, for its die")
+    parser.add_argument("--macro-lef", help="a LEF of macros whose instances are outlined")
     parser.add_argument("--pixel", type=float, default=0.0, help="pixel size in um (default: the die's width / 300, at least four cell rows)")
     parser.add_argument("--note", default="", help="a line under the title, such as the run that made the files")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     die = read_die(args.def_file)
+    macros = read_macros(args.def_file, args.macro_lef) if args.macro_lef else []
     if die[2] <= die[0] or die[3] <= die[1]:
         fail(f"{args.def_file}: empty die {die}")
-    args.limit_pct = read_limit(args.limits)
+    if not 0.0 < args.scale <= 10.0:
+        fail(f"--scale {args.scale} is out of range")
+    args.limit_pct = read_limit(args.limits) * args.scale
 
     nets = []
     for item in args.net:
@@ -119,10 +167,12 @@ def main():
             fail(f"--net {item!r} is not NET=FILE")
         name, path = item.split("=", 1)
         ground = name.upper() in ("VSS", "GND")
-        nets.append((name, *read_net(path, args.supply, ground, die)))
+        xs, ys, drops = read_net(path, args.supply, ground, die)
+        nets.append((name, xs, ys, [drop * args.scale for drop in drops]))
 
     import matplotlib
     matplotlib.use("Agg")
+    import matplotlib.patches
     import matplotlib.pyplot as plt
     import numpy
 
@@ -131,7 +181,7 @@ def main():
     columns, rows = max(1, int(width / pixel + 0.999)), max(1, int(height / pixel + 0.999))
     limit_mv = args.supply * args.limit_pct * 10.0
     worst_all = max(max(drops) for _, _, _, drops in nets)
-    scale = max(limit_mv, worst_all)
+    scale = max(1.3 * limit_mv, worst_all)
 
     aspect = height / width
     figure, axes = plt.subplots(len(nets), 1, figsize=(10, 1.2 + len(nets) * (10 * aspect + 0.9)), squeeze=False)
@@ -145,9 +195,14 @@ def main():
         worst = int(numpy.argmax(values))
         image = axis.imshow(grid, origin="lower", extent=(die[0], die[2], die[1], die[3]),
                             cmap="inferno", vmin=0.0, vmax=scale, interpolation="nearest")
+        for instance, x, y, width, height in macros:
+            axis.add_patch(matplotlib.patches.Rectangle((x, y), width, height, fill=False,
+                                                        edgecolor="gray", linewidth=0.8))
+            axis.text(x + width / 2, y + height / 2, instance, color="gray", fontsize=7,
+                      ha="center", va="center")
         axis.plot([xs[worst]], [ys[worst]], marker="+", color="cyan", markersize=12)
         axis.set_title(f"{name}: worst {values[worst]:.2f} mV ({values[worst] / args.supply / 10.0:.2f}% of "
-                       f"{args.supply} V) at ({xs[worst]:.1f}, {ys[worst]:.1f}) um; limit {args.limit_pct}%",
+                       f"{args.supply} V) at ({xs[worst]:.1f}, {ys[worst]:.1f}) um; limit {args.limit_pct:.2f}%",
                        fontsize=9)
         axis.set_xlabel("x (um)")
         axis.set_ylabel("y (um)")
