@@ -122,6 +122,39 @@ this page give the paths, the diagnosis and the fix of each run.
      - 0
      - 6,428
      - ``xbar_top-layout.rst``
+   * - tile-route-7
+     - c888724, clean checkout
+     - tile
+     - GDS, views, whole sign-off (SIGNOFF PASS, recorded)
+     - +25.9
+     - 0
+     - +5.8
+     - 2,223
+     - 0
+     - 5,030
+     - ``xbar_tile-routing.rst``
+   * - top-route-10
+     - c888724, clean checkout
+     - top
+     - GDS, whole sign-offs 3 to 5 (28 of 30 pass, then 28 of 29; mutants 83.3%)
+     - +58.8
+     - 0
+     - +7.1
+     - 2
+     - 0
+     - 6,428
+     - ``xbar_top-layout.rst``
+   * - top-grid-before
+     - a68d178 with the grid of fec5563^
+     - top
+     - GDS, slack, power and ir checks
+     - +67.1
+     - 0
+     - +7.9
+     - 0
+     -
+     - 6,254
+     - ``xbar_top-layout.rst``
 
 The slacks of top-place-1 and top-place-2 rest on a provisional timing view
 of the tile (link pins at their 360 ps budgets, ring and scan outputs at an

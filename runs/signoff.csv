@@ -14,3 +14,18 @@ xbar_tile,setup_slack_ns,0.02592
 xbar_tile,synth_cells,27446
 xbar_tile,timed_endpoints,24250
 xbar_tile,wire_length_um,339115
+xbar_top,bench_latency_cycles,1
+xbar_top,bench_port_gbps,70.4
+xbar_top,cell_area_um2,6427.81
+xbar_top,core_area_um2,87589.8
+xbar_top,die_area_um2,88071.6
+xbar_top,excepted_endpoints,670
+xbar_top,exceptions,18
+xbar_top,hold_slack_ns,0.007139
+xbar_top,max_delays_ns,0.909
+xbar_top,period_ns,0.909
+xbar_top,power_mw,291.881
+xbar_top,setup_slack_ns,0.058835
+xbar_top,synth_cells,18067
+xbar_top,timed_endpoints,48560
+xbar_top,wire_length_um,521387

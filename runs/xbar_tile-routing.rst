@@ -374,6 +374,14 @@ of its own and votes behind them, and tile-route-6 passes all ten items.
 The record check needs a row for the tile in ``runs/signoff.csv``, which
 ``make xbar_tile-signoff TILE_SIGNOFF_ARGS=--record`` writes.
 
+tile-route-7 rebuilt the tile from a clean checkout of commit c888724 on a
+new machine (``make xbar_tile-layout``, 5 minutes 17 seconds on four and eight
+threads). Its whole run with ``--record`` (26 minutes) gave SIGNOFF PASS, all
+27 checks, and the 15 recorded figures equal tile-route-6's to the last digit
+(setup +25.9 ps, hold +5.8 ps, 31.01 mW, 5,029.5 um2 of cells). The static
+drop is drawn in ``doc/images/xbar_tile_ir.png`` at 1.25 times power-virus
+power, 0.71% on VDD and 0.64% on VSS against the specification's 1.0%.
+
 Not run or not checked
 ----------------------
 

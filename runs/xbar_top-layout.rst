@@ -5,9 +5,10 @@ The top was taken from global placement to GDS (``make top-layout``, then
 ``make top-routed-check``) on the routed tile's own views: its LEF, a Liberty
 view for each corner, each written in a session of its own, and its GDS. The
 figures below come from the runs named in the tables. The last run,
-top-route-9, was made on the RTL of commit 728706d and on the snapshot of the
-tile whose GDS hash begins ``816a011d9f39``, and its GDS is the one that the
-second whole sign-off reads.
+top-route-10, rebuilt the top from a clean checkout of commit c888724 on a new
+machine, on the tile rebuilt from the same checkout, and its GDS is the one
+that the third whole sign-off reads. It gave the same slacks, skews and power
+as top-route-9 to the last digit.
 
 Every stage is keyed on the hashes of its inputs. The top takes one snapshot
 of the tile's views and GDS into ``build/xbar_top/tile/routed`` and refuses
@@ -331,6 +332,22 @@ Runs
      - 2 tracks, 1 edge
      - 0
      - 6,427
+   * - top-route-10, clean checkout of c888724
+     - GDS, views, whole sign-offs 3 to 5
+     - +58.8 (sign-off)
+     - 0
+     - +7.1 (FF, sign-off)
+     - 2 tracks, 1 edge
+     - 0
+     - 6,428
+   * - top-grid-before, the grid before fec5563
+     - GDS, slack, power and ir checks
+     - +67.1 (sign-off)
+     - 0
+     - +7.9 (FF, sign-off)
+     - 0
+     - not run
+     - 6,254
 
 Slacks are setup at SS and the worst hold of both modes and corners, from the
 routed check on the extracted parasitics where the run reached it. Area is
@@ -589,6 +606,146 @@ pins cannot go there. Held at 0 in the comparison
 (``hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }``), equiv and rtl pass 6
 of 6 items each on top-route-9. Keeping the ports on the tiles instead
 (top-route-7) costs up to 96 ps of setup.
+
+Third to fifth whole sign-off
+-----------------------------
+
+The third whole run (``make top-signoff TOP_SIGNOFF_ARGS=--record``, 58
+minutes) read top-route-10, after the tile's own whole run had passed on the
+same checkout. It passed 28 checks and failed two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup +58.8 ps at SS, hold +7.1 ps at FF, both modes
+   * - equiv, rtl
+     - pass, 6 of 6 items each, with the tiles' ``scan_in`` pins held at 0
+   * - ir
+     - 1.39% on VDD and 1.42% on VSS at power-virus power, each tile at its
+       run's 31.01 mW (1.74% and 1.77% at 1.25 times, limit 2.0%)
+   * - power
+     - 291.9 mW, of which the tiles 248.1 mW
+   * - drc, routing, lvs
+     - 0 violations on 180 of 900 windows, 0 router markers, pins traced
+   * - mutants
+     - fail: 25 of 30 (83.3%, at least 86.7%)
+   * - record
+     - fail: nothing failed under the pending row of the missing record,
+       which is removed now that the run wrote the top's rows
+
+The mutant draw is the same as in the second run. Five survivors remain,
+each in one of the three copies of a tile, where the output voters mask it
+and only the mismatch counters can show it::
+
+  survivor 15: rtl/xbar_mismatch_counter.sv:26: '~flag_last' stuck at 1 (u_tile0.u_mismatch1)
+  survivor 23: rtl/xbar_scrub_walker.sv:45: occupied[4] stuck at 1 (u_tile5.u_copy2.u_scrub2)
+  survivor 29: rtl/xbar_output.sv:114: count_up[2] stuck at 1 (u_tile0.u_copy1.u_output3)
+  survivor 32: rtl/xbar_ring_core_copy.sv:72: parity_good stuck at 1 (u_tile1.u_ring_core.u_copy0)
+  survivor 35: rtl/xbar_scrub_walker.sv:45: passed_empty term stuck at 0 (u_tile0.u_copy1.u_scrub1)
+
+The second run caught 26 with the same draw. The difference is survivor 15:
+a mismatch counter's onset changes only while its clock gate's test pin is
+high, which ``[[inserted]]`` holds at 0, so the check sets it aside and draws
+another, but only when its analysis finishes in time. The third run shared
+the machine with the rebuild of the old grid, its checks and the flat timing,
+and the analysis did not finish. A mutants check alone on the same files
+(``--only mutants -j 4``, 22 minutes) set 15 aside and caught 26 of 30.
+
+Two more whole runs on the same layout followed, with the pending row of the
+record removed. The fourth ran with nothing else on the machine after its
+first ten minutes, and the fifth with ``patience = 20`` in place of 10. Both
+passed 28 checks, wrote the same 15 figures, and failed mutants at 25 of 30
+with the same five survivors (61 minutes each). The analysis of mutant 15
+runs under a budget of 77 CPU seconds in all three runs, which the patience
+setting does not raise, and it runs beside eight DRC windows in a whole run.
+The patience was set back to 10.
+
+None of the other four can be shown at the top's ports without an upset.
+Monitors bound to the RTL in a scratch build, which is not kept in the
+repository, saw over all eleven runs no
+mismatch flag high, no credit count above 5 and no held ring request with bad
+parity, and saw every walker scrub every slot at every distance from its
+pointer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What it needs
+   * - 23, 35
+     - One flit held in slot 0 with the walker's pointer at slot 1 (23), or in
+       slot 4 with the pointer at slot 0 (35). The runs reach both cases 13
+       times on these instances, but the mutated copy then only skips writing
+       the vote back into a slot that already holds it, which matters only
+       after an upset in that flit.
+   * - 29
+     - An eighth credit on output 3 of tile 0, whose partner (tile 1's input
+       0) grants exactly five.
+   * - 32
+     - A held ring request with bad parity in one copy of tile 1's core
+       side. The ring node passes only frames with good parity, and reset
+       clears the frame to all zeros, whose parity is good.
+
+These need the upset testbench (``make upset``), which forces faults into one
+copy, and which the check does not run. The same monitors found that the
+top's scrub patterns reach 75 to 102 of the 110 combinations of pointer, occupancy and distance for each
+walker; none of the missing ones changes the outcome of this draw.
+
+Grid before and after
+---------------------
+
+The IR fix (fec5563) replaced one M7 strap of 0.544 um for each rail and M9
+strap by three of 0.288 um. ``make grid-before`` rebuilds the top from the
+current commit with only the old grid script, on the same tile, and runs the
+slack, power and ir checks on it. The two maps at 1.25 times power-virus
+power are ``doc/images/xbar_top_ir_grid_before.png`` and
+``doc/images/xbar_top_ir.png`` (``make ir-maps``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Grid before (top-grid-before)
+     - Grid after (top-route-10)
+   * - VDD drop at 1.25 times power-virus power (limit 2.0%)
+     - 2.58% (fails)
+     - 1.74%
+   * - VSS drop at 1.25 times power-virus power
+     - 2.23% (fails)
+     - 1.77%
+   * - Setup at SS, sign-off
+     - +67.1 ps
+     - +58.8 ps
+   * - Hold at FF, sign-off
+     - +7.9 ps
+     - +7.1 ps
+   * - Worst setup, tile input pins
+     - +67.1 ps
+     - +68.6 ps
+   * - Worst setup, spine link stages
+     - +80.1 ps
+     - +88.6 ps
+   * - Worst setup, spine control (registers, scrub sequencer, ring master)
+     - +105.4 ps
+     - +58.8 ps
+
+The paths that cross the tiles on M7, into the tiles' pins and through the
+link stages, did not lose slack to the denser straps. The worst path of the
+new grid runs from ``u_top_registers.u_copy0.config_state[0]`` through 19
+cells of the scrub interval compare to ``u_scrub_sequencer.u_copy0.state[1]``.
+Its data nets are routed on M1 to M4 alone, and only the shared clock trunk
+reaches M7. On the old grid the same path took 664 ps from the register's
+output to the D pin, and on the new one 715 ps, because the placer put and
+sized its cells differently once the grid had changed. The clock arrivals at
+the two registers moved by 3 and 5 ps between the runs, which nearly cancel
+(OpenSTA on the final netlists and SPEF). So the 8.3 ps of worst
+setup slack went to the placement of logic that the grid's metal does not
+touch, and no path lost slack to the straps or vias themselves. It was not
+shown that a placement of the spine control as good as the old one can be
+had together with the new grid.
 
 Not run or not judged here
 --------------------------
