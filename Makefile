@@ -3,6 +3,11 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# The flow scripts and the synthesis scripts read the flow's home from the
+# environment, so a shell without it takes the installed one
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 -include tools/tools.mk
 -include flow/xbar_tile.mk
 -include flow/xbar_top.mk
