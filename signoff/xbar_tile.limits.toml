@@ -59,3 +59,10 @@ min = 70.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 5
+
+# Outline at RTL freeze: 2.5 to 1 at 52% of the frozen netlist's cell area,
+# 137.5 x 55.0 um, held within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 7490
+max = 7645
