@@ -30,10 +30,7 @@ function_checks() {
   run_step upset_bench make --no-print-directory upset
   run_step xstate make --no-print-directory xstate
   run_step ir_map_rejects make --no-print-directory ir-map-rejects
-  # The top's mutants run in make signoff, not here: on the same RTL their
-  # score moved between 25 and 26 of 30 with the load on the machine, because
-  # one survivor is taken or not by a proof that has to finish in time.
-  run_step top_function signoff run signoff/xbar_top.toml --only lock,design,bench,coverage -j "$threads" --out build/signoff/ci_top_function
+  run_step top_function signoff run signoff/xbar_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_top_function
 }
 
 # tile flow through global placement, then proofs and constraint checks

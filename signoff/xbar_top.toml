@@ -17,6 +17,21 @@ sdc = ["constraints/xbar_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/xbar_top_shift.sdc"]
 
+# Upsets in one copy of every tile while traffic runs at the agent ports. The
+# bench strikes FIFO slots through their clock gates, because the flattened
+# mutant build keeps the names of kit cell instances only.
+[[extra_bench]]
+top = "xbar_upset_fabric_tb"
+files = ["tb/xbar_ref_model.sv", "tb/xbar_tb_link.sv", "tb/xbar_upset_fabric_tb.sv"]
+plusargs = [
+  "+test=fabric_round0",
+  "+test=fabric_round1",
+  "+test=fabric_round2",
+  "+test=fabric_round3",
+  "+test=fabric_round4",
+  "+test=fabric_round5",
+]
+
 # The tile, hardened once and placed eight times. The top is built and signed
 # off on one snapshot of the routed tile's views and GDS (see flow/xbar_top.mk),
 # whose abstract has its obstructions cut back to the tile's outline (see

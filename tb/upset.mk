@@ -11,8 +11,11 @@ UPSET_RTL = $(UPSET_ROOT)/rtl/xbar_pkg.sv $(filter-out %/xbar_pkg.sv,$(sort $(wi
 UPSET_CELLS = $(sort $(wildcard $(UPSET_ROOT)/tb/cells/*.v))
 UPSET_BENCH_tile = $(UPSET_ROOT)/tb/xbar_upset_tb.sv
 UPSET_BENCH_top = $(UPSET_ROOT)/tb/xbar_upset_top_tb.sv
+UPSET_BENCH_fabric = $(UPSET_ROOT)/tb/xbar_ref_model.sv $(UPSET_ROOT)/tb/xbar_tb_link.sv $(UPSET_ROOT)/tb/xbar_upset_fabric_tb.sv
 UPSET_TOP_tile = xbar_upset_tb
 UPSET_TOP_top = xbar_upset_top_tb
+UPSET_TOP_fabric = xbar_upset_fabric_tb
+UPSET_LEVELS = tile top fabric
 
 .PHONY: upset xstate upset-lists upset-verilator
 
@@ -20,6 +23,7 @@ upset-lists:
 	@mkdir -p $(UPSET_BUILD)
 	@printf '%s\n' $(UPSET_RTL) $(UPSET_CELLS) $(UPSET_BENCH_tile) > $(UPSET_BUILD)/tile.f
 	@printf '%s\n' $(UPSET_RTL) $(UPSET_CELLS) $(UPSET_BENCH_top) > $(UPSET_BUILD)/top.f
+	@printf '%s\n' $(UPSET_RTL) $(UPSET_CELLS) $(UPSET_BENCH_fabric) > $(UPSET_BUILD)/fabric.f
 	@printf '%s\n' $(UPSET_RTL) $(UPSET_CELLS) $(UPSET_ROOT)/tb/xbar_xstate_tb.sv > $(UPSET_BUILD)/xstate.f
 
 # Run every case in the list. A case passes only if the simulator exits 0 and
@@ -28,7 +32,7 @@ upset: upset-lists
 	@passed=0; failed=0; started=$$(date +%s%3N); \
 	while read -r name level; do \
 	  case "$$name" in ''|'#'*) continue ;; esac; \
-	  case "$$level" in tile) top=$(UPSET_TOP_tile) ;; top) top=$(UPSET_TOP_top) ;; *) top= ;; esac; \
+	  case "$$level" in tile) top=$(UPSET_TOP_tile) ;; top) top=$(UPSET_TOP_top) ;; fabric) top=$(UPSET_TOP_fabric) ;; *) top= ;; esac; \
 	  log=$(UPSET_BUILD)/$$name.log; case_start=$$(date +%s%3N); \
 	  if [ -z "$$top" ]; then \
 	    echo "unknown level '$$level'" > $$log; status=1; \
@@ -40,7 +44,7 @@ upset: upset-lists
 	  else \
 	    failed=$$((failed + 1)); verdict=FAIL; \
 	  fi; \
-	  printf 'upset: %-4s %-24s %-4s %6d ms\n' $$verdict $$name $$level $$(( $$(date +%s%3N) - case_start )); \
+	  printf 'upset: %-4s %-24s %-6s %6d ms\n' $$verdict $$name $$level $$(( $$(date +%s%3N) - case_start )); \
 	  if [ $$verdict = FAIL ]; then grep -m 5 -E "BENCH FAIL|error" $$log | sed 's/^/    /'; fi; \
 	done < $(UPSET_CASES); \
 	echo "upset: $$(( $$(date +%s%3N) - started )) ms in all, logs in $(UPSET_BUILD)"; \
@@ -69,9 +73,9 @@ xstate: upset-lists
 UPSET_VERILATOR_FLAGS = --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 
 upset-verilator: upset-lists
-	@for level in tile top; do \
+	@for level in $(UPSET_LEVELS); do \
 	  echo "upset-verilator: building the $$level bench"; \
-	  top=$$( [ $$level = tile ] && echo $(UPSET_TOP_tile) || echo $(UPSET_TOP_top) ); \
+	  case "$$level" in tile) top=$(UPSET_TOP_tile) ;; top) top=$(UPSET_TOP_top) ;; fabric) top=$(UPSET_TOP_fabric) ;; *) top=none ;; esac; \
 	  rm -rf $(UPSET_BUILD)/verilator_$$level; \
 	  verilator $(UPSET_VERILATOR_FLAGS) --top-module $$top --Mdir $(UPSET_BUILD)/verilator_$$level \
 	    -f $(UPSET_BUILD)/$$level.f > $(UPSET_BUILD)/verilator_$$level.log 2>&1 \
@@ -80,7 +84,7 @@ upset-verilator: upset-lists
 	@passed=0; failed=0; \
 	while read -r name level; do \
 	  case "$$name" in ''|'#'*) continue ;; esac; \
-	  top=$$( [ $$level = tile ] && echo $(UPSET_TOP_tile) || echo $(UPSET_TOP_top) ); \
+	  case "$$level" in tile) top=$(UPSET_TOP_tile) ;; top) top=$(UPSET_TOP_top) ;; fabric) top=$(UPSET_TOP_fabric) ;; *) top=none ;; esac; \
 	  log=$(UPSET_BUILD)/verilator_$$name.log; \
 	  $(UPSET_BUILD)/verilator_$$level/V$$top +test=$$name > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log; then \
