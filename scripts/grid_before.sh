@@ -45,9 +45,9 @@ grep "^Figures" "$root/build/grid_before/top.log" | tail -5
 
 # Time it and solve its grid
 echo "grid_before: slack, power and ir checks"
-out=$work/build/signoff/xbar_top
+out=$work/build/signoff/grid_before_top
 # The old grid is expected to fail ir, so the verdict is read below, not here
-(cd "$work" && signoff run signoff/xbar_top.toml --only slack,power,ir -j 4 --out build/signoff/xbar_top) \
+(cd "$work" && signoff run signoff/xbar_top.toml --only slack,power,ir -j 4 --out build/signoff/grid_before_top) \
   | tee "$root/build/grid_before/signoff.log" || true
 grep -q "^SIGNOFF " "$root/build/grid_before/signoff.log" \
   || { echo "grid_before: FAILED: the sign-off command gave no verdict"; exit 1; }

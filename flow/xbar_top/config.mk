@@ -66,6 +66,10 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/regroup.tcl
 export SKIP_REPORT_METRICS = 1
 
+# The hook before detailed placement anneals without the aim of room for
+# routes, so the flow's own annealing is off
+export ENABLE_DPO = 0
+
 # Clock tree, routing and finishing, kept apart so that a change there reruns
 # only the stages behind placement
 include $(TOP_FLOW_DIR)/clock.mk

@@ -28,3 +28,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "xbar_top: $joined new cells joined the copy band they stand in"
+
+# Before the clock tree only, legalize and anneal for wire length and timing
+# alone. The aim of room for routes reads the grid's M7 straps over the tiles,
+# so any change of the grid placed the whole spine anew. The repairs behind
+# the tree and on the global routes source this file too, after setting
+# clock_tree_built.
+if {![info exists ::clock_tree_built]} {
+  detailed_placement
+  improve_placement -max_displacement $::env(DPO_MAX_DISPLACEMENT) -skip_routability
+}
