@@ -14,8 +14,6 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# Scan shift holds every scan flop on its SI input and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
 # The test clock mux clocks the ring domain from clk_core, so every chain shifts
 # on one clock and clk_ring reaches no register.
 set_case_analysis 1 [get_ports test_mode]
@@ -28,8 +26,10 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
 
-# Every data port
-set data_inputs [get_ports -filter "direction == input" {rx* tx* scrub_step tile_id* ring_in* scan_in*}]
+# Every data port. scan_en is timed here rather than held at 1, so that its tree
+# to the scan flops and the clock gates is checked. Held, it would also close the
+# timer's rising edge through every clock gate and leave the gated registers untimed.
+set data_inputs [get_ports -filter "direction == input" {rx* tx* scrub_step tile_id* ring_in* scan_in* scan_en}]
 set_input_delay {*}$core_edge -max 2000 $data_inputs
 set_input_delay {*}$core_edge -min 0 $data_inputs
 set_output_delay {*}$core_edge -max 2000 [all_outputs]

@@ -2,9 +2,6 @@
 
 # Times are in ps and loads in fF, the units of the ASAP7 libraries.
 
-# Hold shift enable high. Every scan flop then takes its scan input and every
-# clock gate is forced open.
-set_case_analysis 1 [get_ports scan_en]
 # Hold test mode high, so the ring domain shifts on clk_core through the clock mux
 set_case_analysis 1 [get_ports test_mode]
 
@@ -29,6 +26,9 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
 # every data port, clk_core
+# scan_en is timed here rather than held at 1, so that its tree to the scan
+# flops, the clock gates and the tiles' pins is checked. Held, it would also
+# close the timer's rising edge through every clock gate.
 set data_inputs [get_ports {ag*_rx_valid ag*_rx_flit[*] ag*_tx_credit host_req_valid host_req_write host_req_node[*] host_req_addr[*] host_req_wdata[*] scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core -max 2000 $data_inputs
 set_input_delay {*}$core -min 0 $data_inputs

@@ -241,11 +241,15 @@ by the flow's SPEF fell to +5.0, below the repair's aim of 7 ps, because the
 repair on the routes judges by its own quicker extraction (+7.1 there). The
 sign-off reads +5.8 at the ports and +6.7 between registers.
 
-The worst setup path of the sign-off runs from ``tile_id`` into the ring node
-on ``clk_ring``. The link budget of 360 ps from the mean clock arrival (565 ps
-at SS) counts against the crossing's bound of one core period (909 ps), so
-the ring node's address compare has 344 ps. ``tile_id`` is a strap and never
-changes, but the bound is kept.
+The worst setup endpoint of the sign-off (+25.9 ps at SS) is reached from the
+link input ``rx1_valid``, a port that switches every cycle. The path from
+``tile_id`` into the ring node is printed first in the sign-off's setup
+report only because its group (a path bounded by ``set_max_delay``) comes
+ahead of ``clk_core``. It has +35.0 ps: the link budget of 360 ps from the
+mean clock arrival counts against the crossing's bound of one core period
+(909 ps), so the ring node's address compare has about 344 ps. ``tile_id`` is
+a strap and never changes, but it stays timed. ``make path-groups`` reports
+each group of the tile on its own (``runs/constraints-review.rst``).
 
 Congestion
 ----------

@@ -113,7 +113,129 @@ ir-map-rejects:
 	    && [ ! -e build/checks/ir_map/rejected.png ]; then echo "PASS: the map refused the unparsed row"; \
 	  else echo "FAIL: the map took an unparsed row (exit $$status)"; exit 1; fi
 
-# The top rebuilt with its grid before the M7 change, timed, solved and drawn
-.PHONY: grid-before
+# The top rebuilt with its grid before the M7 change, and the tile with stock
+# M6 straps over its pin strip, each timed, solved and drawn
+.PHONY: grid-before grid-before-tile
 grid-before: $(IR_PYTHON)
 	$(CHECK_ENV) scripts/grid_before.sh
+
+grid-before-tile: $(IR_PYTHON)
+	$(CHECK_ENV) scripts/grid_before_tile.sh
+
+# Worst setup and hold of the tile by path group, tile_id on its own, with the
+# functional constraints at SS and FF
+.PHONY: path-groups tile-id-ties tile-id-ties-rejects xbar_tile-sdc top-sdc standalone-sdc-rejects
+
+PATH_GROUPS_OUT ?= build/checks/path_groups
+PATH_GROUPS_DESIGN ?= $(call check_netlist,xbar_tile)
+PATH_GROUPS_SPEF ?= $(call check_spef,xbar_tile)
+PATH_GROUPS_SDC ?= constraints/xbar_tile_func.sdc
+PATH_GROUPS_OPTIONAL ?= scan_en_to_all
+PATH_GROUPS_TIMER ?= $(CHECK_STA)
+
+path-groups:
+	@mkdir -p $(CHECKS_ROOT)/$(PATH_GROUPS_OUT)
+	@failures=0; for corner in SS FF; do \
+	  log=$(PATH_GROUPS_OUT)/xbar_tile_$$corner.log; echo "path_groups: $$corner, log in $$log"; \
+	  ( $(CHECK_ENV) CHECK_LEVEL=xbar_tile CHECK_CORNER=$$corner CHECK_NETLIST=$(PATH_GROUPS_DESIGN) \
+	    CHECK_SPEF=$(PATH_GROUPS_SPEF) CHECK_SDC=$(PATH_GROUPS_SDC) CHECK_OPTIONAL_GROUPS="$(PATH_GROUPS_OPTIONAL)" \
+	    $(PATH_GROUPS_TIMER) scripts/path_groups.tcl > $$log 2>&1 ); status=$$?; \
+	  grep -E "^(path_groups: |PASS|FAIL)" $(CHECKS_ROOT)/$$log | grep -v "reading"; \
+	  grep -q "^PASS: path groups" $(CHECKS_ROOT)/$$log && [ $$status -eq 0 ] || failures=$$((failures + 1)); \
+	done; [ $$failures -eq 0 ] || { echo "FAIL: path groups, $$failures corners failed"; exit 1; }
+
+# Every tile's tile_id pin tied to a constant in the routed top, and a top
+# with one strap bit on a register, which the check must refuse
+tile-id-ties:
+	$(CHECK_ENV) python3 scripts/tile_id_ties.py $(call check_netlist,xbar_top)
+
+tile-id-ties-rejects:
+	@$(CHECK_ENV) python3 scripts/tile_id_ties.py tests/cases/tile_id_ties_driven.v; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "PASS: the check refused a strap bit on a register"; \
+	  else echo "FAIL: the check took a strap bit on a register (exit $$status)"; exit 1; fi
+
+# Standalone constraints of each level and mode, written by the timer from the
+# routed layout with the port budgets resolved, and timed against the
+# originals: LEVEL_MODE.sdc at SS and LEVEL_MODE_ff.sdc at FF. The final files are named by relative paths, which
+# the flows' rules do not match, so that these targets never rebuild a layout.
+SDC_OUT_xbar_tile ?= build/xbar_tile/views
+SDC_OUT_xbar_top ?= build/xbar_top/views
+SDC_TILE_LIBS = build/xbar_top/tile/routed/xbar_tile_$(1).lib
+standalone_sdc = $(CHECK_ENV) CHECK_LEVEL=$(1) CHECK_TIMER="$(CHECK_STA)" CHECK_NETLIST=$(call check_netlist,$(1)) \
+  CHECK_SPEF=$(call check_spef,$(1)) CHECK_OUT=$(SDC_OUT_$(1))
+
+SDC_TILE_FILES := $(foreach mode,func shift,$(SDC_OUT_xbar_tile)/xbar_tile_$(mode).sdc $(SDC_OUT_xbar_tile)/xbar_tile_$(mode)_ff.sdc)
+SDC_TOP_FILES := $(foreach mode,func shift,$(SDC_OUT_xbar_top)/xbar_top_$(mode).sdc $(SDC_OUT_xbar_top)/xbar_top_$(mode)_ff.sdc)
+
+$(SDC_TILE_FILES) &: $(call check_netlist,xbar_tile) $(call check_spef,xbar_tile) \
+  constraints/xbar_tile_func.sdc constraints/xbar_tile_shift.sdc scripts/write_sdc.tcl scripts/write_sdc.sh
+	$(call standalone_sdc,xbar_tile) scripts/write_sdc.sh
+
+$(SDC_TOP_FILES) &: $(call check_netlist,xbar_top) $(call check_spef,xbar_top) \
+  $(call SDC_TILE_LIBS,slow) $(call SDC_TILE_LIBS,fast) \
+  constraints/xbar_top_func.sdc constraints/xbar_top_shift.sdc scripts/write_sdc.tcl scripts/write_sdc.sh
+	$(call standalone_sdc,xbar_top) CHECK_MACRO_LIBS_SS=$(call SDC_TILE_LIBS,slow) \
+	  CHECK_MACRO_LIBS_FF=$(call SDC_TILE_LIBS,fast) scripts/write_sdc.sh
+
+xbar_tile-sdc: $(SDC_TILE_FILES)
+top-sdc: $(SDC_TOP_FILES)
+
+# The original shift constraints still source the sign-off helper, so the
+# check must refuse them as a standalone file
+standalone-sdc-rejects:
+	@$(call standalone_sdc,xbar_tile) CHECK_MODES=shift CHECK_CANDIDATE=constraints/xbar_tile_shift.sdc \
+	  CHECK_OUT=build/checks/write_sdc/rejects CHECK_LOGS=build/checks/write_sdc/rejects scripts/write_sdc.sh; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "PASS: the check refused constraints that source the helper"; \
+	  else echo "FAIL: the check took constraints that source the helper (exit $$status)"; exit 1; fi
+
+# Power, cells and hold buffers of each level, from its last whole sign-off
+# and its routed netlist. Name the run that built the layout on the command
+# line when it changes.
+POWER_RUN_xbar_tile ?= tile-route-7
+POWER_RUN_xbar_top ?= top-route-10
+POWER_LEF := $(foreach vt,L R SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+POWER_EXTRA_xbar_tile := --def $(call check_def,xbar_tile)
+POWER_EXTRA_xbar_top := --lef build/xbar_top/tile/routed/xbar_tile.lef
+power_args = --level $(1) --run $(POWER_RUN_$(1)) --power build/signoff/$(1)/power/instances.tsv \
+  --report build/signoff/$(1)/report.json --netlist $(call check_netlist,$(1)) $(POWER_LEF) $(POWER_EXTRA_$(1))
+
+.PHONY: power-breakdown $(addprefix power-breakdown-,$(CHECK_LEVELS)) power-breakdown-rejects
+
+power-breakdown: $(addprefix power-breakdown-,$(CHECK_LEVELS))
+
+$(addprefix power-breakdown-,$(CHECK_LEVELS)): power-breakdown-%:
+	$(CHECK_ENV) python3 scripts/power_breakdown.py $(call power_args,$*) --out build/checks/power/$*.rst
+
+# The breakdown refuses an unparsed line of the power table and writes nothing
+power-breakdown-rejects:
+	@mkdir -p $(CHECKS_ROOT)/build/checks/power
+	@rm -f $(CHECKS_ROOT)/build/checks/power/rejected.rst
+	@$(CHECK_ENV) python3 scripts/power_breakdown.py $(call power_args,xbar_tile) \
+	  --power tests/cases/power_breakdown_unparsed.tsv --out build/checks/power/rejected.rst \
+	  > build/checks/power/rejected.log 2>&1; status=$$?; cat build/checks/power/rejected.log; \
+	  if [ $$status -eq 1 ] && grep -q "unparsed line" build/checks/power/rejected.log \
+	    && [ ! -e build/checks/power/rejected.rst ]; then echo "PASS: the breakdown refused the unparsed line"; \
+	  else echo "FAIL: the breakdown took an unparsed line (exit $$status)"; exit 1; fi
+
+# Pictures of the routed tile: its bands and its clock tree. The gui draws
+# them offscreen, and the venv's Pillow cuts them to 48 colours so that the
+# committed files stay small.
+TILE_PICTURE_WIDTH := 1100
+TILE_PICTURES := bands clock
+
+.PHONY: tile-pictures $(addprefix tile-picture-,$(TILE_PICTURES))
+
+tile-pictures: $(addprefix tile-picture-,$(TILE_PICTURES))
+
+$(addprefix tile-picture-,$(TILE_PICTURES)): tile-picture-%: $(IR_PYTHON)
+	@mkdir -p $(CHECKS_ROOT)/build/checks/pictures
+	$(CHECK_ENV) QT_QPA_PLATFORM=offscreen TILE_DEF=$(call check_def,xbar_tile) \
+	  TILE_IMAGE=build/checks/pictures/xbar_tile_$*.png TILE_IMAGE_WIDTH=$(TILE_PICTURE_WIDTH) \
+	  openroad -gui -exit -no_splash -threads 2 flow/xbar_tile/image_$*.tcl > build/checks/pictures/xbar_tile_$*.log 2>&1; \
+	  status=$$?; grep -E "^(band|clock|Wrote|\[ERROR)" build/checks/pictures/xbar_tile_$*.log; \
+	  [ $$status -eq 0 ] && [ -s build/checks/pictures/xbar_tile_$*.png ] || { tail build/checks/pictures/xbar_tile_$*.log; exit 1; }
+	$(CHECK_ENV) $(IR_PYTHON) -c 'import sys; from PIL import Image, PngImagePlugin; \
+	  info = PngImagePlugin.PngInfo(); info.add_text("Software", sys.argv[3]); \
+	  Image.open(sys.argv[1]).convert("RGB").quantize(colors=48, dither=Image.Dither.NONE).save(sys.argv[2], optimize=True, pnginfo=info)' \
+	  build/checks/pictures/xbar_tile_$*.png doc/images/xbar_tile_$*.png "make tile-picture-$* (flow/xbar_tile/image_$*.tcl)"
+	@ls -l $(CHECKS_ROOT)/doc/images/xbar_tile_$*.png
