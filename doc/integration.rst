@@ -4,19 +4,28 @@ Sarmiento-XBAR integration notes
 The fabric is delivered as one block, ``xbar_top``, which contains eight
 placements of the hardened switch tile ``xbar_tile`` along a central spine. It
 joins sixteen agents on a 1.1 GHz core clock and is configured over a register
-ring on a 200 MHz clock. The block is about 590 by 144 um, routes signals up to
-M7 and carries its own M8 and M9 power mesh. Figures on this page that runs/
-does not yet record are estimates from ``doc/specification.rst``.
+ring on a 200 MHz clock. The block is 599.62 by 146.88 um, routes signals on
+M2 to M7 and carries its own M8 and M9 power mesh.
 
-Views
------
+The figures on this page are measured on the tile of run tile-route-7 and the
+top of run top-route-10, both built from a clean checkout of commit c888724.
+The tile is signed off. The top passes every sign-off check but mutants (25
+of 30 caught, 85% needed), so it is not signed off yet. ``runs/README.rst``
+lists the runs and ``runs/signoff.csv`` their recorded figures.
 
-The Makefile builds these views for both levels:
+Hand-off files
+--------------
+
+``make handoff`` collects the files of both levels into ``build/handoff``,
+one folder for each level, and writes ``build/handoff/MANIFEST.txt``. The
+manifest gives each level's sign-off verdict and, for each file, its size,
+SHA-256, commit, the make target that made it and its source. The collection
+stops on a file that is missing or on a layout that sign-off did not judge.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Use
    * - GDS
      - Layout, with the tiles merged into the top
@@ -24,37 +33,107 @@ The Makefile builds these views for both levels:
      - Abstract with outline, pins and blockages. The tile abstract is used
        inside the top, and the top abstract by the chip.
    * - Liberty
-     - Timing model, one for each sign-off corner (SS for setup, SS and FF for
-       hold)
+     - Timing model for each corner (SS for setup, SS and FF for hold, TT for
+       power)
    * - Netlist
      - Verilog netlist of the routed design, with scan
    * - SPEF
-     - Extracted parasitics of the routed database
+     - Extraction of the routed design for each corner, from sign-off
    * - SDC
-     - Constraints for the ``func`` and ``shift`` modes
+     - Standalone constraints of the ``func`` and ``shift`` modes
+   * - Database
+     - Final layout database after fill
+   * - Activity and IR maps
+     - The power-virus activity that sign-off's power check used, and the
+       static IR drop maps
+
+The Liberty views are timed in the functional mode alone, with ``scan_en``
+and ``test_mode`` held at 0.
 
 Tile abstract
 -------------
 
-The tile is about 135 by 54 um and is placed only at R0 (tiles 0 to 3, below
-the spine) or R180 (tiles 4 to 7, above it). All link pins and ``scrub_step``
-lie on the long edge that faces the spine, in the order port 0, 1, 2, 3 from
-the west end in the R0 view. Ring, clock, reset, test and ``tile_id`` pins lie
-on the opposite edge. The pins are on M5. The tile uses M1 to M6 for signals
-and its grid, with its supply pins on M6, and leaves M7 free for the top.
+The tile is 137.54 by 55.01 um (7,566 um2, tile-route-7). One abstract serves
+all eight placements. It is placed only at R0 (``N`` in DEF) for tiles 0 to 3
+below the spine and at R180 (``S``) for tiles 4 to 7 above it:
 
-Top pins
---------
+.. list-table::
+   :header-rows: 1
 
-Each agent's pins lie on the die edge behind the agent's tile, so agents 0 to
-7 are on the south edge and agents 8 to 15 on the north edge. Clock, reset,
-host and test pins enter at the west end, where the ring master sits. The
-agents' link flops must be placed next to their pins, because the agent ports
-are budgeted with the agent's flop adjacent (see Timing budgets in the
-specification).
+   * - Tile
+     - Orientation
+     - Origin in the top (um)
+   * - 0, 1, 2, 3
+     - R0
+     - x = 20.736, 166.320, 311.904, 457.488, y = 8.370
+   * - 4, 5, 6, 7
+     - R180
+     - x = 457.496, 311.912, 166.328, 20.744, y = 83.430
 
-Clocks and resets
+The tiles sit on a pitch of 145.58 um, which leaves a channel of 8.05 um
+between neighbours. The spine between the two rows is 20.05 um high.
+
+The 544 link pins (136 for each port) and ``scrub_step`` lie on the long
+edge that faces the spine, in the order port 0, 1, 2, 3 from the west end in
+the R0 view. At R180 the same edge faces down, and the order runs from
+port 3 to port 0 from the west, so a tile's port 3 faces the next tile's port
+0 across a channel. Ring, clock, reset, scan, test and ``tile_id`` pins, 121
+in all, lie on the opposite edge. Every signal pin is on M5. The tile uses M1
+to M6 for its signals and grid and leaves M7 free for the top.
+
+The abstract blocks every layer it uses over the bounding box of all its
+shapes, and its implant layers reach 23 nm beyond the outline. Its M5
+blockage therefore covers the 121 pins of the back edge, and the router
+cannot reach them. The top's flow cuts the blockages back to the outline in
+its own copy of the abstract (``flow/xbar_top/tile_lef.tcl``). You must do
+the same if you place the tile yourself.
+
+Power grid hookup
 -----------------
+
+The top connects to the tile's supply pins on M6, where each rail has 13
+horizontal straps across the tile's whole width. The top runs three M7 straps of 0.288 um for each M9 strap and rail over the
+tiles, and these drop onto the tiles' M6 pins. The top's M8 and M9 mesh
+carries the current from the bumps.
+
+Bumps of 16 um sit on a 50 um pitch over the die, alternating VDD and VSS.
+Each rail is fed at the M9 points under its own pads, and no other feed is
+assumed. Of the 3% static drop allowed on each rail, the top takes 2.0% and
+the tile 1.0% at 1.25 times the power-virus power. The drop in your package
+and bumps is not part of this budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile (tile-route-7)
+     - Top (top-route-10)
+   * - Power in the power-virus workload at TT
+     - 31.0 mW for each tile
+     - 291.9 mW, of which the tiles 248.1 mW
+   * - Current at 0.7 V
+     - about 44 mA for each tile
+     - about 417 mA, about 23 mA for each VDD bump
+   * - Static drop at power-virus power (sign-off limit)
+     - 0.57% (0.8%)
+     - 1.39% VDD, 1.42% VSS (1.6%)
+   * - Static drop at 1.25 times (share)
+     - 0.71% VDD, 0.64% VSS (1.0%)
+     - 1.74% VDD, 1.77% VSS (2.0%)
+
+The top's IR check counts each tile at its own run's power.
+``doc/specification.rst`` (Power and cells as built) breaks the power down
+by group.
+
+Clocks
+------
+
+``clk_core`` and ``clk_ring`` enter the top at the west end and each tile on
+its back edge. The top's tree balances each tile's clock pins by the insertion
+delay of the tile's own view (``clk_core`` 140 to 190 ps and ``clk_ring`` 115
+to 160 ps at SS), so the spine flops are clocked that much after the tiles'
+pins. The link port budgets of the tile count from the mean clock arrival at
+its port registers.
 
 .. list-table::
    :header-rows: 1
@@ -62,10 +141,43 @@ Clocks and resets
    * - Pin
      - What you must supply
    * - ``clk_core``
-     - 1.1 GHz in function. The same pin carries the 100 MHz scan shift
-       clock.
+     - 1.1 GHz (0.909 ns) in function. The same pin carries the 100 MHz scan
+       shift clock.
    * - ``clk_ring``
-     - 200 MHz, with no phase relation to ``clk_core``
+     - 200 MHz (5.0 ns), with no phase relation to ``clk_core``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Skew
+     - Budget
+     - Measured
+     - Run
+   * - Within a tile
+     - 80 ps
+     - 34.8 ps (sign-off), 28.7 ps in each tile placed in the top (flat)
+     - tile-route-7, top-route-10
+   * - Among the top's own flops
+     - 80 ps
+     - 18.5 ps (sign-off)
+     - top-route-10
+   * - From a tile's port registers to the spine flops
+     - 100 ps
+     - 26.6 ps at FF (flat)
+     - top-route-10
+
+Clock insertion at the top's flops is 373 to 439 ps for ``clk_core`` at SS
+(top-route-9, ``runs/xbar_top-layout.rst``). The flat figures come from the
+project's own checks (``make own-checks``).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - What you must supply
    * - ``rst_core_n``
      - Active low, may be asserted and released asynchronously. Held low for
        at least 16 core cycles.
@@ -79,6 +191,53 @@ cycles after the fabric and leaving it within 8 core cycles after the fabric.
 If you distribute the reset to the agents through your own synchronizers or
 buffers, their delay must stay inside this window. A ring reset alone does not
 disturb traffic, and a core reset alone loses every flit in flight.
+
+Scan
+----
+
+Every flop is a scan flop. Raise ``test_mode`` to clock the ring domain from
+``clk_core``, so that every chain shifts on the core clock pin, and raise
+``scan_en`` to shift. ``scan_en`` also forces every clock gate open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Lengths (flops)
+     - Chain order
+   * - Tile
+     - 8
+     - 257 (chain 0, ring domain), 801 or 802 (chains 1 to 7)
+     - ``build/xbar_tile/orfs/reports/asap7/xbar_tile/base/scan_chains.rpt``
+   * - Top
+     - 16
+     - 3,566 to 3,580, of which 370 to 912 are the top's own flops
+     - ``build/xbar_top/final/xbar_top_scan_chains.txt``
+
+Top chain ``c`` runs from ``scan_in[c]`` through flops at the west end, the
+chains 0 to 3 (even ``c``) or 4 to 7 (odd ``c``) of tile ``c/2``, spine flops
+in that tile's column and a tail at the west end, to ``scan_out[c]``. A full
+shift takes 3,580 cycles. The order file lists one flop or tile segment a
+line. The chain lengths are those of tile-route-7 and top-route-10.
+
+Registers
+---------
+
+The register map, the ring frames and the host port are specified in
+``doc/interface.rst`` (Ring frames, Tile registers, Top registers and host
+port, Scrub and mismatch counters). Read the ``MISMATCH`` registers of every
+tile to count upsets in the field.
+
+Top pins
+--------
+
+Each agent's pins lie on the die edge behind the agent's tile, so agents 0 to
+7 are on the south edge and agents 8 to 15 on the north edge. Clock, reset,
+host and test pins enter at the west end, where the ring master sits. The
+agents' link flops must be placed next to their pins, because the agent ports
+are budgeted with the agent's flop adjacent (see Timing budgets in
+``doc/specification.rst``).
 
 Agent obligations
 -----------------
@@ -98,56 +257,58 @@ You may rewrite the route tables under traffic only where the union of the
 old and new tables is free of deadlock. Otherwise you must drain the fabric
 first. The link protocol and route tables are in ``doc/interface.rst``.
 
-Power
------
-
-Bumps of 16 um sit on a 50 um pitch over the die, alternating VDD and VSS. Each
-rail is fed at the M9 points under its own pads, and no other feed is assumed.
-The power virus draws about 195 mW at TT, about 15 mA for each VDD bump. Of the
-3% static drop allowed on each rail, the top takes 2.0% and the tile 1.0% at
-1.25 times the power-virus power. The drop in your package and bumps is not
-part of this budget.
-
-Scan
-----
-
-Every flop is a scan flop. The tile has 8 chains and the top 16, on
-``scan_in`` and ``scan_out``. Raise ``test_mode`` to clock the ring domain from
-``clk_core``, so that every chain shifts on the core clock pin, and raise
-``scan_en`` to shift. ``scan_en`` also forces every clock gate open. The chain
-lengths are set by scan insertion and are reported with the netlist.
-
-What is measured where
-----------------------
+Measured figures
+----------------
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Where it is measured
-     - Status
-   * - Setup and hold in both modes, port budgets, skew
-     - Sign-off timing of each level, on extracted parasitics with 5% OCV
-     - Not measured yet
-   * - Timing across the tile boundary, in both clocks
-     - The project's flat timing script
-     - Not measured yet
-   * - Static IR drop
-     - Sign-off IR check of each level, at the power-virus activity of the
-       ``workload`` run
-     - Not measured yet, 195 mW is an estimate
+     - Tile (tile-route-7)
+     - Top (top-route-10)
+   * - Setup at SS, both modes
+     - Sign-off timing on extracted parasitics with 5% OCV, and flat timing
+       across the tiles
+     - +25.9 ps
+     - +58.8 ps, flat +29.9 ps
+   * - Hold at FF, both modes
+     - The same
+     - +5.8 ps
+     - +7.1 ps, flat +7.0 ps
+   * - Link, agent and ring port budgets
+     - Sign-off timing
+     - met
+     - met
+   * - Static IR drop at power-virus power
+     - Sign-off IR check with the ``workload`` activity
+     - 0.57%
+     - 1.42% (VSS)
+   * - Power in the power-virus workload
+     - Sign-off power check at TT
+     - 31.0 mW
+     - 291.9 mW
    * - Port rate
-     - ``workload`` runs at both levels (``bench_port_gbps``)
-     - Not measured yet
+     - ``workload`` runs (``bench_port_gbps``)
+     - 70.4 Gb/s
+     - 70.4 Gb/s
    * - Latency without contention
-     - ``latency`` runs at both levels
-     - Not measured yet
+     - ``latency`` runs
+     - 1 cycle
+     - 1 cycle for each tile crossed
    * - SLVT share
-     - The project's SLVT share script
-     - Not measured yet
-   * - Cell counts and area
-     - Synthesis and placement of each level, recorded in runs/
-     - Estimates: about 24,000 cells a tile and 17,000 of the top's own
+     - The project's SLVT share check
+     - 0%
+     - 2.8% (1,017 of 36,059)
+   * - Cells, synthesis and routed
+     - Sign-off figures
+     - 27,446 and 34,487
+     - 18,067 and 36,059 own cells
+   * - Mutants caught
+     - Sign-off mutants check
+     - 30 of 30
+     - 25 of 30, not signed off
    * - Upsets in the field
      - ``MISMATCH`` registers of each tile, read over the ring
-     - In operation
+     - in operation
+     - in operation

@@ -10,9 +10,11 @@ copy is therefore masked at the outputs and is gone from the voted state one
 cycle later. The tile is hardened once and placed eight times. The spine top holds a
 pipeline stage on every link, the ring master and the scrub sequencer.
 
-This page is the plan of both levels. What you see at the ports and registers,
-the flit and frame formats, the link protocol and the outcome wherever
-requests meet are given in ``doc/interface.rst``, and are not repeated here.
+This page is the plan of both levels, with the power, cells and IR drop of
+the built design set beside the planned figures. What you see at the ports
+and registers, the flit and frame formats, the link protocol and the outcome
+wherever requests meet are given in ``doc/interface.rst``, and are not
+repeated here.
 
 Levels and clocks
 -----------------
@@ -314,7 +316,7 @@ Floorplan
 Tile
 ~~~~
 
-The tile's cell area is about 3,800 um2 (see Cell and area estimates). At 52%
+The tile's cell area is about 3,800 um2 (see Power and cells as built). At 52%
 starting utilization it needs about 7,300 um2, and at an aspect ratio of 2.5 to
 1 that is a rectangle of about 135 by 54 um. The crossbar is bound by wiring,
 which sets the low utilization.
@@ -397,22 +399,38 @@ each net. Bumps of 16 um sit on a 50 um pitch over the die, alternating VDD and
 VSS. In sign-off each rail is fed only at the M9 points under its own bumps'
 pads.
 
+The power below is the sign-off's, at TT with the activity of the
+``workload`` run (the power virus), with each tile counted in the top at its
+own run's power:
+
 .. list-table::
    :header-rows: 1
 
    * - Consumer
-     - Power-virus power at TT (estimate)
+     - Plan
+     - Measured
+     - Run
    * - Each tile
      - 16 mW
+     - 31.0 mW
+     - tile-route-7
    * - Eight tiles
      - 128 mW
-   * - Spine
+     - 248.1 mW
+     - tile-route-7 in top-route-10
+   * - Spine (the top's own cells)
      - 65 mW
+     - 43.8 mW
+     - top-route-10
    * - Die
-     - about 195 mW (2.3 W/mm2 over 0.085 mm2)
+     - about 195 mW (2.3 W/mm2)
+     - 291.9 mW (3.3 W/mm2 over 0.088 mm2)
+     - top-route-10
 
 The die has room for about 36 bumps (12 by 3), 18 of them VDD. At 0.7 V the
-die draws about 280 mA, about 15 mA for each VDD bump.
+die draws about 417 mA (top-route-10), about 23 mA for each VDD bump. The plan
+assumed 280 mA and 15 mA. Where the plan went wrong is shown in Power and
+cells as built.
 
 The static drops of the two levels add, so the 3% limit of each rail is shared
 out. Static drop scales with current, and the sign-off runs at the
@@ -445,7 +463,26 @@ mA, the mesh drops about 5.7 mV, or 0.8% of 0.7 V. With one feed point of about
 1 um it would drop more than 2.5%, beyond the top's whole share. The fed pads
 therefore leave about 0.8% of the top's share for the M7 straps, the vias down
 to the tiles' M6 and the spine's rails, where 65 mW is drawn in a strip 20 um
-high. These are estimates until the sign-off IR check has run.
+high. At the measured 23 mA a bump the same estimate gives about 8.8 mV
+(1.3%) for the mesh alone.
+
+The sign-off IR check measured these drops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - At power-virus power (sign-off limit)
+     - At 1.25 times (share)
+     - Run
+   * - Tile
+     - 0.57% (0.8%)
+     - 0.71% VDD, 0.64% VSS (1.0%)
+     - tile-route-7
+   * - Top
+     - 1.39% VDD, 1.42% VSS (1.6%)
+     - 1.74% VDD, 1.77% VSS (2.0%)
+     - top-route-10
 
 IR maps at 1.25 times power-virus power are made before and after each change
 to the grid, and the setup slack must not fall between them.
@@ -521,34 +558,282 @@ ps in RVT, against about 878 ps required. Both levels are therefore mapped to
 LVT first, so that flops and clock buffers are LVT, and SLVT serves only
 repair.
 
-Cell and area estimates
------------------------
+Power and cells as built
+------------------------
+
+The plan's figures were estimates. The measured figures below come from the
+routed tile of run tile-route-7 and the routed top of run top-route-10, from
+the sign-off power check's power of each cell and from the final netlists.
+``make power-breakdown`` groups them by instance name
+(``scripts/power_breakdown.py``) and writes its tables to
+``build/checks/power``, so you can make them again after a new run.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Estimate
-     - Basis
-   * - Tile cells at ``FIFO_DEPTH`` 5
-     - about 20,400
-     - Of these, 3,960 are FIFO flops (4 ports, 5 slots, 66 bits, 3 copies)
-   * - Tile cells with clock tree and hold buffers
+     - Plan
+     - Measured
+     - Run
+   * - Tile cells, synthesis
+     - about 20,400, of which 3,960 FIFO flops
+     - 27,446, of which 3,960 FIFO flops
+     - tile-route-7
+   * - Tile cells with clock tree, hold and repair buffers
      - about 24,000
-     -
+     - 34,487
+     - tile-route-7
    * - Tile cell area
      - about 3,800 um2
-     - Sets the tile outline
-   * - Top's own cells
-     - about 17,000
-     - 3,264 stage bits (24 links of 136 bits) in three copies with a voter
-       each (13,056 cells), a
-       buffer at each of about 2,300 switching ports, the ring master, the
-       scrub sequencer and the clock tree
+     - 3,958 um2 at synthesis, 5,029.5 um2 routed
+     - tile-route-7
+   * - Tile outline
+     - about 135 by 54 um
+     - 137.54 by 55.01 um (7,566 um2)
+     - tile-route-7
+   * - Top's own cells, synthesis
+     - about 17,000, of which 13,056 stage flops and voters
+     - 18,067, of which 9,792 stage flops and 3,274 majority cells
+     - top-route-10
+   * - Top's own cells after layout
+     -
+     - 36,059
+     - top-route-10
 
 The requirements plan 27,000 cells for a tile and 14,000 for the top's own.
-The sign-off ceilings of 54,000 and 28,000 stand. The trial synthesis replaces
-these estimates, and runs/ records its figures.
+The sign-off ceilings of 54,000 and 28,000 are on the synthesis counts.
+
+Tile power
+~~~~~~~~~~
+
+.. list-table:: Tile, run tile-route-7, power-virus workload at TT
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Power (mW)
+     - Share of power
+   * - Clock tree buffers, clock gates and test clock mux
+     - 256
+     - 1.53
+     - 4.9%
+   * - Registers, FIFO slots
+     - 3,960
+     - 4.71
+     - 15.2%
+   * - Registers, output ports
+     - 804
+     - 2.75
+     - 8.9%
+   * - Registers, other state
+     - 1,103
+     - 1.36
+     - 4.4%
+   * - Output voters
+     - 2,092
+     - 1.88
+     - 6.1%
+   * - Feedback voters (majority cells in the copies)
+     - 489
+     - 0.36
+     - 1.2%
+   * - FIFO, route, arbiter and crossbar logic of the copies
+     - 18,587
+     - 14.64
+     - 47.2%
+   * - Hold buffers
+     - 3,567
+     - 2.40
+     - 7.7%
+   * - Pin buffers
+     - 645
+     - 1.24
+     - 4.0%
+   * - Ring node, handshake, counters and synchronizers
+     - 522
+     - 0.00
+     - 0.0%
+   * - Scan enable tree
+     - 240
+     - 0.00
+     - 0.0%
+   * - Other logic and repair buffers between the copies
+     - 2,222
+     - 0.13
+     - 0.4%
+   * - Total
+     - 34,487
+     - 31.01
+     - 100%
+
+The power of a register includes that of its clock pin, and the clock tree
+row holds only the buffers, the 63 clock gates and the mux. That row equals
+the sign-off's own clock figure (1.53 mW). Synthesis merged feedback votes
+into the copies' logic where it could, so only the votes that stayed
+majority cells are counted as feedback voters, and the rest fall in the
+logic row. The ring, the counters and the
+scan enable tree are idle in the workload.
+
+The plan's 16 mW assumed about 24,000 cells, or 0.67 uW a cell. The tile has
+34,487 cells and draws 0.90 uW a cell. The plan went wrong in three places:
+
+- The power virus toggles every flit bit in every cycle in all three copies.
+  The copies' read muxes, route lookup, arbiters and crossbar draw 14.6 mW on
+  their own, nearly the planned tile.
+- Synthesis gave 27,446 cells against 20,400. The scrub's read, vote and
+  write-back in each copy cost about 5,200 cells, and the kit's flops, which
+  have only an inverted output, add an inverter on most voted bits
+  (``runs/xbar_tile-synthesis.rst``).
+- The plan counted about 3,600 cells for the clock tree and the hold buffers.
+  The layout added 3,567 hold buffers and 645 pin buffers on top of the clock
+  tree, and with the output voters these draw 5.5 mW.
+
+Top power
+~~~~~~~~~
+
+.. list-table:: Top, run top-route-10, power-virus workload at TT
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Power (mW)
+     - Share of power
+   * - Tiles, each at tile-route-7's 31.01 mW
+     - 8
+     - 248.08
+     - 85.0%
+   * - Spine stage registers
+     - 9,792
+     - 22.33
+     - 7.7%
+   * - Voters (majority cells, nearly all in the spine stages)
+     - 3,274
+     - 2.06
+     - 0.7%
+   * - Clock tree buffers and test clock mux
+     - 288
+     - 4.78
+     - 1.6%
+   * - Other registers (ring master, scrub sequencer, top registers,
+       synchronizers)
+     - 455
+     - 0.43
+     - 0.1%
+   * - Hold buffers
+     - 3,946
+     - 1.45
+     - 0.5%
+   * - Repair buffers (slew, length and setup)
+     - 11,225
+     - 10.09
+     - 3.5%
+   * - Pin buffers
+     - 2,068
+     - 1.56
+     - 0.5%
+   * - Scan enable tree
+     - 409
+     - 0.01
+     - 0.0%
+   * - Other logic
+     - 4,577
+     - 1.08
+     - 0.4%
+   * - Total
+     - 36,059 own cells and 8 tiles
+     - 291.88
+     - 100%
+
+The top's own cells grew from 18,067 at synthesis to 36,059 after layout.
+Nearly all of the 17,992 new cells are buffers: 11,225 repair buffers on the
+long links and agent wires, 3,946 hold buffers, 2,068 pin buffers, 409 in the
+scan enable tree and 288 in the clock tree. The spine draws 43.8 mW against
+the planned 65 mW, half of it in the stage registers, which are never gated.
+The die exceeds the plan because each tile draws twice its plan.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The routed tile holds 3,567 hold buffers (10.3% of its cells) in 1,939 chains.
+Repair inserted 105 at placement, 2,997 behind the clock tree, 558 on the
+global routes and 9 after detailed routing, as the flow's stage logs of
+tile-route-7 count them, and 102 of these 3,669 did not survive the later
+repairs. The breakdown traces each chain back through logic to the ports and
+registers that start it, and forward to the register pins and ports it ends
+on:
+
+.. list-table:: Hold buffers of the tile, run tile-route-7
+   :header-rows: 1
+
+   * - Cause
+     - Start
+     - End
+     - Hold buffers
+     - Share
+   * - Minimum input delay of the link inputs (-50 ps)
+     - Link, strap, ring and scrub inputs, some joined with scrub data from
+       registers
+     - D pins of the FIFO slots and state, 8 clock gate enables
+     - 1,487
+     - 41.7%
+   * - Minimum output delay of the link outputs (-100 ps)
+     - Output registers through the output voters
+     - Output ports
+     - 797
+     - 22.3%
+   * - Scan shift within a band
+     - Register
+     - SI pin of the next register of its chain
+     - 1,017
+     - 28.5%
+   * - Scan shift from ``scan_in`` or between bands
+     - ``scan_in`` (39), register of another band (13)
+     - SI pin
+     - 52
+     - 1.5%
+   * - Register to register within a band
+     - Register
+     - D pin
+     - 193
+     - 5.4%
+   * - Voted feedback between copies
+     - Register of another copy
+     - D pin
+     - 21
+     - 0.6%
+
+The minimum budgets at the ports drive 2,284 of the hold buffers (64%), and the
+direct Q-to-SI hops of the scan chains another 1,069 (30%). A scan hop has no
+logic between its two flops, so the clock-to-output delay at FF alone must
+cover the hold time, the 8 ps of uncertainty, the repair's aim of 7 ps past
+zero and any skew between the two flops. The skew between the copies' bands
+costs little, as only 13 scan hops and 21 voted feedback paths cross bands. Of
+the buffers, 1,006 stand in the FIFO fences, 867 in the copies' other fences,
+135 in the back strip and 1,559 outside every fence, 1,235 of those in the
+pin strip beside the ports they serve.
+
+The top's 3,946 hold buffers (10.9% of its own cells, 1,802 chains) have the
+same causes. Of them, 3,255 (82.5%) lie between the agent and host inputs,
+whose minimum input delay is 0 from the mean clock arrival, and the D pins of
+the spine stages and the spine control. Another 688 (17.4%) serve scan hops
+(579 within a band, 108 from ``scan_in`` and one between bands), and 3 serve
+paths between registers.
+
+Later work
+~~~~~~~~~~
+
+These changes would cut the buffers and their power. None has been tried, and
+the design is built as described above.
+
+- Derive the tile's minimum link budgets from the measured skew between a
+  tile's port registers and the spine flops (26.6 ps at FF in flat timing of
+  top-route-10) instead of the 100 ps limit. This bears on most of the 2,284
+  port hold buffers of each tile.
+- Give the agent and host inputs of the top a minimum input delay from the
+  agents' own clock-to-output delay, which bears on the 3,255 buffers there.
+- Stitch each scan chain in the order of its leaf clock buffers, or place one
+  delay cell on each hop instead of a chain of buffers, for the 1,069 scan
+  hold buffers of the tile and the 688 of the top.
 
 Verification
 ------------
