@@ -14,6 +14,7 @@ export FLOW_HOME
 -include model/model.mk
 -include tb/upset.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
 
 .PHONY: help ci signoff lock views
 
@@ -21,6 +22,7 @@ help:
 	@echo "make ci        checks run on every landing"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make signoff   every level from a clean checkout to GDS and sign-off"
+	@echo "make handoff   hand-off files of both levels and their manifest in build/handoff"
 
 ci:
 	bash scripts/ci.sh
