@@ -71,15 +71,15 @@ reason = "scan flops are swapped in and their chains stitched after the floorpla
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_reset_sync.u_sync0.stage1", "u_core_reset_sync.u_sync1.stage1", "u_core_reset_sync.u_sync2.stage1"]
-modes = ["func"]
-reason = "the core reset enters through the triplicated core reset synchronizer"
+modes = ["func", "shift"]
+reason = "the core reset enters through the triplicated core reset synchronizer, which clk_core clocks in both modes"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_ring_n"]
 to = ["u_ring_core.u_reset_sync.u_sync0.stage1", "u_ring_core.u_reset_sync.u_sync1.stage1", "u_ring_core.u_reset_sync.u_sync2.stage1", "u_ring_node.u_reset_sync.u_sync0.stage1", "u_ring_node.u_reset_sync.u_sync1.stage1", "u_ring_node.u_reset_sync.u_sync2.stage1"]
-modes = ["func"]
-reason = "the ring reset enters the ring node and the core side of the handshake through triplicated synchronizers"
+modes = ["func", "shift"]
+reason = "the ring reset enters the ring node and the core side of the handshake through triplicated synchronizers; in shift the test clock mux clocks them from clk_core"
 
 # Ring handshake: request and mismatch flags into clk_core, acknowledge into clk_ring
 [[crossing]]
@@ -117,3 +117,9 @@ scheme = "other"
 from = ["u_ring_node.*"]
 to = ["scan_out"]
 reason = "the ring domain's scan chain ends at a scan_out port, which shifts only in test_mode, where clk_core clocks the ring domain"
+
+# Power and drop over the workload run's 2,000 measured cycles, in which every
+# port streams, and not over its reset, fill and drain
+[power]
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"

@@ -729,7 +729,9 @@ module xbar_top_tb;
     window_cycles = 0;
     window_on = 1;
     note("workload: measuring over 2000 cycles");
+    $display("FIGURE virus_start_ns %.3f", $realtime);
     wait_core(2000);
+    $display("FIGURE virus_end_ns %.3f", $realtime);
     window_on = 0;
 
     slowest = 1.0;
