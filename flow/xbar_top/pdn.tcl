@@ -35,7 +35,10 @@ proc strap_offset {center pitch origin} {
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 at half the tile's pitch. The spine draws about 77 mW in 20 um of rows,
+# and over the workload's streaming cycles the rails between M5 straps at
+# 5.4 um took the drop past 1.6%.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps over the spine and onto the tiles' M6, three for each M9 strap.
