@@ -7,11 +7,11 @@ joins sixteen agents on a 1.1 GHz core clock and is configured over a register
 ring on a 200 MHz clock. The block is 599.62 by 146.88 um, routes signals on
 M2 to M7 and carries its own M8 and M9 power mesh.
 
-The figures on this page are measured on the tile of run tile-route-7 and the
-top of run top-route-10, both built from a clean checkout of commit c888724.
-The tile is signed off. The top passes every sign-off check but mutants (25
-of 30 caught, 85% needed), so it is not signed off yet. ``runs/README.rst``
-lists the runs and ``runs/signoff.csv`` their recorded figures.
+The figures on this page are measured on the tile of run tile-route-8, built
+from a clean checkout of commit 50ff0a1, and on the top of run top-route-13,
+built at commit 0948000 in the same work tree around the tiles of
+tile-route-8. Both levels pass the whole sign-off. ``runs/README.rst`` lists
+the runs and ``runs/signoff.csv`` their recorded figures.
 
 Hand-off files
 --------------
@@ -44,16 +44,24 @@ stops on a file that is missing or on a layout that sign-off did not judge.
    * - Database
      - Final layout database after fill
    * - Activity and IR maps
-     - The power-virus activity that sign-off's power check used, and the
-       static IR drop maps
+     - The power-virus activity that sign-off's power and IR checks used, and
+       the static IR drop maps
 
 The Liberty views are timed in the functional mode alone, with ``scan_en``
 and ``test_mode`` held at 0.
 
+The power-virus activity covers only the 2,000 cycles in which the
+``workload`` run streams, from ``virus_start_ns`` to ``virus_end_ns`` as the
+testbench prints them, and leaves out the reset, the fill and drain of the
+links and the counter reads around them. Use it as it is if you repeat the
+power or IR analysis. ``make activity-toggles`` reads the activity of each
+level and fails unless every link flit bit toggles at least once a cycle over
+that window.
+
 Tile abstract
 -------------
 
-The tile is 137.54 by 55.01 um (7,566 um2, tile-route-7). One abstract serves
+The tile is 137.54 by 55.01 um (7,566 um2, tile-route-8). One abstract serves
 all eight placements. It is placed only at R0 (``N`` in DEF) for tiles 0 to 3
 below the spine and at R180 (``S``) for tiles 4 to 7 above it:
 
@@ -92,9 +100,13 @@ Power grid hookup
 -----------------
 
 The top connects to the tile's supply pins on M6, where each rail has 13
-horizontal straps across the tile's whole width. The top runs three M7 straps of 0.288 um for each M9 strap and rail over the
-tiles, and these drop onto the tiles' M6 pins. The top's M8 and M9 mesh
-carries the current from the bumps.
+horizontal straps across the tile's whole width. The top runs three M7 straps
+of 0.288 um for each M9 strap and rail over the tiles, and these drop onto the
+tiles' M6 pins. The top's M8 and M9 mesh carries the current from the bumps.
+In the top's own rows (the spine, the edge strips and the west end) the M5
+straps lie on a 2.7 um pitch, half the tile's, because the spine's streaming
+power took the drop past 1.6% with 5.4 um (``runs/xbar_top-layout.rst``, Power
+over the streaming cycles).
 
 Bumps of 16 um sit on a 50 um pitch over the die, alternating VDD and VSS.
 Each rail is fed at the M9 points under its own pads, and no other feed is
@@ -102,24 +114,30 @@ assumed. Of the 3% static drop allowed on each rail, the top takes 2.0% and
 the tile 1.0% at 1.25 times the power-virus power. The drop in your package
 and bumps is not part of this budget.
 
+Power and drop are taken over the streaming cycles of the power virus. The
+figures of tile-route-7 and top-route-10 (31.0 mW a tile, 291.9 mW for the
+die) were averages over the whole ``workload`` run, in which the link flit
+bits toggled only 0.927 (tile-route-7) and 0.435 (top-route-10) times a
+cycle, and they understated the power virus.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Tile (tile-route-7)
-     - Top (top-route-10)
-   * - Power in the power-virus workload at TT
-     - 31.0 mW for each tile
-     - 291.9 mW, of which the tiles 248.1 mW
+     - Tile (tile-route-8)
+     - Top (top-route-13)
+   * - Power over the power-virus streaming cycles at TT
+     - 32.85 mW for each tile
+     - 339.3 mW, of which the tiles 262.8 mW
    * - Current at 0.7 V
-     - about 44 mA for each tile
-     - about 417 mA, about 23 mA for each VDD bump
+     - about 47 mA for each tile
+     - about 485 mA, about 27 mA for each VDD bump
    * - Static drop at power-virus power (sign-off limit)
-     - 0.57% (0.8%)
-     - 1.39% VDD, 1.42% VSS (1.6%)
+     - 0.57% VDD, 0.50% VSS (0.8%)
+     - 1.53% VDD, 1.57% VSS (1.6%)
    * - Static drop at 1.25 times (share)
-     - 0.71% VDD, 0.64% VSS (1.0%)
-     - 1.74% VDD, 1.77% VSS (2.0%)
+     - 0.71% VDD, 0.63% VSS (1.0%)
+     - 1.92% VDD, 1.96% VSS (2.0%)
 
 The top's IR check counts each tile at its own run's power.
 ``doc/specification.rst`` (Power and cells as built) breaks the power down
@@ -130,10 +148,10 @@ Clocks
 
 ``clk_core`` and ``clk_ring`` enter the top at the west end and each tile on
 its back edge. The top's tree balances each tile's clock pins by the insertion
-delay of the tile's own view (``clk_core`` 140 to 190 ps and ``clk_ring`` 115
-to 160 ps at SS), so the spine flops are clocked that much after the tiles'
-pins. The link port budgets of the tile count from the mean clock arrival at
-its port registers.
+delay of the tile's own view, so the spine flops are clocked that much after
+the tiles' pins. In tile-route-8 the mean clock arrival at the tile's port
+registers is 172 ps for ``clk_core`` and 128 ps for ``clk_ring`` at SS. The
+link port budgets of the tile count from this mean arrival.
 
 .. list-table::
    :header-rows: 1
@@ -155,20 +173,24 @@ its port registers.
      - Run
    * - Within a tile
      - 80 ps
-     - 34.8 ps (sign-off), 28.7 ps in each tile placed in the top (flat)
-     - tile-route-7, top-route-10
+     - 33.0 ps (sign-off)
+     - tile-route-8
+   * - Within each tile placed in the top
+     - 80 ps
+     - 28.7 ps (flat)
+     - top-route-10, tiles of tile-route-7
    * - Among the top's own flops
      - 80 ps
-     - 18.5 ps (sign-off)
-     - top-route-10
+     - 14.7 ps (sign-off)
+     - top-route-13
    * - From a tile's port registers to the spine flops
      - 100 ps
      - 26.6 ps at FF (flat)
-     - top-route-10
+     - top-route-10, tiles of tile-route-7
 
-Clock insertion at the top's flops is 373 to 439 ps for ``clk_core`` at SS
-(top-route-9, ``runs/xbar_top-layout.rst``). The flat figures come from the
-project's own checks (``make own-checks``).
+In top-route-13 the mean clock arrival at the top's port registers is 418 ps
+for ``clk_core`` and 398 ps for ``clk_ring`` at SS. The flat figures come
+from the project's own checks (``make own-checks``).
 
 Resets
 ------
@@ -212,14 +234,14 @@ Every flop is a scan flop. Raise ``test_mode`` to clock the ring domain from
      - ``build/xbar_tile/orfs/reports/asap7/xbar_tile/base/scan_chains.rpt``
    * - Top
      - 16
-     - 3,566 to 3,580, of which 370 to 912 are the top's own flops
+     - 3,567 to 3,578, of which 370 to 916 are the top's own flops
      - ``build/xbar_top/final/xbar_top_scan_chains.txt``
 
 Top chain ``c`` runs from ``scan_in[c]`` through flops at the west end, the
 chains 0 to 3 (even ``c``) or 4 to 7 (odd ``c``) of tile ``c/2``, spine flops
 in that tile's column and a tail at the west end, to ``scan_out[c]``. A full
-shift takes 3,580 cycles. The order file lists one flop or tile segment a
-line. The chain lengths are those of tile-route-7 and top-route-10.
+shift takes 3,578 cycles. The order file lists one flop or tile segment a
+line. The chain lengths are those of tile-route-8 and top-route-13.
 
 Registers
 ---------
@@ -265,29 +287,29 @@ Measured figures
 
    * - Figure
      - Where it is measured
-     - Tile (tile-route-7)
-     - Top (top-route-10)
+     - Tile (tile-route-8)
+     - Top (top-route-13)
    * - Setup at SS, both modes
      - Sign-off timing on extracted parasitics with 5% OCV, and flat timing
        across the tiles
-     - +25.9 ps
-     - +58.8 ps, flat +29.9 ps
+     - +17.7 ps
+     - +45.2 ps, flat +29.9 ps (top-route-10)
    * - Hold at FF, both modes
      - The same
-     - +5.8 ps
-     - +7.1 ps, flat +7.0 ps
+     - +5.9 ps
+     - +5.4 ps, flat +7.0 ps (top-route-10)
    * - Link, agent and ring port budgets
      - Sign-off timing
      - met
      - met
    * - Static IR drop at power-virus power
-     - Sign-off IR check with the ``workload`` activity
-     - 0.57%
-     - 1.42% (VSS)
+     - Sign-off IR check over the ``workload`` run's streaming cycles
+     - 0.57% (VDD)
+     - 1.57% (VSS)
    * - Power in the power-virus workload
-     - Sign-off power check at TT
-     - 31.0 mW
-     - 291.9 mW
+     - Sign-off power check at TT over the streaming cycles
+     - 32.85 mW
+     - 339.3 mW
    * - Port rate
      - ``workload`` runs (``bench_port_gbps``)
      - 70.4 Gb/s
@@ -297,17 +319,17 @@ Measured figures
      - 1 cycle
      - 1 cycle for each tile crossed
    * - SLVT share
-     - The project's SLVT share check
+     - Cell masters of the routed netlist
      - 0%
-     - 2.8% (1,017 of 36,059)
+     - 5.2% (1,856 of 35,496)
    * - Cells, synthesis and routed
      - Sign-off figures
-     - 27,446 and 34,487
-     - 18,067 and 36,059 own cells
+     - 27,446 and 34,086
+     - 18,067 and 35,496 own cells
    * - Mutants caught
      - Sign-off mutants check
      - 30 of 30
-     - 25 of 30, not signed off
+     - 28 of 30 (85% needed), 25 of 30 by the top's own testbench alone
    * - Upsets in the field
      - ``MISMATCH`` registers of each tile, read over the ring
      - in operation

@@ -393,15 +393,36 @@ Power grid and IR drop
 ----------------------
 
 The tile grid has M2 rails and M5 and M6 straps, with its supply pins on M6.
-The straps are denser over the pin strip. The top has M7 straps onto the tiles'
-M6 and over the spine, and an M8 and M9 mesh of at most 2.4 ohms a square for
+The straps are denser over the pin strip. In its own rows (the spine, the edge
+strips and the west end) the top has M2 rails, M5 straps on a 2.7 um pitch and
+M6 straps on a 5.4 um pitch. Above them it has M7 straps onto the tiles' M6
+and over the spine, and an M8 and M9 mesh of at most 2.4 ohms a square for
 each net. Bumps of 16 um sit on a 50 um pitch over the die, alternating VDD and
 VSS. In sign-off each rail is fed only at the M9 points under its own bumps'
 pads.
 
-The power below is the sign-off's, at TT with the activity of the
-``workload`` run (the power virus), with each tile counted in the top at its
-own run's power:
+The top's M5 pitch was halved from the tile's 5.4 um when power came to be
+measured over the streaming cycles. With 5.4 um the spine's rails between the
+straps took the top's drop to 1.60% on VDD and 1.64% on VSS on the layout of
+top-route-10, over its 1.6% limit (``runs/xbar_top-layout.rst``, Power over
+the streaming cycles).
+
+Power and IR drop are taken over the 2,000 cycles in which the ``workload`` run
+streams the power virus. Both testbenches print the start and end of these
+cycles (``virus_start_ns`` and ``virus_end_ns``), and the ``[power]`` window of
+``signoff/xbar_tile.toml`` and ``signoff/xbar_top.toml`` reads them. In
+tile-route-8 the window runs from 95.34 to 1,911.34 ns, and in top-route-13
+from 145.28 to 1,961.28 ns. Up to tile-route-7 and top-route-10 the figures
+were averages over the whole run, which also holds the reset, the fill and
+drain of the links and, at the top, about 3,000 core cycles of counter reads
+over the ring. Over the whole run every link flit bit toggled only 0.927 times
+a cycle in tile-route-7 and 0.435 times a cycle in top-route-10, against once a
+cycle while the virus streams. The earlier 31.0 mW of the tile and 291.9 mW of
+the die therefore understated the power virus, and the window was changed so
+that power and drop are those of the virus itself.
+
+The power below is the sign-off's, at TT over that window, with each tile
+counted in the top at its own run's power:
 
 .. list-table::
    :header-rows: 1
@@ -412,23 +433,23 @@ own run's power:
      - Run
    * - Each tile
      - 16 mW
-     - 31.0 mW
-     - tile-route-7
+     - 32.85 mW
+     - tile-route-8
    * - Eight tiles
      - 128 mW
-     - 248.1 mW
-     - tile-route-7 in top-route-10
+     - 262.8 mW
+     - tile-route-8 in top-route-13
    * - Spine (the top's own cells)
      - 65 mW
-     - 43.8 mW
-     - top-route-10
+     - 76.5 mW
+     - top-route-13
    * - Die
      - about 195 mW (2.3 W/mm2)
-     - 291.9 mW (3.3 W/mm2 over 0.088 mm2)
-     - top-route-10
+     - 339.3 mW (3.9 W/mm2 over 0.088 mm2)
+     - top-route-13
 
 The die has room for about 36 bumps (12 by 3), 18 of them VDD. At 0.7 V the
-die draws about 417 mA (top-route-10), about 23 mA for each VDD bump. The plan
+die draws about 485 mA (top-route-13), about 27 mA for each VDD bump. The plan
 assumed 280 mA and 15 mA. Where the plan went wrong is shown in Power and
 cells as built.
 
@@ -463,10 +484,11 @@ mA, the mesh drops about 5.7 mV, or 0.8% of 0.7 V. With one feed point of about
 1 um it would drop more than 2.5%, beyond the top's whole share. The fed pads
 therefore leave about 0.8% of the top's share for the M7 straps, the vias down
 to the tiles' M6 and the spine's rails, where 65 mW is drawn in a strip 20 um
-high. At the measured 23 mA a bump the same estimate gives about 8.8 mV
-(1.3%) for the mesh alone.
+high. At the measured 27 mA a bump (top-route-13) the same estimate gives about
+10.2 mV (1.5%) for the mesh alone.
 
-The sign-off IR check measured these drops:
+The sign-off IR check measured these drops. The drop is linear in the
+current, so the figures at 1.25 times are the measured ones scaled by 1.25:
 
 .. list-table::
    :header-rows: 1
@@ -476,13 +498,13 @@ The sign-off IR check measured these drops:
      - At 1.25 times (share)
      - Run
    * - Tile
-     - 0.57% (0.8%)
-     - 0.71% VDD, 0.64% VSS (1.0%)
-     - tile-route-7
+     - 0.57% VDD, 0.50% VSS (0.8%)
+     - 0.71% VDD, 0.63% VSS (1.0%)
+     - tile-route-8
    * - Top
-     - 1.39% VDD, 1.42% VSS (1.6%)
-     - 1.74% VDD, 1.77% VSS (2.0%)
-     - top-route-10
+     - 1.53% VDD, 1.57% VSS (1.6%)
+     - 1.92% VDD, 1.96% VSS (2.0%)
+     - top-route-13
 
 IR maps at 1.25 times power-virus power are made before and after each change
 to the grid, and the setup slack must not fall between them.
@@ -562,11 +584,14 @@ Power and cells as built
 ------------------------
 
 The plan's figures were estimates. The measured figures below come from the
-routed tile of run tile-route-7 and the routed top of run top-route-10, from
-the sign-off power check's power of each cell and from the final netlists.
-``make power-breakdown`` groups them by instance name
-(``scripts/power_breakdown.py``) and writes its tables to
-``build/checks/power``, so you can make them again after a new run.
+routed tile of run tile-route-8 and the routed top of run top-route-13, from
+the sign-off power check's power of each cell over the streaming cycles of the
+power virus (see Power grid and IR drop) and from the final netlists. The
+figures of tile-route-7 and top-route-10 that stood here before were averages
+over the whole ``workload`` run and are not repeated. ``make power-breakdown``
+groups the cells by instance name (``scripts/power_breakdown.py``) and writes
+its tables to ``build/checks/power``, so you can make them again after a new
+run.
 
 .. list-table::
    :header-rows: 1
@@ -578,27 +603,27 @@ the sign-off power check's power of each cell and from the final netlists.
    * - Tile cells, synthesis
      - about 20,400, of which 3,960 FIFO flops
      - 27,446, of which 3,960 FIFO flops
-     - tile-route-7
+     - tile-route-8
    * - Tile cells with clock tree, hold and repair buffers
      - about 24,000
-     - 34,487
-     - tile-route-7
+     - 34,086
+     - tile-route-8
    * - Tile cell area
      - about 3,800 um2
-     - 3,958 um2 at synthesis, 5,029.5 um2 routed
-     - tile-route-7
+     - 3,958 um2 at synthesis, 4,989.2 um2 routed
+     - tile-route-8
    * - Tile outline
      - about 135 by 54 um
      - 137.54 by 55.01 um (7,566 um2)
-     - tile-route-7
+     - tile-route-8
    * - Top's own cells, synthesis
      - about 17,000, of which 13,056 stage flops and voters
      - 18,067, of which 9,792 stage flops and 3,274 majority cells
-     - top-route-10
+     - top-route-13
    * - Top's own cells after layout
      -
-     - 36,059
-     - top-route-10
+     - 35,496
+     - top-route-13
 
 The requirements plan 27,000 cells for a tile and 14,000 for the top's own.
 The sign-off ceilings of 54,000 and 28,000 are on the synthesis counts.
@@ -606,7 +631,7 @@ The sign-off ceilings of 54,000 and 28,000 are on the synthesis counts.
 Tile power
 ~~~~~~~~~~
 
-.. list-table:: Tile, run tile-route-7, power-virus workload at TT
+.. list-table:: Tile, run tile-route-8, power-virus streaming cycles at TT
    :header-rows: 1
 
    * - Group
@@ -616,54 +641,54 @@ Tile power
    * - Clock tree buffers, clock gates and test clock mux
      - 256
      - 1.53
-     - 4.9%
+     - 4.7%
    * - Registers, FIFO slots
      - 3,960
-     - 4.71
+     - 5.00
      - 15.2%
    * - Registers, output ports
      - 804
-     - 2.75
-     - 8.9%
+     - 2.88
+     - 8.8%
    * - Registers, other state
      - 1,103
-     - 1.36
-     - 4.4%
+     - 1.38
+     - 4.2%
    * - Output voters
-     - 2,092
-     - 1.88
+     - 2,093
+     - 1.99
      - 6.1%
    * - Feedback voters (majority cells in the copies)
-     - 489
-     - 0.36
+     - 479
+     - 0.38
      - 1.2%
    * - FIFO, route, arbiter and crossbar logic of the copies
-     - 18,587
-     - 14.64
-     - 47.2%
+     - 18,434
+     - 15.69
+     - 47.8%
    * - Hold buffers
-     - 3,567
-     - 2.40
-     - 7.7%
+     - 3,464
+     - 2.56
+     - 7.8%
    * - Pin buffers
-     - 645
-     - 1.24
+     - 644
+     - 1.31
      - 4.0%
    * - Ring node, handshake, counters and synchronizers
-     - 522
+     - 515
      - 0.00
      - 0.0%
    * - Scan enable tree
-     - 240
+     - 238
      - 0.00
      - 0.0%
    * - Other logic and repair buffers between the copies
-     - 2,222
+     - 2,096
      - 0.13
      - 0.4%
    * - Total
-     - 34,487
-     - 31.01
+     - 34,086
+     - 32.85
      - 100%
 
 The power of a register includes that of its clock pin, and the clock tree
@@ -671,98 +696,108 @@ row holds only the buffers, the 63 clock gates and the mux. That row equals
 the sign-off's own clock figure (1.53 mW). Synthesis merged feedback votes
 into the copies' logic where it could, so only the votes that stayed
 majority cells are counted as feedback voters, and the rest fall in the
-logic row. The ring, the counters and the
-scan enable tree are idle in the workload.
+logic row. The ring, the counters and the scan enable tree are idle in the
+streaming cycles.
 
 The plan's 16 mW assumed about 24,000 cells, or 0.67 uW a cell. The tile has
-34,487 cells and draws 0.90 uW a cell. The plan went wrong in three places:
+34,086 cells and draws 0.96 uW a cell. The plan went wrong in three places:
 
 - The power virus toggles every flit bit in every cycle in all three copies.
-  The copies' read muxes, route lookup, arbiters and crossbar draw 14.6 mW on
-  their own, nearly the planned tile.
+  The copies' read muxes, route lookup, arbiters and crossbar draw 15.7 mW on
+  their own, about the whole planned tile.
 - Synthesis gave 27,446 cells against 20,400. The scrub's read, vote and
   write-back in each copy cost about 5,200 cells, and the kit's flops, which
   have only an inverted output, add an inverter on most voted bits
   (``runs/xbar_tile-synthesis.rst``).
 - The plan counted about 3,600 cells for the clock tree and the hold buffers.
-  The layout added 3,567 hold buffers and 645 pin buffers on top of the clock
-  tree, and with the output voters these draw 5.5 mW.
+  The layout added 3,464 hold buffers and 644 pin buffers on top of the clock
+  tree, and with the output voters these draw 5.9 mW.
 
 Top power
 ~~~~~~~~~
 
-.. list-table:: Top, run top-route-10, power-virus workload at TT
+.. list-table:: Top, run top-route-13, power-virus streaming cycles at TT
    :header-rows: 1
 
    * - Group
      - Cells
      - Power (mW)
      - Share of power
-   * - Tiles, each at tile-route-7's 31.01 mW
+   * - Tiles, each at tile-route-8's 32.85 mW
      - 8
-     - 248.08
-     - 85.0%
+     - 262.76
+     - 77.5%
    * - Spine stage registers
      - 9,792
-     - 22.33
-     - 7.7%
+     - 34.19
+     - 10.1%
    * - Voters (majority cells, nearly all in the spine stages)
      - 3,274
-     - 2.06
-     - 0.7%
+     - 4.83
+     - 1.4%
    * - Clock tree buffers and test clock mux
-     - 288
-     - 4.78
-     - 1.6%
+     - 279
+     - 4.79
+     - 1.4%
    * - Other registers (ring master, scrub sequencer, top registers,
        synchronizers)
      - 455
      - 0.43
      - 0.1%
+   * - Other cells of the ring master, scrub sequencer, top registers and
+       synchronizers
+     - 25
+     - 0.00
+     - 0.0%
    * - Hold buffers
-     - 3,946
-     - 1.45
-     - 0.5%
+     - 3,676
+     - 3.22
+     - 0.9%
    * - Repair buffers (slew, length and setup)
-     - 11,225
-     - 10.09
-     - 3.5%
+     - 11,149
+     - 23.74
+     - 7.0%
    * - Pin buffers
-     - 2,068
-     - 1.56
-     - 0.5%
+     - 1,908
+     - 3.06
+     - 0.9%
    * - Scan enable tree
      - 409
      - 0.01
      - 0.0%
    * - Other logic
-     - 4,577
-     - 1.08
-     - 0.4%
+     - 4,529
+     - 2.23
+     - 0.7%
    * - Total
-     - 36,059 own cells and 8 tiles
-     - 291.88
+     - 35,496 own cells and 8 tiles
+     - 339.26
      - 100%
 
-The top's own cells grew from 18,067 at synthesis to 36,059 after layout.
-Nearly all of the 17,992 new cells are buffers: 11,225 repair buffers on the
-long links and agent wires, 3,946 hold buffers, 2,068 pin buffers, 409 in the
-scan enable tree and 288 in the clock tree. The spine draws 43.8 mW against
-the planned 65 mW, half of it in the stage registers, which are never gated.
-The die exceeds the plan because each tile draws twice its plan.
+The top of top-route-13 is placed around the tiles of tile-route-8 on the
+grid with 2.7 um M5 straps, and its placement anneals for wire length and
+timing alone, without the routability aim (``runs/grid-before-after.rst``,
+Fix). Its own cells grew from 18,067 at synthesis to 35,496 after layout.
+Nearly all of the 17,429 new cells are buffers: 11,149 repair buffers on the
+long links and agent wires, 3,676 hold buffers, 1,908 pin buffers, 409 in the
+scan enable tree and 279 in the clock tree.
+
+The spine draws 76.5 mW against the planned 65 mW. Of this, 34.2 mW is in the
+stage registers, which are never gated, and 23.7 mW in the repair buffers. On
+the layout of top-route-10 the spine drew 43.8 mW over the whole run and
+76.6 mW over the streaming cycles (``runs/xbar_top-layout.rst``, Power over the
+streaming cycles). The die draws 339.3 mW against the planned 195 mW, mostly
+because each tile draws twice its plan.
 
 Hold buffers
 ~~~~~~~~~~~~
 
-The routed tile holds 3,567 hold buffers (10.3% of its cells) in 1,939 chains.
-Repair inserted 105 at placement, 2,997 behind the clock tree, 558 on the
-global routes and 9 after detailed routing, as the flow's stage logs of
-tile-route-7 count them, and 102 of these 3,669 did not survive the later
-repairs. The breakdown traces each chain back through logic to the ports and
-registers that start it, and forward to the register pins and ports it ends
-on:
+The routed tile of tile-route-8 holds 3,464 hold buffers (10.2% of its cells)
+in 1,837 chains. The breakdown traces each chain back through logic to the
+ports and registers that start it, and forward to the register pins and ports
+it ends on:
 
-.. list-table:: Hold buffers of the tile, run tile-route-7
+.. list-table:: Hold buffers of the tile, run tile-route-8
    :header-rows: 1
 
    * - Cause
@@ -773,51 +808,61 @@ on:
    * - Minimum input delay of the link inputs (-50 ps)
      - Link, strap, ring and scrub inputs, some joined with scrub data from
        registers
-     - D pins of the FIFO slots and state, 8 clock gate enables
-     - 1,487
+     - D pins of the FIFO slots and state, 9 clock gate enables
+     - 1,446
      - 41.7%
    * - Minimum output delay of the link outputs (-100 ps)
      - Output registers through the output voters
      - Output ports
-     - 797
-     - 22.3%
+     - 844
+     - 24.4%
    * - Scan shift within a band
      - Register
      - SI pin of the next register of its chain
-     - 1,017
-     - 28.5%
+     - 948
+     - 27.4%
    * - Scan shift from ``scan_in`` or between bands
-     - ``scan_in`` (39), register of another band (13)
+     - ``scan_in`` (39), register of another band (12)
      - SI pin
-     - 52
+     - 51
      - 1.5%
    * - Register to register within a band
      - Register
      - D pin
-     - 193
-     - 5.4%
+     - 153
+     - 4.4%
    * - Voted feedback between copies
      - Register of another copy
      - D pin
      - 21
      - 0.6%
+   * - Scan enable in ``shift``
+     - ``scan_en``
+     - SE pin
+     - 1
+     - 0.03%
 
-The minimum budgets at the ports drive 2,284 of the hold buffers (64%), and the
-direct Q-to-SI hops of the scan chains another 1,069 (30%). A scan hop has no
+The minimum budgets at the ports drive 2,290 of the hold buffers (66%), and the
+direct Q-to-SI hops of the scan chains another 999 (29%). A scan hop has no
 logic between its two flops, so the clock-to-output delay at FF alone must
 cover the hold time, the 8 ps of uncertainty, the repair's aim of 7 ps past
 zero and any skew between the two flops. The skew between the copies' bands
-costs little, as only 13 scan hops and 21 voted feedback paths cross bands. Of
-the buffers, 1,006 stand in the FIFO fences, 867 in the copies' other fences,
-135 in the back strip and 1,559 outside every fence, 1,235 of those in the
-pin strip beside the ports they serve.
+costs little, as only 12 buffers on scan hops and 21 on voted feedback paths
+cross bands. The buffer on ``scan_en`` is new in tile-route-8. It appeared
+because ``scan_en`` is now timed in ``shift`` at both levels, with a minimum
+input delay of 0, where before neither sign-off nor repair timed it
+(``runs/constraints-review.rst``, scan_en in shift). Of the buffers, 937 stand
+in the FIFO fences, 820 in the copies' other fences, 116 in the back strip and
+1,591 outside every fence, 1,285 of those in the pin strip beside the ports
+they serve.
 
-The top's 3,946 hold buffers (10.9% of its own cells, 1,802 chains) have the
-same causes. Of them, 3,255 (82.5%) lie between the agent and host inputs,
-whose minimum input delay is 0 from the mean clock arrival, and the D pins of
-the spine stages and the spine control. Another 688 (17.4%) serve scan hops
-(579 within a band, 108 from ``scan_in`` and one between bands), and 3 serve
-paths between registers.
+The top's 3,676 hold buffers (10.4% of its own cells, 1,692 chains) in
+top-route-13 have much the same causes. Of them, 2,872 (78.1%) lie between the
+agent and host inputs, whose minimum input delay is 0 from the mean clock
+arrival, and the D pins of the spine stages and the spine control. Another
+752 (20.5%) serve scan hops (661 within a band, 82 from ``scan_in`` and 9
+between bands), 45 lie between registers and output ports, where top-route-10
+had none, and 7 serve paths between registers.
 
 Later work
 ~~~~~~~~~~
@@ -826,14 +871,15 @@ These changes would cut the buffers and their power. None has been tried, and
 the design is built as described above.
 
 - Derive the tile's minimum link budgets from the measured skew between a
-  tile's port registers and the spine flops (26.6 ps at FF in flat timing of
-  top-route-10) instead of the 100 ps limit. This bears on most of the 2,284
-  port hold buffers of each tile.
+  tile's port registers and the spine flops instead of the 100 ps limit. The
+  skew was 26.6 ps at FF in flat timing of top-route-10 with the tiles of
+  tile-route-7. This bears on most of the 2,290 port hold buffers of each
+  tile.
 - Give the agent and host inputs of the top a minimum input delay from the
-  agents' own clock-to-output delay, which bears on the 3,255 buffers there.
+  agents' own clock-to-output delay, which bears on the 2,872 buffers there.
 - Stitch each scan chain in the order of its leaf clock buffers, or place one
-  delay cell on each hop instead of a chain of buffers, for the 1,069 scan
-  hold buffers of the tile and the 688 of the top.
+  delay cell on each hop instead of a chain of buffers, for the 999 scan
+  hold buffers of the tile and the 752 of the top.
 
 Verification
 ------------
@@ -854,7 +900,7 @@ sign-off command signs off each level with the limits in
    * - ``workload``
      - tile, top
      - The power virus. Measures the port rate and gives the activity for
-       power. Fails if any port idles.
+       power over its 2,000 streaming cycles. Fails if any port idles.
    * - ``latency``
      - tile, top
      - Latency without contention

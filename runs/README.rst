@@ -155,6 +155,72 @@ this page give the paths, the diagnosis and the fix of each run.
      -
      - 6,254
      - ``xbar_top-layout.rst``
+   * - tile-grid-before
+     - 709b6cf with stock M6 over the strip
+     - tile
+     - GDS, slack, power and ir checks
+     - +8.4
+     - 0
+     - +4.6
+     -
+     -
+     -
+     - ``grid-before-after.rst``
+   * - top-grid-before-2
+     - 709b6cf and the placement fix, grid of fec5563^
+     - top
+     - GDS, slack, power and ir checks (IR 2.58% fails)
+     - +31.6
+     - 0
+     - +7.9
+     -
+     -
+     -
+     - ``grid-before-after.rst``
+   * - top-route-11
+     - 709b6cf and the placement fix
+     - top
+     - GDS, slack, power and ir checks
+     - +61.9
+     - 0
+     - +7.7
+     -
+     -
+     -
+     - ``grid-before-after.rst``
+   * - tile-route-8
+     - 50ff0a1, clean checkout
+     - tile
+     - GDS, views, whole sign-off (SIGNOFF PASS, recorded)
+     - +17.7
+     - 0
+     - +5.9
+     - 1,269
+     - 0
+     - 4,989
+     - ``xbar_tile-routing.rst``
+   * - top-route-13
+     - 0948000, clean checkout
+     - top
+     - GDS, views, whole sign-off (SIGNOFF PASS, recorded)
+     - +45.2
+     - 0
+     - +5.4
+     - 3
+     - 0
+     - 6,357
+     - ``xbar_top-layout.rst``
+   * - top-grid-before-3
+     - 0948000 with the grid of fec5563^
+     - top
+     - GDS, slack, power and ir checks (IR 2.26% fails)
+     - +49.8
+     - 0
+     - +6.8
+     -
+     -
+     -
+     - ``grid-before-after.rst``
 
 The slacks of top-place-1 and top-place-2 rest on a provisional timing view
 of the tile (link pins at their 360 ps budgets, ring and scan outputs at an

@@ -251,6 +251,85 @@ and differ after the timing-driven one (29,396 of 29,415). These group
 figures therefore compare two placements, not the straps alone. The tile's
 grid is unchanged.
 
+On the final commit
+-------------------
+
+Commit 0948000 changed two things after the comparisons above. Power and
+drop are taken over the workload's streaming cycles, and the top's own rows
+have M5 straps at 2.7 um instead of 5.4 um (``xbar_top-layout.rst``, Power
+over the streaming cycles). ``make grid-before`` and ``make grid-before-tile``
+were run again in the clean clone that built tile-route-8 and top-route-13,
+so each pair below differs in its grid script alone.
+
+.. list-table:: Top, 0948000
+   :header-rows: 1
+
+   * - Figure
+     - Grid of fec5563^ (top-grid-before-3)
+     - Grid now (top-route-13)
+   * - Setup at SS, func
+     - +49.8 ps
+     - +45.2 ps
+   * - Hold at FF, func
+     - +6.8 ps
+     - +7.0 ps
+   * - Setup at SS, shift
+     - +203.2 ps
+     - +161.0 ps
+   * - Hold at FF, shift
+     - +7.1 ps
+     - +5.4 ps
+   * - VDD drop at power-virus power (limit 1.6%)
+     - 2.26% (fails)
+     - 1.53%
+   * - VSS drop
+     - 1.95% (fails)
+     - 1.57%
+   * - Power
+     - 338.6 mW
+     - 339.3 mW
+
+Both builds place every cell at the same site up to detailed placement
+(30,888 cells). They part in the repair behind the clock tree, where 1,474
+cells land elsewhere and the old grid's build keeps 52 more. The worst setup
+path of the new grid is the scrub sequencer's compare again
+(``u_top_registers.u_copy0.config_state[0]`` to
+``u_scrub_sequencer.u_copy0.state[1]``), at +45.2 ps against +61.6 ps for the
+same path on the old grid. The worst hold in shift is the host input
+``host_req_addr[3]`` into ``u_ring_master.local_addr[3]``. Which property of
+the denser M5 moves the repair's placement of new cells was not found, so
+setup at SS and hold at FF in shift are still worse with the new grid, by
+4.6 ps and 1.7 ps, and this stays open.
+
+.. list-table:: Tile, 0948000
+   :header-rows: 1
+
+   * - Figure
+     - Stock M6 (tile-grid-before-2)
+     - Dense strip (tile-route-8)
+   * - Setup at SS, func
+     - +11.4 ps
+     - +17.7 ps
+   * - Hold at FF, func
+     - +6.4 ps
+     - +5.9 ps
+   * - Hold at FF, shift
+     - +5.5 ps
+     - +5.9 ps
+   * - VDD drop at power-virus power (limit 0.8%)
+     - 0.57%
+     - 0.57%
+   * - VSS drop
+     - 0.60%
+     - 0.50%
+   * - Power
+     - 33.6 mW
+     - 32.8 mW
+
+The dense strip gains 6.3 ps of setup and 0.4 ps of hold in shift, and loses
+0.4 ps of hold at FF in the functional mode. The groups of the voters,
+crossbar outputs and link pins were not timed apart on this pair.
+
 Not run or not judged
 ---------------------
 

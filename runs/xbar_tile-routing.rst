@@ -386,6 +386,49 @@ threads). Its whole run with ``--record`` (26 minutes) gave SIGNOFF PASS, all
 drop is drawn in ``doc/images/xbar_tile_ir.png`` at 1.25 times power-virus
 power, 0.71% on VDD and 0.64% on VSS against the specification's 1.0%.
 
+tile-route-8 rebuilt the tile from a clean checkout of commit 50ff0a1. Two
+inputs of the flow had changed since tile-route-7. The shift constraints time
+``scan_en`` as an input (``constraints-review.rst``), and the layout flow's
+shift repair reads them, so every stage reran. The whole run with
+``--record`` (31 minutes) gave SIGNOFF PASS, all 27 checks. Power and drop
+are now taken over the workload's 2,000 streaming cycles
+(``xbar_top-layout.rst``, Power over the streaming cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-route-7
+     - tile-route-8
+   * - Setup at SS, func (ps)
+     - +25.9
+     - +17.7
+   * - Hold at SS and FF, func (ps)
+     - +19.4, +5.8
+     - +21.1, +5.9
+   * - Setup at SS, shift (ps)
+     - +565.0
+     - +575.8
+   * - Timed end points
+     - 24,250
+     - 30,180
+   * - Clock skew, port skew (ps)
+     - 34.8, 24.5
+     - 33.0, 22.8
+   * - Power (mW)
+     - 31.01 (whole run)
+     - 32.85 (streaming cycles)
+   * - Drop at 1.25 times power, VDD and VSS
+     - 0.71%, 0.64%
+     - 0.71%, 0.63%
+   * - Placed cells, cell area
+     - 34,487, 5,029.5 um2
+     - 34,086, 4,989.2 um2
+
+The worst setup end point is reached from ``rx1_valid`` in both runs. The
+8.2 ps between them come from a placement drawn again after the constraints
+changed, not from a change of the design.
+
 Not run or not checked
 ----------------------
 

@@ -697,6 +697,9 @@ walker; none of the missing ones changes the outcome of this draw.
 Grid before and after
 ---------------------
 
+This section holds the comparison as it stood at top-route-10. The placement
+fix that followed and the later comparisons are in ``grid-before-after.rst``.
+
 The IR fix (fec5563) replaced one M7 strap of 0.544 um for each rail and M9
 strap by three of 0.288 um. ``make grid-before`` rebuilds the top from the
 current commit with only the old grid script, on the same tile, and runs the
@@ -746,6 +749,51 @@ setup slack went to the placement of logic that the grid's metal does not
 touch, and no path lost slack to the straps or vias themselves. It was not
 shown that a placement of the spine control as good as the old one can be
 had together with the new grid.
+
+Power over the streaming cycles
+-------------------------------
+
+Up to top-route-10 the power and ir checks took their activity from the whole
+workload run. That run also holds reset, the fill of the links, the drain and,
+at the top, about 3,000 core cycles of counter reads over the ring. Read from
+sign-off's activity files (``make activity-toggles``), every link flit bit
+toggled 0.927 times a cycle in the tile's run and 0.435 times a cycle in the
+top's, so the power virus was understated, at the top by half for its own
+cells. Both benches now print the start and end of their 2,000 measured
+cycles (``virus_start_ns``, ``virus_end_ns``), and both configurations give
+them as the ``[power]`` window (commit 50ff0a1).
+
+Over that window the top drew 324.7 mW instead of 291.9 mW, with its own cells
+at 76.6 mW instead of 43.8 mW, and the drop failed on the old layout. The
+worst cells were clock buffers in the spine, and the drop was about the same
+along the whole spine, 10 to 11 mV, while top cells beside the tiles saw
+1.5 to 3 mV. The mesh therefore held, and the drop lay in the spine's own
+rails between the M5 straps, 5.4 um apart. The M5 pitch of the top's own grid
+was halved to 2.7 um (commit 0948000). A trial with M6 halved as well gained
+0.01 points more and was not taken, to keep the M6 tracks over the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Power (mW)
+     - VDD drop
+     - VSS drop
+   * - top-route-10, whole run's activity, tiles at 31.01 mW
+     - 291.9
+     - 1.39%
+     - 1.42%
+   * - top-route-10, streaming window, tiles at 31.01 mW
+     - 324.7
+     - 1.60% (fails)
+     - 1.64% (fails)
+   * - Trial of 0948000's grid, streaming window, tiles at 32.85 mW (tile-route-8)
+     - 339.3
+     - 1.53%
+     - 1.57%
+
+The limit at power-virus power is 1.6%. The figures of the final run
+(top-route-13) are in ``runs/README.rst``.
 
 Not run or not judged here
 --------------------------
