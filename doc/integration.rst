@@ -56,7 +56,9 @@ testbench prints them, and leaves out the reset, the fill and drain of the
 links and the counter reads around them. Use it as it is if you repeat the
 power or IR analysis. ``make activity-toggles`` reads the activity of each
 level and fails unless every link flit bit toggles at least once a cycle over
-that window.
+that window. On the release runs every one of the tile's 528 and the top's
+6,336 link flit bits toggles 1.0000 times a cycle (``make handoff`` on
+tile-route-8 and top-route-13).
 
 Tile abstract
 -------------
@@ -177,16 +179,16 @@ link port budgets of the tile count from this mean arrival.
      - tile-route-8
    * - Within each tile placed in the top
      - 80 ps
-     - 28.7 ps (flat)
-     - top-route-10, tiles of tile-route-7
+     - 28.0 ps (flat, SS)
+     - top-route-13
    * - Among the top's own flops
      - 80 ps
      - 14.7 ps (sign-off)
      - top-route-13
    * - From a tile's port registers to the spine flops
      - 100 ps
-     - 26.6 ps at FF (flat)
-     - top-route-10, tiles of tile-route-7
+     - 34.2 ps at SS, 26.7 ps at FF (flat)
+     - top-route-13
 
 In top-route-13 the mean clock arrival at the top's port registers is 418 ps
 for ``clk_core`` and 398 ps for ``clk_ring`` at SS. The flat figures come

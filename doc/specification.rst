@@ -872,8 +872,7 @@ the design is built as described above.
 
 - Derive the tile's minimum link budgets from the measured skew between a
   tile's port registers and the spine flops instead of the 100 ps limit. The
-  skew was 26.6 ps at FF in flat timing of top-route-10 with the tiles of
-  tile-route-7. This bears on most of the 2,290 port hold buffers of each
+  skew was 26.7 ps at FF in flat timing of top-route-13. This bears on most of the 2,290 port hold buffers of each
   tile.
 - Give the agent and host inputs of the top a minimum input delay from the
   agents' own clock-to-output delay, which bears on the 2,872 buffers there.

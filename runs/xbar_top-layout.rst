@@ -795,6 +795,50 @@ was halved to 2.7 um (commit 0948000). A trial with M6 halved as well gained
 The limit at power-virus power is 1.6%. The figures of the final run
 (top-route-13) are in ``runs/README.rst``.
 
+Release run
+-----------
+
+top-route-13 is the top of commit 0948000, built in the clean clone that
+built tile-route-8, on that tile's views and GDS. Its whole sign-off with
+``--record`` gave SIGNOFF PASS, 29 checks, in 65 minutes, while CI and the
+grid-before builds ran beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+   * - Setup, func
+     - +45.2
+     - +151.1
+     - +194.4
+   * - Hold, func
+     - +24.6
+     - +15.3
+     - +7.0
+   * - Setup, shift
+     - +161.0
+     - +404.7
+     - +538.3
+   * - Hold, shift
+     - +24.6
+     - +14.0
+     - +5.4
+
+The worst setup path is the scrub sequencer's compare
+(``u_top_registers.u_copy0.config_state[0]`` to
+``u_scrub_sequencer.u_copy0.state[1]``). The worst hold is in shift at FF,
+from ``host_req_addr[3]`` into ``u_ring_master.local_addr[3]``, now that
+``scan_en`` no longer holds the scan flops on their scan inputs there. Clock
+skew among the top's own flops is 14.7 ps and port skew 7.8 ps. The drop is
+1.53% on VDD and 1.57% on VSS at 339.3 mW (limit 1.6%). Mutants are 28 of 30
+and 20 of 20 with the fabric upset bench (``xbar_top-upset-bench.rst``), and
+83.3% and 95.0% by the top's own testbench alone, which is what a run with
+``--release`` would count. DRC has no judged marker, and global routing left
+3 tracks of overflow.
+
 Not run or not judged here
 --------------------------
 
