@@ -295,11 +295,11 @@ Measured figures
      - Sign-off timing on extracted parasitics with 5% OCV, and flat timing
        across the tiles
      - +17.7 ps
-     - +45.2 ps, flat +29.9 ps (top-route-10)
+     - +45.2 ps, flat +35.6 ps (top-route-13)
    * - Hold at FF, both modes
      - The same
      - +5.9 ps
-     - +5.4 ps, flat +7.0 ps (top-route-10)
+     - +5.4 ps, flat +5.9 ps (top-route-13)
    * - Link, agent and ring port budgets
      - Sign-off timing
      - met

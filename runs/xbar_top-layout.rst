@@ -839,6 +839,31 @@ and 20 of 20 with the fabric upset bench (``xbar_top-upset-bench.rst``), and
 ``--release`` would count. DRC has no judged marker, and global routing left
 3 tracks of overflow.
 
+The project's own checks passed on top-route-13 and tile-route-8
+(``make own-checks``): scan shift through every chain of both levels, SLVT
+share (tile 0 of 34,086, top 1,856 of 35,496, 5.2%), skew within each placed
+tile (28.0 ps at SS) and from a tile's port registers to the spine flops
+(34.2 ps at SS, 26.7 ps at FF), and flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing (ps)
+     - Setup
+     - Hold
+   * - func, SS
+     - +35.6
+     - +22.4
+   * - func, FF
+     - +197.0
+     - +5.9
+   * - shift, SS
+     - +108.9
+     - +22.4
+   * - shift, FF
+     - +450.2
+     - +7.1
+
 Not run or not judged here
 --------------------------
 
