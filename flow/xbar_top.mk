@@ -139,7 +139,7 @@ top-tile-views: $(TOP_TILE_BUILT)
 
 # Synthesis of the top's own logic, the tiles as macros
 $(TOP_KEYS)/synth.key: $(TOP_SOURCES) $(TOP_SDC) $(TOOLS_DIR)/xbar_top_synth.tcl $(TOP_TILE_BUILT) top-force
-	$(call top_key,$(TOP_SOURCES) $(TOP_SDC) $(TOOLS_DIR)/xbar_top_synth.tcl $(TOP_TILE_LEF) $(TOP_TILE_LIB),$(shell $(GATESYN) --version 2>&1))
+	$(call top_key,$(TOP_SOURCES) $(TOP_SDC) $(TOOLS_DIR)/xbar_top_synth.tcl $(TOP_TILE_LEF) $(TOP_TILE_LIB),$(SYNTHESIS_VERSION))
 
 $(TOP_SYNTH)/xbar_top.v: $(TOP_KEYS)/synth.key
 	@rm -rf $(TOP_SYNTH) && mkdir -p $(TOP_SYNTH)
