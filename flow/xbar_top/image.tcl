@@ -9,8 +9,11 @@ read_lef $::env(TOP_TILE_LEF)
 read_def $::env(TOP_DEF)
 
 # Placed: hide the metal, whose straps cover the cells. Routed: hide the
-# supply nets, so that the signal and clock wires show over the cells.
-set options {}
+# supply nets, so that the signal and clock wires show over the cells. The
+# viewer marks each port with a triangle outside the die, on the port's layer
+# colour; along the agent edges they merge into bands past the die, which no
+# shape of the layout holds, so the markers are left out.
+set options [list -display_option {{Shape Types/Pins} false}]
 if {[info exists ::env(TOP_IMAGE_ROUTED)]} {
   foreach kind {Power Ground} {
     lappend options -display_option [list Nets/$kind false]
