@@ -19,10 +19,14 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
-# Floorplan: a 2.5 to 1 outline at 52% of the netlist's cell area
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.4
-export CORE_MARGIN = 0
+# Floorplan: the 2.5 to 1 outline that 52% of the netlist's cell area gives
+# (CORE_UTILIZATION 52, aspect 0.4), stated as a fixed box. A row on the
+# outline's edge puts its rail, its cells' poly and the grid's via stacks up
+# to 23 nm past the outline, into the GDS and the abstract. The core therefore
+# starts one row above the bottom edge, the row grid's first step, and ends
+# 0.204 um below the top edge: 202 rows.
+export DIE_AREA = 0 0 137.536 55.014
+export CORE_AREA = 0 0.27 137.484 54.81
 export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/floorplan.tcl
 
 # Bands from the spine edge inward, heights and widths in um
