@@ -91,12 +91,14 @@ port 3 to port 0 from the west, so a tile's port 3 faces the next tile's port
 in all, lie on the opposite edge. Every signal pin is on M5. The tile uses M1
 to M6 for its signals and grid and leaves M7 free for the top.
 
-The abstract blocks every layer it uses over the bounding box of all its
-shapes, and its implant layers reach 23 nm beyond the outline. Its M5
-blockage therefore covers the 121 pins of the back edge, and the router
-cannot reach them. The top's flow cuts the blockages back to the outline in
-its own copy of the abstract (``flow/xbar_top/tile_lef.tcl``). You must do
-the same if you place the tile yourself.
+Every shape of the abstract lies inside the outline. Each layer that the tile
+uses is blocked over the outline, less a keep-out around every pin shape on
+that layer: the pin grown by the layer's pitch and, for an edge pin, carried
+out to the edge. You can therefore reach every signal pin from outside the
+outline on M5, and every supply strap on M6 from above, without crossing a
+blockage. The flow writes the abstract with ``flow/abstract.py`` and refuses
+it unless ``scripts/check_abstract.py`` passes, and the top is built on the
+delivered file as it stands.
 
 Power grid hookup
 -----------------

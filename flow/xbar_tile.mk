@@ -223,10 +223,18 @@ $(TILE_VIEWS)/xbar_tile_views.sdc: $(TILE_ROOT)/constraints/xbar_tile_func.sdc
 	@mkdir -p $(TILE_VIEWS)
 	grep -v "^set_driving_cell" $< > $@
 
-$(TILE_VIEWS)/xbar_tile.lef: $(TILE_FINAL)/xbar_tile.odb $(TILE_HOOKS)/views.tcl
-	@mkdir -p $(TILE_VIEWS) && rm -f $@
+# The abstract's obstructions are redrawn inside the outline, clear of every
+# pin, and the result is checked before the top may read it
+TILE_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+$(TILE_VIEWS)/xbar_tile.lef: $(TILE_FINAL)/xbar_tile.odb $(TILE_HOOKS)/views.tcl $(TILE_ROOT)/flow/abstract.py \
+  $(TILE_ROOT)/scripts/check_abstract.py
+	@mkdir -p $(TILE_VIEWS) && rm -f $@ $@.tool
 	$(call tile_timed,abstract,$(TILE_FLOW) run RUN_SCRIPT=$(TILE_HOOKS)/views.tcl RUN_LOG_NAME_STEM=7_view_lef \
-	  TILE_VIEW=lef TILE_VIEW_OUT=$@ > /dev/null || { tail $(TILE_LOGS)/7_view_lef.log; exit 1; })
+	  TILE_VIEW=lef TILE_VIEW_OUT=$@.tool > /dev/null || { tail $(TILE_LOGS)/7_view_lef.log; exit 1; })
+	python3 $(TILE_ROOT)/flow/abstract.py $(TILE_TECH_LEF) $@.tool $@.new
+	python3 $(TILE_ROOT)/scripts/check_abstract.py $@.new
+	@rm $@.tool && mv $@.new $@
 
 $(TILE_VIEWS)/xbar_tile_%.lib: $(TILE_FINAL)/xbar_tile.odb $(TILE_HOOKS)/views.tcl $(TILE_VIEWS)/xbar_tile_views.sdc
 	@rm -f $@

@@ -16,6 +16,7 @@ TOP_REPORTS := $(TOP_WORK)/reports/asap7/xbar_top/base
 TOP_THREADS ?= 4
 TOP_ROUTE_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
+TOP_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 TOP_SOURCES := $(addprefix $(TOP_ROOT)/rtl/,xbar_pkg.sv xbar_voter.sv xbar_sync2.sv xbar_clock_mux.sv \
   xbar_link_stage.sv xbar_ring_master.sv xbar_top_register_copy.sv xbar_top_registers.sv \
@@ -109,27 +110,30 @@ $(TOP_KEYS)/tile.key: $(TOP_ROOT)/rtl/xbar_tile.sv $(TOP_HOOKS)/tile_provisional
 $(TOP_BUILD)/tile/xbar_tile.lef $(TOP_BUILD)/tile/xbar_tile.lib &: $(TOP_KEYS)/tile.key
 	tclsh $(TOP_HOOKS)/tile_provisional.tcl $(TOP_ROOT)/rtl/xbar_tile.sv $(TOP_BUILD)/tile
 
-$(TOP_KEYS)/abstract.key: $(TOP_HOOKS)/tile_abstract.tcl top-force
-	$(call top_key,$(TOP_TILE_FLOORPLAN) $(TOP_HOOKS)/tile_abstract.tcl,$(shell $(LAYOUT_TOOL) -version))
+$(TOP_KEYS)/abstract.key: $(TOP_HOOKS)/tile_abstract.tcl $(TOP_ROOT)/flow/abstract.py top-force
+	$(call top_key,$(TOP_TILE_FLOORPLAN) $(TOP_HOOKS)/tile_abstract.tcl $(TOP_ROOT)/flow/abstract.py,$(shell $(LAYOUT_TOOL) -version))
 
 $(TOP_BUILD)/tile/abstract/xbar_tile.lef: $(TOP_KEYS)/abstract.key
 	@mkdir -p $(@D)
-	TILE_DB=$(TOP_TILE_FLOORPLAN) TILE_LEF=$@ $(LAYOUT_TOOL) -no_splash -exit -threads $(TOP_THREADS) \
+	TILE_DB=$(TOP_TILE_FLOORPLAN) TILE_LEF=$@.tool $(LAYOUT_TOOL) -no_splash -exit -threads $(TOP_THREADS) \
 	  $(TOP_HOOKS)/tile_abstract.tcl > $(@D)/abstract.log 2>&1 || { tail -20 $(@D)/abstract.log; exit 1; }
+	python3 $(TOP_ROOT)/flow/abstract.py $(TOP_TECH_LEF) $@.tool $@.new
+	python3 $(TOP_ROOT)/scripts/check_abstract.py $@.new
+	@rm $@.tool && mv $@.new $@
 	@grep -E "^Wrote|SIZE" $(@D)/abstract.log $@
 
-# Snapshot of the routed tile: its abstract with the obstructions cut back to
-# its outline, its three views and its GDS. Files that the tile's flow wrote
-# less than a minute ago may be followed by more, so they are refused.
-$(TOP_KEYS)/tile_routed.key: $(TOP_HOOKS)/tile_lef.tcl top-force
-	$(call top_key,$(TOP_TILE_SOURCES) $(TOP_HOOKS)/tile_lef.tcl,)
+# Snapshot of the routed tile: its abstract, its three views and its GDS, as
+# the tile delivers them. Files that the tile's flow wrote less than a minute
+# ago may be followed by more, so they are refused.
+$(TOP_KEYS)/tile_routed.key: top-force
+	$(call top_key,$(TOP_TILE_SOURCES),)
 
 $(TOP_TILE_SNAPSHOT) &: $(TOP_KEYS)/tile_routed.key
 	@test -z "$$(find $(TOP_TILE_SOURCES) -newermt '60 seconds ago')" \
 	  || { echo "FAILED: the tile's views are being written; run again when its flow has finished"; exit 1; }
 	@rm -rf $(TOP_TILE_ROUTED).new && mkdir -p $(TOP_TILE_ROUTED).new
-	tclsh $(TOP_HOOKS)/tile_lef.tcl $(TOP_TILE_VIEWS)/xbar_tile.lef $(TOP_TILE_ROUTED).new/xbar_tile.lef
-	cp $(filter-out %.lef,$(TOP_TILE_SOURCES)) $(TOP_TILE_ROUTED).new/
+	cp $(TOP_TILE_SOURCES) $(TOP_TILE_ROUTED).new/
+	python3 $(TOP_ROOT)/scripts/check_abstract.py $(TOP_TILE_ROUTED).new/xbar_tile.lef
 	@sha256sum $(TOP_TILE_SOURCES) | sed 's| .*/| |' > $(TOP_TILE_ROUTED).new/sources.sha256
 	@rm -rf $(TOP_TILE_ROUTED) && mv $(TOP_TILE_ROUTED).new $(TOP_TILE_ROUTED)
 	@cat $(TOP_TILE_ROUTED)/sources.sha256
@@ -340,11 +344,15 @@ $(TOP_VIEWS)/xbar_top_views.sdc: $(TOP_SDC)
 	@mkdir -p $(TOP_VIEWS)
 	grep -v "^set_driving_cell" $< > $@
 
-$(TOP_VIEWS)/xbar_top.lef: $(TOP_FINAL)/xbar_top.odb $(TOP_HOOKS)/views.tcl
-	@mkdir -p $(TOP_VIEWS) && rm -f $@
+$(TOP_VIEWS)/xbar_top.lef: $(TOP_FINAL)/xbar_top.odb $(TOP_HOOKS)/views.tcl $(TOP_ROOT)/flow/abstract.py \
+  $(TOP_ROOT)/scripts/check_abstract.py
+	@mkdir -p $(TOP_VIEWS) && rm -f $@ $@.tool
 	$(call top_timed,abstract,$(TOP_FLOW) run RUN_SCRIPT=$(TOP_HOOKS)/views.tcl RUN_LOG_NAME_STEM=7_view_lef \
-	  TOP_VIEW=lef TOP_VIEW_OUT=$@ > /dev/null \
+	  TOP_VIEW=lef TOP_VIEW_OUT=$@.tool > /dev/null \
 	  || { tail $(TOP_LOGS)/7_view_lef.log; exit 1; })
+	python3 $(TOP_ROOT)/flow/abstract.py $(TOP_TECH_LEF) $@.tool $@.new
+	python3 $(TOP_ROOT)/scripts/check_abstract.py $@.new
+	@rm $@.tool && mv $@.new $@
 
 $(TOP_VIEWS)/xbar_top_%.lib: $(TOP_FINAL)/xbar_top.odb $(TOP_HOOKS)/views.tcl $(TOP_VIEWS)/xbar_top_views.sdc
 	@rm -f $@

@@ -113,6 +113,20 @@ ir-map-rejects:
 	    && [ ! -e build/checks/ir_map/rejected.png ]; then echo "PASS: the map refused the unparsed row"; \
 	  else echo "FAIL: the map took an unparsed row (exit $$status)"; exit 1; fi
 
+# Every delivered abstract inside its outline with its pins open, and two
+# cases that the check must refuse: the layout tool's own abstract, whose
+# blockages pass the outline, and a copy cut back to it that still covers a pin
+.PHONY: abstract-check abstract-check-rejects
+abstract-check:
+	$(CHECK_ENV) python3 scripts/check_abstract.py build/xbar_tile/views/xbar_tile.lef build/xbar_top/views/xbar_top.lef
+
+abstract-check-rejects:
+	@failures=0; for case in abstract_outside abstract_covered; do \
+	  $(CHECK_ENV) python3 scripts/check_abstract.py tests/cases/$$case.lef; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "PASS: the check refused tests/cases/$$case.lef"; \
+	  else echo "FAIL: the check took tests/cases/$$case.lef (exit $$status)"; failures=$$((failures + 1)); fi; \
+	done; [ $$failures -eq 0 ]
+
 # The top rebuilt with its grid before the M7 change, and the tile with stock
 # M6 straps over its pin strip, each timed, solved and drawn
 .PHONY: grid-before grid-before-tile

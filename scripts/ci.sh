@@ -32,6 +32,7 @@ function_checks() {
   run_step ir_map_rejects make --no-print-directory ir-map-rejects
   run_step tile_id_ties_rejects make --no-print-directory tile-id-ties-rejects
   run_step activity_toggle_rejects make --no-print-directory activity-toggle-rejects
+  run_step abstract_rejects make --no-print-directory abstract-check-rejects
   run_step top_function signoff run signoff/xbar_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_top_function
 }
 

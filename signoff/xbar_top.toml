@@ -33,9 +33,8 @@ plusargs = [
 ]
 
 # The tile, hardened once and placed eight times. The top is built and signed
-# off on one snapshot of the routed tile's views and GDS (see flow/xbar_top.mk),
-# whose abstract has its obstructions cut back to the tile's outline (see
-# flow/xbar_top/tile_lef.tcl).
+# off on one snapshot of the routed tile's views and GDS as the tile delivers
+# them (see flow/xbar_top.mk).
 [[macro]]
 name = "xbar_tile"
 lef = "build/xbar_top/tile/routed/xbar_tile.lef"

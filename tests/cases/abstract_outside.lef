@@ -1,0 +1,37 @@
+# Tile abstract as the layout tool writes it: blockages past the outline and over the pins
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+UNITS
+    DATABASE MICRONS 1000 ;
+END UNITS
+
+MACRO xbar_tile
+  FOREIGN xbar_tile 0 0 ;
+  CLASS BLOCK ;
+  SIZE 137.536 BY 55.014 ;
+  PIN ring_in[15]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  32.496 0 32.52 0.084 ;
+    END
+  END ring_in[15]
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M6 ;
+        RECT  0 54.19 137.484 54.478 ;
+    END
+  END VDD
+  OBS
+    LAYER M5 ;
+     RECT  0 -0.023 137.536 55.014 ;
+    LAYER M6 ;
+     RECT  0 -0.023 137.536 55.014 ;
+  END
+END xbar_tile
+
+END LIBRARY
