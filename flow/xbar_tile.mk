@@ -53,7 +53,7 @@ endef
 .PHONY: xbar_tile xbar_tile-synth xbar_tile-floorplan xbar_tile-place xbar_tile-check \
   xbar_tile-floorplan-check xbar_tile-equivalence xbar_tile-early xbar_tile-image xbar_tile-clean tile-force \
   xbar_tile-cts xbar_tile-grt xbar_tile-route xbar_tile-final xbar_tile-views xbar_tile-routed-image xbar_tile-routed-equivalence xbar_tile-layout xbar_tile-signoff \
-  tile-place tile-check-floorplan tile-early
+  xbar_tile-grid-swap tile-place tile-check-floorplan tile-early
 
 tile-force:
 
@@ -158,6 +158,16 @@ $(TILE_KEYS)/cts.key: $(TILE_KEYS)/place.key $(TILE_CTS_HOOKS) tile-force
 $(TILE_RESULTS)/4_cts.odb: $(TILE_KEYS)/cts.key $(TILE_RESULTS)/3_6_place_repaired.odb
 	@rm -f $@
 	$(call tile_timed,cts,$(TILE_FLOW) NUM_CORES=$(TILE_ROUTE_THREADS) do-4_1_cts do-4_cts)
+
+# Swap the grid of the repaired tree's database for that of GRID_SCRIPT, in
+# place, for the comparison of two grids on one placement (make grid-cost)
+xbar_tile-grid-swap:
+	@test -s $(TILE_RESULTS)/4_cts.odb && test -s "$(GRID_SCRIPT)" \
+	  || { echo "FAILED: xbar_tile-grid-swap needs $(TILE_RESULTS)/4_cts.odb and GRID_SCRIPT"; exit 1; }
+	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_ROOT)/flow/grid_swap.tcl RUN_LOG_NAME_STEM=4_grid_swap \
+	  GRID_DB=$(TILE_RESULTS)/4_cts.odb GRID_DB_OUT=$(TILE_RESULTS)/4_cts.odb GRID_SCRIPT=$(GRID_SCRIPT) > /dev/null \
+	  || { tail $(TILE_LOGS)/4_grid_swap.log; exit 1; }
+	@grep "^grid_swap" $(TILE_LOGS)/4_grid_swap.log
 
 xbar_tile-cts: $(TILE_RESULTS)/4_cts.odb
 

@@ -97,7 +97,8 @@ endef
 
 .PHONY: top top-tile-views top-synth top-floorplan top-place top-check top-image top-routed-image top-early \
   top-early-placed top-power-sources top-clean top-force top-real-views top-legal top-cts top-grt \
-  top-route top-final top-gds top-layout top-views top-signoff top-cts-check top-routed-check
+  top-route top-final top-gds top-layout top-views top-signoff top-cts-check top-routed-check \
+  top-grid-swap
 
 top-force:
 
@@ -267,6 +268,16 @@ define top_clock_check
 	  || { grep -E "FAILED|Error" $(TOP_LOGS)/clock_check_$(1)_$(corner).log; exit 1; };)
 	@cat $(TOP_REPORTS)/clock_check_$(1)_*.rpt
 endef
+
+# Swap the grid of the repaired tree's database for that of GRID_SCRIPT, in
+# place, for the comparison of two grids on one placement (make grid-cost)
+top-grid-swap:
+	@test -s $(TOP_RESULTS)/4_cts.odb && test -s "$(GRID_SCRIPT)" \
+	  || { echo "FAILED: top-grid-swap needs $(TOP_RESULTS)/4_cts.odb and GRID_SCRIPT"; exit 1; }
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/grid_swap.tcl RUN_LOG_NAME_STEM=4_grid_swap \
+	  GRID_DB=$(TOP_RESULTS)/4_cts.odb GRID_DB_OUT=$(TOP_RESULTS)/4_cts.odb GRID_SCRIPT=$(GRID_SCRIPT) > /dev/null \
+	  || { tail $(TOP_LOGS)/4_grid_swap.log; exit 1; }
+	@grep "^grid_swap" $(TOP_LOGS)/4_grid_swap.log
 
 top-cts-check: $(TOP_RESULTS)/4_cts.odb
 	$(call top_clock_check,cts,$(TOP_RESULTS)/4_cts.odb,)
