@@ -113,6 +113,19 @@ ir-map-rejects:
 	    && [ ! -e build/checks/ir_map/rejected.png ]; then echo "PASS: the map refused the unparsed row"; \
 	  else echo "FAIL: the map took an unparsed row (exit $$status)"; exit 1; fi
 
+# One placement routed on the grid now and on the grid before its changes,
+# and the top's routed worst paths over three draws of its grid and the grid
+# before its changes (runs/grid-before-after.rst)
+.PHONY: grid-cost-tile grid-cost-top grid-spread
+grid-cost-tile:
+	$(CHECK_ENV) scripts/grid_cost.sh xbar_tile
+
+grid-cost-top:
+	$(CHECK_ENV) scripts/grid_cost.sh xbar_top
+
+grid-spread:
+	$(CHECK_ENV) scripts/grid_spread.sh
+
 # Every delivered abstract inside its outline with its pins open, and two
 # cases that the check must refuse: the layout tool's own abstract, whose
 # blockages pass the outline, and a copy cut back to it that still covers a pin
