@@ -7,9 +7,8 @@ obstruction on each layer covers the box of all the tile's shapes, which
 reaches past the outline wherever a cell's shapes do, and on M5 and M6 it
 covers the tile's own pins. Here each layer's obstruction is the tool's,
 cut back to the outline, less a keep-out around every pin shape on that
-layer: the pin's box grown by the layer's pitch (its spacing and line-end
-rules fit inside it) and, where the pin touches an edge, carried out to that
-edge. A pin can then be reached from outside the outline, or from the layer
+layer: the pin's box grown by the layer's pitch and widest spacing and,
+where the pin touches an edge, carried out to that edge. A pin can then be reached from outside the outline, or from the layer
 above, without crossing a blockage. The result is written as rectangles.
 
 Usage: abstract.py TECH_LEF IN_LEF OUT_LEF
@@ -30,22 +29,42 @@ def to_units(text):
     return int(round(float(text) * UNITS))
 
 
-def layer_pitches(tech_lef):
-    """Pitch of each routing layer of the technology LEF, in units."""
+def layer_keepouts(tech_lef):
+    """Keep-out around a pin on each routing layer of the technology LEF, in
+    units: the layer's pitch plus its widest spacing. A router spaces a wire
+    from a wide blockage by the wide-metal spacing of the layer's table
+    (0.072 um on M5 and M6, three times the minimum), so a keep-out of one
+    pitch leaves a pin that no route can reach."""
     pitches = {}
+    spacings = {}
     layer = None
+    in_table = False
     with open(tech_lef) as handle:
         for line in handle:
             match = re.match(r"\s*LAYER\s+(\S+)\s*$", line)
             if match:
-                layer = match.group(1)
+                layer, in_table = match.group(1), False
                 continue
-            match = re.match(r"\s*PITCH\s+(\S+)", line)
-            if match and layer:
-                pitches[layer] = to_units(match.group(1).rstrip(";"))
-            if re.match(r"\s*END\s+" + re.escape(layer or "-") + r"\s*$", line or ""):
+            if layer is None:
+                continue
+            if re.match(r"\s*END\s+" + re.escape(layer) + r"\s*$", line):
                 layer = None
-    return pitches
+                continue
+            match = re.match(r"\s*PITCH\s+([0-9.]+)", line)
+            if match:
+                pitches[layer] = to_units(match.group(1))
+            match = re.match(r"\s*SPACING\s+([0-9.]+)\s*;", line)
+            if match:
+                spacings[layer] = max(spacings.get(layer, 0), to_units(match.group(1)))
+            if re.match(r"\s*SPACINGTABLE", line):
+                in_table = True
+            match = re.match(r"\s*WIDTH\s+([0-9.]+)((?:\s+[0-9.]+)+)\s*;?\s*$", line)
+            if in_table and match:
+                for value in match.group(2).split():
+                    spacings[layer] = max(spacings.get(layer, 0), to_units(value))
+                if line.rstrip().endswith(";"):
+                    in_table = False
+    return {name: pitch + spacings.get(name, 0) for name, pitch in pitches.items()}
 
 
 def parse_rect(line):
@@ -104,8 +123,8 @@ def main():
     if len(sys.argv) != 4:
         fail("usage: abstract.py TECH_LEF IN_LEF OUT_LEF")
     tech_lef, source, target = sys.argv[1:]
-    pitches = layer_pitches(tech_lef)
-    if not pitches:
+    keepouts = layer_keepouts(tech_lef)
+    if not keepouts:
         fail(f"no layer pitch in {tech_lef}")
     with open(source) as handle:
         lines = handle.read().split("\n")
@@ -160,9 +179,9 @@ def main():
             if box[0] < box[2] and box[1] < box[3]:
                 covers.append(box)
         holes = []
-        grow = pitches.get(layer, 0)
+        grow = keepouts.get(layer, 0)
         for x0, y0, x1, y1 in pins.get(layer, []):
-            if layer not in pitches:
+            if layer not in keepouts:
                 fail(f"pins on {layer}, which has no pitch in {tech_lef}")
             hole = [x0 - grow, y0 - grow, x1 + grow, y1 + grow]
             # A pin on an edge opens its keep-out out to that edge
