@@ -103,8 +103,15 @@ for grid in now before; do
       CHECK_LEVEL=$level CHECK_CORNER=$corner CHECK_MODE=$mode FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} \
         CHECK_NETLIST=$tree/build/$level/final/$level.v CHECK_SPEF=$tree/build/$level/final/$level.spef \
         CHECK_SDC=$tree/constraints/${level}_$mode.sdc CHECK_BLOCK_VIEW=$view \
-        sta -no_splash -exit -threads "$threads" scripts/grid_groups.tcl > "$log" 2>&1 \
-        || { tail -5 "$log"; echo "grid_cost: FAILED: timing $grid, $mode at $corner"; exit 1; }
+        sta -no_splash -exit -threads 2 scripts/grid_groups.tcl > "$log" 2>&1 &
+    done
+  done
+  failed=0
+  for job in $(jobs -p); do wait "$job" || failed=1; done
+  for mode in func shift; do
+    for corner in SS FF; do
+      log=$work/groups_${grid}_${mode}_$corner.log
+      grep -q "^PASS: grid groups" "$log" || { tail -5 "$log"; echo "grid_cost: FAILED: timing $grid, $mode at $corner"; exit 1; }
       grep "^FIGURE" "$log" | sed "s/^FIGURE /$grid /" >> "$figures"
     done
   done

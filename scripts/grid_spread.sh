@@ -12,7 +12,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 threads=${GRID_SPREAD_THREADS:-3}
-work=$root/build/grid_spread
+work=${GRID_SPREAD_WORK:-$root/build/grid_spread}
 grid_commit=fec5563
 site=0.054
 variants="now east1 east2 before"
@@ -73,8 +73,15 @@ for variant in $variants; do
       CHECK_LEVEL=xbar_top CHECK_CORNER=$corner CHECK_MODE=$mode FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} \
         CHECK_NETLIST=$tree/build/xbar_top/final/xbar_top.v CHECK_SPEF=$tree/build/xbar_top/final/xbar_top.spef \
         CHECK_SDC=$tree/constraints/xbar_top_$mode.sdc CHECK_BLOCK_VIEW=$view \
-        sta -no_splash -exit -threads 4 scripts/grid_groups.tcl > "$log" 2>&1 \
-        || { tail -5 "$log"; echo "grid_spread: FAILED: timing $variant, $mode at $corner"; exit 1; }
+        sta -no_splash -exit -threads 2 scripts/grid_groups.tcl > "$log" 2>&1 &
+    done
+  done
+  failed=0
+  for job in $(jobs -p); do wait "$job" || failed=1; done
+  for mode in func shift; do
+    for corner in SS FF; do
+      log=$work/groups_${variant}_${mode}_$corner.log
+      grep -q "^PASS: grid groups" "$log" || { tail -5 "$log"; echo "grid_spread: FAILED: timing $variant, $mode at $corner"; exit 1; }
       grep "^FIGURE" "$log" | sed "s/^FIGURE /$variant /" >> "$figures"
     done
   done
