@@ -217,9 +217,15 @@ xbar_tile-final: $(TILE_FINAL_FILES)
 # a session of its own from constraints without the driving cells
 TILE_VIEWS := $(TILE_BUILD)/views
 TILE_VIEW_CORNERS := slow typical fast
-TILE_VIEW_FILES := $(TILE_VIEWS)/xbar_tile.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/xbar_tile_$(corner).lib)
+TILE_SHIFT_VIEW_FILES := $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/xbar_tile_shift_$(corner).lib)
+TILE_VIEW_FILES := $(TILE_VIEWS)/xbar_tile.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/xbar_tile_$(corner).lib) \
+  $(TILE_SHIFT_VIEW_FILES)
 
 $(TILE_VIEWS)/xbar_tile_views.sdc: $(TILE_ROOT)/constraints/xbar_tile_func.sdc
+	@mkdir -p $(TILE_VIEWS)
+	grep -v "^set_driving_cell" $< > $@
+
+$(TILE_VIEWS)/xbar_tile_shift_views.sdc: $(TILE_ROOT)/constraints/xbar_tile_shift.sdc
 	@mkdir -p $(TILE_VIEWS)
 	grep -v "^set_driving_cell" $< > $@
 
@@ -242,6 +248,21 @@ $(TILE_VIEWS)/xbar_tile_%.lib: $(TILE_FINAL)/xbar_tile.odb $(TILE_HOOKS)/views.t
 	  TILE_VIEW=$* TILE_VIEW_OUT=$@ TILE_VIEW_SDC=$(TILE_VIEWS)/xbar_tile_views.sdc > /dev/null \
 	  || { tail $(TILE_LOGS)/7_view_$*.log; exit 1; })
 	@$(TOOLS_DIR)/check_layout_log.sh $(TILE_LOGS) 7_view_$* || { rm -f $@; exit 1; }
+
+# Shift views, refused unless scan_en and every scan_in pin carry setup and
+# hold checks against clk_core
+$(TILE_VIEWS)/xbar_tile_shift_%.lib: $(TILE_FINAL)/xbar_tile.odb $(TILE_HOOKS)/views.tcl \
+  $(TILE_VIEWS)/xbar_tile_shift_views.sdc $(TILE_ROOT)/scripts/liberty_checks.py
+	@rm -f $@ $@.new
+	$(call tile_timed,shift $* view,$(TILE_FLOW) run RUN_SCRIPT=$(TILE_HOOKS)/views.tcl RUN_LOG_NAME_STEM=7_view_shift_$* \
+	  TILE_VIEW=$* TILE_VIEW_OUT=$@.new TILE_VIEW_SDC=$(TILE_VIEWS)/xbar_tile_shift_views.sdc \
+	  TILE_VIEW_LIBRARY=xbar_tile_shift_$* > /dev/null || { tail $(TILE_LOGS)/7_view_shift_$*.log; exit 1; })
+	@$(TOOLS_DIR)/check_layout_log.sh $(TILE_LOGS) 7_view_shift_$* || { rm -f $@.new; exit 1; }
+	@python3 $(TILE_ROOT)/scripts/liberty_checks.py $@.new --library xbar_tile_shift_$* --cell xbar_tile \
+	  --clock clk_core --pin scan_en --pin 'scan_in[*]' > $(TILE_LOGS)/7_view_shift_$*_checks.log \
+	  || { cat $(TILE_LOGS)/7_view_shift_$*_checks.log; rm -f $@.new; exit 1; }
+	@grep -E "^(liberty_checks: (library|scan_en|scan_in\[0\])|PASS)" $(TILE_LOGS)/7_view_shift_$*_checks.log
+	@mv $@.new $@
 
 xbar_tile-views: $(TILE_VIEW_FILES)
 

@@ -24,4 +24,6 @@ puts "Constraints read"
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 report_clock_latency -digits 1
-write_timing_model -library_name xbar_tile_$view -cell_name xbar_tile $::env(TILE_VIEW_OUT)
+set library xbar_tile_$view
+if {[info exists ::env(TILE_VIEW_LIBRARY)]} { set library $::env(TILE_VIEW_LIBRARY) }
+write_timing_model -library_name $library -cell_name xbar_tile $::env(TILE_VIEW_OUT)
