@@ -338,9 +338,15 @@ top-routed-check: $(TOP_RESULTS)/6_final.odb $(TOP_ROUTED_CHECK_HOOKS)
 # Hand-off views: the abstract, and a timing model for each corner written in
 # a session of its own from constraints without the driving cells
 TOP_VIEWS := $(TOP_BUILD)/views
-TOP_VIEW_FILES := $(TOP_VIEWS)/xbar_top.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/xbar_top_$(corner).lib)
+TOP_SHIFT_VIEW_FILES := $(foreach corner,slow typical fast,$(TOP_VIEWS)/xbar_top_shift_$(corner).lib)
+TOP_VIEW_FILES := $(TOP_VIEWS)/xbar_top.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/xbar_top_$(corner).lib) \
+  $(TOP_SHIFT_VIEW_FILES)
 
 $(TOP_VIEWS)/xbar_top_views.sdc: $(TOP_SDC)
+	@mkdir -p $(TOP_VIEWS)
+	grep -v "^set_driving_cell" $< > $@
+
+$(TOP_VIEWS)/xbar_top_shift_views.sdc: $(TOP_ROOT)/constraints/xbar_top_shift.sdc
 	@mkdir -p $(TOP_VIEWS)
 	grep -v "^set_driving_cell" $< > $@
 
@@ -360,6 +366,42 @@ $(TOP_VIEWS)/xbar_top_%.lib: $(TOP_FINAL)/xbar_top.odb $(TOP_HOOKS)/views.tcl $(
 	  TOP_VIEW=$* TOP_VIEW_OUT=$@ TOP_VIEW_SDC=$(TOP_VIEWS)/xbar_top_views.sdc \
 	  > /dev/null || { tail $(TOP_LOGS)/7_view_$*.log; exit 1; })
 	@$(TOOLS_DIR)/check_layout_log.sh $(TOP_LOGS) 7_view_$* || { rm -f $@; exit 1; }
+
+# The tile's shift views, read by hash like the snapshot, and copied only while
+# the tile still delivers the views of the snapshot that the top was built on,
+# so that both modes' views of the top come from one tile
+TOP_TILE_SHIFT_SOURCES := $(foreach corner,slow typical fast,$(TOP_TILE_VIEWS)/xbar_tile_shift_$(corner).lib)
+TOP_TILE_SHIFT := $(TOP_BUILD)/tile/shift
+TOP_TILE_SHIFT_VIEWS := $(foreach corner,slow typical fast,$(TOP_TILE_SHIFT)/xbar_tile_shift_$(corner).lib)
+
+$(TOP_KEYS)/tile_shift.key: top-force
+	$(call top_key,$(TOP_TILE_SHIFT_SOURCES),)
+
+$(TOP_TILE_SHIFT_VIEWS) &: $(TOP_KEYS)/tile_shift.key $(TOP_KEYS)/tile_routed.key
+	@for file in $(TOP_TILE_SHIFT_SOURCES); do \
+	  test -s $$file || { echo "FAILED: the tile's $$file is missing; run make xbar_tile-views"; exit 1; }; done
+	@test -z "$$(find $(TOP_TILE_SHIFT_SOURCES) -newermt '60 seconds ago')" \
+	  || { echo "FAILED: the tile's views are being written; run again when its flow has finished"; exit 1; }
+	@sha256sum $(TOP_TILE_SOURCES) | sed 's| .*/| |' | cmp -s - $(TOP_TILE_ROUTED)/sources.sha256 \
+	  || { echo "FAILED: the tile's views differ from the snapshot in $(TOP_TILE_ROUTED)"; exit 1; }
+	@rm -rf $(TOP_TILE_SHIFT) && mkdir -p $(TOP_TILE_SHIFT)
+	cp $(TOP_TILE_SHIFT_SOURCES) $(TOP_TILE_SHIFT)/
+
+# Shift views of the top on the tile's, refused unless scan_en and every
+# scan_in pin carry setup and hold checks against clk_core
+$(TOP_VIEWS)/xbar_top_shift_%.lib: $(TOP_FINAL)/xbar_top.odb $(TOP_HOOKS)/views.tcl $(TOP_VIEWS)/xbar_top_shift_views.sdc \
+  $(TOP_TILE_SHIFT)/xbar_tile_shift_%.lib $(TOP_ROOT)/scripts/liberty_checks.py
+	@rm -f $@ $@.new
+	$(call top_timed,shift $* view,$(TOP_FLOW) run RUN_SCRIPT=$(TOP_HOOKS)/views.tcl RUN_LOG_NAME_STEM=7_view_shift_$* \
+	  TOP_VIEW=$* TOP_VIEW_OUT=$@.new TOP_VIEW_SDC=$(TOP_VIEWS)/xbar_top_shift_views.sdc \
+	  TOP_VIEW_LIBRARY=xbar_top_shift_$* TOP_VIEW_TILE_LIB=$(TOP_TILE_SHIFT)/xbar_tile_shift_$*.lib \
+	  > /dev/null || { tail $(TOP_LOGS)/7_view_shift_$*.log; exit 1; })
+	@$(TOOLS_DIR)/check_layout_log.sh $(TOP_LOGS) 7_view_shift_$* || { rm -f $@.new; exit 1; }
+	@python3 $(TOP_ROOT)/scripts/liberty_checks.py $@.new --library xbar_top_shift_$* --cell xbar_top \
+	  --clock clk_core --pin scan_en --pin 'scan_in[*]' > $(TOP_LOGS)/7_view_shift_$*_checks.log \
+	  || { cat $(TOP_LOGS)/7_view_shift_$*_checks.log; rm -f $@.new; exit 1; }
+	@grep -E "^(liberty_checks: (library|scan_en|scan_in\[0\])|PASS)" $(TOP_LOGS)/7_view_shift_$*_checks.log
+	@mv $@.new $@
 
 top-views: $(TOP_VIEW_FILES)
 

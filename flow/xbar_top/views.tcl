@@ -7,7 +7,9 @@ array set libraries {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NL
 array set tile_views [list slow $::env(TOP_TILE_LIB) typical $::env(TOP_TILE_TYPICAL_LIB) fast $::env(TOP_TILE_FAST_LIB)]
 if {$view ne "lef"} {
   foreach file $::env($libraries($view)) { read_liberty $file }
-  read_liberty $tile_views($view)
+  set tile_view $tile_views($view)
+  if {[info exists ::env(TOP_VIEW_TILE_LIB)]} { set tile_view $::env(TOP_VIEW_TILE_LIB) }
+  read_liberty $tile_view
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 
@@ -30,4 +32,6 @@ puts "Constraints read"
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 report_clock_latency -digits 1
-write_timing_model -library_name xbar_top_$view -cell_name xbar_top $::env(TOP_VIEW_OUT)
+set library xbar_top_$view
+if {[info exists ::env(TOP_VIEW_LIBRARY)]} { set library $::env(TOP_VIEW_LIBRARY) }
+write_timing_model -library_name $library -cell_name xbar_top $::env(TOP_VIEW_OUT)
