@@ -253,3 +253,57 @@ $(addprefix tile-picture-,$(TILE_PICTURES)): tile-picture-%: $(IR_PYTHON)
 	  Image.open(sys.argv[1]).convert("RGB").quantize(colors=48, dither=Image.Dither.NONE).save(sys.argv[2], optimize=True, pnginfo=info)' \
 	  build/checks/pictures/xbar_tile_$*.png doc/images/xbar_tile_$*.png "make tile-picture-$* (flow/xbar_tile/image_$*.tcl)"
 	@ls -l $(CHECKS_ROOT)/doc/images/xbar_tile_$*.png
+
+# Shift timing of the top on the tile's shift views at SS and FF, and the same
+# figures with the tiles linked flat
+.PHONY: shift-views-timing shift-views-flat shift-views-rejects
+
+SHIFT_VIEWS_OUT ?= build/checks/shift_views
+shift_views_lib = build/xbar_tile/views/xbar_tile_$(1).lib
+shift_views = $(CHECK_ENV) CHECK_LEVEL=xbar_top CHECK_BLOCK=xbar_tile CHECK_TIMER="$(CHECK_STA)" \
+  CHECK_NETLIST=$(call check_netlist,xbar_top) CHECK_SPEF=$(call check_spef,xbar_top) \
+  CHECK_SDC=constraints/xbar_top_shift.sdc
+
+shift-views-timing:
+	$(shift_views) CHECK_OUT=$(SHIFT_VIEWS_OUT) CHECK_MODEL=view \
+	  CHECK_BLOCK_LIB_SS=$(call shift_views_lib,shift_slow) CHECK_BLOCK_LIB_FF=$(call shift_views_lib,shift_fast) \
+	  scripts/shift_views_timing.sh
+
+shift-views-flat:
+	$(shift_views) CHECK_OUT=$(SHIFT_VIEWS_OUT) CHECK_MODEL=flat \
+	  CHECK_BLOCK_NETLIST=$(call check_netlist,xbar_tile) CHECK_BLOCK_SPEF=$(call check_spef,xbar_tile) \
+	  scripts/shift_views_timing.sh
+
+# A functional view has no scan_en or scan_in[0] check against clk_core, so
+# both the view check and the timing must refuse it in place of the shift
+# view. The timing must also refuse a top SPEF without the net that drives
+# u_tile3/scan_en, which is cut from the routed top's own.
+SHIFT_VIEWS_BARE_TILE := u_tile3
+SHIFT_VIEWS_BARE_SPEF := $(SHIFT_VIEWS_OUT)/rejects/xbar_top_bare.spef
+
+shift-views-rejects:
+	@$(CHECK_ENV) python3 scripts/liberty_checks.py $(call shift_views_lib,slow) --library xbar_tile_slow \
+	  --cell xbar_tile --clock clk_core --pin scan_en --pin 'scan_in[*]' | grep -v " against clk_core: "; \
+	  status=$${PIPESTATUS[0]}; \
+	  if [ $$status -eq 1 ]; then echo "PASS: the view check refused the functional view"; \
+	  else echo "FAIL: the view check took the functional view (exit $$status)"; exit 1; fi
+	@$(shift_views) CHECK_OUT=$(SHIFT_VIEWS_OUT)/rejects CHECK_MODEL=view CHECK_CORNERS=SS \
+	  CHECK_BLOCK_LIB_SS=$(call shift_views_lib,slow) scripts/shift_views_timing.sh; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^shift_views: .* checks of tile scan pins found no constrained path" \
+	    $(SHIFT_VIEWS_OUT)/rejects/view/SS.log; then echo "PASS: the timing refused the functional view"; \
+	  else echo "FAIL: the timing took the functional view (exit $$status)"; exit 1; fi
+	@mkdir -p $(CHECKS_ROOT)/$(SHIFT_VIEWS_OUT)/rejects
+	@$(CHECK_ENV) awk -v tile=$(SHIFT_VIEWS_BARE_TILE) \
+	  'FNR == NR { if ($$2 == tile) code = $$1; next } \
+	  /^\*D_NET/ { block = $$0 ORS; inside = 1; cut = 0; next } \
+	  inside { block = block $$0 ORS; if (index($$0, code ":scan_en ")) cut = 1; \
+	    if (/^\*END/) { if (cut) removed++; else printf "%s", block; inside = 0 }; next } \
+	  { print } \
+	  END { if (!removed) { print "no net of " tile "/scan_en in the SPEF" > "/dev/stderr"; exit 1 } }' \
+	  $(call check_spef,xbar_top) $(call check_spef,xbar_top) > $(SHIFT_VIEWS_BARE_SPEF) \
+	  || { echo "FAIL: the SPEF without the net of $(SHIFT_VIEWS_BARE_TILE)/scan_en could not be written"; exit 1; }
+	@$(shift_views) CHECK_SPEF=$(SHIFT_VIEWS_BARE_SPEF) CHECK_OUT=$(SHIFT_VIEWS_OUT)/rejects/bare CHECK_MODEL=view \
+	  CHECK_CORNERS=SS CHECK_BLOCK_LIB_SS=$(call shift_views_lib,shift_slow) scripts/shift_views_timing.sh; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^shift_views: $(SHIFT_VIEWS_BARE_TILE)/scan_en has no parasitics" \
+	    $(SHIFT_VIEWS_OUT)/rejects/bare/view/SS.log; then echo "PASS: the timing refused a tile scan pin without parasitics"; \
+	  else echo "FAIL: the timing took a tile scan pin without parasitics (exit $$status)"; exit 1; fi
