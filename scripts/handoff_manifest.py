@@ -195,9 +195,12 @@ def main():
                         "GDS merged from the final DEF and the cells' layouts (flow stage gds)"))
         entries.append((level, f"{level}.lef", f"{views}.lef", make_views,
                         f"abstract, flow/{level}/views.tcl (write_abstract_lef)"))
-        for corner in CORNERS:
-            entries.append((level, f"{level}_{corner}.lib", f"{views}_{corner}.lib", make_views,
-                            f"timing model at the {corner} corner, flow/{level}/views.tcl (write_timing_model)"))
+        for mode in MODES:
+            infix = "" if mode == "func" else f"{mode}_"
+            for corner in CORNERS:
+                entries.append((level, f"{level}_{infix}{corner}.lib", f"{views}_{infix}{corner}.lib", make_views,
+                                f"timing model of mode {mode} at the {corner} corner, "
+                                f"flow/{level}/views.tcl (write_timing_model)"))
         entries.append((level, f"{level}.v", f"{final}.v", make_final,
                         "routed netlist with the scan chains stitched (flow stage 6_final)"))
         for corner, name in CORNERS.items():
@@ -254,6 +257,12 @@ def main():
                  "netlist and SPEF are read, applies them with set_power_pin_activity and "
                  "set_power_input_port_activity. make activity-toggles repeats the toggle check on sign-off's file, "
                  "and make activity-toggle-rejects shows it refusing a slow bit and a cut file")
+
+    notes.append("Liberty views: LEVEL_CORNER.lib models mode func, with scan_en and test_mode held at 0, and "
+                 "LEVEL_shift_CORNER.lib models mode shift, with test_mode held at 1 and scan_en and scan_in timed "
+                 "against clk_core. Sign-off takes one Liberty per corner for a macro, so the top's sign-off timed "
+                 "both of its modes on the tile's func views; make shift-views-timing times its shift mode on the "
+                 "shift views")
 
     # Parasitics: the kit's rules hold one process model
     for level in TARGETS:
