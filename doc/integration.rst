@@ -33,8 +33,8 @@ stops on a file that is missing or on a layout that sign-off did not judge.
      - Abstract with outline, pins and blockages. The tile abstract is used
        inside the top, and the top abstract by the chip.
    * - Liberty
-     - Timing model for each corner (SS for setup, SS and FF for hold, TT for
-       power)
+     - Timing model for each mode and corner (SS for setup, SS and FF for
+       hold, TT for power)
    * - Netlist
      - Verilog netlist of the routed design, with scan
    * - SPEF
@@ -47,8 +47,43 @@ stops on a file that is missing or on a layout that sign-off did not judge.
      - The power-virus activity that sign-off's power and IR checks used, and
        the static IR drop maps
 
-The Liberty views are timed in the functional mode alone, with ``scan_en``
-and ``test_mode`` held at 0.
+Each level has a Liberty view for each mode at each corner, written from the
+routed layout and that mode's constraints without their driving cells. Use
+the view of the mode that you time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Views
+     - Held by case analysis
+     - Checks at the tile's scan pins
+   * - ``func``
+     - ``xbar_tile_{slow,typical,fast}.lib``,
+       ``xbar_top_{slow,typical,fast}.lib``
+     - ``scan_en`` and ``test_mode`` at 0
+     - none at ``scan_en``, ``scan_in[0]`` against ``clk_ring`` and
+       ``scan_in[7:1]`` against ``clk_core``
+   * - ``shift``
+     - ``xbar_tile_shift_{slow,typical,fast}.lib``,
+       ``xbar_top_shift_{slow,typical,fast}.lib``
+     - ``test_mode`` at 1
+     - setup and hold of ``scan_en`` and ``scan_in[7:0]`` against ``clk_core``
+
+The cell is named ``xbar_tile`` or ``xbar_top`` in both modes, and the
+library ``LEVEL_CORNER`` or ``LEVEL_shift_CORNER``. A shift view holds
+``test_mode`` at 1, so you must hold the same pin at 1 in your shift
+constraints. Each shift view is refused unless ``scan_en`` and every
+``scan_in`` pin carry both checks (``scripts/liberty_checks.py``).
+
+Note that the sign-off command takes one Liberty per corner for a macro, not
+one per mode. The top's sign-off therefore times its shift mode on the tile's
+functional views, where the paths into ``scan_en`` end at a pin without a
+check and those into ``scan_in[0]`` and the ring pins are timed against
+``clk_ring``. These paths are timed by ``make shift-views-timing``,
+which times the top's shift mode on the tile's shift views, and across the
+hierarchy by ``make flat-timing``. ``runs/xbar_top-shift-views.rst`` compares
+the two.
 
 The power-virus activity covers only the 2,000 cycles in which the
 ``workload`` run streams, from ``virus_start_ns`` to ``virus_end_ns`` as the
