@@ -16,6 +16,11 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_SHIFT_SDC = $(TOP_ROOT)/constraints/xbar_top_shift.sdc
 export HOLD_SLACK_MARGIN = 5
 
+# Repair every path to 50 ps of setup at SS, above the 42 ps that the
+# repair leaves at its worst with no margin, so that the margin rather than
+# the draw of the grid's via stacks sets the worst paths
+export SETUP_SLACK_MARGIN = 50
+
 # Skew limits of the specification, in ps, for the stage reports and checks
 export TOP_SKEW_LIMIT = 80
 export TOP_TILE_SKEW_LIMIT = 100
