@@ -52,6 +52,7 @@ before_grid() {
   echo "$tree/flow/$level/pdn_before.tcl"
 }
 
+if [ -z "${GRID_TIME_ONLY:-}" ]; then
 # Make both work trees from the repaired database
 mkdir -p "$work"
 git worktree prune
@@ -88,6 +89,8 @@ for grid in now before; do
   grep "^grid_swap" "$work/$grid.log" | sed "s/^/$grid: /"
 done
 [ "$failed" -eq 0 ] || { echo "grid_cost: FAILED: a build failed, see $work/now.log and $work/before.log"; exit 1; }
+
+fi
 
 # Time both by group
 figures=$work/figures.txt

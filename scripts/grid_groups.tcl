@@ -95,35 +95,61 @@ if {$unannotated + $partial > 0} {
   finish FAIL "[expr {$unannotated + $partial}] drivers lack parasitics"
 }
 
-# Groups: name, -from, -to. A path is counted in every group that it meets.
+# Groups. The tile's are known by their paths (-from and -to, "all" for
+# either end). The top's are known by their end points, each at its worst
+# slack: searched by paths from their start points, the timer never ended on
+# some of the top's layouts at FF in shift, walking back through ever longer
+# lists of paths at end points that no such path reaches.
 set registers [all_registers -edge_triggered]
+proc data_pins {cells} {
+  set pins {}
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[string match */CLK [get_full_name $pin]]} continue
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
 if {$level eq "xbar_tile"} {
   set link_inputs [get_ports -filter "direction == input" {rx* tx*}]
   set link_outputs [get_ports -filter "direction == output" {rx* tx*}]
   set groups [list \
-    link_inputs_to_registers $link_inputs $registers \
-    registers_to_link_outputs $registers $link_outputs \
-    registers_through_voters $registers $registers]
+    link_inputs_to_registers paths $link_inputs $registers \
+    registers_to_link_outputs paths $registers $link_outputs \
+    registers_through_voters paths $registers $registers]
 } else {
   set agent_inputs [get_ports -filter "direction == input" ag*]
   set agent_outputs [get_ports -filter "direction == output" ag*]
   set tiles [get_cells u_tile*]
-  set tile_inputs [get_pins -of_objects $tiles -filter "direction == input"]
-  set stage_registers [lsearch -all -inline -glob [lmap cell $registers { get_full_name $cell }] u_stage*]
+  set tile_inputs {}
+  foreach pin [get_pins -of_objects $tiles -filter "direction == input"] {
+    if {![string match */clk_* [get_full_name $pin]]} { lappend tile_inputs $pin }
+  }
+  set tile_outputs [get_pins -of_objects $tiles -filter "direction == output"]
+  set register_names [lmap cell $registers { get_full_name $cell }]
+  set stage_registers [get_cells [lsearch -all -inline -glob $register_names u_stage*]]
   set control_registers {}
   foreach pattern {u_top_registers* u_scrub_sequencer* u_ring_master*} {
-    lappend control_registers {*}[lsearch -all -inline -glob [lmap cell $registers { get_full_name $cell }] $pattern]
+    lappend control_registers {*}[lsearch -all -inline -glob $register_names $pattern]
   }
   set groups [list \
-    agent_inputs $agent_inputs all \
-    agent_outputs all $agent_outputs \
-    tile_outputs $tiles all \
-    tile_inputs all $tile_inputs \
-    link_stages $registers [get_cells $stage_registers] \
-    spine_control $registers [get_cells $control_registers]]
+    agent_inputs ends {} [get_fanout -from $agent_inputs -endpoints_only] \
+    agent_outputs ends {} $agent_outputs \
+    tile_outputs ends {} [get_fanout -from $tile_outputs -endpoints_only] \
+    tile_inputs ends {} $tile_inputs \
+    link_stages ends {} [data_pins $stage_registers] \
+    spine_control ends {} [data_pins [get_cells $control_registers]]]
 }
 
-proc worst {from to side} {
+proc describe {end side} {
+  set path [lindex [find_timing_paths -to $end -path_delay $side -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path eq ""} { return [get_full_name $end] }
+  return "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+}
+
+# Worst path of a group known by its paths
+proc worst_path {from to side} {
   set range {}
   if {$from ne "all"} { lappend range -from $from }
   if {$to ne "all"} { lappend range -to $to }
@@ -135,19 +161,44 @@ proc worst {from to side} {
   return [list $slack "[get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"]
 }
 
+# Worst slack over a group's end points
+proc worst_end {ends side} {
+  set property [expr {$side eq "max" ? "slack_max" : "slack_min"}]
+  set worst ""
+  set worst_end ""
+  foreach end $ends {
+    set slack [get_property $end $property]
+    if {![string is double -strict $slack] || abs($slack) > 1e20} continue
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set worst_end $end
+    }
+  }
+  if {$worst eq ""} { return [list none ""] }
+  return [list $worst [describe $worst_end $side]]
+}
+
 # Time each group, setup at SS and hold at FF
 set side [expr {$corner eq "SS" ? "max" : "min"}]
 set check [expr {$corner eq "SS" ? "setup" : "hold"}]
 set failures 0
 puts [format "grid_groups: %-26s %10s   %s" group $check "worst path"]
-foreach {name from to} $groups {
-  foreach set [list $from $to] {
-    if {$set ne "all" && ![llength $set]} {
-      puts "grid_groups: $name: an end of the group matches nothing"
+foreach {name kind from to} $groups {
+  if {$kind eq "paths"} {
+    foreach set [list $from $to] {
+      if {$set ne "all" && ![llength $set]} {
+        puts "grid_groups: $name: an end of the group matches nothing"
+        incr failures
+      }
+    }
+    lassign [worst_path $from $to $side] slack path
+  } else {
+    if {![llength $to]} {
+      puts "grid_groups: $name: the group has no end point"
       incr failures
     }
+    lassign [worst_end $to $side] slack path
   }
-  lassign [worst $from $to $side] slack path
   if {![string is double -strict $slack]} {
     puts "grid_groups: $name: $slack"
     incr failures

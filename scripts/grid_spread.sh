@@ -23,6 +23,7 @@ for file in build/xbar_tile/views/xbar_tile.lef build/xbar_tile/views/xbar_tile_
   [ -s "$file" ] || { echo "grid_spread: FAILED: $file is missing; run make xbar_tile-layout"; exit 1; }
 done
 
+if [ -z "${GRID_TIME_ONLY:-}" ]; then
 # Make the work trees
 mkdir -p "$work"
 git worktree prune
@@ -59,6 +60,8 @@ done
 failed=0
 for job in $(jobs -p); do wait "$job" || failed=1; done
 [ "$failed" -eq 0 ] || { echo "grid_spread: FAILED: a build failed, see $work/*.log"; exit 1; }
+
+fi
 
 # Time each by group
 figures=$work/figures.txt
