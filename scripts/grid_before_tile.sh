@@ -25,15 +25,7 @@ git worktree add --force --detach "$work" HEAD > /dev/null
 # Replace the M6 straps of the grid script, from their comment up to the
 # first via connection, by one set at the stock pitch
 grid=$work/flow/xbar_tile/pdn.tcl
-awk '
-  /^# Pitch the M6 straps/ { skip = 1
-    print "# M6 straps along the rows at the stock pitch over the whole core"
-    print "add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.3"
-    print ""
-    next }
-  skip && /^add_pdn_connect/ { skip = 0 }
-  !skip { print }
-' "$root/flow/xbar_tile/pdn.tcl" > "$grid"
+awk -f "$root/scripts/tile_grid_before.awk" "$root/flow/xbar_tile/pdn.tcl" > "$grid"
 [ "$(grep -c -- '-layer M6' "$grid")" -eq 1 ] && ! grep -q dense "$grid" \
   || { echo "grid_before_tile: FAILED: the tile's grid script no longer has the dense strip where expected"; exit 1; }
 git -C "$work" diff --stat

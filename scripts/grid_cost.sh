@@ -37,15 +37,7 @@ before_grid() {
   if [ "$level" = xbar_top ]; then
     git show "${grid_commit}^:flow/xbar_top/pdn.tcl" > "$tree/flow/xbar_top/pdn_before.tcl"
   else
-    awk '
-      /^# Pitch the M6 straps/ { skip = 1
-        print "# M6 straps along the rows at the stock pitch over the whole core"
-        print "add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.3"
-        print ""
-        next }
-      skip && /^add_pdn_connect/ { skip = 0 }
-      !skip { print }
-    ' flow/xbar_tile/pdn.tcl > "$tree/flow/xbar_tile/pdn_before.tcl"
+    awk -f scripts/tile_grid_before.awk flow/xbar_tile/pdn.tcl > "$tree/flow/xbar_tile/pdn_before.tcl"
     [ "$(grep -c -- '-layer M6' "$tree/flow/xbar_tile/pdn_before.tcl")" -eq 1 ] \
       || { echo "grid_cost: FAILED: the tile's grid script no longer has the dense strip where expected"; exit 1; }
   fi
