@@ -114,9 +114,9 @@ ir-map-rejects:
 	  else echo "FAIL: the map took an unparsed row (exit $$status)"; exit 1; fi
 
 # One placement routed on the grid now and on the grid before its changes,
-# and the top's routed worst paths over three draws of its grid and the grid
-# before its changes (runs/grid-before-after.rst)
-.PHONY: grid-cost-tile grid-cost-top grid-spread
+# and each level's routed worst paths over three draws of its grid and the
+# grid before its changes (runs/grid-before-after.rst)
+.PHONY: grid-cost-tile grid-cost-top grid-spread grid-spread-tile
 grid-cost-tile:
 	$(CHECK_ENV) scripts/grid_cost.sh xbar_tile
 
@@ -124,7 +124,10 @@ grid-cost-top:
 	$(CHECK_ENV) scripts/grid_cost.sh xbar_top
 
 grid-spread:
-	$(CHECK_ENV) scripts/grid_spread.sh
+	$(CHECK_ENV) scripts/grid_spread.sh xbar_top
+
+grid-spread-tile:
+	$(CHECK_ENV) scripts/grid_spread.sh xbar_tile
 
 # Every delivered abstract inside its outline with its pins open, and two
 # cases that the check must refuse: the layout tool's own abstract, whose
