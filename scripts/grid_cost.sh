@@ -11,8 +11,8 @@
 set -euo pipefail
 level=${1:-}
 case "$level" in
-  xbar_tile) swap=xbar_tile-grid-swap; final=xbar_tile-final ;;
-  xbar_top) swap=top-grid-swap; final=top-final ;;
+  xbar_tile) cts=xbar_tile-cts; swap=xbar_tile-grid-swap; final=xbar_tile-final ;;
+  xbar_top) cts=top-cts; swap=top-grid-swap; final=top-final ;;
   *) echo "grid_cost: FAILED: give xbar_tile or xbar_top"; exit 1 ;;
 esac
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -70,9 +70,14 @@ echo "grid_cost: $level of $(git rev-parse --short HEAD), grids $now_grid and $b
 # Swap the grids and route both, side by side
 for grid in now before; do
   grid_script=$([ "$grid" = now ] && echo "$now_grid" || echo "$before_grid")
-  ( make -C "$work/$grid" --no-print-directory "$swap" GRID_SCRIPT="$grid_script" \
+  # Bring the tree up to date through the clock tree first, so that no
+  # stage before it is rebuilt over the swapped database
+  ( make -C "$work/$grid" --no-print-directory "$cts" FLOW_THREADS="$threads" TOP_ROUTE_THREADS="$threads" \
+    && make -C "$work/$grid" --no-print-directory "$swap" GRID_SCRIPT="$grid_script" \
       FLOW_THREADS="$threads" TOP_ROUTE_THREADS="$threads" \
-    && make -C "$work/$grid" --no-print-directory "$final" FLOW_THREADS="$threads" TOP_ROUTE_THREADS="$threads" ) \
+    && make -C "$work/$grid" --no-print-directory "$final" FLOW_THREADS="$threads" TOP_ROUTE_THREADS="$threads" \
+    && if grep -q "^cts: inputs changed" <(sed -n '/^grid_swap: built/,$p' "$work/$grid.log"); then
+         echo "grid_cost: FAILED: the clock tree was rebuilt over the swapped grid"; exit 1; fi ) \
     > "$work/$grid.log" 2>&1 &
 done
 failed=0
