@@ -28,7 +28,7 @@ CHECK_LEVELS := xbar_tile xbar_top
 
 own-checks: $(addprefix checks-,$(CHECK_LEVELS))
 checks-xbar_tile: scan-shift-xbar_tile slvt-share-xbar_tile clock-skew-xbar_tile
-checks-xbar_top: scan-shift-xbar_top slvt-share-xbar_top clock-skew-xbar_top flat-timing
+checks-xbar_top: scan-shift-xbar_top slvt-share-xbar_top clock-skew-xbar_top flat-timing abstract-check shift-views-timing
 
 # Scan shift through every chain of the routed or placed netlist
 $(addprefix scan-shift-,$(CHECK_LEVELS)): scan-shift-%:
