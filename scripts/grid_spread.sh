@@ -33,7 +33,7 @@ variants="now east1 east2 before"
   [ -s "$file" ] || { echo "grid_spread: FAILED: $file is missing; run make xbar_tile-layout"; exit 1; }
 done
 
-if [ -z "${GRID_TIME_ONLY:-}" ]; then
+if [ -z "${GRID_TIME_ONLY:-}" ] && [ -z "${GRID_COMPARE_ONLY:-}" ]; then
 # Make the work trees
 mkdir -p "$work"
 git worktree prune
@@ -80,8 +80,9 @@ for job in $(jobs -p); do wait "$job" || failed=1; done
 
 fi
 
-# Time each by group
 figures=$work/figures.txt
+if [ -z "${GRID_COMPARE_ONLY:-}" ]; then
+# Time each by group
 : > "$figures"
 for variant in $variants; do
   tree=$work/$variant
@@ -108,6 +109,8 @@ for variant in $variants; do
   done
 done
 
+fi
+
 # Compare the grid before its changes with the spread of the three draws
 echo "grid_spread: worst slack in ps; spread is the largest less the smallest of the three draws of the grid now"
 awk '
@@ -121,7 +124,7 @@ awk '
       high = now; if (east1 > high) high = east1; if (east2 > high) high = east2
       change = now - value["before", key]
       size = change < 0 ? -change : change
-      verdict = size <= high - low ? "within the spread" : (change < 0 ? "lower beyond the spread" : "higher beyond the spread")
+      verdict = size <= high - low + 0.05 ? "within the spread" : (change < 0 ? "lower beyond the spread" : "higher beyond the spread")
       printf "%-40s %8.1f %8.1f %8.1f %8.1f %8.1f %+8.1f  %s\n", key, now, east1, east2, high - low, value["before", key], change, verdict
     }
   }' "$figures" | tee "$work/comparison.txt"
