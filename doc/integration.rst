@@ -126,14 +126,17 @@ port 3 to port 0 from the west, so a tile's port 3 faces the next tile's port
 in all, lie on the opposite edge. Every signal pin is on M5. The tile uses M1
 to M6 for its signals and grid and leaves M7 free for the top.
 
-Every shape of the abstract lies inside the outline. Each layer that the tile
-uses is blocked over the outline, less a keep-out around every pin shape on
-that layer: the pin grown by the layer's pitch and, for an edge pin, carried
-out to the edge. You can therefore reach every signal pin from outside the
-outline on M5, and every supply strap on M6 from above, without crossing a
-blockage. The flow writes the abstract with ``flow/abstract.py`` and refuses
-it unless ``scripts/check_abstract.py`` passes, and the top is built on the
-delivered file as it stands.
+Every shape of the abstract and of the GDS lies inside the outline. Each
+layer that the tile uses is blocked over the outline, less a keep-out around
+every pin shape on that layer: the pin grown by the layer's pitch and widest
+spacing (0.12 um on M5, 0.136 um on M6) and, for an edge pin, carried out to
+the edge. You can therefore reach every signal pin from outside the outline
+on M5, and every supply strap on M6 from above, without crossing a blockage.
+The flow writes the abstract with ``flow/abstract.py`` and refuses it unless
+``scripts/check_abstract.py`` passes, and the top is built on the delivered
+file as it stands. The keep-outs reach 0.204 um into the outline at the M5
+pins, where the abstract does not draw the tile's own wires to those pins, so
+run DRC on the merged GDS, as the top's sign-off does.
 
 Power grid hookup
 -----------------

@@ -330,6 +330,310 @@ The dense strip gains 6.3 ps of setup and 0.4 ps of hold in shift, and loses
 0.4 ps of hold at FF in the functional mode. The groups of the voters,
 crossbar outputs and link pins were not timed apart on this pair.
 
+Release 1.1: the grid's own cost and a margin set by the design
+----------------------------------------------------------------
+
+Two builds that differ in the grid script alone differ in more than the
+grid. The same pair gave the new grid +30.3 ps of setup at 709b6cf and
+-4.6 ps at 0948000, so one such pair cannot say what the grid costs. The
+placement fix (d7d93e6, above) was the first attempt. Two more follow: the
+grid's own cost on one placement, and a setup margin that the design states.
+All figures in this section are OpenSTA's on the flow's own extraction
+(``scripts/grid_groups.tcl``), worst slack in ps, setup at SS and hold at FF.
+
+What the repair behind the tree reads from the grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's builds on the grid now and on the grid of fec5563^ had the same
+4_cts input, the same 31,163 cells after the tree, and 32,379 against 32,431
+cells after the repair, with 1,474 cells at other sites. The repair was
+then run on copies of the new grid's database with parts of the grid taken
+out just before it (scratch runs on ffa980a, not kept in the flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid shapes left out before the repair
+     - Cells after the repair
+     - Against no grid at all
+   * - none (grid now)
+     - 32,379
+     - 1,310 cells moved, 366 resized
+   * - V5 and M6 to M9
+     - 32,407
+     - 1,310 moved, 366 resized
+   * - V2, M3, V3, M4 and V4 (the stacks from the rails to M5)
+     - 32,431
+     - the same, cell for cell
+   * - everything above M2
+     - 32,431
+     - (reference)
+
+The repair places and legalizes its new and resized cells around the via
+stacks that join the M2 rails to the M5 straps, and reads nothing else of the
+grid. The grid of fec5563^ gives the same repair as no grid at all. The
+denser M5 in the top's own rows (0948000) adds stacks at a new set of
+sites, and the repair takes another course from its first move on.
+
+Attempt 2: the grid's own cost
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make grid-cost-tile`` and ``make grid-cost-top`` take a level's database
+after the repair behind the tree, remove its grid, and build either the
+current grid or the grid before its changes on it (``flow/grid_swap.tcl``),
+then route, fill and extract both in the same steps. Placement, netlist and
+clock tree are the same in both, so the difference is what the straps' tracks
+and vias cost the routes.
+
+.. list-table:: Tile (690681e, on the tile of 3db0637), stock M6 against the dense strip
+   :header-rows: 1
+
+   * - Mode, check, group
+     - Stock M6
+     - Dense strip
+     - Change
+   * - func setup, link inputs to registers
+     - +47.1
+     - +32.2
+     - -14.9
+   * - func setup, registers to link outputs
+     - +47.6
+     - +38.4
+     - -9.2
+   * - func setup, registers through voters
+     - +24.4
+     - +25.8
+     - +1.4
+   * - func setup, worst path
+     - +24.4
+     - +25.8
+     - +1.4
+   * - func hold, worst path (voters)
+     - +7.1
+     - +7.1
+     - 0.0
+   * - shift setup, worst path
+     - +587.7
+     - +583.0
+     - -4.7
+   * - shift hold, worst path
+     - +7.1
+     - +7.1
+     - 0.0
+
+.. list-table:: Top (d99d756), the grid of fec5563^ against the grid now
+   :header-rows: 1
+
+   * - Mode, check, group
+     - Grid of fec5563^
+     - Grid now
+     - Change
+   * - func setup, agent inputs
+     - +166.3
+     - +174.4
+     - +8.1
+   * - func setup, tile pins
+     - +103.9
+     - +121.4
+     - +17.5
+   * - func setup, link stages
+     - +159.3
+     - +137.6
+     - -21.7
+   * - func setup, spine control
+     - +160.4
+     - +158.4
+     - -2.0
+   * - func setup, worst path
+     - +103.9
+     - +103.6
+     - -0.3
+   * - func hold, agent inputs
+     - +14.1
+     - +7.0
+     - -7.1
+   * - func hold, worst path
+     - +7.1
+     - +7.0
+     - -0.1
+   * - shift setup, worst path
+     - +243.2
+     - +210.6
+     - -32.6
+   * - shift hold, agent inputs
+     - +14.1
+     - +7.4
+     - -6.7
+   * - shift hold, worst path
+     - +7.1
+     - +7.4
+     - +0.3
+
+On one placement the worst paths lose at most 0.3 ps at either level. The
+groups move by up to 33 ps either way, and two losses come back in both
+modes where the straps take tracks. The tile's dense M6 strip costs the link
+pins' paths 9 to 15 ps of setup, since its straps take about 60% of the M6
+tracks over the pin strip, through which the link nets run between the pins
+and the FIFOs. Those paths keep 32 ps or more. At the top, the agent inputs
+lose 7 ps of hold under the denser M7 and become the worst hold group
+(+7.0 ps), 0.1 ps below the worst hold on the old grid.
+
+Two strips that give the tracks back were built and timed on the tile:
+
+.. list-table:: Tile strips (each tile rebuilt, its drop by sign-off's power and ir checks)
+   :header-rows: 1
+
+   * - M6 strip over the pin strip
+     - Tile drop, VDD and VSS (limit 0.8%)
+     - Top drop with 32.85 mW a tile, VDD and VSS (limit 1.6%)
+   * - 0.288 um at 1.35 um (now)
+     - 0.57%, 0.50% (tile-route-8)
+     - 1.548%, 1.575%
+   * - 0.288 um at 2.7 um
+     - 0.61%, 0.57%
+     - 1.740%, 1.775% (fails)
+   * - 0.160 um at 1.35 um
+     - 0.59%, 0.61%
+     - NARROWTOP
+
+The strip's straps are also the tile's supply pins, through which the top
+feeds each tile, and the top's worst drop lies at those pins (``u_tile0`` and
+``u_tile3``). At 2.7 um the tile has 11 straps a rail instead of 13, and the
+top's drop fails. The strip stays at 1.35 um and 0.288 um. NARROWNOTE
+
+Attempt 3: a margin that the design sets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair behind the top's tree had no setup margin. It fixes only the
+paths below zero, so the paths above zero keep whatever the draw of the via
+stacks left them. The top now repairs every path to 50 ps of setup at SS
+(``SETUP_SLACK_MARGIN = 50`` in ``flow/xbar_top/clock.mk``), above the 42 ps
+that the repair left at its worst with no margin, and keeps its hold margin
+of 5 ps at FF. The tile keeps its hold margin of 7 ps and no setup margin.
+
+``make grid-spread`` measures the run-to-run spread of the step. It builds
+the top four times from the same commit: on the grid now, on the grid now
+with its M5 straps moved one and two sites east, and on the grid of
+fec5563^. A move by one site changes no track or via count, only where the
+stacks fall, which is all the repair reads of the grid. The spread is the
+largest less the smallest worst slack of the three draws. ``make
+grid-spread-tile`` does the same for the tile, with the stock M6 as its grid
+before the strip.
+
+.. list-table:: Top, worst path, no setup margin (690681e)
+   :header-rows: 1
+
+   * - Mode, check
+     - Grid now, three draws
+     - Spread
+     - Grid of fec5563^
+     - Change
+     - Verdict
+   * - func setup
+     - +86.5, +31.7, +78.8
+     - 54.8
+     - +84.6
+     - +1.9
+     - within the spread
+   * - func hold
+     - +5.5, +7.4, +6.8
+     - 1.9
+     - +8.2
+     - -2.7
+     - lower beyond the spread
+   * - shift setup
+     - +161.5, +231.2, +114.5
+     - 116.7
+     - +137.7
+     - +23.8
+     - within the spread
+   * - shift hold
+     - +5.1, +7.4, +6.8
+     - 2.3
+     - +8.2
+     - -3.1
+     - lower beyond the spread
+
+.. list-table:: Top, worst path, setup margin 50 ps (0e8fd42, as d99d756)
+   :header-rows: 1
+
+   * - Mode, check
+     - Grid now, three draws
+     - Spread
+     - Grid of fec5563^
+     - Change
+     - Verdict
+   * - func setup
+     - +104.0, +102.7, +107.1
+     - 4.4
+     - +104.8
+     - -0.8
+     - within the spread
+   * - func hold
+     - +7.4, +7.8, +5.0
+     - 2.8
+     - +7.3
+     - +0.1
+     - within the spread
+   * - shift setup
+     - +210.6, +234.3, +201.8
+     - 32.5
+     - +235.1
+     - -24.5
+     - within the spread
+   * - shift hold
+     - +6.9, +3.5, +5.1
+     - 3.4
+     - +7.3
+     - -0.4
+     - within the spread
+
+.. list-table:: Tile, worst path (4d669b0)
+   :header-rows: 1
+
+   * - Mode, check
+     - Grid now, three draws
+     - Spread
+     - Stock M6
+     - Change
+     - Verdict
+   * - func setup
+     - +25.8, +21.9, +31.2
+     - 9.3
+     - +30.0
+     - -4.2
+     - within the spread
+   * - func hold
+     - +7.1, +7.1, +7.0
+     - 0.1
+     - +6.8
+     - +0.3
+     - higher beyond the spread
+   * - shift setup
+     - +583.0, +582.4, +582.6
+     - 0.6
+     - +575.0
+     - +8.0
+     - higher beyond the spread
+   * - shift hold
+     - +7.1, +7.1, +7.0
+     - 0.1
+     - +7.2
+     - -0.1
+     - within the spread
+
+With no margin, the top's worst setup in the functional mode spread by
+54.8 ps over three draws that differ by a site, and hold at FF fell 2.7 and
+3.1 ps below the old grid's, beyond a spread of about 2 ps. The worst setup
+path of the draws is a scan hop between two chains of one tile, through the
+top's hold buffers, which the tile's functional view times at its
+``scan_in`` pins. With the margin, the worst functional setup of the three
+draws lies within 4.4 ps, and the old grid's worst paths lie inside the
+spread in both modes at both corners. The tile's worst paths lie inside the
+spread or above it. The top also keeps about 650 fewer cells with the
+margin (33,990 against 34,643 own cells on the grid now), for a reason that
+was not traced.
+
 Not run or not judged
 ---------------------
 
