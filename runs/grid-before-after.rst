@@ -494,12 +494,18 @@ Two strips that give the tracks back were built and timed on the tile:
      - 1.740%, 1.775% (fails)
    * - 0.160 um at 1.35 um
      - 0.59%, 0.61%
-     - NARROWTOP
+     - not run
 
 The strip's straps are also the tile's supply pins, through which the top
 feeds each tile, and the top's worst drop lies at those pins (``u_tile0`` and
 ``u_tile3``). At 2.7 um the tile has 11 straps a rail instead of 13, and the
-top's drop fails. The strip stays at 1.35 um and 0.288 um. NARROWNOTE
+top's drop fails. The narrow straps keep the 13 pins a rail, but on their
+own placement (``make grid-cost-tile`` in that tree) the link inputs lost
+34.9 ps of setup against the stock M6 and the worst hold fell from +7.1 to
++6.2 ps, so the top's drop was not solved for them. The strip stays at
+1.35 um and 0.288 um. The link paths' loss on one placement ranges from 15
+to 35 ps with the placement, which shows how much of it is the draw of the
+routes.
 
 Attempt 3: a margin that the design sets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
