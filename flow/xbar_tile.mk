@@ -120,8 +120,14 @@ $(TILE_RESULTS)/xbar_tile_placed.def: $(TILE_KEYS)/check.key $(TILE_RESULTS)/3_6
 
 xbar_tile-check: $(TILE_RESULTS)/xbar_tile_placed.def
 
+# The plan's starting utilization and aspect, from which the outline in
+# flow/xbar_tile/config.mk was sized
+TILE_START_UTILIZATION := 52
+TILE_ASPECT_RATIO := 0.4
+
 xbar_tile-floorplan-check: $(TILE_RESULTS)/xbar_tile_placed.def
 	CHECK_DEF=$(TILE_RESULTS)/xbar_tile_placed.def CHECK_CONFIG=$(TILE_CONFIG) FLOW_HOME=$(FLOW_HOME) \
+	  CHECK_START_UTILIZATION=$(TILE_START_UTILIZATION) CHECK_ASPECT_RATIO=$(TILE_ASPECT_RATIO) \
 	  CHECK_LIMITS=$(TILE_ROOT)/signoff/xbar_tile.limits.toml \
 	  openroad -no_splash -exit -threads $(TILE_THREADS) $(TILE_ROOT)/scripts/check_floorplan.tcl
 

@@ -25,7 +25,7 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
-foreach name {CORE_UTILIZATION CORE_ASPECT_RATIO MAX_ROUTING_LAYER TILE_PIN_STRIP TILE_BACK_STRIP
+foreach name {MAX_ROUTING_LAYER TILE_PIN_STRIP TILE_BACK_STRIP
               TILE_COPY_GAP TILE_COPIES TILE_PIN_LAYER TILE_SPINE_PORTS TILE_SCAN_CHAINS
               TILE_RESET_PORTS TILE_FIFO_INSTANCE} {
   if {![info exists setting($name)]} {
@@ -33,6 +33,17 @@ foreach name {CORE_UTILIZATION CORE_ASPECT_RATIO MAX_ROUTING_LAYER TILE_PIN_STRI
     exit 1
   }
 }
+
+# Take the planned starting utilization and aspect, which the config states as
+# a fixed outline
+foreach name {CHECK_START_UTILIZATION CHECK_ASPECT_RATIO} {
+  if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+    puts "FAILED: $name is not set to a number"
+    exit 1
+  }
+}
+set setting(CORE_UTILIZATION) $::env(CHECK_START_UTILIZATION)
+set setting(CORE_ASPECT_RATIO) $::env(CHECK_ASPECT_RATIO)
 
 # Read the specification's top layers of signals and supply
 puts "Reading $limits"
