@@ -221,6 +221,94 @@ this page give the paths, the diagnosis and the fix of each run.
      -
      -
      - ``grid-before-after.rst``
+   * - tile-grid-cost-1
+     - 690681e, one placement on two grids
+     - tile
+     - GDS, OpenSTA by group (dense strip against stock M6)
+     - +25.8 (stock +24.4)
+     - 0
+     - +7.1 (stock +7.1)
+     -
+     -
+     -
+     - ``grid-before-after.rst``
+   * - top-spread-1
+     - 690681e, three draws of the grid and the grid of fec5563^
+     - top
+     - GDS, OpenSTA by group
+     - +31.7 to +86.5 (old grid +84.6)
+     - 0
+     - +5.5 to +7.4 (old grid +8.2)
+     -
+     -
+     -
+     - ``grid-before-after.rst``
+   * - top-spread-2
+     - 0e8fd42 (setup margin 50 ps), as top-spread-1
+     - top
+     - GDS, OpenSTA by group
+     - +102.7 to +107.1 (old grid +104.8)
+     - 0
+     - +5.0 to +7.8 (old grid +7.3)
+     -
+     -
+     -
+     - ``grid-before-after.rst``
+   * - tile-spread-1
+     - 4d669b0, three draws of the grid and stock M6
+     - tile
+     - GDS, OpenSTA by group
+     - +21.9 to +31.2 (stock +30.0)
+     - 0
+     - +7.0 to +7.1 (stock +6.8)
+     -
+     -
+     -
+     - ``grid-before-after.rst``
+   * - tile-strip-1
+     - 458a352 with the M6 strip at 2.7 um
+     - tile and top
+     - GDS, power and ir checks of both levels (top drop 1.74% fails)
+     - +18.8 (flow)
+     - 0
+     - +7.2 (flow)
+     -
+     - 0
+     -
+     - ``grid-before-after.rst``
+   * - tile-strip-2
+     - 4d669b0 with 0.160 um straps in the M6 strip
+     - tile
+     - GDS, power and ir checks, OpenSTA by group on two grids
+     - +23.1
+     - 0
+     - +6.2
+     -
+     - 0
+     -
+     - ``grid-before-after.rst``
+   * - top-grid-cost-1
+     - d99d756, one placement on two grids
+     - top
+     - GDS, OpenSTA by group (grid now against the grid of fec5563^)
+     - +103.6 (old grid +103.9)
+     - 0
+     - +7.0 (old grid +7.1)
+     -
+     -
+     -
+     - ``grid-before-after.rst``
+   * - tile-route-9
+     - d99d756, clean checkout
+     - tile
+     - GDS, views of both modes, whole sign-off (SIGNOFF PASS, recorded)
+     - +31.9
+     - 0
+     - +6.6
+     - 1,206
+     - 0
+     - 4,905
+     - ``xbar_tile-abstract.rst``
 
 The slacks of top-place-1 and top-place-2 rest on a provisional timing view
 of the tile (link pins at their 360 ps budgets, ring and scan outputs at an

@@ -487,7 +487,7 @@ Two strips that give the tracks back were built and timed on the tile:
      - Tile drop, VDD and VSS (limit 0.8%)
      - Top drop with 32.85 mW a tile, VDD and VSS (limit 1.6%)
    * - 0.288 um at 1.35 um (now)
-     - 0.57%, 0.50% (tile-route-8)
+     - 0.56%, 0.53% (tile-route-9)
      - 1.548%, 1.575%
    * - 0.288 um at 2.7 um
      - 0.61%, 0.57%
