@@ -593,6 +593,55 @@ groups the cells by instance name (``scripts/power_breakdown.py``) and writes
 its tables to ``build/checks/power``, so you can make them again after a new
 run.
 
+The tables and figures of this section below the next table are those of
+release 1.0. Release 1.1 moved the tile's rows one row up from its bottom
+edge and gave the top's repair behind the clock tree a setup margin of 50 ps,
+and its totals are these (tile-route-9 and top-route-14, by the same
+breakdown):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Tile, 1.0
+     - Tile, 1.1
+     - Top, 1.0
+     - Top, 1.1
+   * - Cells after layout (the top's own)
+     - 34,086
+     - 32,932
+     - 35,496
+     - 34,015
+   * - Hold buffers
+     - 3,464
+     - 2,360
+     - 3,676
+     - 1,886
+   * - Hold buffers at the ports (the tile's link and other ports, the top's
+       agent and host inputs)
+     - 2,290
+     - 1,794
+     - 2,872
+     - 1,416
+   * - Hold buffers on scan hops
+     - 999
+     - 526
+     - 752
+     - 466
+   * - Repair buffers
+     -
+     -
+     - 11,149
+     - 11,416
+   * - Power over the streaming cycles at TT
+     - 32.85 mW
+     - 32.49 mW
+     - 339.3 mW
+     - 335.9 mW, of which the tiles 259.9 mW
+
+Why the tile's new placement needs 1,104 fewer hold buffers, and why the
+top's repair with a setup margin needs 1,790 fewer, was not traced.
+
 .. list-table::
    :header-rows: 1
 

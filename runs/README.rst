@@ -309,6 +309,17 @@ this page give the paths, the diagnosis and the fix of each run.
      - 0
      - 4,905
      - ``xbar_tile-abstract.rst``
+   * - top-route-14
+     - d99d756, clean checkout
+     - top
+     - GDS, views of both modes, whole sign-off (SIGNOFF PASS, recorded)
+     - +105.7
+     - 0
+     - +7.9
+     - 2
+     - 0
+     - 6,228
+     - ``grid-before-after.rst``
 
 The slacks of top-place-1 and top-place-2 rest on a provisional timing view
 of the tile (link pins at their 360 ps budgets, ring and scan outputs at an

@@ -640,12 +640,59 @@ spread or above it. The top also keeps about 650 fewer cells with the
 margin (33,990 against 34,643 own cells on the grid now), for a reason that
 was not traced.
 
+On release 1.1
+~~~~~~~~~~~~~~
+
+``make grid-before`` and ``make grid-before-tile`` were run again in the
+clean clone that built release 1.1 (d99d756), against its whole sign-off of
+tile-route-9 and top-route-14. Each pair differs in its grid script alone.
+The figures are sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top, grid of fec5563^
+     - Top, grid now (top-route-14)
+     - Tile, stock M6
+     - Tile, dense strip (tile-route-9)
+   * - Setup at SS, func
+     - +102.3 ps
+     - +105.7 ps
+     - +35.5 ps
+     - +31.9 ps
+   * - Hold at FF, func
+     - +7.3 ps
+     - +7.9 ps
+     - +5.7 ps
+     - +6.6 ps
+   * - Hold at FF, shift
+     - +7.3 ps
+     - +7.9 ps
+     - +6.4 ps
+     - +6.6 ps
+   * - Drop at power-virus power, VDD and VSS
+     - 2.23%, 1.93% (fails 1.6%)
+     - 1.53%, 1.56%
+     - 0.61%, 0.59%
+     - 0.56%, 0.53%
+   * - Power
+     - 335.8 mW
+     - 335.9 mW
+     - 32.83 mW
+     - 32.49 mW
+
+The top's grid now gains 3.4 ps of setup and 0.6 ps of hold. The tile's
+dense strip loses 3.6 ps of setup at SS, inside the tile's spread of 9.3 ps
+over draws of its grid, and gains 0.9 ps of hold at FF.
+
 Not run or not judged
 ---------------------
 
-Only the slack, power and ir checks were run on these layouts. The whole
-sign-off, flat timing across the tiles and the scan shift simulation were
-not. The group figures come from an analysis outside the project's scripts.
-The new grid's hold at the top misses the old grid's by 0.14 ps. The fix
-changes the top's placement for both grids, and on the old grid it gives
-35 ps less setup than top-grid-before.
+The grid comparisons of release 1.1 time their groups with OpenSTA on the
+flow's own extraction, not with sign-off, and their figures read a few ps
+apart from sign-off's. Only the slack, power and ir checks were run on the
+grid-before layouts. The whole sign-off, flat timing across the tiles and the
+scan shift simulation were not. The top's drop was not solved for the tile
+with 0.160 um straps. The scratch runs that took parts of the grid out before
+the repair are not kept in the flow, and their figures come from their logs.
