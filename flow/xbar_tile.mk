@@ -14,7 +14,9 @@ TILE_WORK := $(TILE_BUILD)/orfs
 TILE_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/base
 TILE_LOGS := $(TILE_WORK)/logs/asap7/xbar_tile/base
 TILE_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/base
-FLOW_THREADS ?= 4
+# Placement and routes depend on the thread count, which every stage's key
+# holds. Release 1.1 was built at 8 threads, so the default pins that.
+FLOW_THREADS ?= 8
 TILE_THREADS ?= $(FLOW_THREADS)
 TILE_PLACE_THREADS ?= $(FLOW_THREADS)
 TILE_ROUTE_THREADS ?= 8

@@ -8,6 +8,9 @@ rm -rf "$log_dir"
 mkdir -p "$log_dir"
 threads=${CI_THREADS:-4}
 
+# Every step builds at the same thread count, which the stages' keys hold
+export FLOW_THREADS=$threads
+
 # run one named step, log it, and record its verdict
 run_step() {
   local name=$1

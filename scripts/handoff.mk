@@ -10,12 +10,17 @@ HANDOFF_SDCS := $(foreach mode,func shift,$(HANDOFF_ROOT)/build/xbar_tile/views/
 
 .PHONY: handoff activity-toggles activity-toggle-rejects
 
-# The SDC rules name the final files by relative paths, which the flows' rules
-# do not match, so they run in a make of their own once the layouts exist. The
-# sign-off outputs (SPEF, activity) and the IR maps are not rebuilt here, and
-# the collector refuses them when they are missing or when sign-off judged
-# another layout.
-handoff: $(TILE_FINAL_FILES) $(TILE_VIEW_FILES) $(TOP_FINAL_FILES) $(TOP_VIEW_FILES)
+# The hand-off never rebuilds a layout, so it asks only that the files exist.
+# As prerequisites the flows' rules would rebuild any stage whose key differs,
+# a thread count given to make signoff included, and sign-off would no longer
+# have judged the result. The SDC rules name the final files by relative
+# paths, which the flows' rules do not match, so they run in a make of their
+# own. The sign-off outputs (SPEF, activity) and the IR maps are not rebuilt
+# here either, and the collector refuses them when they are missing or when
+# sign-off judged another layout.
+handoff:
+	@for file in $(TILE_FINAL_FILES) $(TILE_VIEW_FILES) $(TOP_FINAL_FILES) $(TOP_VIEW_FILES); do \
+	  test -s $$file || { echo "FAILED: $$file is missing; run make signoff first"; exit 1; }; done
 	$(MAKE) --no-print-directory -C $(HANDOFF_ROOT) xbar_tile-sdc top-sdc
 	@for file in $(HANDOFF_SDCS); do \
 	  test -s $$file || { echo "FAILED: $$file is missing after make xbar_tile-sdc top-sdc"; exit 1; }; done
