@@ -7,10 +7,9 @@ joins sixteen agents on a 1.1 GHz core clock and is configured over a register
 ring on a 200 MHz clock. The block is 599.62 by 146.88 um, routes signals on
 M2 to M7 and carries its own M8 and M9 power mesh.
 
-The figures on this page are measured on the tile of run tile-route-8, built
-from a clean checkout of commit 50ff0a1, and on the top of run top-route-13,
-built at commit 0948000 in the same work tree around the tiles of
-tile-route-8. Both levels pass the whole sign-off. ``runs/README.rst`` lists
+The figures on this page are measured on release 1.1: the tile of run
+tile-route-9 and the top of run top-route-14, built around it, both from a
+clean checkout of commit d99d756. Both levels pass the whole sign-off. ``runs/README.rst`` lists
 the runs and ``runs/signoff.csv`` their recorded figures.
 
 Hand-off files
@@ -92,13 +91,13 @@ links and the counter reads around them. Use it as it is if you repeat the
 power or IR analysis. ``make activity-toggles`` reads the activity of each
 level and fails unless every link flit bit toggles at least once a cycle over
 that window. On the release runs every one of the tile's 528 and the top's
-6,336 link flit bits toggles 1.0000 times a cycle (``make handoff`` on
-tile-route-8 and top-route-13).
+6,336 link flit bits toggles 1.0000 times a cycle (``make activity-toggles``
+on tile-route-9 and top-route-14).
 
 Tile abstract
 -------------
 
-The tile is 137.54 by 55.01 um (7,566 um2, tile-route-8). One abstract serves
+The tile is 137.54 by 55.01 um (7,566 um2, tile-route-9). One abstract serves
 all eight placements. It is placed only at R0 (``N`` in DEF) for tiles 0 to 3
 below the spine and at R180 (``S``) for tiles 4 to 7 above it:
 
@@ -166,20 +165,20 @@ cycle, and they understated the power virus.
    :header-rows: 1
 
    * - Figure
-     - Tile (tile-route-8)
-     - Top (top-route-13)
+     - Tile (tile-route-9)
+     - Top (top-route-14)
    * - Power over the power-virus streaming cycles at TT
-     - 32.85 mW for each tile
-     - 339.3 mW, of which the tiles 262.8 mW
+     - 32.49 mW for each tile
+     - 335.9 mW, of which the tiles 259.9 mW
    * - Current at 0.7 V
-     - about 47 mA for each tile
-     - about 485 mA, about 27 mA for each VDD bump
+     - about 46 mA for each tile
+     - about 480 mA, about 27 mA for each VDD bump
    * - Static drop at power-virus power (sign-off limit)
-     - 0.57% VDD, 0.50% VSS (0.8%)
-     - 1.53% VDD, 1.57% VSS (1.6%)
+     - 0.56% VDD, 0.53% VSS (0.8%)
+     - 1.53% VDD, 1.56% VSS (1.6%)
    * - Static drop at 1.25 times (share)
-     - 0.71% VDD, 0.63% VSS (1.0%)
-     - 1.92% VDD, 1.96% VSS (2.0%)
+     - 0.70% VDD, 0.67% VSS (1.0%)
+     - 1.92% VDD, 1.95% VSS (2.0%)
 
 The top's IR check counts each tile at its own run's power.
 ``doc/specification.rst`` (Power and cells as built) breaks the power down
@@ -191,8 +190,8 @@ Clocks
 ``clk_core`` and ``clk_ring`` enter the top at the west end and each tile on
 its back edge. The top's tree balances each tile's clock pins by the insertion
 delay of the tile's own view, so the spine flops are clocked that much after
-the tiles' pins. In tile-route-8 the mean clock arrival at the tile's port
-registers is 172 ps for ``clk_core`` and 128 ps for ``clk_ring`` at SS. The
+the tiles' pins. In tile-route-9 the mean clock arrival at the tile's port
+registers is 168 ps for ``clk_core`` and 124 ps for ``clk_ring`` at SS. The
 link port budgets of the tile count from this mean arrival.
 
 .. list-table::
@@ -215,23 +214,23 @@ link port budgets of the tile count from this mean arrival.
      - Run
    * - Within a tile
      - 80 ps
-     - 33.0 ps (sign-off)
-     - tile-route-8
+     - 25.4 ps (sign-off)
+     - tile-route-9
    * - Within each tile placed in the top
      - 80 ps
      - 28.0 ps (flat, SS)
-     - top-route-13
+     - top-route-14
    * - Among the top's own flops
      - 80 ps
-     - 14.7 ps (sign-off)
-     - top-route-13
+     - 9.2 ps (sign-off)
+     - top-route-14
    * - From a tile's port registers to the spine flops
      - 100 ps
-     - 34.2 ps at SS, 26.7 ps at FF (flat)
-     - top-route-13
+     - 39.8 ps at SS, 32.3 ps at FF (flat)
+     - top-route-14
 
-In top-route-13 the mean clock arrival at the top's port registers is 418 ps
-for ``clk_core`` and 398 ps for ``clk_ring`` at SS. The flat figures come
+In top-route-14 the mean clock arrival at the top's port registers is 404 ps
+for ``clk_core`` and 373 ps for ``clk_ring`` at SS. The flat figures come
 from the project's own checks (``make own-checks``).
 
 Resets
@@ -283,7 +282,7 @@ Top chain ``c`` runs from ``scan_in[c]`` through flops at the west end, the
 chains 0 to 3 (even ``c``) or 4 to 7 (odd ``c``) of tile ``c/2``, spine flops
 in that tile's column and a tail at the west end, to ``scan_out[c]``. A full
 shift takes 3,578 cycles. The order file lists one flop or tile segment a
-line. The chain lengths are those of tile-route-8 and top-route-13.
+line. The chain lengths are those of tile-route-9 and top-route-14.
 
 Registers
 ---------
@@ -329,29 +328,29 @@ Measured figures
 
    * - Figure
      - Where it is measured
-     - Tile (tile-route-8)
-     - Top (top-route-13)
+     - Tile (tile-route-9)
+     - Top (top-route-14)
    * - Setup at SS, both modes
      - Sign-off timing on extracted parasitics with 5% OCV, and flat timing
        across the tiles
-     - +17.7 ps
-     - +45.2 ps, flat +35.6 ps (top-route-13)
+     - +31.9 ps
+     - +105.7 ps, flat +25.8 ps (top-route-14)
    * - Hold at FF, both modes
      - The same
-     - +5.9 ps
-     - +5.4 ps, flat +5.9 ps (top-route-13)
+     - +6.6 ps
+     - +7.9 ps, flat +5.1 ps (top-route-14)
    * - Link, agent and ring port budgets
      - Sign-off timing
      - met
      - met
    * - Static IR drop at power-virus power
      - Sign-off IR check over the ``workload`` run's streaming cycles
-     - 0.57% (VDD)
-     - 1.57% (VSS)
+     - 0.56% (VDD)
+     - 1.56% (VSS)
    * - Power in the power-virus workload
      - Sign-off power check at TT over the streaming cycles
-     - 32.85 mW
-     - 339.3 mW
+     - 32.49 mW
+     - 335.9 mW
    * - Port rate
      - ``workload`` runs (``bench_port_gbps``)
      - 70.4 Gb/s
@@ -363,11 +362,11 @@ Measured figures
    * - SLVT share
      - Cell masters of the routed netlist
      - 0%
-     - 5.2% (1,856 of 35,496)
+     - 7.6% (2,577 of 34,015)
    * - Cells, synthesis and routed
      - Sign-off figures
-     - 27,446 and 34,086
-     - 18,067 and 35,496 own cells
+     - 27,446 and 32,932
+     - 18,067 and 34,015 own cells
    * - Mutants caught
      - Sign-off mutants check
      - 30 of 30

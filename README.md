@@ -11,49 +11,73 @@ joins sixteen agents.
 
 ![Spine top: eight tiles at R0 below the spine and R180 above it](doc/images/xbar_top_placed_small.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout and sign-off of commit 0948000, built by
-`make signoff` in a clean clone of the repository: the tile from commit
-50ff0a1 (run tile-route-8) and the top from commit 0948000 (run
-top-route-13). The commits between them change only the top's grid script and the list of CI steps,
-so the tile's inputs are the same at both. Both levels gave **SIGNOFF PASS**
-in their whole sign-off, recorded in `runs/signoff.csv`, and the project's own
-checks (`make own-checks`) passed on those layouts. One acceptance item stays
-open: the grids cost a few picoseconds of slack against the grids before
-their changes (below, and `signoff/pending`).
+Release 1.1 is the layout and sign-off of commit d99d756, built by
+`make signoff` in a clean clone of the repository: the tile in run
+tile-route-9 and the top in run top-route-14. Both levels gave **SIGNOFF
+PASS** in their whole sign-off, recorded in `runs/signoff.csv`, and the
+project's own checks (`make own-checks`) passed on those layouts. The commits
+after d99d756 change documents, records, the tools' notes and the floorplan
+check's inputs, and no input of a layout stage.
+
+Release 1.1 changed these things from release 1.0:
+
+- The tile's rows start one row above its bottom edge, so that no shape of
+  its GDS lies past the outline, and the tile has 202 rows instead of 203.
+- Both levels' abstracts lie inside their outlines with every pin open, and
+  the top is built on the tile's abstract as delivered
+  (`runs/xbar_tile-abstract.rst`).
+- Each level also delivers Liberty views of the shift mode, with `scan_en`
+  and `scan_in` checked against `clk_core` (`runs/xbar_top-shift-views.rst`).
+- The top's repair behind the clock tree works to a stated setup margin of
+  50 ps at SS, so that the margin and not the draw of the grid sets its worst
+  paths (`runs/grid-before-after.rst`).
+- The layout pictures no longer draw the viewer's port markers past the die.
+
+To build a release, clone the repository, check out the release's commit and
+run `make signoff` with the thread count that it was built at, since every
+stage's result depends on it:
+
+| Release | Commit | Command |
+|---|---|---|
+| 1.1 | d99d756 | `make signoff FLOW_THREADS=8` (the default from 15028cd on) |
+| 1.0 | 0948000 | `make signoff` |
+
+`make handoff` then collects the hand-off files. It checks only that the
+layouts exist and never rebuilds them.
 
 ## Targets and results
 
-| Target | Limit | Tile (tile-route-8) | Top (top-route-13) |
+| Target | Limit | Tile (tile-route-9) | Top (top-route-14) |
 |---|---|---|---|
 | Payload rate of the slowest port, power-virus workload | at least 70 Gb/s | 70.4 Gb/s | 70.4 Gb/s |
 | Flit latency without contention, port register to port register | at most 5 cycles | 1 cycle | 1 cycle per tile crossed |
-| Setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | no negative slack | +17.7 ps | +45.2 ps; flat +35.6 ps |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | +5.9 ps (FF) | +5.4 ps (FF, shift), +7.0 ps (FF, func); flat +5.9 ps (FF) |
+| Setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | no negative slack | +31.9 ps | +105.7 ps at an agent output, +130.9 ps at register and tile pins; flat +25.8 ps |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | +6.6 ps (FF) | +7.9 ps (FF, both modes); flat +5.1 ps (FF) |
 | Link ports, input and output delay | 360 ps | met in sign-off | met in sign-off |
 | Ring ports | 2.2 ns | met in sign-off | met in sign-off |
-| Clock skew within a tile, and among the top's own flops | 80 ps | 33.0 ps | 14.7 ps; 28.0 ps in each tile, flat |
-| Skew from a tile's port registers to the spine flops | 100 ps | | 34.2 ps (SS), 26.7 ps (FF), flat |
-| SLVT share of cells | at most 32% | 0% (0 of 34,086) | 5.2% (1,856 of 35,496) |
-| Static IR drop per rail at 1.25 times power-virus power (3% shared out) | 1.0% tile, 2.0% top | 0.71% VDD, 0.63% VSS | 1.92% VDD, 1.96% VSS |
+| Clock skew within a tile, and among the top's own flops | 80 ps | 25.4 ps | 9.2 ps; 28.0 ps in each tile, flat |
+| Skew from a tile's port registers to the spine flops | 100 ps | | 39.8 ps (SS), 32.3 ps (FF), flat |
+| SLVT share of cells | at most 32% | 0% (0 of 32,932) | 7.6% (2,577 of 34,015) |
+| Static IR drop per rail at 1.25 times power-virus power (3% shared out) | 1.0% tile, 2.0% top | 0.70% VDD, 0.67% VSS | 1.92% VDD, 1.95% VSS |
 | Cells, synthesis | 54,000 tile, 28,000 top's own | 27,446 | 18,067 |
 | Tile outline, die area | 7,490 to 7,645 um2 | 7,566 um2 (137.54 x 55.01 um) | |
 | Lines and branches covered | 90% | 100%, 100% | 98.6%, 98.7% |
 | Mutants caught (failed or hung), all and control | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 28 of 30 (93.3%), 20 of 20 |
-| Setup and hold with the grid against the grid before its changes | no slack lost | +17.7 against +11.4 ps setup, +5.9 against +6.4 ps hold at FF (func) | **+45.2 against +49.8 ps setup, +5.4 against +7.1 ps hold at FF (shift)** |
+| Worst paths with the grid against the grid before its changes | no slack lost | +31.9 against +35.5 ps setup, inside the 9.3 ps spread of three draws of the grid; +6.6 against +5.7 ps hold | +105.7 against +102.3 ps setup, +7.9 against +7.3 ps hold |
 
-| Figure, no limit | Plan | Tile (tile-route-8) | Top (top-route-13) |
+| Figure, no limit | Plan | Tile (tile-route-9) | Top (top-route-14) |
 |---|---|---|---|
-| Power over the workload's 2,000 streaming cycles at TT | 16 mW tile, 195 mW die | 32.85 mW | 339.3 mW, of which the tiles 262.8 mW |
-| Cells after layout | about 24,000 tile | 34,086, of which 3,464 hold buffers | 35,496 own cells, of which 3,676 hold buffers |
+| Power over the workload's 2,000 streaming cycles at TT | 16 mW tile, 195 mW die | 32.49 mW | 335.9 mW, of which the tiles 259.9 mW |
+| Cells after layout | about 24,000 tile | 32,932, of which 2,360 hold buffers | 34,015 own cells, of which 1,886 hold buffers |
 | Die | about 590 x 144 um | | 599.62 x 146.88 um |
 
-Tile figures are from the tile's whole sign-off of run tile-route-8, and top
-figures from the top's whole sign-off of run top-route-13. Flat figures come
+Tile figures are from the tile's whole sign-off of run tile-route-9, and top
+figures from the top's whole sign-off of run top-route-14. Flat figures come
 from the project's own checks (`make own-checks`) on those layouts. The RTL is
 the one frozen at commit cfb8e29. Each tile is counted in the top at its own
-run's 32.85 mW. Power and drop are taken over the 2,000 cycles of the
+run's 32.49 mW. Power and drop are taken over the 2,000 cycles of the
 workload run in which every port streams (`make activity-toggles` shows every
 link flit bit toggling once a cycle there). The IR figures are sign-off's at
 power-virus power times 1.25, since the drop of a resistive grid scales with
@@ -61,6 +85,20 @@ its current, and `make ir-maps` draws them (`doc/images/xbar_tile_ir.png`,
 `doc/images/xbar_top_ir.png`). `doc/specification.rst` (Power and cells as
 built) breaks the power and the cells down by group and traces the hold
 buffers to the ports and scan hops that need them (`make power-breakdown`).
+
+The grid row comes from `make grid-before` and `make grid-before-tile` in the
+clean clone of the release, which rebuild each level with the grid before its
+changes and give sign-off's slack, power and ir checks. The old top grid
+fails the top's drop (2.23% on VDD). `make grid-spread` and `make
+grid-spread-tile` build each level on its grid, on the same grid with its M5 straps moved one
+and two sites, and on the grid before its changes. With the top's setup margin
+the old grid's worst setup and hold lie inside the spread of the three draws
+in both modes at both corners, and the tile's lie inside it or above it. On
+one placement, routed on both grids (`make grid-cost-tile`, `make
+grid-cost-top`), the worst paths move by at most 0.3 ps, but the straps cost
+two groups of paths: the tile's link paths lose 9 to 15 ps of setup under its
+dense M6 strip, with 32 ps or more left, and the top's agent inputs lose 7 ps
+of hold under the denser M7 (`runs/grid-before-after.rst`).
 
 The top's mutants count the fabric upset testbench
 (`tb/xbar_upset_fabric_tb.sv`), which sign-off runs as an extra bench. It
@@ -81,34 +119,35 @@ yellow, buffers red, clock nets alone).
 ## What is closed and what is open
 
 Both levels are signed off. `signoff run signoff/xbar_tile.toml` gave SIGNOFF
-PASS (27 checks) on tile-route-8, and `signoff run signoff/xbar_top.toml`
-gave SIGNOFF PASS (29 checks) on top-route-13, on the tile's views and GDS of
-that run.
+PASS (27 checks) on tile-route-9, and `signoff run signoff/xbar_top.toml`
+gave SIGNOFF PASS (29 checks) on top-route-14, on the tile's views
+and GDS of that run.
 
 The RTL is frozen at commit cfb8e29. After it, an RTL change needs a reason
 from a report, a review or a failing test.
 
 These items are known and open:
 
-- No slack lost to the grid is not shown. On commit 0948000, `make
-  grid-before` and `make grid-before-tile` rebuild each level with the grid
-  before its changes, with nothing else changed. The top loses 4.6 ps of
-  setup at SS and 1.7 ps of hold at FF in shift with its grid, and the tile
-  0.4 ps of hold at FF. The top's two builds share their placement and part
-  in the repair behind the clock tree, and what in the denser grid moves that
-  repair was not found (`runs/grid-before-after.rst`). The row `grid_timing`
-  of `signoff/pending` holds it.
-- Each tile draws 32.85 mW against the plan's 16 mW, and the die 339.3 mW
+- On one placement the grids cost two groups of paths some slack, though not
+  the worst paths: the tile's link paths 9 to 15 ps of setup and the top's
+  agent inputs 7 ps of hold. Two strips that give the tile's tracks back were
+  tried. One failed the top's IR drop, since the strip's straps are the
+  tile's supply pins, and the other lost more on its own placement
+  (`runs/grid-before-after.rst`).
+- Each tile draws 32.49 mW against the plan's 16 mW, and the die 335.9 mW
   against 195 mW. No limit caps power, and the IR drop stays within its
-  limits at that power, the top's by 0.04 points.
-- About 10% of the cells of each level are hold buffers. Most serve the
-  minimum delays of the link and agent ports and the direct scan hops, and
-  the specification lists the changes that would cut them. None has been
-  tried.
-- The tile's abstract draws its M5 blockage over the box of all its shapes,
-  implants included, which reaches past the outline and covers the back-edge
-  pins. The top's flow cuts the blockages back to the outline in its own copy
-  (`doc/integration.rst`).
+  limits at that power, the top's by 0.05 points (1.95% against 2.0% at 1.25 times power).
+- Hold buffers are 7.2% of the tile's cells (2,360) and 5.5% of the top's
+  own (1,886). Most serve the minimum delays of the link and agent ports and
+  the direct scan hops, and the specification lists the changes that would
+  cut them. None has been tried.
+- Sign-off takes one Liberty view per corner for the tile, so the top's
+  sign-off times its shift mode on the tile's functional views. The shift
+  views and the flat timing time those paths (`make shift-views-timing`,
+  `make flat-timing`).
+- The open keep-outs of the tile's abstract reach 0.204 um into its outline
+  at the M5 pins, where the tile's own wires are not drawn, so only a DRC of
+  the merged GDS can show a fault there. Sign-off's drc of the top passes.
 
 `runs/README.rst` lists every run with its figures, and each record beside it
 gives the paths, the diagnosis and the fix.
@@ -155,12 +194,16 @@ runs each step.
 | `make top-layout` | The top from RTL to GDS and its views, on the tile's views |
 | `make views` | The hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make handoff` | The hand-off files of both levels and their manifest in `build/handoff` |
-| `make own-checks` | The project's own checks: scan shift through every chain, SLVT share, clock skew, flat timing |
+| `make own-checks` | The project's own checks: scan shift through every chain, SLVT share, clock skew, flat timing, the abstract check and the top's shift timing on the tile's shift views |
 | `make ir-maps` | Maps of the static IR drop of both levels at 1.25 times power-virus power, from the last whole sign-off |
 | `make power-breakdown` | Power, cells and hold buffers of both levels by group, from the last whole sign-off and the routed netlists |
 | `make tile-pictures` | The routed tile's bands and clock tree, drawn into `doc/images` |
 | `make grid-before` | The top rebuilt with its grid before its changes, with its slack, power and IR drop and its map |
 | `make grid-before-tile` | The tile rebuilt with stock M6 straps over its pin strip, with its slack, power and IR drop and its map |
+| `make grid-cost-tile`, `make grid-cost-top` | One repaired placement of a level routed on the grid now and on the grid before its changes, timed by group in both modes |
+| `make grid-spread`, `make grid-spread-tile` | A level built on three draws of its grid and on the grid before its changes, with the spread of the worst paths |
+| `make abstract-check` | Every shape of both abstracts inside the outline and no pin covered |
+| `make shift-views-timing` | The top's shift mode timed on the tile's shift views; `make shift-views-flat` gives the same figures flat |
 | `make path-groups` | The tile's worst setup and hold by path group, `tile_id` on its own |
 | `make activity-toggles` | The toggle rate of every link flit bit in sign-off's power-virus activity |
 | `make signoff` | Every level from a clean checkout to GDS, its whole sign-off and the own checks |
