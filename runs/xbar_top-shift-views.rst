@@ -14,25 +14,15 @@ shift-views-flat`` gives the same figures with the tiles linked flat.
 Build
 -----
 
-The tile and the top were built in one work tree from commit e9c4423, whose
-layout inputs are unchanged through the commits of this record, with
-``make xbar_tile-layout FLOW_THREADS=4 TILE_ROUTE_THREADS=4`` and
-``make top-final top-views FLOW_THREADS=4 TOP_ROUTE_THREADS=4``. The views of
-both modes were written by the rules of commit eee537e. No sign-off was run on
-these layouts.
+The figures below are on release 1.1, tile-route-9 and top-route-14, built
+by ``make signoff FLOW_THREADS=8`` in a clean clone of commit d99d756. Both
+levels gave SIGNOFF PASS there. ``make shift-views-timing`` and ``make
+shift-views-flat`` were run in that clone on those layouts.
 
-The top did not route on the tile abstract of e9c4423. Its global route
-stopped at pin access with no access point for any of the tile's 666 pins
-in all eight placements::
-
-    [ERROR DRT-0073] No access point for u_tile7/rx0_credit (xbar_tile). 5328 pins have none
-
-Every tile pin is a 0.024 by 0.084 um M5 rectangle at the outline, and that
-abstract blocks M4 and M6 over it and M5 up to 48 nm below it. The top of
-this record was therefore built on the abstract that the clipping step of
-commit 3db0637 writes from the same tile (every layer it uses blocked over the
-whole outline), put in place of ``build/xbar_top/tile/routed/xbar_tile.lef`` by
-hand. The tile's timing views, netlist and SPEF are those of the build above.
+An earlier build of these figures, in a work tree of commit e9c4423, stopped
+at the top's global route because the tile abstract of that commit left no
+access point on any tile pin (``runs/xbar_tile-abstract.rst``). Its top was
+routed on a clipped abstract put in by hand, and its figures are not kept.
 
 Views
 -----
@@ -59,61 +49,48 @@ The figures are worst slacks in ps in the shift mode
 (``constraints/xbar_top_shift.sdc``), setup at SS and hold at FF, on the
 routed top's netlist and SPEF. On the views each tile scan pin is an endpoint
 with the view's check. Flat, the tile scan pin figure is the worst path
-through the pin into the tile. Both flat runs give the same whole-top
-figures.
+through the pin into the tile.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Flat (``make flat-timing``, ``make shift-views-flat``)
+     - Flat (``make shift-views-flat``)
      - On the tile's shift views (``make shift-views-timing``)
      - Views less flat
    * - Setup at SS, whole top
-     - +56.2
-     - +200.1
-     - +143.9
+     - +118.9
+     - +265.3
+     - +146.4
    * - Hold at FF, whole top
-     - +7.1
-     - +7.5
-     - +0.4
+     - +5.3
+     - +6.9
+     - +1.6
    * - Setup at SS, tile ``scan_en`` and ``scan_in`` pins
-     - +5,567.8 (``u_tile4/scan_en``)
-     - +5,561.1 (``u_tile4/scan_en``)
-     - -6.7
+     - +5,117.5 (``u_tile4/scan_en``)
+     - +5,109.6 (``u_tile4/scan_en``)
+     - -7.9
    * - Hold at FF, tile ``scan_en`` and ``scan_in`` pins
-     - +64.7 (``u_tile0/scan_in[0]``)
-     - +66.0 (``u_tile0/scan_in[0]``)
-     - +1.3
+     - +74.5 (``u_tile0/scan_in[0]``)
+     - +75.7 (``u_tile0/scan_in[0]``)
+     - +1.2
 
-At SS the flat hold is +20.4 ps (whole top) and +136.4 ps (scan pins), and on
-the views +22.4 and +138.9 ps.
+At SS the flat hold is +20.4 ps (whole top) and +154.9 ps (scan pins), and on
+the views +25.2 and +156.7 ps. At FF the flat setup is +461.9 ps and +6,543.2
+ps, and on the views +550.9 and +6,537.9 ps.
 
-The whole-top setup differs because the views do not hold the tiles'
-insides. Flat, the worst path runs from ``rst_core_n`` through
-``u_tile4/rst_core_n`` to the first stage of the tile's reset synchronizer,
-under the 909 ps bound from the reset ports. On the view the same path ends at
-the tile pin, 106 ps earlier, under the 909 ps bound to the tile's reset
-pins::
-
-    u_tile4/u_core_reset_sync.u_sync2/stage1$_DFF_P_/D   870.12  813.96   56.16 (MET)   flat
-    u_tile4/rst_core_n (xbar_tile)                       908.08  707.99  200.09 (MET)   view
-
-The tile bounds the rest of that path in its own constraints, from its pin,
-so the two figures do not cover the same path. The whole-top hold differs
-for the same reason. Flat, the worst hold is a scan hop inside the tiles
-(``u_copy0/u_input0.g_slot[3].u_slot.data[26]`` at SI, +7.1 ps in
-``u_tile2``, ``u_tile4`` and ``u_tile5``), and on the views it is a scan hop
-of the top's own link stages (``u_stage_t5_p1_rx.copy2_flit[6]`` at SI,
-+7.5 ps).
+The whole-top figures differ because the views do not hold the tiles'
+insides. Flat, the worst setup runs from a tile's reset pin into the tile's
+reset synchronizer, and the worst hold is a scan hop inside a tile. On the
+views those paths end at the tile's pin, which the tile bounds in its own
+constraints, so the two figures do not cover the same paths.
 
 At the scan pins both runs find the same worst pins. The worst setup is the
-``scan_en`` tree into ``u_tile4``, which ends flat at the clock gates of its
-FIFO slots (``u_icg/SE``). The worst hold is ``scan_in[0]`` of ``u_tile0``,
-driven by the ring master's flop ``ring_out[3]``, with a hold of 66.4 ps in
-the fast view. The views are 6.7 ps pessimistic in setup and 1.3 ps optimistic
-in hold there. The cause of these few ps was not traced, so allow 1.3 ps when
-you read a hold figure at a tile scan pin from the views.
+``scan_en`` tree into ``u_tile4``, and the worst hold is ``scan_in[0]`` of
+``u_tile0``, driven by the ring master's flop. The views are 5 to 8 ps
+pessimistic in setup and 1.2 ps optimistic in hold there, as on the earlier
+build (6.7 and 1.3 ps). The cause of these few ps was not traced, so allow
+1.2 ps when you read a hold figure at a tile scan pin from the views.
 
 Sign-off
 --------
@@ -128,7 +105,7 @@ against ``clk_ring``. Its shift figures do not cover the tile scan pins, and
 Checks refusing bad input
 -------------------------
 
-``make shift-views-rejects`` gave the functional view in place of the shift
+On the release layouts ``make shift-views-rejects`` gave the functional view in place of the shift
 view to the view check and to the timing, and a top SPEF without the net that
 drives ``u_tile3/scan_en`` to the timing. All three were refused::
 
@@ -137,15 +114,11 @@ drives ``u_tile3/scan_en`` to the timing. All three were refused::
     PASS: the view check refused the functional view
     shift_views: 32 setup or hold checks of tile scan pins found no constrained path
     PASS: the timing refused the functional view
-    shift_views: u_tile3/scan_en has no parasitics (driver load_slew14298/Y)
+    shift_views: u_tile3/scan_en has no parasitics (driver load_slew15756/Y)
     PASS: the timing refused a tile scan pin without parasitics
 
 Not run
 -------
 
-No sign-off was run, so ``make handoff``, which needs both levels' sign-off
-reports, was not run and the manifest with the shift views was not written.
 The typical views were written and checked but not timed. The functional
-views were compared with the old rules' at the slow corner only. The top
-figures are on a top routed around a tile abstract that the committed rules
-do not write.
+views were compared with the old rules' at the slow corner only.
