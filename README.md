@@ -214,11 +214,12 @@ simulation, the rejection cases of the project's own checks, the tile's flow
 through global placement with its equivalence proof, floorplan check and
 early sign-off, the tile's route to its views, and the top's placement and
 early sign-off on those views. CI ends with a line that counts the passed and
-failed steps. A clean clone of commit 0948000 passed all 14 steps in 30
-minutes 20 seconds on this machine while the top's whole sign-off ran beside
-it. The top's coverage and mutants took 1,421 s of that, because each of the
-30 drawn mutants and 20 control mutants reruns the top's bench and the fabric
-upset bench, and the tile's function checks and layout steps ran alongside.
+failed steps. A clean clone of commit caa425f with an empty HOME passed all
+15 steps in 37 minutes on this machine while the top's whole sign-off of
+release 1.1 ran beside it. The top's coverage and mutants took 1,755 s of
+that, because each of the 30 drawn mutants and 20 control mutants reruns the
+top's bench and the fabric upset bench, and the tile's function checks and
+layout steps ran alongside.
 
 ## Documents
 
