@@ -14,12 +14,14 @@ joins sixteen agents.
 ## Release 1.1
 
 Release 1.1 is the layout and sign-off of commit d99d756, built by
-`make signoff` in a clean clone of the repository: the tile in run
-tile-route-9 and the top in run top-route-14. Both levels gave **SIGNOFF
+`make signoff FLOW_THREADS=8` in a clean clone of the repository: the tile in
+run tile-route-9 and the top in run top-route-14. Both levels gave **SIGNOFF
 PASS** in their whole sign-off, recorded in `runs/signoff.csv`, and the
 project's own checks (`make own-checks`) passed on those layouts. The commits
-after d99d756 change documents, records, the tools' notes and the floorplan
-check's inputs, and no input of a layout stage.
+after d99d756 change documents, records, pictures, the tools' notes, the
+floorplan check's inputs, the hand-off rule and the thread counts of CI and
+of the tile's default build, which is now the release's 8. None changes an
+input of a layout stage.
 
 Release 1.1 changed these things from release 1.0:
 
