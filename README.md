@@ -171,6 +171,11 @@ and each file's size, SHA-256, commit, generator and source:
 | Database | Final layout database after fill |
 | Activity, IR maps | The power-virus activity of sign-off's power check, and the IR maps |
 
+On release 1.1 `make handoff` wrote 38 files (827.9 MB), both modes' Liberty
+views included, and found both sign-offs on the very DEF and GDS it hands
+off. Every link flit bit of the power-virus activity toggles once a cycle
+(528 in the tile, 6,336 in the top).
+
 `doc/integration.rst` tells the team that integrates the fabric how to place
 the tile, hook up its grid, clocks, resets and scan, and which figures were
 measured where.
