@@ -128,7 +128,7 @@ and GDS of that run.
 The RTL is frozen at commit cfb8e29. After it, an RTL change needs a reason
 from a report, a review or a failing test.
 
-These items are known and open:
+`signoff/pending` lists no item. These items are known and open:
 
 - On one placement the grids cost two groups of paths some slack, though not
   the worst paths: the tile's link paths 9 to 15 ps of setup and the top's
