@@ -221,10 +221,10 @@ simulation, the rejection cases of the project's own checks, the tile's flow
 through global placement with its equivalence proof, floorplan check and
 early sign-off, the tile's route to its views, and the top's placement and
 early sign-off on those views. CI ends with a line that counts the passed and
-failed steps. A clean clone of commit caa425f with an empty HOME passed all
-15 steps in 37 minutes on this machine while the top's whole sign-off of
-release 1.1 ran beside it. The top's coverage and mutants took 1,755 s of
-that, because each of the 30 drawn mutants and 20 control mutants reruns the
+failed steps. Clean clones of commits caa425f and 15028cd with an empty HOME
+passed all 15 steps in 37 minutes each on this machine, beside the release's
+sign-off and own checks. The top's coverage and mutants took 1,755 s and
+1,667 s of that, because each of the 30 drawn mutants and 20 control mutants reruns the
 top's bench and the fabric upset bench, and the tile's function checks and
 layout steps ran alongside.
 
