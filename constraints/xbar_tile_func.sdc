@@ -26,15 +26,18 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
 set ring_edge [at_mean_arrival clk_ring]
 
-# Link inputs, straps, scrub step and scan inputs
+# Link inputs, straps, scrub step and scan inputs. The minimum budgets hold
+# the 50 ps of tile-to-spine skew that the top's clock tree is built and
+# checked to, not the specification's 100 ps limit: the spine stage's own
+# clock-to-output and vote at FF (50 ps) less that skew.
 set link_inputs [get_ports -filter "direction == input" {rx* tx* scrub_step tile_id* scan_in*}]
 set_input_delay {*}$core_edge -max 360 $link_inputs
-set_input_delay {*}$core_edge -min -50 $link_inputs
+set_input_delay {*}$core_edge -min 0 $link_inputs
 
 # Link and scan outputs
 set link_outputs [get_ports -filter "direction == output" {rx* tx* scan_out*}]
 set_output_delay {*}$core_edge -max 360 $link_outputs
-set_output_delay {*}$core_edge -min -100 $link_outputs
+set_output_delay {*}$core_edge -min -50 $link_outputs
 
 # Register ring
 set_input_delay {*}$ring_edge -max 2200 [get_ports ring_in*]

@@ -8,10 +8,12 @@ CHECK_THREADS ?= 4
 CHECK_STA ?= sta -no_splash -exit -threads $(CHECK_THREADS)
 CHECK_ENV = cd $(CHECKS_ROOT) && FLOW_HOME=$(FLOW_HOME) CHECK_THREADS=$(CHECK_THREADS)
 
-# Limits of the specification
+# Limits of the specification, but for the skew from a tile's port registers
+# to the spine flops. That is held to the 50 ps budget from which the tile's
+# minimum link budgets derive, inside the specification's 100 ps.
 SLVT_LIMIT_PCT := 32
 TILE_SKEW_PS := 80
-SPINE_SKEW_PS := 100
+SPINE_SKEW_PS := 50
 
 # Routed layout of a level, its netlist and its extraction. ASAP7 has one set
 # of extraction rules, so one SPEF serves both corners.

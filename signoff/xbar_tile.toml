@@ -17,19 +17,21 @@ name = "shift"
 sdc = ["constraints/xbar_tile_shift.sdc"]
 
 # Link inputs, with the spine flops adjacent. The minimum is the spine stage's own
-# clock-to-output and vote at FF less the 100 ps tile-to-spine skew.
+# clock-to-output and vote at FF (50 ps) less the 50 ps of tile-to-spine skew
+# that the top's clock tree holds.
 [[timing.port]]
 name = ["rx*_valid", "rx*_flit", "tx*_credit", "scrub_step", "tile_id"]
 modes = ["func"]
-input_ns = [-0.05, 0.36]
+input_ns = [0.0, 0.36]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
-# Link outputs into the spine stage
+# Link outputs into the spine stage. The minimum allows for the 50 ps of
+# tile-to-spine skew that the top's clock tree holds.
 [[timing.port]]
 name = ["tx*_valid", "tx*_flit", "rx*_credit"]
 modes = ["func"]
-output_ns = [-0.10, 0.36]
+output_ns = [-0.05, 0.36]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
