@@ -157,8 +157,8 @@ $(TILE_BUILD)/xbar_tile_placed.png: $(TILE_RESULTS)/xbar_tile_placed.def $(TILE_
 xbar_tile-image: $(TILE_BUILD)/xbar_tile_placed.png
 
 # Clock tree, with setup and hold repair in both modes behind it
-TILE_CTS_HOOKS := $(addprefix $(TILE_HOOKS)/,clock.mk clock_tree.tcl clock_fences.tcl post_cts.tcl shift_mode.tcl regroup.tcl report.tcl) \
-  $(TILE_ROOT)/constraints/xbar_tile_shift_layout.sdc $(TILE_CLOCK_SETTINGS)
+TILE_CTS_HOOKS := $(addprefix $(TILE_HOOKS)/,clock.mk clock_tree.tcl clock_fences.tcl post_cts.tcl shift_mode.tcl regroup.tcl report.tcl delay_cells.tcl) \
+  $(TILE_ROOT)/flow/scan_regroup.tcl $(TILE_ROOT)/constraints/xbar_tile_shift_layout.sdc $(TILE_CLOCK_SETTINGS)
 
 $(TILE_KEYS)/cts.key: $(TILE_KEYS)/place.key $(TILE_CTS_HOOKS) tile-force
 	$(call tile_key,$(TILE_KEYS)/place.key $(TILE_CTS_HOOKS),$(TILE_ROUTE_THREADS))

@@ -24,7 +24,7 @@ TOP_SOURCES := $(addprefix $(TOP_ROOT)/rtl/,xbar_pkg.sv xbar_voter.sv xbar_sync2
 TOP_HOOKS := $(TOP_ROOT)/flow/xbar_top
 TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_HOOKS)/,plan.tcl floorplan.tcl footprint.tcl tiles.tcl pins.tcl \
   spine.tcl steps.tcl pdn.tcl bumps.tcl layer_rc.tcl scan_swap.tcl)
-TOP_PLACE_HOOKS := $(addprefix $(TOP_HOOKS)/,scan_stitch.tcl scan_enable_tree.tcl)
+TOP_PLACE_HOOKS := $(addprefix $(TOP_HOOKS)/,scan_stitch.tcl scan_enable_tree.tcl) $(TOP_REPAIR_SETTINGS)
 TOP_POWER_SOURCES := $(TOP_HOOKS)/power_sources.toml
 
 # The routed tile's own views and GDS once they all exist, taken as one
@@ -73,7 +73,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(LAYOUT_TOOL) TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) \
   TOP_TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TOP_TILE_TYPICAL_LIB=$(TOP_TILE_TYPICAL_LIB) TOP_TILE_GDS=$(TOP_TILE_GDS) \
-  DONT_USE_CELLS='$(TOP_DONT_USE)' CORNERS= \
+  DONT_USE_CELLS='$(TOP_DONT_USE)' CORNERS= TOP_REPAIR_SETTINGS=$(TOP_REPAIR_SETTINGS) \
   XBAR_TOP_POWER_SOURCES=$(TOP_RESULTS)/power_sources.toml
 
 # From the clock tree on, setup and hold are repaired at SS and FF together
@@ -247,8 +247,8 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_KEYS)/legal.key $(TOP_RESULTS)/3_3_place_gp.od
 top-legal: $(TOP_RESULTS)/3_place.odb
 
 # Clock trees, with setup and hold repair in both modes at both corners
-TOP_CTS_HOOKS := $(addprefix $(TOP_HOOKS)/,clock.mk clock_tree.tcl post_cts.tcl shift_mode.tcl report.tcl) \
-  $(TOP_ROOT)/constraints/xbar_top_shift.sdc
+TOP_CTS_HOOKS := $(addprefix $(TOP_HOOKS)/,clock.mk clock_tree.tcl post_cts.tcl shift_mode.tcl report.tcl delay_cells.tcl) \
+  $(TOP_ROOT)/flow/scan_regroup.tcl $(TOP_ROOT)/constraints/xbar_top_shift.sdc
 
 $(TOP_KEYS)/cts.key: $(TOP_KEYS)/legal.key $(TOP_CTS_HOOKS) top-force
 	$(call top_key,$(TOP_KEYS)/legal.key $(TOP_CTS_HOOKS),)

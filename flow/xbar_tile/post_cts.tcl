@@ -10,11 +10,13 @@ puts "Reading constraints $::env(TILE_SDC)"
 read_sdc $::env(TILE_SDC)
 puts "Constraints read"
 source $::env(TILE_FLOW_DIR)/shift_mode.tcl
+source $::env(TILE_FLOW_DIR)/../scan_regroup.tcl
 estimate_parasitics -placement
 puts "Clock tree built"
 source $::env(TILE_FLOW_DIR)/report.tcl
 
 # Repair setup and hold at both corners in both modes
+source $::env(TILE_FLOW_DIR)/delay_cells.tcl
 repair_timing_helper
 
 # Legalize the new cells inside their copies' fences

@@ -60,8 +60,10 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Placement
+# Placement, with the repair settings that the tool keeps in the database
+# from here on
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(TOP_REPAIR_SETTINGS)
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/regroup.tcl
 export SKIP_REPORT_METRICS = 1

@@ -8,11 +8,14 @@ puts "Reading constraints $::env(TOP_SDC)"
 read_sdc $::env(TOP_SDC)
 puts "Constraints read"
 source $::env(TOP_FLOW_DIR)/shift_mode.tcl
+set ::env(SCAN_ORDER_FILE) $::env(RESULTS_DIR)/scan_chains.txt
+source $::env(TOP_FLOW_DIR)/../scan_regroup.tcl
 estimate_parasitics -placement
 puts "xbar_top: clock tree built"
 source $::env(TOP_FLOW_DIR)/report.tcl
 
 # Repair setup and hold at both corners in both modes
+source $::env(TOP_FLOW_DIR)/delay_cells.tcl
 repair_timing_helper
 
 # Legalize the new cells inside the copy bands they stand in

@@ -5,6 +5,7 @@ source $::env(TOP_FLOW_DIR)/report.tcl
 
 # Repair slew, load, setup and hold on the routes' parasitics in both modes
 global_route -start_incremental
+source $::env(TOP_FLOW_DIR)/delay_cells.tcl
 repair_design_helper
 repair_timing_helper
 
