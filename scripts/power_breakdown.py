@@ -167,6 +167,7 @@ def read_power(path):
 FILL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL)")
 HOLD = re.compile(r"(^|/)hold\d+$")
+REPAIR = re.compile(r"^(rebuffer|load_slew|max_length|wire|split|remap|net)\d+$")
 CLOCK_NAME = re.compile(r"^(clkbuf_|clkload|u_ring_clock_mux/)")
 
 TILE_GROUPS = [
@@ -194,7 +195,7 @@ TOP_GROUPS = [
     ("Ring master, scrub sequencer, registers, synchronizers", lambda n, c: re.match(r"u_(ring_master|scrub_sequencer|top_registers|\w*reset_sync)", n)),
     ("Pin buffers", lambda n, c: re.match(r"(input|output)\d+$", n)),
     ("Scan enable tree", lambda n, c: n.startswith("scan_enable_")),
-    ("Repair buffers (slew, length, setup)", lambda n, c: re.match(r"(rebuffer|load_slew|max_length|wire|split|remap|net)\d+$", n)),
+    ("Repair buffers (slew, length, setup)", lambda n, c: REPAIR.match(n)),
     ("Other logic", lambda n, c: True),
 ]
 
@@ -536,6 +537,22 @@ def main():
                           ["Start", "Endpoint pin", "Hold buffers", "Share"], rows))
         rows = [[end, module, f"{number:,.0f}"] for (end, module), number in sorted(modules.items())]
         text.append(table("Endpoints by module", ["Endpoint pin", "Module", "Hold buffers"], rows))
+
+        # Repair cells of the top by the step that named them and by the nets
+        # they stand on
+        if args.level == "xbar_top":
+            is_repair = lambda name: bool(REPAIR.match(name))
+            kinds = collections.Counter(REPAIR.match(name).group(1) for name in cells if is_repair(name))
+            repairs = sum(kinds.values())
+            say(f"power_breakdown: tracing the {repairs} repair cells")
+            rows = [[kind, f"{number:,}"] for kind, number in kinds.most_common()]
+            text.append(table(f"The {repairs:,} repair cells by name", ["Name", "Cells"], rows))
+            pairs, modules, heads = hold_endpoints(graph, is_repair)
+            rows = [[start, end, f"{number:,.0f}", f"{100 * number / max(repairs, 1):.1f}%"]
+                    for (start, end), number in pairs.most_common()]
+            text.append(table(f"Starts and endpoints of the repair cells ({heads:,} chains)",
+                              ["Start", "Endpoint pin", "Repair cells", "Share"], rows))
+
         if args.def_file:
             say(f"power_breakdown: reading the fences of {args.def_file}")
             fences = read_fences(args.def_file, {name for name in cells if is_hold(name)})
