@@ -536,12 +536,12 @@ Timing budgets
        flops adjacent. The 360 ps cover the spine flop, its voter and the
        channel, and leave the tile 549 ps for a credit into arbitration.
    * - Tile link input delay, minimum
-     - -50 ps
+     - 0 ps
      - The spine stage's own clock-to-output and vote at FF (50 ps) less the
-       100 ps of tile-to-spine skew
+       50 ps skew budget from tile to spine
    * - Tile link output delay, minimum
-     - -100 ps
-     - The 100 ps of tile-to-spine skew
+     - -50 ps
+     - The 50 ps skew budget from tile to spine
    * - Ring ports, both levels
      - 2.2 ns in and out
      - ``ring_in`` and ``ring_out`` are registered at the pins, so the path
@@ -568,6 +568,12 @@ Timing budgets
    * - Clock skew from a tile's port registers to the spine flops
      - 100 ps
      - The specification's, for both clocks
+   * - Skew budget from a tile's port registers to the spine flops
+     - 50 ps
+     - The skew that the top's clock tree is built to and that the flat skew
+       check holds (``make clock-skew-xbar_top``). The tile's minimum link
+       budgets derive from it. Release 1.1 measured 39.8 ps at SS and 32.3 ps
+       at FF (top-route-14).
    * - SLVT cells
      - at most 32% of the cells
      - The specification's
