@@ -7,9 +7,9 @@ joins sixteen agents on a 1.1 GHz core clock and is configured over a register
 ring on a 200 MHz clock. The block is 599.62 by 146.88 um, routes signals on
 M2 to M7 and carries its own M8 and M9 power mesh.
 
-The figures on this page are measured on release 1.1: the tile of run
-tile-route-9 and the top of run top-route-14, built around it, both from a
-clean checkout of commit d99d756. Both levels pass the whole sign-off. ``runs/README.rst`` lists
+The figures on this page are measured on release 1.2: the tile of run
+tile-route-12 and the top of run top-route-17, built around it, both from a
+clean checkout of commit 04002cd. Both levels pass the whole sign-off. ``runs/README.rst`` lists
 the runs and ``runs/signoff.csv`` their recorded figures.
 
 Hand-off files
@@ -92,12 +92,12 @@ power or IR analysis. ``make activity-toggles`` reads the activity of each
 level and fails unless every link flit bit toggles at least once a cycle over
 that window. On the release runs every one of the tile's 528 and the top's
 6,336 link flit bits toggles 1.0000 times a cycle (``make activity-toggles``
-on tile-route-9 and top-route-14).
+on tile-route-12 and top-route-17).
 
 Tile abstract
 -------------
 
-The tile is 137.54 by 55.01 um (7,566 um2, tile-route-9). One abstract serves
+The tile is 137.54 by 55.01 um (7,566 um2, tile-route-12). One abstract serves
 all eight placements. It is placed only at R0 (``N`` in DEF) for tiles 0 to 3
 below the spine and at R180 (``S``) for tiles 4 to 7 above it:
 
@@ -165,20 +165,20 @@ cycle, and they understated the power virus.
    :header-rows: 1
 
    * - Figure
-     - Tile (tile-route-9)
-     - Top (top-route-14)
+     - Tile (tile-route-12)
+     - Top (top-route-17)
    * - Power over the power-virus streaming cycles at TT
-     - 32.49 mW for each tile
-     - 335.9 mW, of which the tiles 259.9 mW
+     - 30.32 mW for each tile
+     - 300.2 mW, of which the tiles 242.5 mW
    * - Current at 0.7 V
-     - about 46 mA for each tile
-     - about 480 mA, about 27 mA for each VDD bump
+     - about 43 mA for each tile
+     - about 429 mA, about 24 mA for each VDD bump
    * - Static drop at power-virus power (sign-off limit)
-     - 0.56% VDD, 0.53% VSS (0.8%)
-     - 1.53% VDD, 1.56% VSS (1.6%)
+     - 0.57% VDD, 0.53% VSS (0.8%)
+     - 1.41% VDD, 1.42% VSS (1.6%)
    * - Static drop at 1.25 times (share)
-     - 0.70% VDD, 0.67% VSS (1.0%)
-     - 1.92% VDD, 1.95% VSS (2.0%)
+     - 0.72% VDD, 0.66% VSS (1.0%)
+     - 1.76% VDD, 1.78% VSS (2.0%)
 
 The top's IR check counts each tile at its own run's power.
 ``doc/specification.rst`` (Power and cells as built) breaks the power down
@@ -190,8 +190,8 @@ Clocks
 ``clk_core`` and ``clk_ring`` enter the top at the west end and each tile on
 its back edge. The top's tree balances each tile's clock pins by the insertion
 delay of the tile's own view, so the spine flops are clocked that much after
-the tiles' pins. In tile-route-9 the mean clock arrival at the tile's port
-registers is 168 ps for ``clk_core`` and 124 ps for ``clk_ring`` at SS. The
+the tiles' pins. In tile-route-12 the mean clock arrival at the tile's port
+registers is 168 ps for ``clk_core`` and 125 ps for ``clk_ring`` at SS. The
 link port budgets of the tile count from this mean arrival.
 
 .. list-table::
@@ -214,23 +214,30 @@ link port budgets of the tile count from this mean arrival.
      - Run
    * - Within a tile
      - 80 ps
-     - 25.4 ps (sign-off)
-     - tile-route-9
+     - 21.4 ps (sign-off)
+     - tile-route-12
    * - Within each tile placed in the top
      - 80 ps
-     - 28.0 ps (flat, SS)
-     - top-route-14
+     - 23.3 ps (flat, SS)
+     - top-route-17
    * - Among the top's own flops
      - 80 ps
-     - 9.2 ps (sign-off)
-     - top-route-14
+     - 20.2 ps (sign-off)
+     - top-route-17
    * - From a tile's port registers to the spine flops
-     - 100 ps
-     - 39.8 ps at SS, 32.3 ps at FF (flat)
-     - top-route-14
+     - 100 ps (specification), 50 ps (budget of the tile's minimum link
+       delays)
+     - 28.1 ps at SS, 25.3 ps at FF (flat)
+     - top-route-17
 
-In top-route-14 the mean clock arrival at the top's port registers is 404 ps
-for ``clk_core`` and 373 ps for ``clk_ring`` at SS. The flat figures come
+The tile's minimum link budgets (input 0 ps, output -50 ps) assume at most
+50 ps of skew from its port registers to the spine flops
+(``doc/specification.rst``, Timing budgets). If you place the tile yourself,
+hold that skew, or time the links flat. ``make clock-skew-xbar_top`` fails
+the top above 50 ps.
+
+In top-route-17 the mean clock arrival at the top's port registers is 408 ps
+for ``clk_core`` and 375 ps for ``clk_ring`` at SS. The flat figures come
 from the project's own checks (``make own-checks``).
 
 Resets
@@ -275,14 +282,21 @@ Every flop is a scan flop. Raise ``test_mode`` to clock the ring domain from
      - ``build/xbar_tile/orfs/reports/asap7/xbar_tile/base/scan_chains.rpt``
    * - Top
      - 16
-     - 3,567 to 3,578, of which 370 to 916 are the top's own flops
+     - 3,564 to 3,580, of which 369 to 916 are the top's own flops
      - ``build/xbar_top/final/xbar_top_scan_chains.txt``
 
 Top chain ``c`` runs from ``scan_in[c]`` through flops at the west end, the
 chains 0 to 3 (even ``c``) or 4 to 7 (odd ``c``) of tile ``c/2``, spine flops
 in that tile's column and a tail at the west end, to ``scan_out[c]``. A full
-shift takes 3,578 cycles. The order file lists one flop or tile segment a
-line. The chain lengths are those of tile-route-9 and top-route-14.
+shift takes 3,580 cycles. The order file lists one flop or tile segment a
+line. The chain lengths are those of tile-route-12 and top-route-17.
+
+From release 1.2 the flow reorders each run of directly linked scan flops
+after the clock tree, so that the flops on one leaf of the tree follow each
+other (``flow/scan_regroup.tcl``). It keeps each run's flops, its first scan
+input and its last flop, so the chains' ends and lengths stay as stitched,
+and it rewrites the order files. Take the order from the files above, not
+from an earlier release.
 
 Registers
 ---------
@@ -312,6 +326,13 @@ Each agent must:
   or its link runs below full rate,
 - fit its path from the ``ag{a}_rx_credit`` pin to its next flop in 549 ps,
   the output delay that the top is signed off against,
+- change ``ag{a}_rx_valid``, ``ag{a}_rx_flit`` and ``ag{a}_tx_credit`` no
+  earlier than the mean clock arrival at the top's port registers at FF,
+  the minimum input delay of 0 that the top is signed off with. A link flop
+  next to the pin whose clock arrives with the top's gives more: about
+  31 ps of clock-to-output at FF for ``SDFHx1`` and about 8 ps of output
+  buffer. The top still pads these inputs for a minimum of 0, since its
+  locked port limits name 0 as the least minimum,
 - be reset by ``rst_core_n`` within the window above,
 - accept every flit addressed to it, whatever it can send itself,
 - reserve buffer space for the responses it has requested.
@@ -328,29 +349,29 @@ Measured figures
 
    * - Figure
      - Where it is measured
-     - Tile (tile-route-9)
-     - Top (top-route-14)
+     - Tile (tile-route-12)
+     - Top (top-route-17)
    * - Setup at SS, both modes
      - Sign-off timing on extracted parasitics with 5% OCV, and flat timing
        across the tiles
-     - +31.9 ps
-     - +105.7 ps, flat +25.8 ps (top-route-14)
+     - +35.7 ps
+     - +154.0 ps, flat +41.0 ps (top-route-17)
    * - Hold at FF, both modes
      - The same
-     - +6.6 ps
-     - +7.9 ps, flat +5.1 ps (top-route-14)
+     - +7.2 ps
+     - +7.6 ps, flat +7.4 ps (top-route-17)
    * - Link, agent and ring port budgets
      - Sign-off timing
      - met
      - met
    * - Static IR drop at power-virus power
      - Sign-off IR check over the ``workload`` run's streaming cycles
-     - 0.56% (VDD)
-     - 1.56% (VSS)
+     - 0.57% (VDD)
+     - 1.42% (VSS)
    * - Power in the power-virus workload
      - Sign-off power check at TT over the streaming cycles
-     - 32.49 mW
-     - 335.9 mW
+     - 30.32 mW
+     - 300.2 mW
    * - Port rate
      - ``workload`` runs (``bench_port_gbps``)
      - 70.4 Gb/s
@@ -362,11 +383,11 @@ Measured figures
    * - SLVT share
      - Cell masters of the routed netlist
      - 0%
-     - 7.6% (2,577 of 34,015)
+     - 0.8% (198 of 25,732)
    * - Cells, synthesis and routed
      - Sign-off figures
-     - 27,446 and 32,932
-     - 18,067 and 34,015 own cells
+     - 27,446 and 30,751
+     - 18,100 and 25,732 own cells
    * - Mutants caught
      - Sign-off mutants check
      - 30 of 30

@@ -506,6 +506,11 @@ current, so the figures at 1.25 times are the measured ones scaled by 1.25:
      - 1.92% VDD, 1.96% VSS (2.0%)
      - top-route-13
 
+In release 1.2 (tile-route-12 and top-route-17), with less power in the
+tile and the top's own cells, the tile drops 0.57% on VDD and 0.53% on VSS
+(0.72% and 0.66% at 1.25 times), and the top 1.41% and 1.42% (1.76% and
+1.78% at 1.25 times). The grid is the same as in release 1.1.
+
 IR maps at 1.25 times power-virus power are made before and after each change
 to the grid, and the setup slack must not fall between them.
 
@@ -603,7 +608,8 @@ The tables and figures of this section below the next table are those of
 release 1.0. Release 1.1 moved the tile's rows one row up from its bottom
 edge and gave the top's repair behind the clock tree a setup margin of 50 ps,
 and its totals are these (tile-route-9 and top-route-14, by the same
-breakdown):
+breakdown). Release 1.2 cut the hold and repair buffers at their causes, and
+its figures stand in Release 1.2 at the end of this section.
 
 .. list-table::
    :header-rows: 1
@@ -919,21 +925,109 @@ arrival, and the D pins of the spine stages and the spine control. Another
 between bands), 45 lie between registers and output ports, where top-route-10
 had none, and 7 serve paths between registers.
 
-Later work
-~~~~~~~~~~
+Release 1.2
+~~~~~~~~~~~
 
-These changes would cut the buffers and their power. None has been tried, and
-the design is built as described above.
+Release 1.1 left three changes untried: the tile's link budgets from the
+measured skew, the agent inputs' minimum delay from the agents' own
+clock-to-output, and the scan hops. Release 1.2 made the first and the
+third, and one more at the top's repair buffers, and kept the RTL, the
+testbench and every target of the requirements. The second stays open
+(below). ``runs/power-recovery.rst`` records each attempt with its
+figures. The figures here are from the whole sign-off of tile-route-12 and
+top-route-17 and from ``make power-breakdown`` on them.
 
-- Derive the tile's minimum link budgets from the measured skew between a
-  tile's port registers and the spine flops instead of the 100 ps limit. The
-  skew was 26.7 ps at FF in flat timing of top-route-13. This bears on most of the 2,290 port hold buffers of each
-  tile.
-- Give the agent and host inputs of the top a minimum input delay from the
-  agents' own clock-to-output delay, which bears on the 2,872 buffers there.
-- Stitch each scan chain in the order of its leaf clock buffers, or place one
-  delay cell on each hop instead of a chain of buffers, for the 999 scan
-  hold buffers of the tile and the 752 of the top.
+.. list-table:: Release 1.2 against release 1.1 by cause
+   :header-rows: 1
+
+   * - Cause
+     - Change
+     - Release 1.1
+     - Release 1.2
+   * - Minimum budgets of the tile's link ports
+     - Derived from a 50 ps skew budget from a tile's port registers to the
+       spine flops instead of the 100 ps limit (input 0 ps, output -50 ps),
+       and the top's flat skew check holds that budget
+     - 1,794 hold buffers at the tile's ports
+     - 76
+   * - Scan hops of the tile
+     - The kit's delay cells freed for hold repair, and each run of linked
+       scan flops reordered by leaf clock net after the tree
+     - 526 hold buffers
+     - 197 (184 on hops between flops, 13 from ``scan_in``)
+   * - Scan hops of the top
+     - The same
+     - 466 hold buffers
+     - 113 (81 on hops between flops, 32 from ``scan_in``)
+   * - Repair buffers of the top
+     - The router's cures against switching neighbours, which no limit asks
+       for, set off; the port budgets read again from the mean arrival on
+       the global routes
+     - 11,432 repair cells
+     - 1,074
+   * - Agent and host inputs of the top
+     - Not changed: the locked limits give these ports a minimum input
+       delay of 0, and sign-off refuses a larger minimum in the SDC
+     - 1,416 hold buffers
+     - 3,244 (3,208 on agent inputs, 36 on host inputs)
+
+.. list-table:: Release 1.2, totals
+   :header-rows: 1
+
+   * - Item
+     - Tile, 1.1
+     - Tile, 1.2
+     - Top, 1.1
+     - Top, 1.2
+   * - Cells after layout (the top's own)
+     - 32,932
+     - 30,751
+     - 34,015
+     - 25,732
+   * - Hold buffers
+     - 2,360
+     - 278
+     - 1,886
+     - 3,578
+   * - Repair cells
+     -
+     -
+     - 11,432
+     - 1,074
+   * - Power over the streaming cycles at TT
+     - 32.49 mW
+     - 30.32 mW
+     - 335.9 mW
+     - 300.2 mW, of which the tiles 242.5 mW
+   * - Top drop at 1.25 times power, VDD and VSS
+     -
+     -
+     - 1.92%, 1.95%
+     - 1.76%, 1.78%
+
+The die draws 10.6% less than in release 1.1, each tile 6.7% less and the
+top's own cells 24% less (57.7 mW against 76.0 mW). The tile's hold buffers fell by 88%. The
+top's drop lies 0.24 points below its 2.0% share on VDD and 0.22 points on
+VSS at 1.25 times power.
+
+The tile's link budgets assume at most 50 ps of skew between a tile's port
+registers and the spine flops. ``make clock-skew-xbar_top`` measures that
+skew flat in every placement of the tile and fails above 50 ps. In
+top-route-17 it measured 28.1 ps at SS, 25.3 ps at FF.
+
+These stay open:
+
+- The agent and host inputs keep a minimum input delay of 0 from the mean
+  clock arrival, so the top still pads them with hold buffers
+  (3,244). An agent's flop and output buffer give about 39 ps at FF
+  (``SDFHx1``, about 31 ps of clock-to-output, and about 8 ps of buffer),
+  but the locked limits give these ports a minimum of 0, and sign-off's
+  port check refuses an SDC minimum above it. Sign-off also reads these
+  paths with far more hold slack than the repair does (+18.9 ps worst and
+  +69.6 ps at ``ag05_rx_flit[30]`` in top-route-16), and the cause was not
+  found.
+- The spine stage registers are never gated and draw about 34 mW over the
+  streaming cycles, as before.
 
 Verification
 ------------

@@ -320,6 +320,138 @@ this page give the paths, the diagnosis and the fix of each run.
      - 0
      - 6,228
      - ``grid-before-after.rst``
+   * - tile-route-10
+     - da90ef7 with the delay cells of 8aa7115
+     - tile
+     - GDS, repair on the extracted routes (flow figures)
+     - +31.7
+     - 0
+     - +7.8
+     -
+     -
+     -
+     - ``power-recovery.rst``
+   * - tile-route-11
+     - 8aa7115
+     - tile
+     - GDS, sign-off slack, power and ir checks
+     - +35.7
+     - 0
+     - +7.2
+     -
+     -
+     - 4,707
+     - ``power-recovery.rst``
+   * - top-grt-e1
+     - 8aa7115, global placement without its repair, cures on
+     - top
+     - clock tree, global route (not kept)
+     - -855 (repair behind the tree)
+     -
+     -
+     -
+     -
+     -
+     - ``power-recovery.rst``
+   * - top-grt-e2
+     - 8aa7115, cures off
+     - top
+     - global route
+     - +75.1
+     - 0
+     - +8.8
+     -
+     -
+     -
+     - ``power-recovery.rst``
+   * - top-route-15
+     - 8aa7115
+     - top
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power-recovery.rst``
+   * - top-route-16
+     - 3ad6e44
+     - top
+     - GDS, sign-off slack, electrical, clocks and sdc checks
+     - +154.0
+     - 0
+     - +7.6
+     -
+     -
+     -
+     - ``power-recovery.rst``
+   * - top-route-e3
+     - 3ad6e44, hold aim -15 ps before routing, +5 ps on the extracted routes
+     - top
+     - GDS, hold repair on the extracted routes (not kept)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power-recovery.rst``
+   * - top-route-e4
+     - as top-route-e3, budgets read again on the extracted routes
+     - top
+     - GDS, hold repair on the extracted routes (not kept)
+     -
+     -
+     - -43.2 before repair
+     -
+     -
+     -
+     - ``power-recovery.rst``
+   * - tile-route-12
+     - 04002cd, clean checkout
+     - tile
+     - GDS, views of both modes, whole sign-off (SIGNOFF PASS, recorded)
+     - +35.7
+     - 0
+     - +7.2
+     - 935
+     - 0
+     - 4,707
+     - ``power-recovery.rst``
+   * - top-route-17
+     - 04002cd, clean checkout
+     - top
+     - GDS, views of both modes, whole sign-off (SIGNOFF PASS, recorded)
+     - +154.0
+     - 0
+     - +7.6
+     - 2
+     - 0
+     - 4,989
+     - ``power-recovery.rst``
+   * - top-grid-before-4
+     - 04002cd with the grid of fec5563^
+     - top
+     - GDS, slack, power and ir checks (IR 2.05% fails)
+     - +119.0
+     - 0
+     - +4.9
+     -
+     -
+     -
+     - ``grid-before-after.rst``
+   * - tile-grid-before-2
+     - 04002cd with stock M6
+     - tile
+     - GDS, slack, power and ir checks
+     - +29.9
+     - 0
+     - +8.4
+     -
+     -
+     -
+     - ``grid-before-after.rst``
 
 The slacks of top-place-1 and top-place-2 rest on a provisional timing view
 of the tile (link pins at their 360 ps budgets, ring and scan outputs at an

@@ -3,33 +3,33 @@ xbar_tile,bench_latency_cycles,1
 xbar_tile,bench_port_gbps,70.4
 xbar_tile,bench_virus_end_ns,1911.34
 xbar_tile,bench_virus_start_ns,95.34
-xbar_tile,cell_area_um2,4905.37
+xbar_tile,cell_area_um2,4707.36
 xbar_tile,core_area_um2,7498.38
 xbar_tile,die_area_um2,7566.41
 xbar_tile,excepted_endpoints,720
 xbar_tile,exceptions,11
-xbar_tile,hold_slack_ns,0.006567
+xbar_tile,hold_slack_ns,0.007155
 xbar_tile,max_delays_ns,0.909
 xbar_tile,period_ns,0.909
-xbar_tile,power_mw,32.4908
-xbar_tile,setup_slack_ns,0.031929
+xbar_tile,power_mw,30.3169
+xbar_tile,setup_slack_ns,0.035731
 xbar_tile,synth_cells,27446
 xbar_tile,timed_endpoints,30180
-xbar_tile,wire_length_um,329637
+xbar_tile,wire_length_um,317696
 xbar_top,bench_latency_cycles,1
 xbar_top,bench_port_gbps,70.4
 xbar_top,bench_virus_end_ns,1961.28
 xbar_top,bench_virus_start_ns,145.28
-xbar_top,cell_area_um2,6228.02
+xbar_top,cell_area_um2,4988.85
 xbar_top,core_area_um2,87589.8
 xbar_top,die_area_um2,88071.6
 xbar_top,excepted_endpoints,670
 xbar_top,exceptions,17
-xbar_top,hold_slack_ns,0.007886
+xbar_top,hold_slack_ns,0.007647
 xbar_top,max_delays_ns,0.909
 xbar_top,period_ns,0.909
-xbar_top,power_mw,335.885
-xbar_top,setup_slack_ns,0.105731
-xbar_top,synth_cells,18067
+xbar_top,power_mw,300.217
+xbar_top,setup_slack_ns,0.154037
+xbar_top,synth_cells,18100
 xbar_top,timed_endpoints,58807
-xbar_top,wire_length_um,518034
+xbar_top,wire_length_um,451575
