@@ -452,6 +452,17 @@ this page give the paths, the diagnosis and the fix of each run.
      -
      -
      - ``grid-before-after.rst``
+   * - tile-spread-2
+     - 04002cd, three draws of the grid and stock M6
+     - tile
+     - GDS, OpenSTA by group
+     - +25.1 to +37.7 (stock +27.6)
+     - 0
+     - +7.4 to +9.6 (stock +8.9)
+     -
+     -
+     -
+     - ``grid-before-after.rst``
 
 The slacks of top-place-1 and top-place-2 rest on a provisional timing view
 of the tile (link pins at their 360 ps budgets, ring and scan outputs at an

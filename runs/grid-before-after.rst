@@ -686,6 +686,62 @@ The top's grid now gains 3.4 ps of setup and 0.6 ps of hold. The tile's
 dense strip loses 3.6 ps of setup at SS, inside the tile's spread of 9.3 ps
 over draws of its grid, and gains 0.9 ps of hold at FF.
 
+On release 1.2
+~~~~~~~~~~~~~~
+
+The same pairs were built in the clean clone that built release 1.2
+(04002cd), against its whole sign-off of tile-route-12 and top-route-17
+(``make grid-before FLOW_THREADS=8`` and ``make grid-before-tile``, which
+builds the tile at 4 threads and routes it at 8). The figures are
+sign-off's slack, power and ir checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top, grid of fec5563^
+     - Top, grid now (top-route-17)
+     - Tile, stock M6
+     - Tile, dense strip (tile-route-12)
+   * - Setup at SS, func
+     - +119.0 ps
+     - +154.0 ps
+     - +29.9 ps
+     - +35.7 ps
+   * - Hold at FF, func
+     - +4.9 ps
+     - +7.6 ps
+     - +8.4 ps
+     - +7.2 ps
+   * - Hold at FF, shift
+     - +4.9 ps
+     - +7.6 ps
+     - +8.4 ps
+     - +7.2 ps
+   * - Drop at power-virus power, VDD and VSS
+     - 2.05%, 1.76% (fails 1.6%)
+     - 1.41%, 1.42%
+     - 0.57%, 0.54%
+     - 0.57%, 0.53%
+   * - Power
+     - 299.9 mW
+     - 300.2 mW
+     - 30.26 mW
+     - 30.32 mW
+
+The top's grid now gains 35.0 ps of setup and 2.7 ps of hold. The tile's
+dense strip gains 5.8 ps of setup and reads 1.2 ps less hold at FF in both
+modes. In release 1.1 the same tile pair read 0.9 ps more hold on the dense
+strip. ``make grid-spread-tile`` on 04002cd (tile-spread-2) built the tile on
+three draws of its grid (the M5 straps moved by 0, 1 and 2 sites) and with
+stock M6, each at 3 threads, and timed them by group with OpenSTA. The
+worst hold at FF of the three draws spreads over 2.2 ps (+7.4, +9.6 and
++7.7 ps), and stock M6 reads +8.9 ps, inside it. The worst setup at SS
+spreads over 12.6 ps (+30.3, +37.7 and +25.1 ps), and stock M6 reads
++27.6 ps. Every group of both modes at both corners lies within the spread,
+so the 1.2 ps of hold in the sign-off pair is within what the draw of the
+grid moves.
+
 Not run or not judged
 ---------------------
 

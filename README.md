@@ -11,31 +11,40 @@ joins sixteen agents.
 
 ![Spine top: eight tiles at R0 below the spine and R180 above it](doc/images/xbar_top_placed_small.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the layout and sign-off of commit d99d756, built by
+Release 1.2 is the layout and sign-off of commit 04002cd, built by
 `make signoff FLOW_THREADS=8` in a clean clone of the repository: the tile in
-run tile-route-9 and the top in run top-route-14. Both levels gave **SIGNOFF
+run tile-route-12 and the top in run top-route-17. Both levels gave **SIGNOFF
 PASS** in their whole sign-off, recorded in `runs/signoff.csv`, and the
-project's own checks (`make own-checks`) passed on those layouts. The commits
-after d99d756 change documents, records, pictures, the tools' notes, the
-floorplan check's inputs, the hand-off rule and the thread counts of CI and
-of the tile's default build, which is now the release's 8. None changes an
-input of a layout stage.
+project's own checks (`make own-checks`) passed on those layouts. The RTL and
+the testbench are those of release 1.1.
 
-Release 1.1 changed these things from release 1.0:
+Release 1.2 cut the hold and repair buffers at their causes
+(`runs/power-recovery.rst`):
 
-- The tile's rows start one row above its bottom edge, so that no shape of
-  its GDS lies past the outline, and the tile has 202 rows instead of 203.
-- Both levels' abstracts lie inside their outlines with every pin open, and
-  the top is built on the tile's abstract as delivered
-  (`runs/xbar_tile-abstract.rst`).
-- Each level also delivers Liberty views of the shift mode, with `scan_en`
-  and `scan_in` checked against `clk_core` (`runs/xbar_top-shift-views.rst`).
-- The top's repair behind the clock tree works to a stated setup margin of
-  50 ps at SS, so that the margin and not the draw of the grid sets its worst
-  paths (`runs/grid-before-after.rst`).
-- The layout pictures no longer draw the viewer's port markers past the die.
+- The tile's minimum link budgets (input 0 ps, output -50 ps) derive from a
+  50 ps skew budget from a tile's port registers to the spine flops, which
+  the top's flat skew check now holds, instead of the 100 ps limit.
+- Hold repair may use the kit's delay cells, and the flow reorders each run
+  of linked scan flops after the clock tree so that a hop's two flops share
+  a leaf of the tree where they can.
+- The top's repair no longer buffers against switching neighbours, which no
+  limit asks for, and it reads the port budgets again from the mean clock
+  arrival on the global routes.
+
+| Target of release 1.2, against release 1.1 | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Die power over the streaming cycles at TT, at least 5% lower | 335.9 mW | 300.2 mW (-10.6%) |
+| Tile hold buffers, at least halved | 2,360 | 278 (-88%) |
+| Top drop at 1.25 times power, at least 0.1 points below 2.0% on each rail | 1.92% VDD, 1.95% VSS | 1.76% VDD, 1.78% VSS |
+
+Release 1.1 (commit d99d756, tile-route-9 and top-route-14) had moved the
+tile's rows one row up so that no shape of its GDS lies past the outline,
+drawn both abstracts inside their outlines with every pin open, added
+Liberty views of the shift mode, and given the top's repair behind the
+clock tree a setup margin of 50 ps (`runs/grid-before-after.rst`,
+`runs/xbar_tile-abstract.rst`, `runs/xbar_top-shift-views.rst`).
 
 To build a release, clone the repository, check out the release's commit and
 run `make signoff` with the thread count that it was built at, since every
@@ -43,6 +52,7 @@ stage's result depends on it:
 
 | Release | Commit | Command |
 |---|---|---|
+| 1.2 | 04002cd | `make signoff FLOW_THREADS=8` |
 | 1.1 | d99d756 | `make signoff FLOW_THREADS=8` (the default from 15028cd on) |
 | 1.0 | 0948000 | `make signoff` |
 
@@ -51,35 +61,35 @@ layouts exist and never rebuilds them.
 
 ## Targets and results
 
-| Target | Limit | Tile (tile-route-9) | Top (top-route-14) |
+| Target | Limit | Tile (tile-route-12) | Top (top-route-17) |
 |---|---|---|---|
 | Payload rate of the slowest port, power-virus workload | at least 70 Gb/s | 70.4 Gb/s | 70.4 Gb/s |
 | Flit latency without contention, port register to port register | at most 5 cycles | 1 cycle | 1 cycle per tile crossed |
-| Setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | no negative slack | +31.9 ps | +105.7 ps at an agent output, +130.9 ps at register and tile pins; flat +25.8 ps |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | +6.6 ps (FF) | +7.9 ps (FF, both modes); flat +5.1 ps (FF) |
+| Setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | no negative slack | +35.7 ps | +154.0 ps; flat +41.0 ps |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | +7.2 ps (FF) | +7.6 ps (FF, both modes); flat +7.4 ps (FF) |
 | Link ports, input and output delay | 360 ps | met in sign-off | met in sign-off |
 | Ring ports | 2.2 ns | met in sign-off | met in sign-off |
-| Clock skew within a tile, and among the top's own flops | 80 ps | 25.4 ps | 9.2 ps; 28.0 ps in each tile, flat |
-| Skew from a tile's port registers to the spine flops | 100 ps | | 39.8 ps (SS), 32.3 ps (FF), flat |
-| SLVT share of cells | at most 32% | 0% (0 of 32,932) | 7.6% (2,577 of 34,015) |
-| Static IR drop per rail at 1.25 times power-virus power (3% shared out) | 1.0% tile, 2.0% top | 0.70% VDD, 0.67% VSS | 1.92% VDD, 1.95% VSS |
-| Cells, synthesis | 54,000 tile, 28,000 top's own | 27,446 | 18,067 |
+| Clock skew within a tile, and among the top's own flops | 80 ps | 21.4 ps | 20.2 ps; 23.3 ps in each tile, flat |
+| Skew from a tile's port registers to the spine flops | 100 ps; 50 ps budget of the tile's link minimums | | 28.1 ps at SS, 25.3 ps at FF, flat |
+| SLVT share of cells | at most 32% | 0% (0 of 30,751) | 0.8% (198 of 25,732) |
+| Static IR drop per rail at 1.25 times power-virus power (3% shared out) | 1.0% tile, 2.0% top | 0.72% VDD, 0.66% VSS | 1.76% VDD, 1.78% VSS |
+| Cells, synthesis | 54,000 tile, 28,000 top's own | 27,446 | 18,100 |
 | Tile outline, die area | 7,490 to 7,645 um2 | 7,566 um2 (137.54 x 55.01 um) | |
 | Lines and branches covered | 90% | 100%, 100% | 98.6%, 98.7% |
 | Mutants caught (failed or hung), all and control | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 28 of 30 (93.3%), 20 of 20 |
-| Worst paths with the grid against the grid before its changes | no slack lost | +31.9 against +35.5 ps setup, inside the 9.3 ps spread of three draws of the grid; +6.6 against +5.7 ps hold | +105.7 against +102.3 ps setup, +7.9 against +7.3 ps hold |
+| Worst paths with the grid against the grid before its changes | no slack lost | +35.7 against +29.9 ps setup; +7.2 against +8.4 ps hold (FF), inside the 2.2 ps spread of three draws of the grid | +154.0 against +119.0 ps setup, +7.6 against +4.9 ps hold |
 
-| Figure, no limit | Plan | Tile (tile-route-9) | Top (top-route-14) |
+| Figure, no limit | Plan | Tile (tile-route-12) | Top (top-route-17) |
 |---|---|---|---|
-| Power over the workload's 2,000 streaming cycles at TT | 16 mW tile, 195 mW die | 32.49 mW | 335.9 mW, of which the tiles 259.9 mW |
-| Cells after layout | about 24,000 tile | 32,932, of which 2,360 hold buffers | 34,015 own cells, of which 1,886 hold buffers |
+| Power over the workload's 2,000 streaming cycles at TT | 16 mW tile, 195 mW die | 30.32 mW | 300.2 mW, of which the tiles 242.5 mW |
+| Cells after layout | about 24,000 tile | 30,751, of which 278 hold buffers | 25,732 own cells, of which 3,578 hold buffers and 1,074 repair cells |
 | Die | about 590 x 144 um | | 599.62 x 146.88 um |
 
-Tile figures are from the tile's whole sign-off of run tile-route-9, and top
-figures from the top's whole sign-off of run top-route-14. Flat figures come
+Tile figures are from the tile's whole sign-off of run tile-route-12, and top
+figures from the top's whole sign-off of run top-route-17. Flat figures come
 from the project's own checks (`make own-checks`) on those layouts. The RTL is
 the one frozen at commit cfb8e29. Each tile is counted in the top at its own
-run's 32.49 mW. Power and drop are taken over the 2,000 cycles of the
+run's 30.32 mW. Power and drop are taken over the 2,000 cycles of the
 workload run in which every port streams (`make activity-toggles` shows every
 link flit bit toggling once a cycle there). The IR figures are sign-off's at
 power-virus power times 1.25, since the drop of a resistive grid scales with
@@ -91,11 +101,14 @@ buffers to the ports and scan hops that need them (`make power-breakdown`).
 The grid row comes from `make grid-before` and `make grid-before-tile` in the
 clean clone of the release, which rebuild each level with the grid before its
 changes and give sign-off's slack, power and ir checks. The old top grid
-fails the top's drop (2.23% on VDD). `make grid-spread` and `make
+fails the top's drop (2.05% on VDD in release 1.2). `make grid-spread` and `make
 grid-spread-tile` build each level on its grid, on the same grid with its M5 straps moved one
-and two sites, and on the grid before its changes. With the top's setup margin
-the old grid's worst setup and hold lie inside the spread of the three draws
-in both modes at both corners, and the tile's lie inside it or above it. On
+and two sites, and on the grid before its changes. In release 1.1, with the
+top's setup margin, the old grid's worst setup and hold lay inside the spread
+of the three draws in both modes at both corners, and the tile's inside it
+or above it. On release 1.2's commit every group of the tile's stock M6 lies
+inside the spread of its three draws (`make grid-spread-tile`); the top's
+spread was not run again. In release 1.1, on
 one placement, routed on both grids (`make grid-cost-tile`, `make
 grid-cost-top`), the worst paths move by at most 0.3 ps, but the straps cost
 two groups of paths: the tile's link paths lose 9 to 15 ps of setup under its
@@ -121,8 +134,8 @@ yellow, buffers red, clock nets alone).
 ## What is closed and what is open
 
 Both levels are signed off. `signoff run signoff/xbar_tile.toml` gave SIGNOFF
-PASS (27 checks) on tile-route-9, and `signoff run signoff/xbar_top.toml`
-gave SIGNOFF PASS (29 checks) on top-route-14, on the tile's views
+PASS (27 checks) on tile-route-12, and `signoff run signoff/xbar_top.toml`
+gave SIGNOFF PASS (29 checks) on top-route-17, on the tile's views
 and GDS of that run.
 
 The RTL is frozen at commit cfb8e29. After it, an RTL change needs a reason
@@ -130,19 +143,23 @@ from a report, a review or a failing test.
 
 `signoff/pending` lists no item. These items are known and open:
 
-- On one placement the grids cost two groups of paths some slack, though not
+- On one placement of release 1.1 the grids cost two groups of paths some slack, though not
   the worst paths: the tile's link paths 9 to 15 ps of setup and the top's
   agent inputs 7 ps of hold. Two strips that give the tile's tracks back were
   tried. One failed the top's IR drop, since the strip's straps are the
   tile's supply pins, and the other lost more on its own placement
   (`runs/grid-before-after.rst`).
-- Each tile draws 32.49 mW against the plan's 16 mW, and the die 335.9 mW
+- Each tile draws 30.32 mW against the plan's 16 mW, and the die 300.2 mW
   against 195 mW. No limit caps power, and the IR drop stays within its
-  limits at that power, the top's by 0.05 points (1.95% against 2.0% at 1.25 times power).
-- Hold buffers are 7.2% of the tile's cells (2,360) and 5.5% of the top's
-  own (1,886). Most serve the minimum delays of the link and agent ports and
-  the direct scan hops, and the specification lists the changes that would
-  cut them. None has been tried.
+  limits at that power, the top's by 0.22 points (1.78% against 2.0% at
+  1.25 times power).
+- The agent and host inputs of the top keep a minimum input delay of 0 from
+  the mean clock arrival, which the locked port limits name as the least
+  minimum, so the top pads them with 3,244 hold buffers. Without the
+  repair cells that had padded them before, the top's hold buffers rose from
+  1,886 to 3,578. Sign-off reads these paths with more hold slack
+  than the repair does, and the cause was not found
+  (`runs/power-recovery.rst`).
 - Sign-off takes one Liberty view per corner for the tile, so the top's
   sign-off times its shift mode on the tile's functional views. The shift
   views and the flat timing time those paths (`make shift-views-timing`,
@@ -171,10 +188,12 @@ and each file's size, SHA-256, commit, generator and source:
 | Database | Final layout database after fill |
 | Activity, IR maps | The power-virus activity of sign-off's power check, and the IR maps |
 
-On release 1.1 `make handoff` wrote 38 files (827.9 MB), both modes' Liberty
+On release 1.2 `make handoff` wrote 38 files (760.2 MB), both modes' Liberty
 views included, and found both sign-offs on the very DEF and GDS it hands
-off. Every link flit bit of the power-virus activity toggles once a cycle
-(528 in the tile, 6,336 in the top).
+off, with no source changed since. Every link flit bit of the power-virus
+activity toggles once a cycle (528 in the tile, 6,336 in the top). The
+manifest names the clone's commit as 04002cd-dirty, since the release run
+had redrawn doc/images and written runs/signoff.csv there.
 
 `doc/integration.rst` tells the team that integrates the fabric how to place
 the tile, hook up its grid, clocks, resets and scan, and which figures were
@@ -222,9 +241,10 @@ through global placement with its equivalence proof, floorplan check and
 early sign-off, the tile's route to its views, and the top's placement and
 early sign-off on those views. CI ends with a line that counts the passed and
 failed steps. Clean clones of commits caa425f and 15028cd with an empty HOME
-passed all 15 steps in 37 minutes each on this machine, beside the release's
-sign-off and own checks. The top's coverage and mutants took 1,755 s and
-1,667 s of that, because each of the 30 drawn mutants and 20 control mutants reruns the
+passed all 15 steps in 37 minutes each on this machine, beside release 1.1's
+sign-off and own checks, and a clean clone of 04002cd passed all 15 in 32
+minutes beside release 1.2's layout and sign-off. The top's coverage and
+mutants took 1,755 s, 1,667 s and 1,546 s of those runs, because each of the 30 drawn mutants and 20 control mutants reruns the
 top's bench and the fabric upset bench, and the tile's function checks and
 layout steps ran alongside.
 
