@@ -1022,10 +1022,13 @@ These stay open:
   (3,244). An agent's flop and output buffer give about 39 ps at FF
   (``SDFHx1``, about 31 ps of clock-to-output, and about 8 ps of buffer),
   but the locked limits give these ports a minimum of 0, and sign-off's
-  port check refuses an SDC minimum above it. Sign-off also reads these
-  paths with far more hold slack than the repair does (+18.9 ps worst and
-  +69.6 ps at ``ag05_rx_flit[30]`` in top-route-16), and the cause was not
-  found.
+  port check refuses an SDC minimum above it. The padding also goes past
+  the need: timed on sign-off's FF netlist, extraction and constraints,
+  these paths have a median hold slack of +46.6 ps (least +12.0 ps). The repair behind the tree leaves part of a
+  delay cell to spare, the estimates gain slack from there to the routed
+  layout, and the flow's sessions with both corners loaded measure the
+  input delays from an earlier reference register than a session with one
+  corner (``runs/power-recovery.rst``, Hold at the top's agent inputs).
 - The spine stage registers are never gated and draw about 34 mW over the
   streaming cycles, as before.
 

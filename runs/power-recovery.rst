@@ -223,11 +223,8 @@ arrives 18 ps before the mean, and hold in shift at FF read -16.8 ps (TNS
 (3ad6e44), the worst is -7.1 ps (TNS -114 ps) in both modes, and that stage
 inserts 2,291 hold buffers instead of 3,550.
 
-Sign-off still finds the agent inputs padded well past their need: in
-top-route-16 their worst hold slack is +18.9 ps at FF, and a typical input
-(``ag05_rx_flit[30]``) has +69.6 ps behind four delay cells, while the
-router's own timing on the global routes read the same paths 7 ps short. Two
-attempts to pad them on the extracted routes instead were not kept:
+Sign-off still finds the agent inputs padded past their need. Two attempts
+to pad them on the extracted routes instead were not kept:
 
 - top-route-e3: the repairs before routing aimed at -15 ps of hold and a
   repair on the extracted routes at +5 ps. The latter inserted 3,070 hold
@@ -236,9 +233,73 @@ attempts to pad them on the extracted routes instead were not kept:
   arrival on the router's extraction. It read hold at -64.4 ps (SS) and
   -43.2 ps (FF) before its repair and inserted 2,970 buffers.
 
-The router's timing of these paths is more pessimistic than sign-off's at
-every stage, and the cause was not found. The agent inputs' padding stays
-open, with 3,244 hold buffers in release 1.2.
+Where the padding comes from was then traced on the databases of
+top-route-17, with scratch timing sessions that are not part of the flow:
+the flow's own timer on the database after each stage, with the flow's
+constraints, and OpenSTA on sign-off's FF inputs (its netlist, extraction and
+constraints). Each gives the hold slack at FF of the 3,264 endpoints that
+the agent inputs reach:
+
+.. list-table:: Hold slack at FF of the agent inputs, top-route-17 (ps)
+   :header-rows: 1
+
+   * - Where
+     - Least
+     - Tenth part
+     - Median
+     - Greatest
+   * - Behind the tree, after its repair, placement estimates, both corners
+       loaded
+     - +4.3
+     - +15.5
+     - +23.4
+     - +81.9
+   * - Global routes, after their repair, both corners loaded
+     - +2.9
+     - +13.9
+     - +35.6
+     - +59.3
+   * - Routed and extracted, both corners loaded
+     - +5.1
+     - +15.8
+     - +42.0
+     - +62.5
+   * - Routed and extracted, FF alone
+     - +13.8
+     - +24.5
+     - +50.7
+     - +71.3
+   * - Sign-off's FF inputs
+     - +12.0
+     - +20.7
+     - +46.6
+     - +69.4
+
+Three things add up:
+
+- The repair behind the tree already leaves a median of +23.4 ps against
+  its aim of a few ps. A delay cell gives 12 to 34 ps at FF, so a path
+  padded past its need by part of a cell keeps that part.
+- The median then grows by 12 ps on the global routes and by 6 ps more once
+  routed, as the estimates of the agent wires and the clock leaves change.
+  Each of these stages pads only what it reads short.
+- The input delays count from a reference register that ``at_mean_arrival``
+  chooses as the one nearest the mean at every corner loaded. With both
+  corners loaded the flow chooses a register whose early arrival at FF is
+  233.6 ps, and with FF alone one at 242.4 ps, so the two-corner sessions
+  in which the flow repairs read every agent input 8.8 ps shorter than a
+  session with FF alone. The session on sign-off's FF inputs, one corner as
+  in sign-off, chose a register at 240.3 ps against a mean of 257.8 ps. The input delay starts at
+  that register's early arrival (5% OCV off) and the stage flop's hold
+  closes at its late one, with no common path credited between the two.
+
+On ``ag05_rx_flit[30]``, for example, sign-off reads +52.0 ps behind four
+delay cells (75 ps of delay), where one ``HB2xp67`` (34 ps) and an
+``HB1xp67`` would have served. A repair of these paths once, on the routed
+and extracted layout, with one corner a session, should need far fewer
+cells. e3 and e4 repaired on the extracted routes, but in sessions with both
+corners loaded; the single-corner repair was not tried. This stays open, with
+3,244 hold buffers on agent and host inputs in release 1.2.
 
 Release 1.2
 -----------

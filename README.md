@@ -157,9 +157,10 @@ from a report, a review or a failing test.
   the mean clock arrival, which the locked port limits name as the least
   minimum, so the top pads them with 3,244 hold buffers. Without the
   repair cells that had padded them before, the top's hold buffers rose from
-  1,886 to 3,578. Sign-off reads these paths with more hold slack
-  than the repair does, and the cause was not found
-  (`runs/power-recovery.rst`).
+  1,886 to 3,578. Timed on sign-off's FF inputs, these paths have a median
+  hold slack of +46.6 ps, so the padding goes past the need. Its causes are
+  traced in `runs/power-recovery.rst`; a repair once on the routed layout,
+  one corner a session, was not tried.
 - Sign-off takes one Liberty view per corner for the tile, so the top's
   sign-off times its shift mode on the tile's functional views. The shift
   views and the flat timing time those paths (`make shift-views-timing`,
