@@ -331,8 +331,8 @@ Each agent must:
   the minimum input delay of 0 that the top is signed off with. A link flop
   next to the pin whose clock arrives with the top's gives more: about
   31 ps of clock-to-output at FF for ``SDFHx1`` and about 8 ps of output
-  buffer. The top still pads these inputs for a minimum of 0, since its
-  locked port limits name 0 as the least minimum,
+  buffer. The top is still padded for a minimum of 0, since the port
+  limits in ``signoff/xbar_top.limits.toml`` allow no larger minimum,
 - be reset by ``rst_core_n`` within the window above,
 - accept every flit addressed to it, whatever it can send itself,
 - reserve buffer space for the responses it has requested.
