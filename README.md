@@ -243,9 +243,10 @@ early sign-off, the tile's route to its views, and the top's placement and
 early sign-off on those views. CI ends with a line that counts the passed and
 failed steps. Clean clones of commits caa425f and 15028cd with an empty HOME
 passed all 15 steps in 37 minutes each on this machine, beside release 1.1's
-sign-off and own checks, and a clean clone of 04002cd passed all 15 in 32
-minutes beside release 1.2's layout and sign-off. The top's coverage and
-mutants took 1,755 s, 1,667 s and 1,546 s of those runs, because each of the 30 drawn mutants and 20 control mutants reruns the
+sign-off and own checks. Clean clones of 04002cd, the release 1.2 commit,
+and of 68c19b0, after its records, passed all 15 in 32 and 30 minutes,
+beside release 1.2's build and its comparison runs. The top's coverage and
+mutants took 1,755 s, 1,667 s, 1,546 s and 1,386 s of those runs, because each of the 30 drawn mutants and 20 control mutants reruns the
 top's bench and the fabric upset bench, and the tile's function checks and
 layout steps ran alongside.
 
