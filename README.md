@@ -18,7 +18,8 @@ Release 1.2 is the layout and sign-off of commit 04002cd, built by
 run tile-route-12 and the top in run top-route-17. Both levels gave **SIGNOFF
 PASS** in their whole sign-off, recorded in `runs/signoff.csv`, and the
 project's own checks (`make own-checks`) passed on those layouts. The RTL and
-the testbench are those of release 1.1.
+the testbench are those of release 1.1. The commits after 04002cd change
+documents, records, pictures and IR maps alone.
 
 Release 1.2 cut the hold and repair buffers at their causes
 (`runs/power-recovery.rst`):
