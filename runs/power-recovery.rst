@@ -305,7 +305,8 @@ Release 1.2
 -----------
 
 Release 1.2 is commit 04002cd, built by ``make signoff FLOW_THREADS=8`` in a
-clean clone and recorded with ``--record``. Its layouts are those of
+clean clone and recorded with ``--record``. ``release-1.2-signoff.rst`` holds
+the verdict of every check of both levels from that run. Its layouts are those of
 tile-route-11 and top-route-16: the commits between change no input of a
 layout stage, and the figures repeat to the last digit.
 
