@@ -22,6 +22,9 @@ TILE_ROUTED_REPAIR = $(TOOLS_DIR)/xbar_tile_routed_repair.tcl
 # Equivalence of a layout netlist with the RTL: TOP FOLDER NETLIST SYNTH_FOLDER RTL_FOLDER SOURCES..
 PROVE_EQUAL = $(TOOLS_DIR)/eqcheck.sh
 
+# Registers whose next state differs between two netlists: TOP FOLDER RELEASE PATCHED OUT
+ECO_CHANGED_REGISTERS = $(TOOLS_DIR)/eco_changed_registers.sh
+
 # Versions, for the keys of the stages that each tool runs
 SYNTHESIS_VERSION = $(shell $(GATESYN) --version 2>&1)
 LAYOUT_VERSION = $(shell $(LAYPNR) -version 2>&1)
