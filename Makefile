@@ -15,13 +15,15 @@ export FLOW_HOME
 -include tb/upset.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
+-include eco/eco1.mk
+-include flow/eco1.mk
 
-.PHONY: help ci signoff lock views
+.PHONY: help ci signoff signoff-1.2 lock views
 
 help:
 	@echo "make ci        checks run on every landing"
 	@echo "make model     protocol models (outside CI)"
-	@echo "make signoff   every level from a clean checkout to GDS and sign-off"
+	@echo "make signoff   every level from a clean checkout to GDS, ECO 1 included, and sign-off"
 	@echo "make handoff   hand-off files of both levels and their manifest in build/handoff"
 
 ci:
@@ -30,8 +32,19 @@ ci:
 lock:
 	signoff lock
 
-# Rebuild every level from the sources and sign it off, tile first
+# Rebuild release 1.2's layouts from their sources, apply ECO 1 to the tile,
+# and sign off what ships: the ECO'd tile, then the top around it
 signoff:
+	$(MAKE) --no-print-directory xbar_tile-layout
+	$(MAKE) --no-print-directory top-layout
+	$(MAKE) --no-print-directory eco1-layout
+	$(MAKE) --no-print-directory eco1-tile-signoff
+	$(MAKE) --no-print-directory eco1-top-signoff
+	$(MAKE) --no-print-directory eco1-ir-maps
+	$(MAKE) --no-print-directory eco1-own-checks
+
+# Release 1.2 itself, as it was signed off
+signoff-1.2:
 	$(MAKE) --no-print-directory xbar_tile-layout
 	$(MAKE) --no-print-directory xbar_tile-signoff
 	$(MAKE) --no-print-directory top-layout

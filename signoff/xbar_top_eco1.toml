@@ -1,0 +1,36 @@
+# Sarmiento-XBAR spine top around the tile with ECO 1: sign-off configuration
+
+include = ["signoff/xbar_top.limits.toml", "signoff/xbar_top.common.toml"]
+name = "xbar_top-eco1"
+design = "designs/xbar_top_eco1.json"
+patience = 10
+
+[files]
+synth = "build/xbar_top/synth/xbar_top.v"
+def = "build/xbar_top/final/xbar_top.def"
+gds = "build/xbar_top_eco1/final/xbar_top.gds"
+
+[[extra_bench]]
+top = "xbar_upset_fabric_tb"
+files = ["build/eco1/src/tb/xbar_ref_model.sv", "build/eco1/src/tb/xbar_tb_link.sv", "build/eco1/src/tb/xbar_upset_fabric_tb.sv"]
+plusargs = [
+  "+test=fabric_round0",
+  "+test=fabric_round1",
+  "+test=fabric_round2",
+  "+test=fabric_round3",
+  "+test=fabric_round4",
+  "+test=fabric_round5",
+]
+
+[[macro]]
+name = "xbar_tile"
+lef = "build/xbar_tile_eco1/views/xbar_tile.lef"
+gds = "build/xbar_tile_eco1/final/xbar_tile.gds"
+lib = { slow = "build/xbar_tile_eco1/views/xbar_tile_slow.lib", typical = "build/xbar_tile_eco1/views/xbar_tile_typical.lib", fast = "build/xbar_tile_eco1/views/xbar_tile_fast.lib" }
+report = "build/signoff/xbar_tile_eco1/report.json"
+
+[frozen]
+start = "build/xbar_top/final/xbar_top.def"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "the top stays exactly as released, around the tile with ECO 1"
