@@ -6,7 +6,7 @@ include $(CHECKS_ROOT)/tools/xbar_checks.mk
 FLOW_HOME ?= /opt/orfs/flow
 CHECK_THREADS ?= 4
 CHECK_STA ?= sta -no_splash -exit -threads $(CHECK_THREADS)
-CHECK_ENV = cd $(CHECKS_ROOT) && FLOW_HOME=$(FLOW_HOME) CHECK_THREADS=$(CHECK_THREADS)
+CHECK_ENV = cd $(CHECKS_ROOT) && FLOW_HOME=$(FLOW_HOME) CHECK_THREADS=$(CHECK_THREADS) CHECK_BUILD=$(CHECK_BUILD)
 
 # Limits of the specification, but for the skew from a tile's port registers
 # to the spine flops. That is held to the 50 ps budget from which the tile's
@@ -16,10 +16,12 @@ TILE_SKEW_PS := 80
 SPINE_SKEW_PS := 50
 
 # Routed layout of a level, its netlist and its extraction. ASAP7 has one set
-# of extraction rules, so one SPEF serves both corners.
-check_def = build/$(1)/final/$(1).def
-check_netlist = build/$(1)/final/$(1).v
-check_spef = build/$(1)/final/$(1).spef
+# of extraction rules, so one SPEF serves both corners. CHECK_BUILD names
+# another tree of levels, such as the ECO's (make eco1-own-checks).
+CHECK_BUILD ?= build
+check_def = $(CHECK_BUILD)/$(1)/final/$(1).def
+check_netlist = $(CHECK_BUILD)/$(1)/final/$(1).v
+check_spef = $(CHECK_BUILD)/$(1)/final/$(1).spef
 check_tree_db = build/$(1)/orfs/results/asap7/$(1)/base/4_cts.odb
 
 CHECK_LEVELS := xbar_tile xbar_top
@@ -85,7 +87,10 @@ IR_VENV := $(CHECKS_ROOT)/build/venv
 IR_PYTHON := $(IR_VENV)/bin/python
 IR_SUPPLY_V := 0.7
 IR_SCALE := 1.25
-IR_MACRO_LEF_xbar_top := --macro-lef build/xbar_top/tile/routed/xbar_tile.lef
+IR_MACRO_LEF_xbar_top = --macro-lef $(IR_TILE_LEF)
+IR_TILE_LEF ?= build/xbar_top/tile/routed/xbar_tile.lef
+IR_RUN_xbar_tile ?= xbar_tile
+IR_RUN_xbar_top ?= xbar_top
 ir_map_args = --title "$(1): static IR drop at $(IR_SCALE) times power-virus power (make ir-map-$(1))" \
   --supply $(IR_SUPPLY_V) --scale $(IR_SCALE) \
   --limits signoff/$(1).limits.toml --def $(call check_def,$(1)) $(IR_MACRO_LEF_$(1))
@@ -100,7 +105,7 @@ ir-maps: $(addprefix ir-map-,$(CHECK_LEVELS))
 
 $(addprefix ir-map-,$(CHECK_LEVELS)): ir-map-%: $(IR_PYTHON)
 	$(CHECK_ENV) $(IR_PYTHON) scripts/ir_map.py $(call ir_map_args,$*) \
-	  --net VDD=build/signoff/$*/ir/VDD.voltage.csv --net VSS=build/signoff/$*/ir/VSS.voltage.csv \
+	  --net VDD=build/signoff/$(IR_RUN_$*)/ir/VDD.voltage.csv --net VSS=build/signoff/$(IR_RUN_$*)/ir/VSS.voltage.csv \
 	  --out doc/images/$*_ir.png
 
 # The map refuses an unparsed row: it must fail on this case and draw nothing
@@ -136,7 +141,7 @@ grid-spread-tile:
 # blockages pass the outline, and a copy cut back to it that still covers a pin
 .PHONY: abstract-check abstract-check-rejects
 abstract-check:
-	$(CHECK_ENV) python3 scripts/check_abstract.py build/xbar_tile/views/xbar_tile.lef build/xbar_top/views/xbar_top.lef
+	$(CHECK_ENV) python3 scripts/check_abstract.py $(CHECK_BUILD)/xbar_tile/views/xbar_tile.lef $(CHECK_BUILD)/xbar_top/views/xbar_top.lef
 
 abstract-check-rejects:
 	@failures=0; for case in abstract_outside abstract_covered; do \
@@ -190,9 +195,15 @@ tile-id-ties-rejects:
 # routed layout with the port budgets resolved, and timed against the
 # originals: LEVEL_MODE.sdc at SS and LEVEL_MODE_ff.sdc at FF. The final files are named by relative paths, which
 # the flows' rules do not match, so that these targets never rebuild a layout.
-SDC_OUT_xbar_tile ?= build/xbar_tile/views
-SDC_OUT_xbar_top ?= build/xbar_top/views
-SDC_TILE_LIBS = build/xbar_top/tile/routed/xbar_tile_$(1).lib
+# They are written into the views of the tree of levels, so that the ECO's
+# tree never overwrites release 1.2's.
+SDC_OUT_xbar_tile ?= $(CHECK_BUILD)/xbar_tile/views
+SDC_OUT_xbar_top ?= $(CHECK_BUILD)/xbar_top/views
+
+# Time the top on the tile views that its sign-off read: release 1.2's
+# snapshot in the top's build, or the tile views of another tree
+SDC_TILE_VIEWS ?= $(if $(filter build,$(CHECK_BUILD)),build/xbar_top/tile/routed,$(CHECK_BUILD)/xbar_tile/views)
+SDC_TILE_LIBS = $(SDC_TILE_VIEWS)/xbar_tile_$(1).lib
 standalone_sdc = $(CHECK_ENV) CHECK_LEVEL=$(1) CHECK_TIMER="$(CHECK_STA)" CHECK_NETLIST=$(call check_netlist,$(1)) \
   CHECK_SPEF=$(call check_spef,$(1)) CHECK_OUT=$(SDC_OUT_$(1))
 
@@ -277,7 +288,7 @@ $(addprefix tile-picture-,$(TILE_PICTURES)): tile-picture-%: $(IR_PYTHON)
 .PHONY: shift-views-timing shift-views-flat shift-views-rejects
 
 SHIFT_VIEWS_OUT ?= build/checks/shift_views
-shift_views_lib = build/xbar_tile/views/xbar_tile_$(1).lib
+shift_views_lib = $(CHECK_BUILD)/xbar_tile/views/xbar_tile_$(1).lib
 shift_views = $(CHECK_ENV) CHECK_LEVEL=xbar_top CHECK_BLOCK=xbar_tile CHECK_TIMER="$(CHECK_STA)" \
   CHECK_NETLIST=$(call check_netlist,xbar_top) CHECK_SPEF=$(call check_spef,xbar_top) \
   CHECK_SDC=constraints/xbar_top_shift.sdc

@@ -1,38 +1,61 @@
 # Hand-off files of both levels
 
 HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-HANDOFF_OUT := $(HANDOFF_ROOT)/build/handoff
-HANDOFF_LEVELS := xbar_tile xbar_top
 
-# Standalone constraints of each mode, written by each level's own SDC target
-HANDOFF_SDCS := $(foreach mode,func shift,$(HANDOFF_ROOT)/build/xbar_tile/views/xbar_tile_$(mode).sdc \
-  $(HANDOFF_ROOT)/build/xbar_top/views/xbar_top_$(mode).sdc)
+# Release 1.3 ships the tile with ECO 1 and the released top merged around
+# it, from the ECO's tree of levels (make eco1-tree). Release 1.2 stays
+# buildable from its own layouts and goes to a folder of its own, so that
+# neither hand-off removes the other.
+HANDOFF_RELEASE ?= 1.3
+HANDOFF_CALLER ?= make handoff
 
-.PHONY: handoff activity-toggles activity-toggle-rejects
+HANDOFF_BUILD_1.3 := build/eco1/layouts
+HANDOFF_RUNS_1.3 := xbar_tile=xbar_tile_eco1 xbar_top=xbar_top_eco1
+HANDOFF_OUT_1.3 := build/handoff
+
+HANDOFF_BUILD_1.2 := build
+HANDOFF_RUNS_1.2 := xbar_tile=xbar_tile xbar_top=xbar_top
+HANDOFF_OUT_1.2 := build/handoff-1.2
+
+HANDOFF_BUILD = $(HANDOFF_BUILD_$(HANDOFF_RELEASE))
+HANDOFF_RUNS = $(HANDOFF_RUNS_$(HANDOFF_RELEASE))
+HANDOFF_OUT = $(HANDOFF_OUT_$(HANDOFF_RELEASE))
+handoff_release_check = test -n "$(HANDOFF_BUILD)" || { echo "FAILED: no release $(HANDOFF_RELEASE); HANDOFF_RELEASE is 1.3 or 1.2"; exit 1; }
+handoff_collect = cd $(HANDOFF_ROOT) && python3 scripts/handoff_manifest.py --release $(HANDOFF_RELEASE) \
+  --build $(HANDOFF_BUILD) $(addprefix --run ,$(HANDOFF_RUNS))
+
+.PHONY: handoff handoff-1.2 activity-toggles activity-toggle-rejects
 
 # The hand-off never rebuilds a layout, so it asks only that the files exist.
 # As prerequisites the flows' rules would rebuild any stage whose key differs,
 # a thread count given to make signoff included, and sign-off would no longer
-# have judged the result. The SDC rules name the final files by relative
-# paths, which the flows' rules do not match, so they run in a make of their
-# own. The sign-off outputs (SPEF, activity) and the IR maps are not rebuilt
-# here either, and the collector refuses them when they are missing or when
-# sign-off judged another layout.
+# have judged the result. The collector first checks every source but the
+# standalone constraints, so that a missing layout or sign-off stops the
+# hand-off before they are written. The SDC rules name the final files by
+# relative paths, which the flows' rules do not match, so they run in a make
+# of their own. The sign-off outputs (SPEF, activity) and the IR maps are not
+# rebuilt here either, and the collector refuses them when they are missing or
+# when sign-off judged another layout.
 handoff:
-	@for file in $(TILE_FINAL_FILES) $(TILE_VIEW_FILES) $(TOP_FINAL_FILES) $(TOP_VIEW_FILES); do \
-	  test -s $$file || { echo "FAILED: $$file is missing; run make signoff first"; exit 1; }; done
-	$(MAKE) --no-print-directory -C $(HANDOFF_ROOT) xbar_tile-sdc top-sdc
-	@for file in $(HANDOFF_SDCS); do \
-	  test -s $$file || { echo "FAILED: $$file is missing after make xbar_tile-sdc top-sdc"; exit 1; }; done
-	cd $(HANDOFF_ROOT) && python3 scripts/handoff_manifest.py --out $(HANDOFF_OUT) --caller "make handoff"
+	@$(handoff_release_check)
+	$(handoff_collect) --check
+	$(MAKE) --no-print-directory -C $(HANDOFF_ROOT) xbar_tile-sdc top-sdc CHECK_BUILD=$(HANDOFF_BUILD)
+	$(handoff_collect) --out $(HANDOFF_OUT) --caller "$(HANDOFF_CALLER)"
 
-# Toggle rate of the link flit bits in the activity of sign-off's power check
+handoff-1.2:
+	$(MAKE) --no-print-directory -C $(HANDOFF_ROOT) handoff HANDOFF_RELEASE=1.2 HANDOFF_CALLER="make handoff-1.2"
+
+# Toggle rate of the link flit bits in the activity of sign-off's power check,
+# on the sign-off runs of HANDOFF_RELEASE
 activity-toggles:
+	@$(handoff_release_check)
 	@mkdir -p $(HANDOFF_ROOT)/build/checks/activity_toggle
-	@status=0; cd $(HANDOFF_ROOT) && for level in $(HANDOFF_LEVELS); do \
-	  log=build/checks/activity_toggle/$$level.log; \
-	  python3 scripts/activity_toggle.py build/signoff/$$level/activity/activity.tcl --level $$level \
-	    --run-log build/signoff/$$level/activity/run.log --report build/checks/activity_toggle/$$level.tsv \
+	@status=0; cd $(HANDOFF_ROOT) && for pair in $(HANDOFF_RUNS); do \
+	  level=$${pair%%=*}; run=$${pair#*=}; log=build/checks/activity_toggle/$$run.log; \
+	  test -s build/signoff/$$run/activity/activity.tcl || { status=1; \
+	    echo "FAILED: build/signoff/$$run/activity/activity.tcl is missing, so sign-off run $$run of $$level has not finished"; continue; }; \
+	  python3 scripts/activity_toggle.py build/signoff/$$run/activity/activity.tcl --level $$level \
+	    --run-log build/signoff/$$run/activity/run.log --report build/checks/activity_toggle/$$run.tsv \
 	    > $$log 2>&1 || status=1; \
 	  grep -v " bits, " $$log; done; exit $$status
 

@@ -14,13 +14,54 @@ import tomllib
 
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 MODES = ["func", "shift"]
-TARGETS = {
-    "xbar_tile": {"final": "xbar_tile-final", "views": "xbar_tile-views", "sdc": "xbar_tile-sdc",
-                  "signoff": "xbar_tile-signoff", "ir": "ir-map-xbar_tile"},
-    "xbar_top": {"final": "top-final", "views": "top-views", "sdc": "top-sdc",
-                 "signoff": "top-signoff", "ir": "ir-map-xbar_top"},
-}
+SDC_TARGETS = {"xbar_tile": "xbar_tile-sdc", "xbar_top": "top-sdc"}
 BENCH_TIME = re.compile(r"^\[([0-9.]+) ns edge (\d+)\]")
+
+# Layout steps behind the final files
+RELEASE_LAYOUT = {
+    "odb": "final database after fill (flow stage 6_final)",
+    "v": "routed netlist with the scan chains stitched (flow stage 6_final)",
+    "gds": "GDS merged from the final DEF and the cells' layouts (flow stage gds)",
+}
+ECO1_TILE_LAYOUT = {
+    "odb": "release 1.2's final database with ECO 1: changed cones copied, new cells placed, incremental route "
+           "and fill (flow/eco1/eco.tcl), then flow stage 6_final",
+    "v": "routed netlist with ECO 1 and the scan chains of release 1.2 (flow/eco1/eco.tcl, then flow stage 6_final)",
+    "gds": "GDS merged from the final DEF with ECO 1 and the cells' layouts (flow stage gds)",
+}
+ECO1_TOP_LAYOUT = dict(RELEASE_LAYOUT, gds="GDS merged from release 1.2's final DEF, the cells' layouts and "
+                                           "the tile's GDS with ECO 1 (flow stage gds)")
+
+# Make targets and layout steps of each level, by release. The make rule
+# names the tree of levels and the sign-off run of each level.
+RELEASES = {
+    "1.2": {
+        "tree": None,
+        "levels": {
+            "xbar_tile": {"final": "xbar_tile-final", "gds": "xbar_tile-final", "views": "xbar_tile-views",
+                          "signoff": "xbar_tile-signoff", "ir": "ir-map-xbar_tile",
+                          "abstract": "flow/xbar_tile/views.tcl", "timing": "flow/xbar_tile/views.tcl",
+                          "layout": RELEASE_LAYOUT},
+            "xbar_top": {"final": "top-final", "gds": "top-final", "views": "top-views",
+                         "signoff": "top-signoff", "ir": "ir-map-xbar_top",
+                         "abstract": "flow/xbar_top/views.tcl", "timing": "flow/xbar_top/views.tcl",
+                         "layout": RELEASE_LAYOUT},
+        },
+    },
+    "1.3": {
+        "tree": "eco1-tree",
+        "levels": {
+            "xbar_tile": {"final": "eco1-layout", "gds": "eco1-layout", "views": "eco1-layout",
+                          "signoff": "eco1-tile-signoff", "ir": "eco1-ir-maps",
+                          "abstract": "flow/xbar_tile/views.tcl", "timing": "flow/xbar_tile/views_eco1.tcl",
+                          "layout": ECO1_TILE_LAYOUT},
+            "xbar_top": {"final": "top-final", "gds": "eco1-layout", "views": "top-views",
+                         "signoff": "eco1-top-signoff", "ir": "eco1-ir-maps",
+                         "abstract": "flow/xbar_top/views.tcl", "timing": "flow/xbar_top/views.tcl",
+                         "layout": ECO1_TOP_LAYOUT},
+        },
+    },
+}
 
 
 def fail(message):
@@ -57,9 +98,9 @@ def read_config(path):
     return merged
 
 
-def image_generator(name, level):
+def image_generator(name, level, ir_target):
     if name == f"{level}_ir.png":
-        return f"make {TARGETS[level]['ir']}", "scripts/ir_map.py on the pin voltages of sign-off's ir check"
+        return f"make {ir_target}", "scripts/ir_map.py on the pin voltages of sign-off's ir check"
     # Other pictures are found by the name that their generator writes
     found = subprocess.run(["grep", "-rl", "--include=*.sh", "--include=*.mk", "--include=*.py", "--include=Makefile",
                             name, "scripts", "flow", "Makefile"], capture_output=True, text=True).stdout.split()
@@ -85,31 +126,74 @@ def spef_capacitance(path):
     return total
 
 
-def same(report, recorded_path, path):
-    if report["inputs"].get(recorded_path) != sha256(path):
-        fail(f"the top's sign-off read {recorded_path}, which differs from the tile's {path}")
+def levels_of(args):
+    release = RELEASES[args.release]
+    if any("=" not in item for item in args.run):
+        fail(f"--run takes LEVEL=RUN, not {' '.join(args.run)}")
+    runs = dict(item.split("=", 1) for item in args.run)
+    if set(runs) != set(release["levels"]):
+        fail(f"release {args.release} needs a sign-off run for each of {', '.join(release['levels'])}, "
+             f"and --run gave {', '.join(args.run) or 'none'}")
+    levels = {}
+    for level, targets in release["levels"].items():
+        linked = f", linked into {args.build} by make {release['tree']}" if release["tree"] else ""
+        levels[level] = {
+            "targets": targets,
+            "makers": {key: f"make {targets[key]}{linked}" for key in ("final", "gds", "views")},
+            "final": f"{args.build}/{level}/final/{level}",
+            "views": f"{args.build}/{level}/views/{level}",
+            "folder": f"{args.signoff_root}/{runs[level]}",
+            "config": f"signoff/{runs[level]}.toml",
+        }
+    return levels
 
 
-def signoff_state(level):
-    folder = f"build/signoff/{level}"
-    report_path = need(f"{folder}/report.json", f"make {TARGETS[level]['signoff']}")
+def judged(report, report_path, recorded_path, path, maker, target, what):
+    recorded = report["inputs"].get(recorded_path)
+    if recorded is None:
+        fail(f"{report_path} lists no input {recorded_path}; run make {target}")
+    if recorded != sha256(need(path, maker)):
+        fail(f"{report_path} judged another {what} than {path} (it read {recorded_path}); "
+             f"run make {target} on the current files")
+
+
+def signoff_state(level, info, tile):
+    folder, target = info["folder"], info["targets"]["signoff"]
+    if not os.path.isdir(folder):
+        fail(f"the sign-off folder {folder} is missing; run make {target}")
+    report_path = f"{folder}/report.json"
+    if not os.path.isfile(report_path) or os.path.getsize(report_path) == 0:
+        fail(f"{folder} holds no report.json, so its sign-off has not finished; run make {target}")
     report = json.load(open(report_path))
+    config = read_config(need(info["config"], f"the sign-off configuration of {level}"))
 
-    # The sign-off must have judged the very layout that is handed off
-    for kind in ("def", "gds"):
-        path = f"build/{level}/final/{level}.{kind}"
-        recorded = report["inputs"].get(path)
-        if recorded is None:
-            fail(f"{report_path} lists no input {path}")
-        if recorded != sha256(need(path, f"make {TARGETS[level]['final']}")):
-            fail(f"{report_path} judged another {path}; run make {TARGETS[level]['signoff']} on the current layout")
+    # Require the run of this release's configuration
+    name = config.get("name", level)
+    if report.get("name") != name:
+        fail(f"{report_path} is the sign-off of {report.get('name')}, not {name} of {info['config']}; run make {target}")
 
-    # The top must hold the very tile that is handed off. Its abstract is cut
-    # back to the outline for the top, so only the views and GDS are compared.
+    # Require that sign-off judged the very layout that is handed off
+    files = config.get("files", {})
+    for kind, maker in (("def", info["makers"]["final"]), ("gds", info["makers"]["gds"])):
+        if kind not in files:
+            fail(f"{info['config']} names no {kind} under [files]")
+        judged(report, report_path, files[kind], f"{info['final']}.{kind}", maker, target, kind.upper())
+
+    # The top must hold the very tile that is handed off. Release 1.2's top
+    # read an abstract cut back to the outline, so only the views and GDS are
+    # compared.
     if level == "xbar_top":
-        for corner in CORNERS:
-            same(report, f"build/xbar_top/tile/routed/xbar_tile_{corner}.lib", f"build/xbar_tile/views/xbar_tile_{corner}.lib")
-        same(report, "build/xbar_top/tile/routed/xbar_tile.gds", "build/xbar_tile/final/xbar_tile.gds")
+        macro = next((item for item in config.get("macro", []) if item.get("name") == "xbar_tile"), None)
+        if macro is None:
+            fail(f"{info['config']} has no [[macro]] named xbar_tile")
+        pairs = [(macro.get("lib", {}).get(corner), f"{tile['views']}_{corner}.lib", f"{corner} Liberty")
+                 for corner in CORNERS]
+        pairs.append((macro.get("gds"), f"{tile['final']}.gds", "tile GDS"))
+        for recorded_path, path, what in pairs:
+            if recorded_path is None:
+                fail(f"the [[macro]] xbar_tile of {info['config']} gives no {what}")
+            maker = tile["makers"]["gds" if path.endswith(".gds") else "views"]
+            judged(report, report_path, recorded_path, path, maker, target, what)
 
     # Sources that changed after the sign-off read them
     changed = []
@@ -118,24 +202,36 @@ def signoff_state(level):
             continue
         if not os.path.isfile(path) or sha256(path) != recorded:
             changed.append(path)
-    failed = [name for name, check in report["checks"].items() if check["status"] == "fail"]
+    failed = [check_name for check_name, check in report["checks"].items() if check["status"] == "fail"]
     return report, changed, failed
 
 
-def activity_window(level, report):
-    folder = f"build/signoff/{level}/activity"
-    config = read_config(f"signoff/{level}.toml")
-    power = config.get("power", {})
+def ir_map_state(level, info):
+    # Refuse a map older than its sign-off's pin voltages. Both releases draw
+    # into doc/images, so such a map came from another run.
+    picture = f"doc/images/{level}_ir.png"
+    maker = f"make {info['targets']['ir']}"
+    need(picture, maker)
+    for net in ("VDD", "VSS"):
+        solved = need(f"{info['folder']}/ir/{net}.voltage.csv", f"make {info['targets']['signoff']}")
+        if os.path.getmtime(picture) < os.path.getmtime(solved):
+            fail(f"{picture} is older than {solved}, so it was not drawn from this sign-off; run {maker}")
+
+
+def activity_window(level, info, report):
+    folder = f"{info['folder']}/activity"
+    maker = f"make {info['targets']['signoff']}"
+    power = read_config(info["config"]).get("power", {})
     total = report["checks"]["power"]["items"]
     run = next((item["text"] for item in total if item["name"] == "total"), None)
     if run is None:
-        fail(f"build/signoff/{level}/report.json has no total item in its power check")
-    command = open(need(f"{folder}/run.log.cmd", f"make {TARGETS[level]['signoff']}")).read()
+        fail(f"{info['folder']}/report.json has no total item in its power check")
+    command = open(need(f"{folder}/run.log.cmd", maker)).read()
     plusargs = " ".join(word for word in command.split() if word.startswith("+") and not word.startswith("+so_counts"))
 
     # Length of the run, from the clock count that the simulation prints
     period = cycles = last = None
-    for line in open(need(f"{folder}/run.log", f"make {TARGETS[level]['signoff']}")):
+    for line in open(need(f"{folder}/run.log", maker)):
         found = re.match(r"^SIGNOFF clock clk_core (\S+) (\d+)$", line.strip())
         if found:
             period, cycles = float(found.group(1)), int(found.group(2))
@@ -154,23 +250,35 @@ def activity_window(level, report):
                   f"(last bench line at {last:g} ns), with no from_ns or to_ns given to the run")
     configured = {key: power[key] for key in ("from_ns", "to_ns") if key in power}
     if configured and not bounds:
-        window += f". Note that [power] in signoff/{level}.toml now sets {configured}, which this activity predates"
+        window += f". Note that [power] in {info['config']} now sets {configured}, which this activity predates"
     return f"{run}; simulation plusargs {plusargs}", window
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--release", required=True, choices=sorted(RELEASES))
+    parser.add_argument("--build", default="build", help="tree of levels, each with its final and views folders")
+    parser.add_argument("--run", action="append", default=[], help="LEVEL=RUN, the level's sign-off run")
+    parser.add_argument("--signoff-root", default="build/signoff", help="folder of the sign-off runs")
     parser.add_argument("--out", default="build/handoff")
+    parser.add_argument("--check", action="store_true",
+                        help="check every source but the standalone constraints, and write nothing")
     parser.add_argument("--caller", default="scripts/handoff_manifest.py run alone, without the make rules")
     args = parser.parse_args()
+    sys.stdout.reconfigure(line_buffering=True)
     root = git("rev-parse", "--show-toplevel")
     os.chdir(root)
+    levels = levels_of(args)
+    check_build = "" if args.build == "build" else f" CHECK_BUILD={args.build}"
+    print(f"handoff: release {args.release}, levels in {args.build}, sign-off runs in "
+          + ", ".join(info["folder"] for info in levels.values()))
 
     # A failed run leaves no hand-off folder, old or half written
     staging = args.out + ".new"
-    for folder in (args.out, staging):
-        shutil.rmtree(folder, ignore_errors=True)
-    atexit.register(shutil.rmtree, staging, True)
+    if not args.check:
+        for folder in (args.out, staging):
+            shutil.rmtree(folder, ignore_errors=True)
+        atexit.register(shutil.rmtree, staging, True)
 
     # Commit of the tree
     head = git("rev-parse", "HEAD")
@@ -178,39 +286,42 @@ def main():
     commit = head + ("-dirty" if dirty else "")
     print(f"handoff: commit {commit}")
 
+    # Check each level's sign-off against the layout, tile and IR maps handed off
+    state = {}
+    for level, info in levels.items():
+        state[level] = signoff_state(level, info, levels["xbar_tile"])
+        ir_map_state(level, info)
+        print(f"handoff: {level} sign-off {state[level][0]['verdict']} in {info['folder']} on the final DEF and GDS"
+              + (", with the tile's views and GDS" if level == "xbar_top" else "")
+              + "; IR map drawn after it")
+
     # Every source file, its hand-off name, its generator and step
     entries = []
-    state = {}
-    for level, target in TARGETS.items():
-        final = f"build/{level}/final/{level}"
-        views = f"build/{level}/views/{level}"
-        signoff = f"build/signoff/{level}"
-        make_final, make_views, make_signoff = (f"make {target[key]}" for key in ("final", "views", "signoff"))
-        state[level] = signoff_state(level)
-        print(f"handoff: {level} sign-off {state[level][0]['verdict']} on the current final DEF and GDS"
-              + (", with the tile's current views and GDS" if level == "xbar_top" else ""))
+    for level, info in levels.items():
+        final, views, signoff = info["final"], info["views"], info["folder"]
+        targets, makers, layout = info["targets"], info["makers"], info["targets"]["layout"]
+        make_signoff = f"make {targets['signoff']}"
 
-        entries.append((level, f"{level}.odb", f"{final}.odb", make_final, "final database after fill (flow stage 6_final)"))
-        entries.append((level, f"{level}.gds", f"{final}.gds", make_final,
-                        "GDS merged from the final DEF and the cells' layouts (flow stage gds)"))
-        entries.append((level, f"{level}.lef", f"{views}.lef", make_views,
-                        f"abstract, flow/{level}/views.tcl (write_abstract_lef)"))
+        entries.append((level, f"{level}.odb", f"{final}.odb", makers["final"], layout["odb"]))
+        entries.append((level, f"{level}.gds", f"{final}.gds", makers["gds"], layout["gds"]))
+        entries.append((level, f"{level}.lef", f"{views}.lef", makers["views"],
+                        f"abstract, {targets['abstract']} (write_abstract_lef)"))
         for mode in MODES:
             infix = "" if mode == "func" else f"{mode}_"
             for corner in CORNERS:
-                entries.append((level, f"{level}_{infix}{corner}.lib", f"{views}_{infix}{corner}.lib", make_views,
+                entries.append((level, f"{level}_{infix}{corner}.lib", f"{views}_{infix}{corner}.lib", makers["views"],
                                 f"timing model of mode {mode} at the {corner} corner, "
-                                f"flow/{level}/views.tcl (write_timing_model)"))
-        entries.append((level, f"{level}.v", f"{final}.v", make_final,
-                        "routed netlist with the scan chains stitched (flow stage 6_final)"))
+                                f"{targets['timing']} (write_timing_model)"))
+        entries.append((level, f"{level}.v", f"{final}.v", makers["final"], layout["v"]))
         for corner, name in CORNERS.items():
             entries.append((level, f"{level}_{corner}.spef", f"{signoff}/parasitics/{name}.spef", make_signoff,
                             f"sign-off check parasitics, corner {name}: extract_parasitics with the kit's rcx_patterns.rules"))
-        for mode in MODES:
-            entries.append((level, f"{level}_{mode}.sdc", f"{views}_{mode}.sdc", f"make {target['sdc']}",
-                            f"standalone constraints of mode {mode}"))
+        if not args.check:
+            for mode in MODES:
+                entries.append((level, f"{level}_{mode}.sdc", f"{views}_{mode}.sdc",
+                                f"make {SDC_TARGETS[level]}{check_build}", f"standalone constraints of mode {mode}"))
         for picture in (f"{level}_ir.png", f"{level}_ir_grid_before.png"):
-            maker, step = image_generator(picture, level)
+            maker, step = image_generator(picture, level, targets["ir"])
             entries.append((level, picture, f"doc/images/{picture}", maker,
                             f"static IR drop at 1.25 times power-virus power; {step}"))
         entries.append((level, f"{level}_activity.tcl", f"{signoff}/activity/activity.tcl", make_signoff,
@@ -219,6 +330,10 @@ def main():
     # Check every source before anything is written
     for level, name, source, maker, step in entries:
         need(source, maker)
+    if args.check:
+        print(f"handoff: {len(entries)} sources present, every DEF and GDS judged by sign-off; "
+              "the standalone constraints come next")
+        return
 
     # Copy into a fresh folder, hashing on the way
     rows = []
@@ -236,53 +351,56 @@ def main():
 
     # Toggle rate of the link bits in each level's activity
     notes = []
-    for level in TARGETS:
+    for level, info in levels.items():
         report_name = f"{level}/{level}_activity_toggles.tsv"
         check = subprocess.run([sys.executable, "scripts/activity_toggle.py", f"{staging}/{level}/{level}_activity.tcl",
-                                "--level", level, "--run-log", f"build/signoff/{level}/activity/run.log",
+                                "--level", level, "--run-log", f"{info['folder']}/activity/run.log",
                                 "--report", f"{staging}/{report_name}"], capture_output=True, text=True)
         print(check.stdout, end="")
         if check.returncode not in (0, 1):
             fail(f"the toggle check of {level} could not run: {check.stderr.strip()}")
         verdict = check.stdout.strip().splitlines()[-1].replace("activity_toggle: ", "")
         path = f"{staging}/{report_name}"
-        rows.append([report_name, os.path.getsize(path), sha256(path), commit, "make handoff",
+        rows.append([report_name, os.path.getsize(path), sha256(path), commit, args.caller,
                      f"scripts/activity_toggle.py on {level}_activity.tcl", f"{level}/{level}_activity.tcl"])
-        run, window = activity_window(level, state[level][0])
+        run, window = activity_window(level, info, state[level][0])
         notes.append(f"{level} activity: {run}. Window: {window}. Toggle check of the link flit bits "
                      f"(at least once a cycle): {verdict}; every bit in {report_name}")
     notes.append("Activity format: Tcl for the timer, the exact file from which sign-off's power check computes "
                  "every instance's power, which its ir check then draws. It sets "
                  "::so::activity(PIN) to the toggles per second and the share of time high, and, sourced after the "
                  "netlist and SPEF are read, applies them with set_power_pin_activity and "
-                 "set_power_input_port_activity. make activity-toggles repeats the toggle check on sign-off's file, "
-                 "and make activity-toggle-rejects shows it refusing a slow bit and a cut file")
+                 f"set_power_input_port_activity. make activity-toggles HANDOFF_RELEASE={args.release} repeats the "
+                 "toggle check on sign-off's file, and make activity-toggle-rejects shows it refusing a slow bit "
+                 "and a cut file")
 
     notes.append("Liberty views: LEVEL_CORNER.lib models mode func, with scan_en and test_mode held at 0, and "
                  "LEVEL_shift_CORNER.lib models mode shift, with test_mode held at 1 and scan_en and scan_in timed "
                  "against clk_core. Sign-off takes one Liberty per corner for a macro, so the top's sign-off timed "
-                 "both of its modes on the tile's func views; make shift-views-timing times its shift mode on the "
-                 "shift views")
+                 "both of its modes on the tile's func views; make shift-views-timing"
+                 f"{check_build} times its shift mode on the shift views")
 
     # Parasitics: the kit's rules hold one process model
-    for level in TARGETS:
+    for level, info in levels.items():
         digests = {row[2] for row in rows if row[0].startswith(f"{level}/") and row[0].endswith(".spef")}
         kind = "one extraction, byte for byte the same at all three corners" if len(digests) == 1 else \
             f"{len(digests)} different extractions"
-        flow = f"build/{level}/final/{level}.spef"
+        flow = f"{info['final']}.spef"
         notes.append(f"{level} SPEF: sign-off's per-corner extraction ({kind}), hierarchy divider |, "
                      f"{spef_capacitance(f'{staging}/{level}/{level}_typical.spef'):.2f} pF of net capacitance. "
                      f"The flow's own {flow}, on which the Liberty views were timed, is not handed off "
-                     f"({spef_capacitance(need(flow, 'make ' + TARGETS[level]['final'])):.2f} pF)")
+                     f"({spef_capacitance(need(flow, info['makers']['final'])):.2f} pF)")
 
     # Manifest
-    lines = ["Sarmiento-XBAR hand-off files", "",
+    lines = [f"Sarmiento-XBAR release {args.release} hand-off files", "",
              f"commit\t{commit}",
-             f"written\t{datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC by {args.caller}", ""]
+             f"written\t{datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC by {args.caller}",
+             f"levels\t{args.build}", ""]
     for level, (report, changed, failed) in state.items():
+        folder = levels[level]["folder"]
         lines.append(f"sign-off {level}\t{report['verdict']}"
                      + (f" (failed: {', '.join(failed)})" if failed else "")
-                     + f", build/signoff/{level}/report.json, on the final DEF and GDS listed here")
+                     + f", {folder}/report.json ({report['name']}), on the final DEF and GDS listed here")
         lines.append(f"sources changed since that sign-off\t{', '.join(changed) if changed else 'none'}")
     lines += ["", "\t".join(["file", "bytes", "sha256", "commit", "generator", "step", "source"])]
     lines += ["\t".join(str(field) for field in row) for row in rows]

@@ -27,7 +27,7 @@ fail() {
 netlist_of() {
   local name=$1
   local file
-  for file in build/$name/final/$name.v build/$name/orfs/results/asap7/$name/base/${name}_placed.v; do
+  for file in ${CHECK_BUILD:-build}/$name/final/$name.v ${CHECK_BUILD:-build}/$name/orfs/results/asap7/$name/base/${name}_placed.v; do
     if [ -f "$file" ]; then
       echo "$file"
       return 0

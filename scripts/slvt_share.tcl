@@ -14,7 +14,9 @@ set netlist {}
 if {[info exists ::env(CHECK_NETLIST)] && $::env(CHECK_NETLIST) ne ""} {
   set netlist $::env(CHECK_NETLIST)
 } else {
-  foreach candidate [list build/$level/final/$level.v build/$level/orfs/results/asap7/$level/base/${level}_placed.v] {
+  set tree build
+  if {[info exists ::env(CHECK_BUILD)] && $::env(CHECK_BUILD) ne ""} { set tree $::env(CHECK_BUILD) }
+  foreach candidate [list $tree/$level/final/$level.v $tree/$level/orfs/results/asap7/$level/base/${level}_placed.v] {
     if {[file exists $candidate]} {
       set netlist $candidate
       break
