@@ -23,7 +23,7 @@ ECO1_SETUP_MARGIN := 100
 ECO1_TILE_FLOW = $(subst WORK_HOME=$(TILE_WORK),WORK_HOME=$(ECO1_TILE_WORK),$(TILE_FLOW))
 
 .PHONY: eco1-synth eco1-cones eco1-tile eco1-views eco1-routed-equivalence eco1-top-gds eco1-layout \
-  eco1-tile-signoff eco1-top-signoff eco1-force eco1-tree eco1-own-checks eco1-ir-maps
+  eco1-tile-signoff eco1-top-signoff eco1-force eco1-tree eco1-own-checks eco1-ir-maps eco1-top-frozen eco1-top-frozen-rejects
 
 eco1-force:
 
@@ -141,7 +141,8 @@ $(ECO1_TILE_BUILD)/equivalence_routed/passed: $(ECO1_TILE_FINAL)/xbar_tile.v $(P
 eco1-routed-equivalence: $(ECO1_TILE_BUILD)/equivalence_routed/passed
 
 # The released top's layout, merged with the ECO'd tile's GDS. Nothing of the
-# top is rebuilt: its final DEF goes into a work folder of its own.
+# top is rebuilt: its final DEF goes into a work folder of its own, and a copy
+# of it is what the ECO's sign-off judges against the release's.
 ECO1_TOP_BUILD := $(TOP_ROOT)/build/xbar_top_eco1
 ECO1_TOP_WORK := $(ECO1_TOP_BUILD)/orfs
 ECO1_TOP_RESULTS := $(ECO1_TOP_WORK)/results/asap7/xbar_top/base
@@ -153,6 +154,7 @@ $(ECO1_TOP_BUILD)/final/xbar_top.gds: $(TOP_FINAL)/xbar_top.def $(ECO1_TILE_FINA
 	@cp $(TOP_FINAL)/xbar_top.odb $(ECO1_TOP_RESULTS)/6_final.odb
 	$(ECO1_TOP_FLOW) do-gds > $(ECO1_TOP_BUILD)/gds.log 2>&1 || { tail -20 $(ECO1_TOP_BUILD)/gds.log; exit 1; }
 	@cp $(ECO1_TOP_RESULTS)/6_final.gds $@
+	@cp $(TOP_FINAL)/xbar_top.def $(ECO1_TOP_BUILD)/final/xbar_top.def
 
 eco1-top-gds: $(ECO1_TOP_BUILD)/final/xbar_top.gds
 
@@ -172,15 +174,37 @@ ECO1_TREE := build/eco1/layouts
 eco1-tree: eco1-layout
 	@rm -rf $(TILE_ROOT)/$(ECO1_TREE) && mkdir -p $(TILE_ROOT)/$(ECO1_TREE)/xbar_top/final $(TILE_ROOT)/$(ECO1_TREE)/xbar_top/views
 	@ln -s ../../xbar_tile_eco1 $(TILE_ROOT)/$(ECO1_TREE)/xbar_tile
-	@for kind in odb def v spef sdc; do ln -s ../../../../xbar_top/final/xbar_top.$$kind $(TILE_ROOT)/$(ECO1_TREE)/xbar_top/final/; done
-	@ln -s ../../../../xbar_top_eco1/final/xbar_top.gds $(TILE_ROOT)/$(ECO1_TREE)/xbar_top/final/
+	@for kind in odb v spef sdc; do ln -s ../../../../xbar_top/final/xbar_top.$$kind $(TILE_ROOT)/$(ECO1_TREE)/xbar_top/final/; done
+	@for kind in def gds; do ln -s ../../../../xbar_top_eco1/final/xbar_top.$$kind $(TILE_ROOT)/$(ECO1_TREE)/xbar_top/final/; done
 	@for view in xbar_top.lef $(foreach corner,$(TILE_VIEW_CORNERS),xbar_top_$(corner).lib xbar_top_shift_$(corner).lib); do \
 	  ln -s ../../../../xbar_top/views/$$view $(TILE_ROOT)/$(ECO1_TREE)/xbar_top/views/; done
 	@ls -lR $(TILE_ROOT)/$(ECO1_TREE) | grep -- "->" | sed 's/.* \([^ ]* -> .*\)/\1/'
 
 eco1-own-checks: eco1-tree
 	$(MAKE) --no-print-directory own-checks CHECK_BUILD=$(ECO1_TREE)
+	$(MAKE) --no-print-directory eco1-top-frozen
 
 eco1-ir-maps:
 	$(MAKE) --no-print-directory ir-maps CHECK_BUILD=$(ECO1_TREE) IR_RUN_xbar_tile=xbar_tile_eco1 IR_RUN_xbar_top=xbar_top_eco1 \
 	  IR_TILE_LEF=$(ECO1_TILE_VIEWS)/xbar_tile.lef
+
+# The top's layout must equal release 1.2's. Sign-off's frozen check refuses
+# a start that equals the final layout, so this comparison stands in for it.
+ECO1_TOP_FROZEN_START := build/xbar_top/final/xbar_top.def
+ECO1_TOP_FROZEN_FINAL := build/xbar_top_eco1/final/xbar_top.def
+
+eco1-top-frozen:
+	@cd $(TILE_ROOT) && for file in $(ECO1_TOP_FROZEN_START) $(ECO1_TOP_FROZEN_FINAL); do \
+	  test -s $$file || { echo "FAIL: $$file is missing"; exit 1; }; done; \
+	  if cmp $(ECO1_TOP_FROZEN_START) $(ECO1_TOP_FROZEN_FINAL); then \
+	    echo "PASS: the top's DEF equals release 1.2's ($$(grep -c '^ *- ' $(ECO1_TOP_FROZEN_FINAL)) components, nets and pins)"; \
+	  else echo "FAIL: the top's DEF differs from release 1.2's"; exit 1; fi
+
+# The comparison must refuse a copy with one cell moved
+eco1-top-frozen-rejects:
+	@mkdir -p $(TILE_ROOT)/build/checks/eco1_frozen
+	@cd $(TILE_ROOT) && awk 'BEGIN {done = 0} !done && /^ *- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ {sub(/PLACED \( [0-9]+/, "&4"); done = 1} {print}' \
+	  $(ECO1_TOP_FROZEN_START) > build/checks/eco1_frozen/moved.def
+	@cd $(TILE_ROOT) && $(MAKE) --no-print-directory eco1-top-frozen ECO1_TOP_FROZEN_FINAL=build/checks/eco1_frozen/moved.def; \
+	  status=$$?; if [ $$status -ne 0 ]; then echo "PASS: the comparison refused a moved cell"; \
+	  else echo "FAIL: the comparison took a moved cell"; exit 1; fi

@@ -7,7 +7,7 @@ patience = 10
 
 [files]
 synth = "build/xbar_top/synth/xbar_top.v"
-def = "build/xbar_top/final/xbar_top.def"
+def = "build/xbar_top_eco1/final/xbar_top.def"
 gds = "build/xbar_top_eco1/final/xbar_top.gds"
 
 [[extra_bench]]
@@ -32,5 +32,5 @@ report = "build/signoff/xbar_tile_eco1/report.json"
 [frozen]
 start = "build/xbar_top/final/xbar_top.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 reason = "the top stays exactly as released, around the tile with ECO 1"

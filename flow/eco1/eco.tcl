@@ -165,6 +165,7 @@ detailed_placement
 # Size and buffer the new cells alone against the functional constraints,
 # with a setup margin, while every start cell is held as it stands
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(TILE_FUNC_SDC)
 set_propagated_clock [all_clocks]
