@@ -416,16 +416,44 @@ Tile registers
      - read, write clears
      - 0
      - Mismatch count of copy ``k``, 16 bits, saturating at 0xFFFF. A write of
-       any value clears it.
+       any value clears it. An onset in the cycle of the clear is kept, so the
+       count is then 1.
    * - 0x13
      - ``TILE_INFO``
      - read
-     - ``tile_id`` in bits 2:0, ``FIFO_DEPTH`` (5) in bits 10:8
-     - Read only.
+     - ``tile_id`` in bits 2:0, ``FIFO_DEPTH`` (5) in bits 10:8, the design
+       revision (1) in bits 15:12
+     - Read only. Other bits read 0.
 
 A write to a route entry takes effect at the edge that ends the access. A head
 flit looked up in the same cycle still uses the old entry. The mismatch
 counters are reset by the core reset.
+
+The clear of ``MISMATCH[k]`` takes effect at the edge that ends the access,
+the same edge as a route write. If the flag of copy ``k`` rises in that cycle,
+the count becomes 1, whatever it was. A read and clear once an orbit therefore
+loses no onset, even during a burst of upsets. An onset in the cycle before
+the clear is counted and then cleared, and one in the cycle after counts 1.
+
+Revisions
+---------
+
+``TILE_INFO`` bits 15:12 tell the tiles of one revision from another. Every
+tile of a die has the same revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Releases
+     - Difference
+   * - 1
+     - 1.3 (release 1.2 with ECO 1)
+     - A clear and an onset of the same cycle leave ``MISMATCH[k]`` at 1.
+   * - 0
+     - 1.0 to 1.2
+     - The clear won over an onset of the same cycle, and the onset was lost.
+       ``TILE_INFO`` bits 15:12 read 0.
 
 Top registers and host port
 ---------------------------
@@ -522,7 +550,8 @@ Where requests meet
    * - A ring write to ``ROUTE[d]`` and a lookup of ``d`` in its last cycle
      - The lookup uses the old entry.
    * - A ring write that clears ``MISMATCH[k]`` and a new count in one cycle
-     - The clear wins, and the count is lost.
+     - The count becomes 1. In revision 0 the clear won, and the count was
+       lost.
    * - A scrub and an incoming flit on one port
      - The flit is written. The scrub waits for a cycle with no flit.
    * - A scrub and a dequeue of the same entry
