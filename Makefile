@@ -36,6 +36,8 @@ lock:
 # and sign off what ships: the ECO'd tile, then the top around it
 signoff:
 	$(MAKE) --no-print-directory xbar_tile-layout
+	@# let the tile's views age past the minute in which the top refuses them
+	@sleep 61
 	$(MAKE) --no-print-directory top-layout
 	$(MAKE) --no-print-directory eco1-layout
 	$(MAKE) --no-print-directory eco1-tile-signoff
