@@ -52,6 +52,7 @@
     "files": [
       "build/eco1/src/tb/xbar_ref_model.sv",
       "build/eco1/src/tb/xbar_tb_link.sv",
+      "build/eco1/src/tb/xbar_tb_gates.sv",
       "build/eco1/src/tb/xbar_tile_tb.sv"
     ],
     "inc": [],
@@ -67,14 +68,14 @@
       "+test=ring_reset",
       "+test=reset_pulse",
       "+test=ring_access",
-      "+test=parity_error",
+      "+test=parity_error +then=mismatch_clear",
       "+test=headless",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "tb/xbar_ref_model.sv",
+  "model": "build/eco1/src/tb/xbar_ref_model.sv",
   "macros": [],
   "platform": "asap7",
   "flow": {

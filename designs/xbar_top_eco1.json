@@ -60,6 +60,7 @@
     "files": [
       "build/eco1/src/tb/xbar_ref_model.sv",
       "build/eco1/src/tb/xbar_tb_link.sv",
+      "build/eco1/src/tb/xbar_tb_gates.sv",
       "build/eco1/src/tb/xbar_top_tb.sv"
     ],
     "inc": [],
@@ -77,11 +78,12 @@
       "+test=host_access",
       "+test=memory_agent",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=mismatch_clear"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "tb/xbar_ref_model.sv",
+  "model": "build/eco1/src/tb/xbar_ref_model.sv",
   "macros": [
     "xbar_tile"
   ],

@@ -87,10 +87,9 @@
            return 1;
 --- a/tb/xbar_tb_gates.sv
 +++ b/tb/xbar_tb_gates.sv
-@@ -0,0 +1,147 @@
-+// Clock gate probes of the testbenches
+@@ -0,0 +1,48 @@
++// Requests from the testbenches to the clock gate probes
 +
-+// Requests from a bench to the probes
 +package xbar_tb_gates;
 +
 +  // number of the coming clk_core edge, which the bench keeps up to date
@@ -137,9 +136,11 @@
 +  endfunction
 +
 +endpackage
+--- a/tb/xbar_tb_probes.sv
++++ b/tb/xbar_tb_probes.sv
+@@ -0,0 +1,97 @@
++// Clock gate probes of the testbenches
 +
-+// Clock gate probe
-+//
 +// The mutant build flattens the design and keeps the names of kit cell
 +// instances only, so a bench reaches into the tile at its clock gates, which
 +// have the same place in the RTL, in the mutant build and in the netlists. A
@@ -331,7 +332,7 @@
            second_index = index;
        end
        if (collected_frame.size() != 2 || first_index < 0 || second_index < 0) begin
-@@ -1429,6 +1468,250 @@
+@@ -1429,6 +1468,269 @@
        write_expect(agent, 32'(reset_route(tile_number, agent)));
    endtask
  
@@ -414,6 +415,10 @@
 +    edge_log_on = 0;
 +    xbar_tb_gates::stop();
 +    aim_delay = -1;
++    if (xbar_tb_gates::opened.size() == 0) begin
++      fail("no clock gate probe answered, so the onsets cannot be placed: the build needs tb/xbar_tb_probes.sv");
++      return;
++    end
 +    if (xbar_tb_gates::opened.size() != 1) begin
 +      fail($sformatf("a clear alone opened the gate of MISMATCH%0d at%s, expected exactly one edge", copy,
 +                     edge_list(xbar_tb_gates::opened, 0)));
@@ -454,10 +459,6 @@
 +    wait_core(4);
 +  endtask
 +
-+  // Open the gates of every FIFO slot of one copy at one edge. The occupied slot
-+  // loads zero, since no flit arrives and no scrub writes, so the copy's head
-+  // flit differs from the vote until the scrub writes the vote back.
-+  //
 +  // One case on the counter of one copy: an onset relation edges after a clear,
 +  // or an onset alone. The gate of the counter must open at exactly the edges
 +  // at which the clear or the count changes it.
@@ -475,6 +476,9 @@
 +    xbar_tb_gates::watch(counter_gate(copy));
 +    wait_core(2);
 +
++    // The slots of the copy's FIFO open at one edge. The occupied slot loads
++    // zero, since no flit arrives and no scrub writes, so the copy's head flit
++    // differs from the vote until the scrub writes the vote back.
 +    if (with_clear) begin
 +      aim_place = slot_gates(copy, port_in);
 +      aim_relation = relation;
@@ -553,7 +557,21 @@
 +    end
 +  endtask
 +
++  // What the pins can show: the revision, and a clear alone of each counter
 +  task automatic test_mismatch_clear();
++    traffic_stop();
++    drain("mismatch counters: start");
++    tile_info_check();
++    for (int copy = 0; copy < COUNTERS; copy++) begin
++      counter_clear(copy);
++      model.mismatch_edge(copy, 1, 0);
++      counter_expect(copy, "clear alone");
++    end
++  endtask
++
++  // Onsets against clears, and at the saturated count. The run needs the clock
++  // gate probes, since no input at the pins makes one copy disagree.
++  task automatic test_mismatch_onset();
 +    int relations[3] = '{-1, 0, 1};
 +    string names[3] = '{"onset a cycle before the clear", "onset with the clear",
 +                        "onset a cycle after the clear"};
@@ -567,6 +585,8 @@
 +
 +    tile_info_check();
 +    calibrate_clear(0);
++    if (aim_delay < 0)
++      return;
 +    for (int copy = 0; copy < COUNTERS; copy++)
 +      foreach (relations[index])
 +        counter_case(copy, 1, relations[index], $sformatf("copy %0d, %s", copy, names[index]));
@@ -582,7 +602,7 @@
    // Every run ends by reading the mismatch counters
  
    task automatic final_checks();
-@@ -1439,10 +1722,29 @@
+@@ -1439,10 +1741,30 @@
      end
    endtask
  
@@ -600,6 +620,7 @@
 +      "headless": test_headless();
 +      "random": test_random();
 +      "mismatch_clear": test_mismatch_clear();
++      "mismatch_onset": test_mismatch_onset();
 +      default: fail($sformatf("no test named %s", name));
 +    endcase
 +  endtask
@@ -612,15 +633,16 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
-@@ -1459,6 +1761,7 @@
+@@ -1459,6 +1781,8 @@
        "ring_access": default_tile = 5;
        "parity_error": default_tile = 6;
        "headless": default_tile = 3;
 +      "mismatch_clear": default_tile = 2;
++      "mismatch_onset": default_tile = 2;
        default: default_tile = rng.range(0, 7);
      endcase
      if (!$value$plusargs("tile=%d", tile_number))
-@@ -1488,20 +1791,14 @@
+@@ -1488,20 +1812,14 @@
      wait_core_reset_end();
      note("out of reset");
  
@@ -727,7 +749,7 @@
    // Test helpers: time
  
    task automatic wait_core(int count);
-@@ -1351,6 +1387,265 @@
+@@ -1351,6 +1387,288 @@
      drain("random", 20000);
    endtask
  
@@ -810,6 +832,10 @@
 +    edge_log_on = 0;
 +    xbar_tb_gates::stop();
 +    tile_aim_delay[tile] = -1;
++    if (xbar_tb_gates::opened.size() == 0) begin
++      fail("no clock gate probe answered, so the onsets cannot be placed: the build needs tb/xbar_tb_probes.sv");
++      return;
++    end
 +    if (xbar_tb_gates::opened.size() != 1) begin
 +      fail($sformatf("a clear alone opened the gate of MISMATCH0 of tile %0d at%s, expected exactly one edge",
 +                     tile, edge_list(xbar_tb_gates::opened, 0)));
@@ -953,7 +979,24 @@
 +    end
 +  endtask
 +
++  // What the pins can show: the revision of every tile, and a clear alone of
++  // each counter
 +  task automatic test_mismatch_clear();
++    traffic_stop();
++    drain("mismatch counters: start");
++    for (int tile = 0; tile < TILES; tile++) begin
++      tile_info_check(tile);
++      for (int copy = 0; copy < COUNTERS; copy++) begin
++        counter_clear(tile, copy);
++        fabric.tiles[tile].mismatch_edge(copy, 1, 0);
++        counter_expect(tile, copy, "clear alone");
++      end
++    end
++  endtask
++
++  // Onsets against clears, and at the saturated count. The run needs the clock
++  // gate probes, since no input at the pins makes one copy disagree.
++  task automatic test_mismatch_onset();
 +    int relations[3] = '{-1, 0, 1};
 +    string names[3] = '{"onset a cycle before the clear", "onset with the clear",
 +                        "onset a cycle after the clear"};
@@ -973,6 +1016,8 @@
 +    for (int copy = 0; copy < COUNTERS; copy++) begin
 +      tile = copy_tile[copy];
 +      calibrate_clear(tile);
++      if (tile_aim_delay[tile] < 0)
++        return;
 +      foreach (relations[index])
 +        counter_case(tile, copy, 1, relations[index], $sformatf("tile %0d copy %0d, %s", tile, copy,
 +                                                                 names[index]));
@@ -993,7 +1038,7 @@
    // Main sequence
  
    initial begin
-@@ -1371,6 +1666,8 @@
+@@ -1371,6 +1689,8 @@
        last_tx_flit[a] = '0;
        first_credit_edge[a] = -1;
      end
@@ -1002,11 +1047,37 @@
  
      // both resets from time zero, the ring first
      wait_ring(6);
-@@ -1396,6 +1693,7 @@
+@@ -1396,6 +1716,8 @@
        "host_access": test_host_access();
        "memory_agent": test_memory_agent();
        "random": test_random();
 +      "mismatch_clear": test_mismatch_clear();
++      "mismatch_onset": test_mismatch_onset();
        default: fail($sformatf("no test named %s", test_name));
      endcase
  
+--- a/tb/xbar_upset_top_tb.sv
++++ b/tb/xbar_upset_top_tb.sv
+@@ -11,6 +11,9 @@
+   localparam real RING_OFFSET_NS = 1.303;
+   localparam int HOST_WAIT_LIMIT = 1500;
+ 
++  // TILE_INFO of tile 5: revision 1, FIFO_DEPTH and the tile number
++  localparam logic [31:0] TILE5_INFO = 32'h0000_1505;
++
+   // Clocks and resets
+ 
+   logic clk_core = 1'b0;
+@@ -345,9 +348,9 @@
+   // Cases
+ 
+   task automatic case_ring_idle_status();
+-    host_read(4'd5, ADDR_TILE_INFO, 32'h0000_0505);
+-    idle_upset_read(4'd5, ADDR_TILE_INFO, 32'h0000_0505, 0);
+-    idle_upset_read(4'd5, ADDR_TILE_INFO, 32'h0000_0505, 1);
++    host_read(4'd5, ADDR_TILE_INFO, TILE5_INFO);
++    idle_upset_read(4'd5, ADDR_TILE_INFO, TILE5_INFO, 0);
++    idle_upset_read(4'd5, ADDR_TILE_INFO, TILE5_INFO, 1);
+     for (int copy = 0; copy < COPIES; copy++)
+       host_read(4'd6, ADDR_MISMATCH0 + 8'(copy), 32'd0);
+   endtask

@@ -39,6 +39,17 @@ function_checks() {
   run_step top_function signoff run signoff/xbar_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_top_function
 }
 
+# ECO 1 on its patched copies: sign-off's bench at both levels, then the onset
+# tests and the four-state run, which need the simulator's own runs. They run
+# beside the other two groups, so that CI takes no longer.
+eco1_checks() {
+  run_step eco1_sources make --no-print-directory eco1-sources
+  run_step eco1_tile_bench signoff run signoff/xbar_tile_eco1.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_eco1_tile_bench
+  run_step eco1_top_bench signoff run signoff/xbar_top_eco1.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_eco1_top_bench
+  run_step eco1_tests make --no-print-directory eco1-tests
+  run_step eco1_xstate make --no-print-directory eco1-xstate
+}
+
 # tile flow through global placement, then proofs and constraint checks
 layout_checks() {
   run_step tile_place make --no-print-directory tile-place FLOW_THREADS="$threads"
@@ -58,7 +69,9 @@ function_checks &
 function_pid=$!
 layout_checks &
 layout_pid=$!
-wait $function_pid $layout_pid
+eco1_checks &
+eco1_pid=$!
+wait $function_pid $layout_pid $eco1_pid
 
 passed=$(grep -l PASS "$log_dir"/*.verdict 2>/dev/null | wc -l)
 failed=$(grep -l FAIL "$log_dir"/*.verdict 2>/dev/null | wc -l)
