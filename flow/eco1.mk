@@ -23,7 +23,7 @@ ECO1_SETUP_MARGIN := 100
 ECO1_TILE_FLOW = $(subst WORK_HOME=$(TILE_WORK),WORK_HOME=$(ECO1_TILE_WORK),$(TILE_FLOW))
 
 .PHONY: eco1-synth eco1-cones eco1-tile eco1-views eco1-routed-equivalence eco1-top-gds eco1-layout \
-  eco1-tile-signoff eco1-top-signoff eco1-force eco1-tree eco1-own-checks eco1-ir-maps eco1-top-frozen eco1-top-frozen-rejects
+  eco1-tile-signoff eco1-top-signoff eco1-force eco1-tree eco1-own-checks eco1-ir-maps eco1-top-frozen eco1-top-frozen-rejects eco1-top-views
 
 eco1-force:
 
@@ -158,7 +158,31 @@ $(ECO1_TOP_BUILD)/final/xbar_top.gds: $(TOP_FINAL)/xbar_top.def $(ECO1_TILE_FINA
 
 eco1-top-gds: $(ECO1_TOP_BUILD)/final/xbar_top.gds
 
-eco1-layout: eco1-tile eco1-views eco1-routed-equivalence eco1-top-gds
+# The top's timing views, written again from its released layout around the
+# ECO'd tile's views, since paths through the tiles enter them
+ECO1_TOP_VIEWS := $(ECO1_TOP_BUILD)/views
+ECO1_TOP_VIEW_FLOW = $(subst $(TOP_TILE_LIB),$(ECO1_TILE_VIEWS)/xbar_tile_slow.lib,$(subst \
+  $(TOP_TILE_FAST_LIB),$(ECO1_TILE_VIEWS)/xbar_tile_fast.lib,$(subst \
+  $(TOP_TILE_TYPICAL_LIB),$(ECO1_TILE_VIEWS)/xbar_tile_typical.lib,$(ECO1_TOP_FLOW))))
+ECO1_TOP_VIEW_FILES := $(foreach corner,$(TILE_VIEW_CORNERS),$(ECO1_TOP_VIEWS)/xbar_top_$(corner).lib \
+  $(ECO1_TOP_VIEWS)/xbar_top_shift_$(corner).lib)
+
+$(ECO1_TOP_VIEWS)/xbar_top_%.lib: $(ECO1_TOP_BUILD)/final/xbar_top.gds $(TOP_HOOKS)/views.tcl $(TOP_VIEWS)/xbar_top_views.sdc \
+  $(TOP_VIEWS)/xbar_top_shift_views.sdc $(ECO1_TILE_VIEW_FILES)
+	@mkdir -p $(ECO1_TOP_VIEWS) $(ECO1_TOP_WORK)/logs/asap7/xbar_top/base && rm -f $@
+	@cp $(TOP_FINAL)/xbar_top.odb $(ECO1_TOP_RESULTS)/6_final.odb
+	@cp $(TOP_FINAL)/xbar_top.spef $(ECO1_TOP_RESULTS)/6_final.spef
+	@case "$*" in shift_*) sdc=$(TOP_VIEWS)/xbar_top_shift_views.sdc; \
+	  tile=TOP_VIEW_TILE_LIB=$(ECO1_TILE_VIEWS)/xbar_tile_$*.lib ;; \
+	  *) sdc=$(TOP_VIEWS)/xbar_top_views.sdc; tile= ;; esac; \
+	$(ECO1_TOP_VIEW_FLOW) run RUN_SCRIPT=$(TOP_HOOKS)/views.tcl RUN_LOG_NAME_STEM=7_view_$* \
+	  TOP_VIEW=$(patsubst shift_%,%,$*) TOP_VIEW_OUT=$@ TOP_VIEW_SDC=$$sdc TOP_VIEW_LIBRARY=xbar_top_$* $$tile > /dev/null \
+	  || { tail $(ECO1_TOP_WORK)/logs/asap7/xbar_top/base/7_view_$*.log; exit 1; }
+	@$(TOOLS_DIR)/check_layout_log.sh $(ECO1_TOP_WORK)/logs/asap7/xbar_top/base 7_view_$* || { rm -f $@; exit 1; }
+
+eco1-top-views: $(ECO1_TOP_VIEW_FILES)
+
+eco1-layout: eco1-tile eco1-views eco1-routed-equivalence eco1-top-gds eco1-top-views
 
 # Sign-off of the ECO'd tile and of the top around it, one at a time
 eco1-tile-signoff: eco1-layout
@@ -176,8 +200,9 @@ eco1-tree: eco1-layout
 	@ln -s ../../xbar_tile_eco1 $(TILE_ROOT)/$(ECO1_TREE)/xbar_tile
 	@for kind in odb v spef sdc; do ln -s ../../../../xbar_top/final/xbar_top.$$kind $(TILE_ROOT)/$(ECO1_TREE)/xbar_top/final/; done
 	@for kind in def gds; do ln -s ../../../../xbar_top_eco1/final/xbar_top.$$kind $(TILE_ROOT)/$(ECO1_TREE)/xbar_top/final/; done
-	@for view in xbar_top.lef $(foreach corner,$(TILE_VIEW_CORNERS),xbar_top_$(corner).lib xbar_top_shift_$(corner).lib); do \
-	  ln -s ../../../../xbar_top/views/$$view $(TILE_ROOT)/$(ECO1_TREE)/xbar_top/views/; done
+	@ln -s ../../../../xbar_top/views/xbar_top.lef $(TILE_ROOT)/$(ECO1_TREE)/xbar_top/views/
+	@for view in $(notdir $(ECO1_TOP_VIEW_FILES)); do \
+	  ln -s ../../../../xbar_top_eco1/views/$$view $(TILE_ROOT)/$(ECO1_TREE)/xbar_top/views/; done
 	@ls -lR $(TILE_ROOT)/$(ECO1_TREE) | grep -- "->" | sed 's/.* \([^ ]* -> .*\)/\1/'
 
 eco1-own-checks: eco1-tree
