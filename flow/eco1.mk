@@ -207,6 +207,7 @@ eco1-tree: eco1-layout
 
 eco1-own-checks: eco1-tree
 	$(MAKE) --no-print-directory own-checks CHECK_BUILD=$(ECO1_TREE)
+	$(MAKE) --no-print-directory eco1-xstate
 	$(MAKE) --no-print-directory eco1-top-frozen
 
 eco1-ir-maps:
