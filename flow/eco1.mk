@@ -210,7 +210,7 @@ eco1-own-checks: eco1-tree
 	$(MAKE) --no-print-directory eco1-xstate
 	$(MAKE) --no-print-directory eco1-top-frozen
 
-eco1-ir-maps:
+eco1-ir-maps: eco1-tree
 	$(MAKE) --no-print-directory ir-maps CHECK_BUILD=$(ECO1_TREE) IR_RUN_xbar_tile=xbar_tile_eco1 IR_RUN_xbar_top=xbar_top_eco1 \
 	  IR_TILE_LEF=$(ECO1_TILE_VIEWS)/xbar_tile.lef
 
