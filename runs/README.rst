@@ -463,6 +463,64 @@ this page give the paths, the diagnosis and the fix of each run.
      -
      -
      - ``grid-before-after.rst``
+   * - tile-eco1-t1
+     - working tree before 4f2910c
+     - tile
+     - ECO 1 without sizing, routed checks
+     - -14.1 (flow)
+     - -36.5 (flow)
+     - +7.4 (flow)
+     - 0
+     - 0
+     -
+     - ``eco1.rst``
+   * - tile-eco1-t2
+     - working tree before 4f2910c
+     - tile
+     - ECO 1, sizing at 100 ps margin with every cell allowed, GDS, sign-off
+       but for the bench
+     - +33.0
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 4,717.7
+     - ``eco1.rst``
+   * - tile-eco1-1
+     - b32ef61, clean checkout
+     - tile
+     - ECO 1 on tile-route-12, GDS, views, whole sign-off (SIGNOFF PASS,
+       recorded)
+     - +31.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 4,717.2
+     - ``eco1.rst``
+   * - top-eco1-1
+     - b32ef61, clean checkout
+     - top
+     - top-route-17 around tile-eco1-1, GDS merged, views, whole sign-off
+       (SIGNOFF OPEN: frozen, a fault of the tool; recorded)
+     - +154.0
+     - 0
+     - +7.6
+     - 2
+     - 0
+     - 4,989
+     - ``eco1.rst``
+   * - tile-eco1-s1
+     - working tree after 2c5fdf0
+     - tile
+     - ECO 1 with every start net held, routed checks (not shipped)
+     - +25.0 (flow)
+     - 0
+     - +7.4 (flow)
+     - 0
+     - 0
+     -
+     - ``eco1.rst``
 
 The slacks of top-place-1 and top-place-2 rest on a provisional timing view
 of the tile (link pins at their 360 ps budgets, ring and scan outputs at an

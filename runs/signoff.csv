@@ -16,6 +16,23 @@ xbar_tile,setup_slack_ns,0.035731
 xbar_tile,synth_cells,27446
 xbar_tile,timed_endpoints,30180
 xbar_tile,wire_length_um,317696
+xbar_tile-eco1,bench_latency_cycles,1
+xbar_tile-eco1,bench_port_gbps,70.4
+xbar_tile-eco1,bench_virus_end_ns,1911.34
+xbar_tile-eco1,bench_virus_start_ns,95.34
+xbar_tile-eco1,cell_area_um2,4717.15
+xbar_tile-eco1,core_area_um2,7498.38
+xbar_tile-eco1,die_area_um2,7566.41
+xbar_tile-eco1,excepted_endpoints,720
+xbar_tile-eco1,exceptions,11
+xbar_tile-eco1,hold_slack_ns,0.007155
+xbar_tile-eco1,max_delays_ns,0.909
+xbar_tile-eco1,period_ns,0.909
+xbar_tile-eco1,power_mw,30.3302
+xbar_tile-eco1,setup_slack_ns,0.031949
+xbar_tile-eco1,synth_cells,27529
+xbar_tile-eco1,timed_endpoints,30180
+xbar_tile-eco1,wire_length_um,319334
 xbar_top,bench_latency_cycles,1
 xbar_top,bench_port_gbps,70.4
 xbar_top,bench_virus_end_ns,1961.28
@@ -33,3 +50,20 @@ xbar_top,setup_slack_ns,0.154037
 xbar_top,synth_cells,18100
 xbar_top,timed_endpoints,58807
 xbar_top,wire_length_um,451575
+xbar_top-eco1,bench_latency_cycles,1
+xbar_top-eco1,bench_port_gbps,70.4
+xbar_top-eco1,bench_virus_end_ns,1961.28
+xbar_top-eco1,bench_virus_start_ns,145.28
+xbar_top-eco1,cell_area_um2,4988.85
+xbar_top-eco1,core_area_um2,87589.8
+xbar_top-eco1,die_area_um2,88071.6
+xbar_top-eco1,excepted_endpoints,670
+xbar_top-eco1,exceptions,17
+xbar_top-eco1,hold_slack_ns,0.007647
+xbar_top-eco1,max_delays_ns,0.909
+xbar_top-eco1,period_ns,0.909
+xbar_top-eco1,power_mw,300.323
+xbar_top-eco1,setup_slack_ns,0.154037
+xbar_top-eco1,synth_cells,18100
+xbar_top-eco1,timed_endpoints,58807
+xbar_top-eco1,wire_length_um,451575
