@@ -10,7 +10,37 @@ M2 to M7 and carries its own M8 and M9 power mesh.
 The figures on this page are measured on release 1.2: the tile of run
 tile-route-12 and the top of run top-route-17, built around it, both from a
 clean checkout of commit 04002cd. Both levels pass the whole sign-off. ``runs/README.rst`` lists
-the runs and ``runs/signoff.csv`` their recorded figures.
+the runs and ``runs/signoff.csv`` their recorded figures. Release 1.3 is
+release 1.2 with ECO 1 on the tile, and the next section says what it changes
+for you.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 ships the tile of run tile-eco1-1, which is tile-route-12 with
+ECO 1, and the top of run top-route-17 around it.
+
+- ``TILE_INFO`` bits 15:12 read the design revision, 1, in every tile. They
+  read 0 in releases 1.0 to 1.2, so software can tell the two apart.
+- A clear of ``MISMATCH[k]`` in the cycle of a new onset leaves the count at
+  1. Before, the clear won and the onset was lost. Software that reads and
+  clears the counters once an orbit now loses no onset
+  (``doc/interface.rst``, Where requests meet).
+- The tile's pins, pin order, outline and abstract are those of release 1.2:
+  the abstract written from the ECO'd layout equals release 1.2's, line for
+  line.
+- The tile's GDS, netlist, parasitics and Liberty views are new. The top's
+  netlist, DEF, parasitics, constraints and abstract are release 1.2's. Its
+  GDS is merged again around the new tile, and its Liberty views are written
+  again from its released layout around the new tile views, since paths
+  through the tiles enter them. The ports, budgets and agent obligations do
+  not change.
+- Each tile Liberty view checks that its clock pins' minimum periods are
+  those of the tile's own register paths (``flow/xbar_tile/views_eco1.tcl``).
+  At SS ``clk_core`` needs 877.4 ps, against 878.6 ps in release 1.2
+  (``runs/eco1-views.rst``).
+- ``make handoff`` collects release 1.3, and ``make handoff-1.2`` release
+  1.2.
 
 Hand-off files
 --------------

@@ -1032,6 +1032,103 @@ These stay open:
 - The spine stage registers are never gated and draw about 34 mW over the
   streaming cycles, as before.
 
+ECO 1 and release 1.3
+---------------------
+
+Release 1.3 is release 1.2 with ECO 1 on the tile. The ECO keeps a mismatch
+onset that meets a clear of its counter in one cycle, so the count is then 1,
+and makes ``TILE_INFO`` bits 15:12 read the design revision, 1
+(``doc/interface.rst``, Tile registers and Revisions). In releases 1.0 to 1.2
+the clear won and the onset was lost, and those bits read 0. The top's RTL
+and layout do not change.
+
+The ECO is a stage on release 1.2's routed tile (``flow/eco1.mk``,
+``runs/eco1.rst``). Six registers change their next state: bit 0 of each
+copy's mismatch counter and bit 12 of each copy's read data. The stage copies
+their next-state cones from the patched RTL's synthesis into the routed
+database, down to nets that the database already has and that a proof finds
+equal, sweeps the gates left dead, places and sizes the new cells alone and
+routes the changed nets again. The top's released layout is merged around the
+ECO'd tile's GDS and timed on the tile's new views.
+
+The ECO has targets of its own, as goals in ``signoff/xbar_tile_eco1.toml``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - ECO 1 (tile-eco1-1)
+   * - Cells added
+     - at most 188, twice the 94 cells of the copied cones, so that every
+       copied gate may take one buffer
+     - 127
+   * - Start cells moved
+     - none
+     - none
+   * - Start cells removed
+     - only the gates of the old cones, listed with their reason
+     - 6
+   * - Worst setup at SS and hold at FF of each path group, both modes
+     - any loss explained
+     - hold within 0.1 ps; setup loses 7.8 ps on the input paths and 15.9 ps
+       on the core-to-ring crossings, explained in ``runs/eco1.rst``
+
+Release 1.3 was built by ``make signoff`` in a clean clone of commit b32ef61.
+The ECO'd tile (tile-eco1-1) gave SIGNOFF PASS. The top around it gave
+SIGNOFF OPEN with 29 checks passed: sign-off refuses to compare a frozen
+start that equals the final layout, which the ECO leaves the top's layout by
+design, so ``make eco1-top-frozen`` compares the two DEFs instead
+(``signoff/pending``).
+
+.. list-table:: Sign-off, release 1.2 against release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Tile, 1.2
+     - Tile, 1.3
+     - Top, 1.2
+     - Top, 1.3
+   * - Setup at SS, func
+     - +35.7 ps
+     - +31.9 ps
+     - +154.0 ps
+     - +154.0 ps
+   * - Setup at SS, shift
+     - +605.2 ps
+     - +604.5 ps
+     - +296.4 ps
+     - +295.6 ps
+   * - Hold at FF, both modes
+     - +7.2 ps
+     - +7.2 ps
+     - +7.6 ps
+     - +7.6 ps
+   * - Clock skew
+     - 21.4 ps
+     - 23.1 ps
+     - 20.2 ps
+     - 20.2 ps
+   * - Power over the streaming cycles at TT
+     - 30.32 mW
+     - 30.33 mW
+     - 300.2 mW
+     - 300.3 mW
+   * - Drop at 1.25 times power, VDD and VSS
+     - 0.72%, 0.66%
+     - 0.72%, 0.66%
+     - 1.76%, 1.78%
+     - 1.76%, 1.78%
+   * - Cells after layout (the top's own)
+     - 30,751
+     - 30,872
+     - 25,732
+     - 25,732
+
+The tile's skew rose by 1.7 ps because the router moved the wires of three
+clock nets beside the new cells. The tree's cells, places and sinks are
+unchanged.
+
 Verification
 ------------
 
