@@ -487,7 +487,7 @@ this page give the paths, the diagnosis and the fix of each run.
      - 4,717.7
      - ``eco1.rst``
    * - tile-eco1-1
-     - b32ef61, clean checkout
+     - 1b34ed7 to e459ddb, clean checkout
      - tile
      - ECO 1 on tile-route-12, GDS, views, whole sign-off (SIGNOFF PASS,
        recorded)
@@ -499,7 +499,7 @@ this page give the paths, the diagnosis and the fix of each run.
      - 4,717.2
      - ``eco1.rst``
    * - top-eco1-1
-     - b32ef61, clean checkout
+     - 1b34ed7 to e459ddb, clean checkout
      - top
      - top-route-17 around tile-eco1-1, GDS merged, views, whole sign-off
        (SIGNOFF OPEN: frozen, a fault of the tool; recorded)

@@ -243,10 +243,14 @@ above.
 Sign-off
 --------
 
-``make signoff`` in a clean clone rebuilt release 1.2's tile and top from
-their frozen sources, byte for byte the DEFs of tile-route-12 and
+``make signoff FLOW_THREADS=8`` in a clean clone rebuilt release 1.2's tile
+and top from their frozen sources, byte for byte the DEFs of tile-route-12 and
 top-route-17, applied the ECO (run tile-eco1-1) and signed off the ECO'd tile
-with ``signoff/xbar_tile_eco1.toml`` and ``--record``::
+with ``signoff/xbar_tile_eco1.toml`` and ``--record``. The clone took commits
+1b34ed7 to b32ef61 as they landed, which change no input of a layout or a
+sign-off. ``make signoff`` then stopped at the IR maps, which read the tree of
+levels before it was built; commit e459ddb fixes that order, and the IR maps,
+the own checks and the hand-off ran in the same clone after it::
 
     PASS  frozen       7 of 7 items passed, 200 s
     PASS  slack        30 of 30 items passed, 264 s
