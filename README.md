@@ -11,6 +11,39 @@ joins sixteen agents.
 
 ![Spine top: eight tiles at R0 below the spine and R180 above it](doc/images/xbar_top_placed_small.png)
 
+## Release 1.3
+
+Release 1.3 is release 1.2 with ECO 1 on the tile. A clear of a tile's
+`MISMATCH[k]` counter no longer loses an onset of its own cycle, and
+`TILE_INFO` bits 15:12 read the design revision, 1 (`doc/interface.rst`,
+Revisions). The ECO is a scripted stage on release 1.2's routed tile
+(`make eco1-layout`, `runs/eco1.rst`): it copies the next-state cones of the
+six changed registers from the patched RTL's synthesis into the routed
+database, sweeps the six gates left dead, places and sizes the new cells alone
+and routes the changed nets again. The top keeps release 1.2's layout, and its
+GDS is merged again around the ECO'd tile. The RTL and testbench changes are
+patches in `eco/`, so that release 1.2 still builds from the same sources.
+
+Release 1.3 is commit e459ddb, built by `make signoff FLOW_THREADS=8` in a
+clean clone. The clone took commits 1b34ed7 to b32ef61 as they landed, which
+change no input of a layout or a sign-off, and `make signoff` stopped at the
+IR maps, which read the tree of levels before it was built. Commit e459ddb
+fixes that order, and `make eco1-ir-maps`, `make eco1-own-checks` and `make
+handoff` then ran in the same clone. The clone rebuilt release 1.2's tile and top byte for byte
+(their DEFs equal those of tile-route-12 and top-route-17), applied the ECO
+(run tile-eco1-1) and signed off what ships, both with `--record`. The ECO'd
+tile gave **SIGNOFF PASS** (28 checks, `signoff/xbar_tile_eco1.toml`). The
+top around it gave SIGNOFF OPEN (29 checks passed): its one open item is the
+frozen check, which sign-off cannot run on a top that the ECO leaves exactly
+as released (see What is closed and what is open).
+
+| Target of ECO 1 | Bound | Tile (tile-eco1-1) |
+|---|---|---|
+| Cells added | at most 188, twice the 94 cells of the copied cones | 127 |
+| Start cells moved | none | none |
+| Start cells removed | the gates of the old cones, each listed | 6 |
+| Worst setup at SS and hold at FF by path group, both modes | losses explained | hold within 0.1 ps; setup -7.8 ps on input paths, -15.9 ps on core-to-ring crossings (`runs/eco1.rst`) |
+
 ## Release 1.2
 
 Release 1.2 is the layout and sign-off of commit 04002cd, built by
@@ -53,50 +86,56 @@ stage's result depends on it:
 
 | Release | Commit | Command |
 |---|---|---|
-| 1.2 | 04002cd | `make signoff FLOW_THREADS=8` |
+| 1.3 | e459ddb | `make signoff FLOW_THREADS=8` |
+| 1.2 | 04002cd | `make signoff FLOW_THREADS=8` (`make signoff-1.2` from e459ddb on) |
 | 1.1 | d99d756 | `make signoff FLOW_THREADS=8` (the default from 15028cd on) |
 | 1.0 | 0948000 | `make signoff` |
 
-`make handoff` then collects the hand-off files. It checks only that the
-layouts exist and never rebuilds them.
+`make handoff` then collects the hand-off files of release 1.3, and
+`make handoff-1.2` those of release 1.2. They check only that the layouts
+exist and never rebuild them.
 
 ## Targets and results
 
-| Target | Limit | Tile (tile-route-12) | Top (top-route-17) |
+Release 1.3: the tile of run tile-eco1-1 (release 1.2's tile-route-12 with ECO
+1), and the top of run top-route-17 around it, signed off as top-eco1-1.
+
+| Target | Limit | Tile (tile-eco1-1) | Top (top-eco1-1) |
 |---|---|---|---|
 | Payload rate of the slowest port, power-virus workload | at least 70 Gb/s | 70.4 Gb/s | 70.4 Gb/s |
 | Flit latency without contention, port register to port register | at most 5 cycles | 1 cycle | 1 cycle per tile crossed |
-| Setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | no negative slack | +35.7 ps | +154.0 ps; flat +41.0 ps |
+| Setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | no negative slack | +31.9 ps | +154.0 ps; flat +41.4 ps |
 | Hold at SS and FF, 8 ps uncertainty | no negative slack | +7.2 ps (FF) | +7.6 ps (FF, both modes); flat +7.4 ps (FF) |
 | Link ports, input and output delay | 360 ps | met in sign-off | met in sign-off |
 | Ring ports | 2.2 ns | met in sign-off | met in sign-off |
-| Clock skew within a tile, and among the top's own flops | 80 ps | 21.4 ps | 20.2 ps; 23.3 ps in each tile, flat |
+| Clock skew within a tile, and among the top's own flops | 80 ps | 23.1 ps | 20.2 ps; 24.0 to 24.1 ps in each tile, flat |
 | Skew from a tile's port registers to the spine flops | 100 ps; 50 ps budget of the tile's link minimums | | 28.1 ps at SS, 25.3 ps at FF, flat |
-| SLVT share of cells | at most 32% | 0% (0 of 30,751) | 0.8% (198 of 25,732) |
+| SLVT share of cells | at most 32% | 0% (0 of 30,872) | 0.8% (198 of 25,732) |
 | Static IR drop per rail at 1.25 times power-virus power (3% shared out) | 1.0% tile, 2.0% top | 0.72% VDD, 0.66% VSS | 1.76% VDD, 1.78% VSS |
-| Cells, synthesis | 54,000 tile, 28,000 top's own | 27,446 | 18,100 |
+| Cells, synthesis | 54,000 tile, 28,000 top's own | 27,529 (patched RTL) | 18,100 |
 | Tile outline, die area | 7,490 to 7,645 um2 | 7,566 um2 (137.54 x 55.01 um) | |
-| Lines and branches covered | 90% | 100%, 100% | 98.6%, 98.7% |
+| Lines and branches covered | 90% | 100%, 100% | 98.7%, 98.8% |
 | Mutants caught (failed or hung), all and control | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 28 of 30 (93.3%), 20 of 20 |
-| Worst paths with the grid against the grid before its changes | no slack lost | +35.7 against +29.9 ps setup; +7.2 against +8.4 ps hold (FF), inside the 2.2 ps spread of three draws of the grid | +154.0 against +119.0 ps setup, +7.6 against +4.9 ps hold |
+| Worst paths with the grid against the grid before its changes (release 1.2, not run again) | no slack lost | +35.7 against +29.9 ps setup; +7.2 against +8.4 ps hold (FF), inside the 2.2 ps spread of three draws of the grid | +154.0 against +119.0 ps setup, +7.6 against +4.9 ps hold |
 
-| Figure, no limit | Plan | Tile (tile-route-12) | Top (top-route-17) |
+| Figure, no limit | Plan | Tile (tile-eco1-1) | Top (top-eco1-1) |
 |---|---|---|---|
-| Power over the workload's 2,000 streaming cycles at TT | 16 mW tile, 195 mW die | 30.32 mW | 300.2 mW, of which the tiles 242.5 mW |
-| Cells after layout | about 24,000 tile | 30,751, of which 278 hold buffers | 25,732 own cells, of which 3,578 hold buffers and 1,074 repair cells |
+| Power over the workload's 2,000 streaming cycles at TT | 16 mW tile, 195 mW die | 30.33 mW | 300.3 mW, of which the tiles 242.6 mW |
+| Cells after layout | about 24,000 tile | 30,872, of which 278 hold buffers | 25,732 own cells, of which 3,578 hold buffers and 1,074 repair cells |
 | Die | about 590 x 144 um | | 599.62 x 146.88 um |
 
-Tile figures are from the tile's whole sign-off of run tile-route-12, and top
-figures from the top's whole sign-off of run top-route-17. Flat figures come
-from the project's own checks (`make own-checks`) on those layouts. The RTL is
-the one frozen at commit cfb8e29. Each tile is counted in the top at its own
-run's 30.32 mW. Power and drop are taken over the 2,000 cycles of the
+Tile figures are from the tile's whole sign-off of run tile-eco1-1, and top
+figures from the top's whole sign-off of top-eco1-1, both in the clean clone
+of release 1.3. Flat figures come from the project's own checks (`make
+eco1-own-checks`) on those layouts. The RTL is the one frozen at commit
+cfb8e29 with `eco/eco1_rtl.patch`. Each tile is counted in the top at its own
+run's 30.33 mW. Power and drop are taken over the 2,000 cycles of the
 workload run in which every port streams (`make activity-toggles` shows every
 link flit bit toggling once a cycle there). The IR figures are sign-off's at
 power-virus power times 1.25, since the drop of a resistive grid scales with
-its current, and `make ir-maps` draws them (`doc/images/xbar_tile_ir.png`,
+its current, and `make eco1-ir-maps` draws them (`doc/images/xbar_tile_ir.png`,
 `doc/images/xbar_top_ir.png`). `doc/specification.rst` (Power and cells as
-built) breaks the power and the cells down by group and traces the hold
+built) breaks release 1.2's power and cells down by group and traces the hold
 buffers to the ports and scan hops that need them (`make power-breakdown`).
 
 The grid row comes from `make grid-before` and `make grid-before-tile` in the
@@ -134,15 +173,59 @@ yellow, buffers red, clock nets alone).
 
 ## What is closed and what is open
 
-Both levels are signed off. `signoff run signoff/xbar_tile.toml` gave SIGNOFF
-PASS (27 checks) on tile-route-12, and `signoff run signoff/xbar_top.toml`
-gave SIGNOFF PASS (29 checks) on top-route-17, on the tile's views
-and GDS of that run.
+Release 1.2 is signed off at both levels. `signoff run signoff/xbar_tile.toml`
+gave SIGNOFF PASS (27 checks) on tile-route-12, and `signoff run
+signoff/xbar_top.toml` gave SIGNOFF PASS (29 checks) on top-route-17, on the
+tile's views and GDS of that run.
 
-The RTL is frozen at commit cfb8e29. After it, an RTL change needs a reason
-from a report, a review or a failing test.
+In release 1.3 the ECO'd tile is signed off: `signoff run
+signoff/xbar_tile_eco1.toml` gave SIGNOFF PASS (28 checks) on tile-eco1-1.
+`signoff run signoff/xbar_top_eco1.toml` gave SIGNOFF OPEN on the released
+top around it (29 checks passed, levels and equivalence included), with the
+frozen check open for a fault of the tool, so release 1.3's top is not signed
+off.
 
-`signoff/pending` lists no item. These items are known and open:
+The RTL is frozen at commit cfb8e29, and ECO 1 changes it only through
+`eco/eco1_rtl.patch`. After it, an RTL change needs a reason from a report, a
+review or a failing test.
+
+`signoff/pending` lists one item, of the tool:
+
+- `xbar_top-eco1:frozen`. Sign-off refuses a frozen start whose layout
+  equals the final one ("frozen.start is the final layout itself"), and ECO
+  1 leaves the top's layout exactly as released, so the two DEFs are equal by
+  design. Sign-off cannot read the router's own database as a start either.
+  `make eco1-top-frozen` stands in: it compares the top's DEF with release
+  1.2's byte for byte, and it refuses a copy with one cell moved (`make
+  eco1-top-frozen-rejects`).
+
+These items of ECO 1 are known and open:
+
+- The ECO's sizing step held every start cell but not the start's nets, and
+  some of its 33 buffers split start nets that feed the copied cones. That
+  costs 7.8 ps of setup on the tile's input paths, with 76.8 ps left, and
+  the cones' load costs the core-to-ring crossings 15.9 ps, with 354.6 ps
+  left. A scratch run that held the start's nets too added only the 94
+  copied cells and routed with +25.0 ps of setup at SS in the flow's own
+  check; it was not signed off (`runs/eco1.rst`).
+- The ceiling on added cells (188) was derived from the cone search and
+  written down after two trial runs of the stage, not before the first.
+- The onset tests (`mismatch_onset`) need a probe in the kit's clock gates,
+  which sign-off's design check refuses in the design's own bench. They run
+  in `make eco1-tests` and in CI, but not in sign-off's bench, mutants or
+  coverage (`runs/eco1-tests.rst`).
+- The review's finding of a 908.996 ps minimum period of `clk_core` in the
+  tile's Liberty was not found in release 1.2's views or reports: the slow
+  view gives 878.624 ps, from the tile's own register paths, and the top's
+  check passed by 30.4 ps. The ECO's views check that figure as they are
+  written (`runs/eco1-views.rst`).
+- The skew among the top's own flops (20.2 ps in release 1.2) is set in
+  shift at SS by the ring-domain flops behind the test clock mux, whose far
+  leaf drives the `ring_out` flops under tile 0 (`runs/eco1-views.rst`).
+  Why it rose from release 1.1's 9.2 ps is not proven, since release 1.1's
+  database is not at hand.
+
+These items of release 1.2 stay open:
 
 - On one placement of release 1.1 the grids cost two groups of paths some slack, though not
   the worst paths: the tile's link paths 9 to 15 ps of setup and the top's
@@ -175,7 +258,7 @@ gives the paths, the diagnosis and the fix.
 
 ## Hand-off files
 
-`make handoff` collects both levels' files into `build/handoff`, one folder a
+`make handoff` collects both levels' files of release 1.3 into `build/handoff`, one folder a
 level, with `build/handoff/MANIFEST.txt` giving each level's sign-off verdict
 and each file's size, SHA-256, commit, generator and source:
 
@@ -189,6 +272,17 @@ and each file's size, SHA-256, commit, generator and source:
 | SDC | Standalone constraints of the `func` and `shift` modes |
 | Database | Final layout database after fill |
 | Activity, IR maps | The power-virus activity of sign-off's power check, and the IR maps |
+
+On release 1.3 `make handoff` wrote 38 files (762.4 MB) from the tree of
+release 1.3's levels: the ECO'd tile's files and views, and the released
+top's files with its GDS merged and its Liberty views written again around the
+new tile. It found the tile's sign-off (PASS) and the top's (OPEN, on the
+tool's frozen item) on the very DEF and GDS it hands off, with no source
+changed since, and every link flit bit of the power-virus activity toggling
+once a cycle (528 in the tile, 6,336 in the top). The manifest names the
+clone's commit as e459ddb-dirty, since the release run had redrawn doc/images
+and written runs/signoff.csv there. `make handoff-1.2` collects release 1.2
+into `build/handoff-1.2`.
 
 On release 1.2 `make handoff` wrote 38 files (760.2 MB), both modes' Liberty
 views included, and found both sign-offs on the very DEF and GDS it hands
@@ -221,7 +315,7 @@ runs each step.
 | `make xbar_tile-layout` | The tile from RTL to GDS and its views |
 | `make top-layout` | The top from RTL to GDS and its views, on the tile's views |
 | `make views` | The hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make handoff` | The hand-off files of both levels and their manifest in `build/handoff` |
+| `make handoff` | Release 1.3's hand-off files of both levels and their manifest in `build/handoff` |
 | `make own-checks` | The project's own checks: scan shift through every chain, SLVT share, clock skew, flat timing, the abstract check and the top's shift timing on the tile's shift views |
 | `make ir-maps` | Maps of the static IR drop of both levels at 1.25 times power-virus power, from the last whole sign-off |
 | `make power-breakdown` | Power, cells and hold buffers of both levels by group, from the last whole sign-off and the routed netlists |
@@ -234,15 +328,24 @@ runs each step.
 | `make shift-views-timing` | The top's shift mode timed on the tile's shift views; `make shift-views-flat` gives the same figures flat |
 | `make path-groups` | The tile's worst setup and hold by path group, `tile_id` on its own |
 | `make activity-toggles` | The toggle rate of every link flit bit in sign-off's power-virus activity |
-| `make signoff` | Every level from a clean checkout to GDS, its whole sign-off and the own checks |
+| `make signoff` | Release 1.3 from a clean checkout: release 1.2's layouts, ECO 1, the whole sign-off of the ECO'd tile and the top around it, the IR maps and the own checks |
+| `make signoff-1.2` | Release 1.2's layouts, their whole sign-off, IR maps and own checks |
+| `make eco1-sources` | The patched copies of the RTL and the testbench in `build/eco1/src` |
+| `make eco1-layout` | ECO 1 on the routed tile, its views and equivalence proof, and the top's GDS and views around it |
+| `make eco1-tests`, `make eco1-xstate` | The onset tests at both levels, and the four-state reset simulation, on the patched RTL; `make eco1-tests-release12` runs the onset tests on release 1.2's RTL, where they fail |
+| `make eco1-own-checks` | The own checks on release 1.3's layouts, the four-state run and the top's DEF against release 1.2's |
+| `make handoff-1.2` | Release 1.2's hand-off files in `build/handoff-1.2` |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at
-both levels, the upset testbench (the fabric cases included), the four-state
-simulation, the rejection cases of the project's own checks, the tile's flow
+both levels, sign-off's bench of ECO 1 at both levels with the ECO's onset
+tests and four-state run on the patched RTL, the upset testbench (the fabric
+cases included), the four-state simulation, the rejection cases of the project's own checks, the tile's flow
 through global placement with its equivalence proof, floorplan check and
 early sign-off, the tile's route to its views, and the top's placement and
 early sign-off on those views. CI ends with a line that counts the passed and
-failed steps. Clean clones of commits caa425f and 15028cd with an empty HOME
+failed steps. A clean clone of e459ddb, release 1.3's commit, with an empty
+HOME passed all 20 steps in 32 minutes (1,921 s), beside release 1.3's own
+checks; the ECO's group took 210 s beside the other two. Clean clones of commits caa425f and 15028cd with an empty HOME
 passed all 15 steps in 37 minutes each on this machine, beside release 1.1's
 sign-off and own checks. Clean clones of 04002cd, the release 1.2 commit,
 and of 68c19b0, after its records, passed all 15 in 32 and 30 minutes,
