@@ -339,6 +339,31 @@ Setup, hold and skew of the top are those of release 1.2 to the 0.1 ps, but
 for setup in shift at SS (+296.4 against +295.6 ps), and the die draws 0.1 mW
 more.
 
+Own checks
+----------
+
+``make eco1-own-checks`` ran in the same clone on release 1.3's tree of
+levels (``build/eco1/layouts``) and passed every check::
+
+    PASS: scan shift of xbar_tile
+    PASS: SLVT share of xbar_tile
+    PASS: clock skew of xbar_tile at 2 corners
+    PASS: scan shift of xbar_top
+    PASS: SLVT share of xbar_top
+    PASS: clock skew of xbar_top at 2 corners
+    PASS: flat timing of xbar_top, 4 runs without negative slack
+    PASS: shift timing of xbar_top on xbar_tile view, 2 runs without negative slack
+    xstate: pass tile
+    xstate: pass top
+    PASS: the top's DEF equals release 1.2's (139973 components, nets and pins)
+
+Flat, the top with its eight ECO'd tiles has +41.4 ps of setup at SS and
++7.4 ps of hold at FF in func, and +216.3 ps and +7.4 ps in shift. Each tile's
+``clk_core`` skew is 24.0 to 24.1 ps flat, and the skew from a tile's port
+registers to the spine flops at most 28.1 ps at SS and 25.3 ps at FF, as in
+release 1.2. SLVT cells are 0 of 30,872 in the tile and 198 of 25,732 in the
+top. The four-state run found no unknown output after reset at either level.
+
 Views
 -----
 
