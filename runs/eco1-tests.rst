@@ -58,12 +58,14 @@ The tests
      - for each copy, an onset one cycle before the clear, with it and one
        cycle after it, read back as 0, 1 and 1; then at 0xFFFF an onset alone
        (0xFFFF) and an onset with the clear (1)
-     - ``make eco1-tests``; as an extra bench with the probes
+     - ``make eco1-tests``; sign-off's coverage and mutants, as an extra bench
+       with the probes
    * - ``mismatch_onset``
      - top
      - the same, copy 0 in tile 1, copy 1 in tile 4 and copy 2 in tile 6, and
        the cases at 0xFFFF in tile 7
-     - ``make eco1-tests``; as an extra bench with the probes
+     - ``make eco1-tests``; sign-off's coverage and mutants, as an extra bench
+       with the probes
 
 The tile's bench already has the twelve runs that sign-off allows, so a run
 may now name a second test with ``+then=``. Every run ends with ``BENCH
@@ -87,7 +89,10 @@ file that the bench builds gave::
 
 so the probes stand in a file of their own that only the onset runs build.
 ``mismatch_onset`` built without them fails at once with "no clock gate probe
-answered".
+answered". Both configurations of ECO 1 list the onset run as an
+``[[extra_bench]]`` that builds the probes. Sign-off's design check accepts
+the probes there, and the run counts for coverage and mutants, though not for
+the bench check and never at a release.
 
 A single flit is parked in one input FIFO behind an output whose receiver
 holds its slots. The probe then opens every slot gate of copy ``k`` of that
@@ -206,9 +211,8 @@ mutants 85% of 30 and 70% of 20):
      - 28 of 30
      - 20 of 20
 
-The rows with ``mismatch_onset`` come from copies of the ECO's configurations
-with one more ``[[extra_bench]]``, which the configurations themselves do not
-hold yet. With the design's own bench alone, as at a release, the tile catches
+The rows with ``mismatch_onset`` came from copies of the ECO's configurations
+with one more ``[[extra_bench]]``, which the configurations now hold. With the design's own bench alone, as at a release, the tile catches
 30 of 30 and 20 of 20 in its own row and 29 of 30 and 15 of 20 in the row with
 the extra bench, whose draw keeps the counter's mutants that the onsets now
 catch. The top's own bench alone catches 26 of 30 (86.7%) and 19 of 20.
@@ -237,9 +241,9 @@ Not run or open
 - Gate-level simulation and every check after synthesis were not run. The
   probes match a gate's place with dots for the netlists' dividers, but no
   netlist of the ECO has been simulated with them.
-- ``mismatch_onset`` does not run in sign-off until each configuration holds
-  an ``[[extra_bench]]`` with ``tb/xbar_tb_probes.sv`` and ``+test=mismatch_onset``,
-  and it never counts at a release. CI runs it through ``make eco1-tests``.
+- ``mismatch_onset`` runs in sign-off's coverage and mutants checks, as an
+  extra bench, but not in its bench check, and it never counts at a release.
+  CI runs it through ``make eco1-tests``.
 - The calibration takes the core side's five edges from the RTL. A change of
   that pipeline fails the case rather than moving the onset unseen.
 - The probes force the gates' enables, which makes a build with them up to

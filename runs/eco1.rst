@@ -396,9 +396,10 @@ Not checked
 -----------
 
 - The top's frozen check, which sign-off refuses here (above).
-- The onset tests in sign-off's bench: they need a probe that the design
-  check refuses in the design's own bench, so they run in ``make eco1-tests``
-  and CI only (``runs/eco1-tests.rst``).
+- The onset tests in sign-off's bench check: they need a probe that the
+  design check refuses in the design's own bench, so they run as an extra
+  bench, which counts for coverage and mutants alone, and in ``make
+  eco1-tests`` and CI (``runs/eco1-tests.rst``).
 - Gate-level simulation of the onset tests on the ECO'd netlist.
 - The grid comparisons of release 1.2 (``make grid-before``,
   ``make grid-spread-tile``), which the ECO does not touch, were not run

@@ -22,6 +22,13 @@ plusargs = [
   "+test=fabric_round5",
 ]
 
+# The onset tests, which need the clock gate probe that the design check
+# refuses in the design's own bench (runs/eco1-tests.rst)
+[[extra_bench]]
+top = "xbar_top_tb"
+files = ["build/eco1/src/tb/xbar_ref_model.sv", "build/eco1/src/tb/xbar_tb_link.sv", "build/eco1/src/tb/xbar_tb_gates.sv", "build/eco1/src/tb/xbar_tb_probes.sv", "build/eco1/src/tb/xbar_top_tb.sv"]
+plusargs = ["+test=mismatch_onset"]
+
 [[macro]]
 name = "xbar_tile"
 lef = "build/xbar_tile_eco1/views/xbar_tile.lef"

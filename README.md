@@ -211,9 +211,10 @@ These items of ECO 1 are known and open:
 - The ceiling on added cells (188) was derived from the cone search and
   written down after two trial runs of the stage, not before the first.
 - The onset tests (`mismatch_onset`) need a probe in the kit's clock gates,
-  which sign-off's design check refuses in the design's own bench. They run
-  in `make eco1-tests` and in CI, but not in sign-off's bench, mutants or
-  coverage (`runs/eco1-tests.rst`).
+  which sign-off's design check refuses in the design's own bench. Both ECO
+  configurations run them as an extra bench, which counts for coverage and
+  mutants but not for the bench check or at a release. They also run in
+  `make eco1-tests` and in CI (`runs/eco1-tests.rst`).
 - The review's finding of a 908.996 ps minimum period of `clk_core` in the
   tile's Liberty was not found in release 1.2's views or reports: the slow
   view gives 878.624 ps, from the tile's own register paths, and the top's
