@@ -521,6 +521,30 @@ this page give the paths, the diagnosis and the fix of each run.
      - 0
      -
      - ``eco1.rst``
+   * - top-skew-r11
+     - d99d756, clean checkout
+     - top
+     - release 1.1 rebuilt to the routed top, sign-off's clocks check alone
+       (own-flop skew 9.156 ps, as recorded for top-route-14)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco1-views.rst``
+   * - top-skew-t1
+     - d99d756 and 04002cd, work trees of ``make top-skew-trace``
+     - top
+     - both releases routed, the tree stage run again on swapped placements
+       and tile views, own-flop arrivals in shift at SS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco1-views.rst``
 
 The slacks of top-place-1 and top-place-2 rest on a provisional timing view
 of the tile (link pins at their 360 ps budgets, ring and scan outputs at an

@@ -6,7 +6,8 @@ the top's sign-off checks against the clock's period. The top's sign-off also
 reports the clock skew among the top's own flops, which rose from 9.2 ps in
 release 1.1 (top-route-14) to 20.2 ps in release 1.2 (top-route-17), against
 the specification's 80 ps. Both were read on the layouts of release 1.2
-(tile-route-12 and top-route-17, commit 04002cd). Neither level was rebuilt.
+(tile-route-12 and top-route-17, commit 04002cd), and the skew was then
+traced on release 1.1 and 1.2 rebuilt side by side.
 
 The tile's minimum period
 -------------------------
@@ -343,16 +344,87 @@ The stage databases of top-route-17 were read with the place-and-route tool:
 The change of release 1.2 that reaches global placement is the repair
 setting read before it (``PRE_GLOBAL_PLACE_TCL``, 9e9bec6 and 8aa7115),
 under which global placement no longer adds the 7,051 rebuffering cells of
-release 1.1 (``runs/power-recovery.rst``, The top's repair buffers). It is
-the likely reason that the ``ring_out`` flops now sit beside the pins that
-they drive, 78 um from the root of their tree. That is not proved, because
-the database of top-route-14 is not on this machine and was not rebuilt. The
-placed pictures of both releases (``doc/images/xbar_top_placed.png`` at
-ed9b4ec and 72f890e) show cells in the channel under tile 0, but they cannot
-tell flops from buffers. The figure also varies from build to build. The
-records give 18.5 ps for top-route-9 and 14.7 ps for top-route-13
-(``runs/xbar_top-layout.rst``, Sign-off and Release run), so release 1.1's
-9.2 ps is the lowest of them.
+release 1.1 (``runs/power-recovery.rst``, The top's repair buffers). It was
+first taken for the cause, but the rebuilt release 1.1 below rules it out.
+
+Release 1.1 rebuilt
+~~~~~~~~~~~~~~~~~~~
+
+``make top-skew-trace`` builds releases 1.1 (d99d756) and 1.2 (04002cd) side
+by side in work trees under ``build/skew_trace``, runs the top's tree stage
+again on swapped inputs, and times the own flops in shift at SS on each tree
+as the tree stage left it, with the flow's estimate of the wires
+(``scripts/clock_spread.tcl``). The rebuilt release 1.1 gives the recorded
+sign-off figure again: 9.156 ps (``signoff run signoff/xbar_top.toml --only
+clocks`` in a clean clone of d99d756, run top-skew-r11). Run top-skew-t1 gave:
+
+.. list-table:: Arrivals at the top's own flops, shift at SS, tree stage (ps)
+   :header-rows: 1
+
+   * - Tree stage run on
+     - Spread
+     - ``clk_core`` flops
+     - Ring domain (203)
+     - ``ring_out`` (48)
+   * - release 1.1 as built
+     - 4.9
+     - 441.1 to 444.4
+     - 441.4 to 446.0
+     - 441.6 to 446.0
+   * - release 1.2 as built
+     - 11.5
+     - 448.2 to 453.8
+     - 448.7 to 459.7
+     - 454.4 to 459.7
+   * - release 1.1's placement, release 1.2's tile views
+     - 4.1
+     - 441.4 to 444.8
+     - 441.2 to 445.4
+     - 442.5 to 445.3
+   * - release 1.2's placement, release 1.1's tile views
+     - 11.7
+     - 454.6 to 458.2
+     - 456.6 to 466.3
+     - 458.1 to 466.3
+   * - release 1.2's netlist and floorplan, placed without the new repair
+       setting
+     - 12.6
+     - 439.8 to 443.7
+     - 441.3 to 452.4
+     - 441.9 to 452.4
+
+The placement decides the figure. The tile views that the tree stage reads
+do not (rows 3 and 4), and neither does the repair setting (row 5). Both
+releases synthesize the top from the same RTL, constraints and synthesis
+script, but against different tile Liberty views, since release 1.2 changed
+the tile's link budgets. The two netlists differ, and so do the placements
+that follow from them. The ``ring_out`` flops lie in the channel under tile 0
+in both releases (x 6.5 to 57.6 um in release 1.1, 23.7 to 64.9 um in
+release 1.2), so it is not where they lie but how the tree builder groups the
+ring domain that changed:
+
+.. list-table:: Tree of the test clock mux, routed layouts
+   :header-rows: 1
+
+   * - Release
+     - Mux tree
+     - Leaves of the ``ring_out`` flops
+     - Tap on ``clk_core``
+   * - 1.1
+     - ``BUFx12f`` root beside the mux at (65.4, 75.3), then a level at
+       (15.1, 36.7) and one more level, 9 leaves
+     - two ``BUFx6f`` leaves of 23 flops, each behind its own ``BUFx4f``
+     - ``clkbuf_leaf_8_clk_core``, 6 buffers from the port
+   * - 1.2
+     - ``BUFx16f`` root at (14.9, 60.5), 48 um west of the mux, 6 leaves
+     - one ``BUFx12f`` leaf of 42 flops over 41 um, 78 um from the root
+     - ``clkbuf_leaf_68_clk_core``, 8 buffers from the port
+
+The rise of the top's figure from 9.2 to 20.2 ps therefore comes from the
+new tile views through the top's synthesis and placement, and is not set by
+any one setting of the flow. The records show such a spread from build to
+build before: 18.5 ps for top-route-9 and 14.7 ps for top-route-13
+(``runs/xbar_top-layout.rst``, Sign-off and Release run).
 
 If you want the spread lower, keep the ``ring_out`` flops with the rest of
 the ring master, or let the tree builder balance the mux's own tree. Both
@@ -365,6 +437,11 @@ Run: the tile's views with ``views_eco1.tcl`` at three corners in both modes
 and the abstract, the model experiments above, OpenSTA on the tile at SS, TT
 and FF, and OpenROAD sessions on the top's sign-off export in shift at SS.
 Read: the top's release sign-off report and timing facts, its stage logs and
-databases, and ``git log`` from d99d756 to 04002cd. Not run: a whole
-sign-off, the top's timing on views written by ``views_eco1.tcl`` (the files
-are identical), and any rebuild of top-route-14.
+databases, and ``git log`` from d99d756 to 04002cd. Rebuilt: releases 1.1
+and 1.2 to the routed top, with the tree stage run again on swapped inputs
+(``make top-skew-trace``), and release 1.1's top timed by sign-off's clocks
+check alone. Not run: a whole sign-off of the rebuilt release 1.1, and the
+top's timing on views written by ``views_eco1.tcl`` (the files are
+identical). The trace's arrivals come from the tree stage's estimate of the
+wires, not from extraction, so they differ from sign-off's; only their
+differences are compared.

@@ -336,3 +336,9 @@ shift-views-rejects:
 	  if [ $$status -eq 1 ] && grep -q "^shift_views: $(SHIFT_VIEWS_BARE_TILE)/scan_en has no parasitics" \
 	    $(SHIFT_VIEWS_OUT)/rejects/bare/view/SS.log; then echo "PASS: the timing refused a tile scan pin without parasitics"; \
 	  else echo "FAIL: the timing took a tile scan pin without parasitics (exit $$status)"; exit 1; fi
+
+# The top's own-flop skew of releases 1.1 and 1.2 rebuilt side by side, with
+# the tree run again on swapped placements and tile views (runs/eco1-views.rst)
+.PHONY: top-skew-trace
+top-skew-trace:
+	$(CHECK_ENV) FLOW_THREADS=$(FLOW_THREADS) scripts/skew_trace.sh

@@ -220,11 +220,14 @@ These items of ECO 1 are known and open:
   view gives 878.624 ps, from the tile's own register paths, and the top's
   check passed by 30.4 ps. The ECO's views check that figure as they are
   written (`runs/eco1-views.rst`).
-- The skew among the top's own flops (20.2 ps in release 1.2) is set in
-  shift at SS by the ring-domain flops behind the test clock mux, whose far
-  leaf drives the `ring_out` flops under tile 0 (`runs/eco1-views.rst`).
-  Why it rose from release 1.1's 9.2 ps is not proven, since release 1.1's
-  database is not at hand.
+- The skew among the top's own flops (20.2 ps in release 1.2, against 80 ps)
+  is set in shift at SS by the ring-domain flops behind the test clock mux,
+  whose far leaf drives the `ring_out` flops under tile 0. Release 1.1,
+  rebuilt beside release 1.2 (`make top-skew-trace`), shows that the rise
+  from its 9.2 ps follows the placement, which changed with the tile views
+  that the top's synthesis reads. Neither the tile views at the tree stage
+  nor the new repair setting moves it (`runs/eco1-views.rst`). The top stays
+  as released, so the figure stays.
 
 These items of release 1.2 stay open:
 
@@ -336,6 +339,7 @@ runs each step.
 | `make eco1-tests`, `make eco1-xstate` | The onset tests at both levels, and the four-state reset simulation, on the patched RTL; `make eco1-tests-release12` runs the onset tests on release 1.2's RTL, where they fail |
 | `make eco1-own-checks` | The own checks on release 1.3's layouts, the four-state run and the top's DEF against release 1.2's |
 | `make handoff-1.2` | Release 1.2's hand-off files in `build/handoff-1.2` |
+| `make top-skew-trace` | Releases 1.1 and 1.2 rebuilt side by side, with the top's tree run again on swapped placements and tile views, and its own-flop arrivals in shift at SS |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at
 both levels, sign-off's bench of ECO 1 at both levels with the ECO's onset
