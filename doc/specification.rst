@@ -1074,14 +1074,10 @@ The ECO has targets of its own, as goals in ``signoff/xbar_tile_eco1.toml``:
      - hold within 0.1 ps; setup loses 7.8 ps on the input paths and 15.9 ps
        on the core-to-ring crossings, explained in ``runs/eco1.rst``
 
-Release 1.3 is commit e459ddb. It was built in a clean clone by ``make
-signoff FLOW_THREADS=8``, with ``--record`` at both levels. The clone took
-commits 1b34ed7 to b32ef61 as they landed, which change no input of a layout
-or a sign-off, and ``make signoff`` stopped at the IR maps, which read the
-tree of levels before it was built. Commit e459ddb fixes that order, and
-``make eco1-ir-maps``, ``make eco1-own-checks`` and ``make handoff`` then ran
-in the same clone.
-The ECO'd tile (tile-eco1-1) gave SIGNOFF PASS. The top around it gave
+Release 1.3 is commit c1b7c0b. It was built in a clean clone by ``make
+signoff FLOW_THREADS=8``, with ``--record`` at both levels, and ``make
+handoff`` followed in the same clone. The ECO'd tile (layout tile-eco1-1,
+sign-off tile-eco1-2) gave SIGNOFF PASS. The top around it (top-eco1-2) gave
 SIGNOFF OPEN with 29 checks passed: sign-off refuses to compare a frozen
 start that equals the final layout, which the ECO leaves the top's layout by
 design, so ``make eco1-top-frozen`` compares the two DEFs instead

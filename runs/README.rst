@@ -510,6 +510,31 @@ this page give the paths, the diagnosis and the fix of each run.
      - 0
      - 4,989
      - ``eco1.rst``
+   * - tile-eco1-2
+     - c1b7c0b, clean checkout, release 1.3
+     - tile
+     - release 1.2 and ECO 1 rebuilt on a new machine, equal to tile-eco1-1;
+       whole sign-off with the onset tests as an extra bench (SIGNOFF PASS,
+       recorded, figures unchanged)
+     - +31.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 4,717.2
+     - ``eco1.rst``
+   * - top-eco1-2
+     - c1b7c0b, clean checkout, release 1.3
+     - top
+     - top-route-17 rebuilt around tile-eco1-2, whole sign-off (SIGNOFF OPEN:
+       frozen, a fault of the tool; recorded, figures unchanged)
+     - +154.0
+     - 0
+     - +7.6
+     - 2
+     - 0
+     - 4,989
+     - ``eco1.rst``
    * - tile-eco1-s1
      - working tree after 2c5fdf0
      - tile

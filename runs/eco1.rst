@@ -243,14 +243,15 @@ above.
 Sign-off
 --------
 
-``make signoff FLOW_THREADS=8`` in a clean clone rebuilt release 1.2's tile
-and top from their frozen sources, byte for byte the DEFs of tile-route-12 and
-top-route-17, applied the ECO (run tile-eco1-1) and signed off the ECO'd tile
-with ``signoff/xbar_tile_eco1.toml`` and ``--record``. The clone took commits
-1b34ed7 to b32ef61 as they landed, which change no input of a layout or a
-sign-off. ``make signoff`` then stopped at the IR maps, which read the tree of
-levels before it was built; commit e459ddb fixes that order, and the IR maps,
-the own checks and the hand-off ran in the same clone after it::
+The first release build, ``make signoff FLOW_THREADS=8`` in a clean clone of
+e459ddb, rebuilt release 1.2's tile and top from their frozen sources, byte for
+byte the DEFs of tile-route-12 and top-route-17, applied the ECO (run
+tile-eco1-1) and signed off the ECO'd tile with ``signoff/xbar_tile_eco1.toml``
+and ``--record``. The clone took commits 1b34ed7 to b32ef61 as they landed,
+which change no input of a layout or a sign-off. ``make signoff`` then stopped
+at the IR maps, which read the tree of levels before it was built; commit
+e459ddb fixes that order, and the IR maps, the own checks and the hand-off ran
+in the same clone after it::
 
     PASS  frozen       7 of 7 items passed, 200 s
     PASS  slack        30 of 30 items passed, 264 s
@@ -258,6 +259,28 @@ the own checks and the hand-off ran in the same clone after it::
     PASS  rtl          5 of 5 items passed, 763 s
     PASS  equiv        5 of 5 items passed, 774 s
     PASS  mutants      2 of 2 items passed, 1281 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS xbar_tile-eco1: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+Release 1.3 is commit c1b7c0b, whose configurations also run the onset tests
+as an extra bench (``runs/eco1-tests.rst``). ``make signoff FLOW_THREADS=8
+TILE_SIGNOFF_ARGS=--record TOP_SIGNOFF_ARGS=--record`` ran from start to end
+in a clean clone of it on a new machine. The rebuilt DEFs of release 1.2 and of
+the ECO'd tile, its abstract and its Liberty views equal those of a clean clone
+of 2823f5a built on the same machine, whose sign-offs passed the record check
+against tile-eco1-1 and top-eco1-1. The GDS files differ in their time stamps
+alone (a geometry comparison found them equal). Recording left
+``runs/signoff.csv`` unchanged. The tile's sign-off, run tile-eco1-2::
+
+    PASS  frozen       7 of 7 items passed, 74 s
+    PASS  slack        30 of 30 items passed, 98 s
+    PASS  equiv        5 of 5 items passed, 135 s
+    PASS  rtl          5 of 5 items passed, 137 s
+    PASS  coverage     3 of 3 items passed, 353 s
+    PASS  bench        16 of 16 items passed, 387 s
+    PASS  mutants      2 of 2 items passed, 495 s
+            note: all: 96.7% by the design's own bench alone, which is what binds at a release
+            note: control: 75.0% by the design's own bench alone, which is what binds at a release
     PASS  goals        6 of 6 items passed, 0 s
     SIGNOFF PASS xbar_tile-eco1: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
 
@@ -318,6 +341,18 @@ for the levels check::
     PASS  levels       1 of 1 items passed, 0 s
     SIGNOFF OPEN xbar_top-eco1 (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
 
+In release 1.3's clean clone (run top-eco1-2) it gave the same verdict and
+figures, with the onset tests in its mutants check::
+
+    PASS  equiv        6 of 6 items passed, 72 s
+    PASS  slack        36 of 36 items passed, 68 s
+    PASS  drc          3 of 3 items passed, 1612 s
+    PASS  mutants      2 of 2 items passed, 1863 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN xbar_top-eco1 (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
+
 The frozen check could not run::
 
     ERROR frozen       0 of 1 items passed, 10 s
@@ -334,6 +369,13 @@ eco1-top-frozen-rejects``)::
     build/xbar_top/final/xbar_top.def build/checks/eco1_frozen/moved.def differ: byte 37837, line 617
     FAIL: the top's DEF differs from release 1.2's
     PASS: the comparison refused a moved cell
+
+The check was run again alone on the new machine (``signoff run
+signoff/xbar_top_eco1.toml --only frozen``, with an out folder of its own, in
+a clean clone of 2823f5a), with the same answer::
+
+    OPEN  frozen       0 of 1 items passed, 4 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
 
 Setup, hold and skew of the top are those of release 1.2 to the 0.1 ps, but
 for setup in shift at SS (+296.4 against +295.6 ps), and the die draws 0.1 mW
@@ -363,6 +405,9 @@ Flat, the top with its eight ECO'd tiles has +41.4 ps of setup at SS and
 registers to the spine flops at most 28.1 ps at SS and 25.3 ps at FF, as in
 release 1.2. SLVT cells are 0 of 30,872 in the tile and 198 of 25,732 in the
 top. The four-state run found no unknown output after reset at either level.
+
+In release 1.3's clean clone of c1b7c0b, ``make signoff`` ran the same checks
+on its own tree of levels, and every one passed with the same figures.
 
 Views
 -----

@@ -24,18 +24,23 @@ and routes the changed nets again. The top keeps release 1.2's layout, and its
 GDS is merged again around the ECO'd tile. The RTL and testbench changes are
 patches in `eco/`, so that release 1.2 still builds from the same sources.
 
-Release 1.3 is commit e459ddb, built by `make signoff FLOW_THREADS=8` in a
-clean clone. The clone took commits 1b34ed7 to b32ef61 as they landed, which
-change no input of a layout or a sign-off, and `make signoff` stopped at the
-IR maps, which read the tree of levels before it was built. Commit e459ddb
-fixes that order, and `make eco1-ir-maps`, `make eco1-own-checks` and `make
-handoff` then ran in the same clone. The clone rebuilt release 1.2's tile and top byte for byte
-(their DEFs equal those of tile-route-12 and top-route-17), applied the ECO
-(run tile-eco1-1) and signed off what ships, both with `--record`. The ECO'd
-tile gave **SIGNOFF PASS** (28 checks, `signoff/xbar_tile_eco1.toml`). The
-top around it gave SIGNOFF OPEN (29 checks passed): its one open item is the
-frozen check, which sign-off cannot run on a top that the ECO leaves exactly
-as released (see What is closed and what is open).
+Release 1.3 is commit c1b7c0b, built by `make signoff FLOW_THREADS=8
+TILE_SIGNOFF_ARGS=--record TOP_SIGNOFF_ARGS=--record` in a clean clone and
+followed there by `make handoff`. The clone rebuilt release 1.2's tile and
+top, applied the ECO and signed off what ships: run tile-eco1-2 for the tile
+and top-eco1-2 for the top. Recording left `runs/signoff.csv` unchanged, so
+every sign-off figure equals that of the first release build (e459ddb, runs
+tile-eco1-1 and top-eco1-1, on an earlier machine). The layouts of this build
+equal, file for file, those of a clean clone of 2823f5a built beside it (the
+GDS files but for their time stamps), whose sign-offs passed the record check
+against tile-eco1-1 and top-eco1-1. The
+ECO'd tile gave **SIGNOFF PASS** (28 checks, `signoff/xbar_tile_eco1.toml`).
+The top around it gave SIGNOFF OPEN (29 checks passed): its one
+open item is the frozen check, which sign-off cannot run on a top that the
+ECO leaves exactly as released (see What is closed and what is open). Commit
+c1b7c0b differs from e459ddb in documents, in the ECO's sign-off
+configurations, which now run the onset tests as an extra bench, and in the
+skew trace (`make top-skew-trace`).
 
 | Target of ECO 1 | Bound | Tile (tile-eco1-1) |
 |---|---|---|
@@ -86,8 +91,8 @@ stage's result depends on it:
 
 | Release | Commit | Command |
 |---|---|---|
-| 1.3 | e459ddb | `make signoff FLOW_THREADS=8` |
-| 1.2 | 04002cd | `make signoff FLOW_THREADS=8` (`make signoff-1.2` from e459ddb on) |
+| 1.3 | c1b7c0b | `make signoff FLOW_THREADS=8` |
+| 1.2 | 04002cd | `make signoff FLOW_THREADS=8` (`make signoff-1.2` from c1b7c0b on) |
 | 1.1 | d99d756 | `make signoff FLOW_THREADS=8` (the default from 15028cd on) |
 | 1.0 | 0948000 | `make signoff` |
 
@@ -98,7 +103,8 @@ exist and never rebuild them.
 ## Targets and results
 
 Release 1.3: the tile of run tile-eco1-1 (release 1.2's tile-route-12 with ECO
-1), and the top of run top-route-17 around it, signed off as top-eco1-1.
+1), and the top of run top-route-17 around it, signed off as tile-eco1-2 and
+top-eco1-2 in the clean clone of c1b7c0b.
 
 | Target | Limit | Tile (tile-eco1-1) | Top (top-eco1-1) |
 |---|---|---|---|
@@ -124,9 +130,11 @@ Release 1.3: the tile of run tile-eco1-1 (release 1.2's tile-route-12 with ECO
 | Cells after layout | about 24,000 tile | 30,872, of which 278 hold buffers | 25,732 own cells, of which 3,578 hold buffers and 1,074 repair cells |
 | Die | about 590 x 144 um | | 599.62 x 146.88 um |
 
-Tile figures are from the tile's whole sign-off of run tile-eco1-1, and top
-figures from the top's whole sign-off of top-eco1-1, both in the clean clone
-of release 1.3. Flat figures come from the project's own checks (`make
+Tile figures are from the tile's whole sign-off of run tile-eco1-2, and top
+figures from the top's whole sign-off of top-eco1-2, both in the clean clone
+of release 1.3. The mutant figures count the ECO's onset tests, which run as
+an extra bench; the design's own bench alone catches 29 of 30 and 15 of 20
+at the tile. Flat figures come from the project's own checks (`make
 eco1-own-checks`) on those layouts. The RTL is the one frozen at commit
 cfb8e29 with `eco/eco1_rtl.patch`. Each tile is counted in the top at its own
 run's 30.33 mW. Power and drop are taken over the 2,000 cycles of the
@@ -179,11 +187,12 @@ signoff/xbar_top.toml` gave SIGNOFF PASS (29 checks) on top-route-17, on the
 tile's views and GDS of that run.
 
 In release 1.3 the ECO'd tile is signed off: `signoff run
-signoff/xbar_tile_eco1.toml` gave SIGNOFF PASS (28 checks) on tile-eco1-1.
+signoff/xbar_tile_eco1.toml` gave SIGNOFF PASS (28 checks) on tile-eco1-2.
 `signoff run signoff/xbar_top_eco1.toml` gave SIGNOFF OPEN on the released
 top around it (29 checks passed, levels and equivalence included), with the
 frozen check open for a fault of the tool, so release 1.3's top is not signed
-off.
+off. The frozen check was run again alone on layouts rebuilt on a new
+machine, with the same answer.
 
 The RTL is frozen at commit cfb8e29, and ECO 1 changes it only through
 `eco/eco1_rtl.patch`. After it, an RTL change needs a reason from a report, a
@@ -283,10 +292,9 @@ top's files with its GDS merged and its Liberty views written again around the
 new tile. It found the tile's sign-off (PASS) and the top's (OPEN, on the
 tool's frozen item) on the very DEF and GDS it hands off, with no source
 changed since, and every link flit bit of the power-virus activity toggling
-once a cycle (528 in the tile, 6,336 in the top). The manifest names the
-clone's commit as e459ddb-dirty, since the release run had redrawn doc/images
-and written runs/signoff.csv there. `make handoff-1.2` collects release 1.2
-into `build/handoff-1.2`.
+once a cycle (528 in the tile, 6,336 in the top). The manifest names commit
+c1b7c0b, since the release run changed no committed file. `make
+handoff-1.2` collects release 1.2 into `build/handoff-1.2`.
 
 On release 1.2 `make handoff` wrote 38 files (760.2 MB), both modes' Liberty
 views included, and found both sign-offs on the very DEF and GDS it hands
@@ -348,10 +356,13 @@ cases included), the four-state simulation, the rejection cases of the project's
 through global placement with its equivalence proof, floorplan check and
 early sign-off, the tile's route to its views, and the top's placement and
 early sign-off on those views. CI ends with a line that counts the passed and
-failed steps. A clean clone of e459ddb, release 1.3's commit, with an empty
-HOME passed all 20 steps in 32 minutes (1,921 s), beside release 1.3's own
-checks; the ECO's group took 210 s beside the other two. Clean clones of commits caa425f and 15028cd with an empty HOME
-passed all 15 steps in 37 minutes each on this machine, beside release 1.1's
+failed steps. A clean clone of c1b7c0b, release 1.3's commit, with an empty
+HOME passed all 20 steps in 20 minutes (1,186 s) on the present machine,
+beside release 1.3's own build; the top's function checks took 985 s of
+them. A clean clone of e459ddb, the first build of release 1.3, passed all 20
+in 32 minutes (1,921 s) on the machine before, beside release 1.3's own
+checks. Clean clones of commits caa425f and 15028cd with an empty HOME
+passed all 15 steps in 37 minutes each on an earlier machine, beside release 1.1's
 sign-off and own checks. Clean clones of 04002cd, the release 1.2 commit,
 and of 68c19b0, after its records, passed all 15 in 32 and 30 minutes,
 beside release 1.2's build and its comparison runs. The top's coverage and
