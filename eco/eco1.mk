@@ -88,3 +88,95 @@ eco1-upset: eco1-sources
 	@mkdir -p $(ECO1_SRC)/tests/cases
 	@cp $(ECO1_ROOT)/tests/cases/upset_cases.txt $(ECO1_SRC)/tests/cases/
 	@$(MAKE) --no-print-directory -f $(ECO1_SRC)/tb/upset.mk upset SIMULATE=$(ECO1_SIMULATE)
+
+# Gate-level run of the tile's onset test on a routed netlist, with the kit's
+# cell models and the clock gate probes. The netlist is read where it lies, so
+# that make never rebuilds a layout for this run, and release 1.2's netlist
+# can be named instead (ECO1_GATE_NETLIST, ECO1_GATE_RUN).
+ECO1_GATE_NETLIST ?= $(ECO1_TILE_FINAL)/xbar_tile.v
+ECO1_GATE_RUN ?= $(ECO1_RUNS)/gate_onset
+ECO1_GATE_SIMULATE := $(ECO1_ROOT)/tools/xbar_gate_sim.sh
+ECO1_KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+.PHONY: eco1-gate-onset
+
+# The kit has Verilog models of its RVT cells only. Every L or SL cell of the
+# netlist gets a wrapper of its own name around the RVT model of the same
+# logic, so the probes still bind into ICGx2_ASAP7_75t_L and force its ENA.
+define ECO1_WRAPPERS_AWK
+BEGIN {
+  while ((getline name < wanted) > 0) {
+    base = name
+    sub(/_S?L$$/, "", base)
+    need[base] = need[base] " " name
+  }
+}
+/^module [A-Za-z0-9]+_ASAP7_75t_R / {
+  model = $$2
+  base = model
+  sub(/_R$$/, "", base)
+  if (!(base in need))
+    next
+  ports = $$0
+  sub(/^module [^ ]+ */, "", ports)
+  gsub(/[ ();]/, "", ports)
+  declarations = ""
+  while ((getline line) > 0 && line ~ /^[ \t]*(input|output)/) {
+    sub(/^[ \t]*/, "", line)
+    declarations = declarations "  " line "\n"
+  }
+  count = split(ports, port, ",")
+  connections = ""
+  for (i = 1; i <= count; i++)
+    connections = connections (i > 1 ? ", " : "") "." port[i] "(" port[i] ")"
+  count = split(need[base], names, " ")
+  for (i = 1; i <= count; i++) {
+    printf "module %s (%s);\n%s  %s inner (%s);\nendmodule\n\n", names[i], ports, declarations, model, connections
+    made[names[i]] = 1
+  }
+}
+END {
+  for (base in need) {
+    count = split(need[base], names, " ")
+    for (i = 1; i <= count; i++)
+      if (!(names[i] in made)) {
+        print "eco1: no kit model for " names[i] > "/dev/stderr"
+        missing = 1
+      }
+  }
+  exit missing
+}
+endef
+export ECO1_WRAPPERS_AWK
+
+eco1-gate-onset: eco1-sources
+	@rm -rf $(ECO1_GATE_RUN) && mkdir -p $(ECO1_GATE_RUN)
+	@echo "eco1: netlist $(ECO1_GATE_NETLIST)"
+	@grep -q '^module xbar_tile ' $(ECO1_GATE_NETLIST) 2>/dev/null \
+	  || { echo "FAIL: $(ECO1_GATE_NETLIST) holds no module xbar_tile"; exit 1; }
+	@[ $(words $(ECO1_KIT_MODELS)) -eq 5 ] \
+	  || { echo "FAIL: expected 5 RVT model files under $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }
+
+# wrap the L and SL cells
+	@grep -ohE '^ *[A-Za-z0-9]+_ASAP7_75t_S?L ' $(ECO1_GATE_NETLIST) | tr -d ' ' | sort -u > $(ECO1_GATE_RUN)/cells.txt
+	@awk -v wanted=$(ECO1_GATE_RUN)/cells.txt "$$ECO1_WRAPPERS_AWK" $(ECO1_KIT_MODELS) > $(ECO1_GATE_RUN)/thresholds.v \
+	  || { echo "FAIL: cell models"; exit 1; }
+	@echo "eco1: $$(grep -c '^module' $(ECO1_GATE_RUN)/thresholds.v) L and SL cells wrapped around the kit's RVT models"
+
+# List the sources. The kit models go last, since their timescale of 1ns/10ps
+# would otherwise reach the testbench and round its 0.909 ns core period.
+	@{ echo $(ECO1_GATE_RUN)/thresholds.v; echo $(ECO1_GATE_NETLIST); \
+	  for file in xbar_ref_model xbar_tb_link xbar_tb_gates xbar_tb_probes xbar_tile_tb; do \
+	    echo $(ECO1_SRC)/tb/$$file.sv; done; \
+	  printf '%s\n' $(ECO1_KIT_MODELS); } > $(ECO1_GATE_RUN)/tile.f
+
+# run the test and judge its log
+	@log=$(ECO1_GATE_RUN)/tile-mismatch_onset.log; \
+	echo "eco1: simulating mismatch_onset, log $$log"; \
+	start=$$(date +%s); \
+	$(ECO1_GATE_SIMULATE) $(ECO1_GATE_RUN)/tile.f xbar_tile_tb 1 +test=mismatch_onset > $$log 2>&1; status=$$?; \
+	echo "eco1: exit $$status after $$(( $$(date +%s) - start )) s, last note $$(grep -o '^\[[0-9.]* ns edge [0-9]*\]' $$log | tail -n 1)"; \
+	grep "BENCH FAIL" $$log | sed 's/^/    /'; \
+	if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	  echo "PASS: mismatch_onset on $(ECO1_GATE_NETLIST)"; \
+	else echo "FAIL: mismatch_onset on $(ECO1_GATE_NETLIST)"; exit 1; fi

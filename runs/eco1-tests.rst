@@ -249,3 +249,107 @@ Not run or open
 - The probes force the gates' enables, which makes a build with them up to
   twice as slow. The top's ``mismatch_onset`` takes 12 s there, most of it in
   the 65,535 held edges.
+
+Gate-level run of the onset test
+--------------------------------
+
+``make eco1-gate-onset`` runs the tile's ``mismatch_onset`` on a routed netlist
+in place of the RTL, with seed 1 and the clock gate probes. It writes the file
+list to ``build/eco1/runs/gate_onset`` and passes only on exit 0 with ``BENCH
+PASS`` and no ``BENCH FAIL`` in the log. The netlist is given by
+``ECO1_GATE_NETLIST``, by default ``build/xbar_tile_eco1/final/xbar_tile.v``.
+It is not a prerequisite of the target, so you can name the netlist of another
+build and no layout is rebuilt. ``ECO1_GATE_RUN`` moves the out folder.
+
+The kit's Verilog models cover its RVT cells only, and the tile's netlist uses
+82 types of L cell besides its R cells. The target therefore writes a wrapper
+named after each L or SL cell around the RVT model of the same function
+(``thresholds.v``). Every ``ICGx2_ASAP7_75t_L`` keeps its name, so the probes
+bind into all 63 clock gates of the netlist. The models are read where they
+lie under ``$(FLOW_HOME)/platforms/asap7/verilog/stdcell``. The simulator runs
+with the models' timing paths and checks turned off
+(``tools/xbar_gate_sim.sh``), at zero delay and in four states, so every flop
+and latch starts at X until the resets clear it. The bench ties ``scan_en`` and
+``scan_in`` to 0 and keeps ``test_mode`` at 0 in this test, which holds the
+scan flops in functional mode. The kit's files come last in the list, because
+their timescale of 1ns/10ps would otherwise apply to the bench and round its
+0.909 ns core period.
+
+The netlist of the ECO'd tile came from a clean clone of commit c1b7c0b
+(release 1.3), whose tile layout is sign-off's run tile-eco1-2. The command,
+in a checkout beside that clone, was::
+
+   make eco1-gate-onset ECO1_GATE_NETLIST=CLONE/build/xbar_tile_eco1/final/xbar_tile.v
+
+Before the onset run, ``mismatch_clear`` passed on the same list in 0.3 s as
+a check of the set-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Out folder
+     - Result
+     - Simulated
+     - Wall time
+   * - ECO'd tile, 30,872 cells
+     - ``build/eco1/runs/gate_onset``
+     - pass, exit 0
+     - 62,006.3 ns, 68,289 core edges
+     - 3 s (3.8 s for the target)
+   * - Release 1.2's tile
+     - ``build/eco1/runs/gate_onset_release12``
+     - fail, 10 errors, exit 1
+     - 62,006.3 ns, 68,289 core edges
+     - 4 s (4.0 s for the target)
+
+From the log of the ECO'd tile::
+
+   [101.3 ns edge 112] TILE_INFO reads 0x00001502, revision 1
+   [153.5 ns edge 169] a clear takes effect 5 core edges after the ring edge 2 edges after its drive
+   [426.3 ns edge 469] copy 0, onset with the clear: MISMATCH0 reads 1
+   [1236.3 ns edge 1362] copy 2, onset with the clear: MISMATCH2 reads 1
+   [61061.3 ns edge 67248] gates held open: MISMATCH0 reads 65535
+   [61256.3 ns edge 67463] copy 0, onset at 0xffff: MISMATCH0 reads 65535
+   [61391.3 ns edge 67612] copy 0, onset with the clear at 0xffff: MISMATCH0 reads 1
+   [62006.3 ns edge 68289] 90 packets, 90 flits delivered, longest port-to-port latency 86 cycles
+   BENCH PASS
+
+The cases fall at the times and edges of the RTL runs quoted above (426.3 ns,
+edge 469, for copy 0 with the clear), and the calibration finds the same ring
+edge, 2 after the drive. Each case also checked
+that the strike took all 5 slot gates of the FIFO, or all 3 counter gates, and
+that the counter's gate opened at exactly the expected edges.
+
+The same target on release 1.2's routed tile
+(``CLONE/build/xbar_tile/final/xbar_tile.v``, with
+``ECO1_GATE_RUN=build/eco1/runs/gate_onset_release12``) failed as it must::
+
+   BENCH FAIL 101.3 ns edge 112: TILE_INFO reads 0x00000502 with revision 0 in bits 15:12, expected 0x00001502 with revision 1
+   BENCH FAIL 426.3 ns edge 469: copy 0, onset with the clear: MISMATCH0 reads 0, expected 1
+   BENCH FAIL 831.3 ns edge 916: copy 1, onset with the clear: MISMATCH1 reads 0, expected 1
+   BENCH FAIL 1236.3 ns edge 1362: copy 2, onset with the clear: MISMATCH2 reads 0, expected 1
+   BENCH FAIL 61391.3 ns edge 67612: copy 0, onset with the clear at 0xffff: MISMATCH0 reads 0, expected 1
+   ...
+   BENCH FAIL 62006.3 ns edge 68289: read of 0x12 gave 0x00000000, expected 0x00000001
+   BENCH FAIL: 10 errors
+   FAIL: mismatch_onset on CLONE/build/xbar_tile/final/xbar_tile.v
+
+The clear wins in every case of an onset with the clear, at 0xFFFF too, and
+the final reads of the three counters give 0 for the same reason. The onsets
+before and after the clear read 0 and 1 there, as at RTL.
+
+Not checked at gate level:
+
+- No timing was annotated and no timing check ran. The clock tree's buffers
+  switch with no delay, so the run says nothing about skew, races or the
+  clock gates' setup, which sign-off's timing covers.
+- The L cells ran on the RVT models, since the kit has no Verilog of its other
+  threshold voltages. The function is the same, but the L models themselves
+  were not read.
+- The probes force ``ENA`` on the wrapper of each clock gate, which a real
+  upset cannot do. The run shows that the counters count right when a copy
+  disagrees, not how a copy comes to disagree.
+- Only the tile ran, with seed 1. The top's ``mismatch_onset`` did not run on a
+  netlist, and of the ECO's other tests only the tile's ``mismatch_clear`` ran,
+  as the check of the set-up.
