@@ -17,6 +17,7 @@ export FLOW_HOME
 -include scripts/handoff.mk
 -include eco/eco1.mk
 -include flow/eco1.mk
+-include flow/trim.mk
 
 .PHONY: help ci signoff signoff-1.2 lock views
 

@@ -1131,6 +1131,158 @@ The tile's skew rose by 1.7 ps because the router moved the wires of three
 clock nets beside the new cells. The tree's cells, places and sinks are
 unchanged.
 
+Hold trim and release 1.4
+-------------------------
+
+Release 1.4 is release 1.3 with the top's agent-input hold padding trimmed
+on its routed layout. The agent and host inputs keep the locked minimum input
+delay of 0, and the top keeps the 3,244 hold cells that only these inputs
+reach in release 1.3 (``HB1xp67`` 2,332, ``HB2xp67`` 843, ``HB3xp67`` 59,
+``HB4xp67`` 10, in 1,271 chains). Most of these paths hold far more slack
+than they need, so the trim removes a hold cell, or gives it a smaller delay
+cell, wherever the path keeps a stated margin. The stage runs on the top's
+routed release database (``flow/trim.mk``, ``flow/trim/``) and is described
+with its results in ``runs/hold-trim.rst``.
+
+The trim decides in four timing sessions of the router, one mode at one
+corner each, as sign-off times them: func and shift at FF and at SS, on the
+router's own extraction. Each removal is made in all four sessions and the
+changed net is timed again before the next one is judged. A removal or a
+resize stands only if every load of the changed net keeps the margin of its
+session and the session's worst setup slack of the release, or is no worse
+than before.
+
+The margin of each session is the largest amount by which that session reads
+more hold slack than sign-off on release 1.3's layout, over the 3,406
+endpoints that the agent and host inputs reach (sign-off run top-eco1-2),
+plus the constraints' hold uncertainty of 8 ps, rounded up to 0.5 ps:
+
+.. list-table:: Router's session less sign-off, hold slack (ps)
+   :header-rows: 1
+
+   * - Session
+     - Least
+     - Median
+     - 9 in 10 below
+     - Most
+     - Margin
+   * - func, FF
+     - -7.1
+     - +1.1
+     - +2.5
+     - +6.5
+     - 14.5
+   * - func, SS
+     - -12.7
+     - +1.9
+     - +4.1
+     - +14.1
+     - 22.5
+   * - shift, FF
+     - -4.8
+     - +2.4
+     - +4.0
+     - +10.4
+     - 18.5
+   * - shift, SS
+     - -10.4
+     - +1.8
+     - +4.0
+     - +16.4
+     - 24.5
+
+The largest differences lie on the ring master's ``ring_out`` flops and on a
+few stage flops of tile 7's port 2. A path that the trim leaves at its margin
+therefore reads at least the hold uncertainty above zero at sign-off, if no
+path differs by more than it did in the release.
+
+The count of removed and resized cells was stated before the first run of
+the stage, from a model of the release's figures (``make trim-expect``). In
+the four sessions the slack through each of the 3,244 cells and each cell's
+own delay are:
+
+.. list-table:: Hold slack through each cell, release 1.3 (ps)
+   :header-rows: 1
+
+   * - Session
+     - Least
+     - 1 in 10 below
+     - Median
+     - 9 in 10 below
+     - Most
+   * - func, FF
+     - +11.3
+     - +26.5
+     - +50.7
+     - +57.2
+     - +68.7
+   * - shift, FF
+     - +11.2
+     - +26.3
+     - +50.6
+     - +57.1
+     - +68.6
+   * - func, SS
+     - +41.0
+     - +69.1
+     - +138.7
+     - +153.7
+     - +175.4
+   * - shift, SS
+     - +40.7
+     - +68.8
+     - +138.3
+     - +153.3
+     - +175.1
+
+The median delay of a cell is 13.4 ps (``HB1xp67``), 35.5 ps (``HB2xp67``),
+42.4 ps and 52.4 ps at FF, and 29.1, 76.0, 87.4 and 111.4 ps at SS. The
+chains hold 1 to 6 cells (484, 119, 173, 476, 15 and 4 chains). The model
+takes the cheapest cells first and removes a cell where the slack through it,
+less its own delay, less the delay already taken from its chain and less an
+allowance for the flop's hold time, keeps the margin in all four sessions.
+Removing a delay cell sharpens the edge at the flop, and one such removal on
+the release raised the flop's hold time by 8.2 ps. With half of that as the
+allowance the model gives the expected count, and with all of it the floor:
+
+.. list-table:: Stated count of the trim
+   :header-rows: 1
+
+   * - Allowance
+     - Removed
+     - Resized
+     - Hold cells left
+   * - 4.1 ps, expected
+     - 1,207
+     - 33
+     - 2,037
+   * - 8.2 ps, floor
+     - 964
+     - 17
+     - 2,280
+
+The trim's own targets stand as goals in ``signoff/xbar_top_trim.toml``, not
+in the lock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+   * - Hold cells on the agent-input paths
+     - at most 2,162, two thirds of release 1.3's 3,244
+   * - Cells removed and resized
+     - at least 981, the floor above
+   * - Start cells moved
+     - none
+   * - Worst hold at FF and SS and worst setup at SS, both modes
+     - no path group below zero, setup no lower than release 1.3's (+154.0 ps
+       func, +295.6 ps shift)
+   * - Die power over the workload's streaming cycles at TT
+     - below release 1.3's 300.3 mW
+   * - Static drop at 1.25 times power-virus power
+     - not above release 1.3's 1.76% (VDD) and 1.78% (VSS)
+
 Verification
 ------------
 

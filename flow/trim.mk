@@ -1,0 +1,181 @@
+# Hold trim on release 1.3's routed top, around the tile with ECO 1
+
+TRIM_BUILD := $(TOP_ROOT)/build/xbar_top_trim
+TRIM_KEYS := $(TRIM_BUILD)/keys
+TRIM_DECIDE := $(TRIM_BUILD)/decide
+TRIM_WORK := $(TRIM_BUILD)/orfs
+TRIM_RESULTS := $(TRIM_WORK)/results/asap7/xbar_top/base
+TRIM_LOGS := $(TRIM_WORK)/logs/asap7/xbar_top/base
+TRIM_REPORTS := $(TRIM_WORK)/reports/asap7/xbar_top/base
+TRIM_FINAL := $(TRIM_BUILD)/final
+TRIM_VIEWS := $(TRIM_BUILD)/views
+TRIM_DIR := $(TOP_ROOT)/flow/trim
+TRIM_START := $(TOP_FINAL)/xbar_top.odb
+TRIM_START_SPEF := $(TOP_FINAL)/xbar_top.spef
+TRIM_SDCS := $(TOP_ROOT)/constraints/xbar_top_func.sdc $(TOP_ROOT)/constraints/xbar_top_shift.sdc
+TRIM_TILE_LIBS := $(addprefix $(ECO1_TILE_VIEWS)/,xbar_tile_fast.lib xbar_tile_slow.lib xbar_tile_shift_fast.lib xbar_tile_shift_slow.lib)
+
+# Hold margin of each session, in ps: the most by which that session read
+# more hold slack than sign-off on release 1.3's agent-input endpoints, plus
+# the constraints' hold uncertainty of 8 ps (doc/specification.rst, Hold trim)
+TRIM_MARGINS := func_FF=14.5 func_SS=22.5 shift_FF=18.5 shift_SS=24.5
+
+# Allowances for the flop's hold time in the model of the stated count
+TRIM_ALLOWANCES := 4.1 8.2
+
+TRIM_TIMING = python3 $(TRIM_DIR)/trim.py --timer "$(LAYOUT_TOOL)" --session $(TRIM_DIR)/session.tcl \
+  --func-sdc $(TOP_ROOT)/constraints/xbar_top_func.sdc --shift-sdc $(TOP_ROOT)/constraints/xbar_top_shift.sdc \
+  --tile-views $(ECO1_TILE_VIEWS) $(addprefix --margin ,$(TRIM_MARGINS))
+
+TRIM_FLOW = $(subst WORK_HOME=$(ECO1_TOP_WORK),WORK_HOME=$(TRIM_WORK),$(ECO1_TOP_VIEW_FLOW))
+
+.PHONY: trim-survey trim-margin trim-expect trim-decide trim-layout trim-verify trim-views trim-signoff trim-tree trim-own-checks trim-ir-maps \
+  trim-except trim-except-check trim-force
+
+trim-force:
+
+# Rewrite a key only when its inputs' hashes change: $(call trim_key,FILES,TEXT)
+define trim_key
+	@mkdir -p $(TRIM_KEYS)
+	@{ $(foreach file,$(1),sha256sum $(file);) echo "$(2)"; } | sed 's| .*/| |' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
+# Figures of the released layout in the four sessions, the sessions' hold
+# slack against sign-off's on release 1.3 (run make eco1-top-signoff first),
+# and the model of the stated count
+TRIM_SURVEY := $(TRIM_BUILD)/survey
+
+trim-survey: $(TRIM_START) $(TRIM_START_SPEF) $(TRIM_TILE_LIBS)
+	@rm -rf $(TRIM_SURVEY) && mkdir -p $(TRIM_SURVEY)
+	$(TRIM_TIMING) survey --db $(TRIM_START) --spef $(TRIM_START_SPEF) --out $(TRIM_SURVEY)
+
+trim-margin: trim-survey
+	python3 $(TRIM_DIR)/trim.py margin --survey $(TRIM_SURVEY) --signoff-timing $(TOP_ROOT)/build/signoff/xbar_top_eco1/timing
+
+trim-expect: trim-survey
+	python3 $(TRIM_DIR)/trim.py expect --survey $(TRIM_SURVEY) $(addprefix --margin ,$(TRIM_MARGINS)) \
+	  $(addprefix --allowance ,$(TRIM_ALLOWANCES))
+
+# Decide each removal and resize in four timing sessions of the released
+# layout, one mode at one corner each
+TRIM_DECIDE_INPUTS := $(TRIM_START) $(TRIM_START_SPEF) $(TRIM_SDCS) $(TRIM_TILE_LIBS) $(TRIM_DIR)/trim.py $(TRIM_DIR)/session.tcl
+
+$(TRIM_KEYS)/decide.key: $(TRIM_DECIDE_INPUTS) trim-force
+	$(call trim_key,$(TRIM_DECIDE_INPUTS),$(TRIM_MARGINS) $(LAYOUT_VERSION))
+
+$(TRIM_DECIDE)/edits.txt: $(TRIM_KEYS)/decide.key
+	@rm -rf $(TRIM_DECIDE) && mkdir -p $(TRIM_DECIDE)
+	$(call top_timed,trim decisions,$(TRIM_TIMING) decide --db $(TRIM_START) --spef $(TRIM_START_SPEF) --out $(TRIM_DECIDE) \
+	  > $(TRIM_DECIDE)/decide.log 2>&1 || { tail -20 $(TRIM_DECIDE)/decide.log; exit 1; })
+	@grep -E "^trim: (func|shift|removed|resized|[0-9])" $(TRIM_DECIDE)/decide.log
+
+trim-decide: $(TRIM_DECIDE)/edits.txt
+
+# Apply the edits to the routed database, route the changed nets, fill, and
+# write the final files and the GDS
+TRIM_LAYOUT_INPUTS := $(TRIM_KEYS)/decide.key $(TRIM_DIR)/eco.tcl $(TOP_HOOKS)/final_check.tcl $(TOOLS_DIR)/check_layout_log.sh
+
+$(TRIM_KEYS)/layout.key: $(TRIM_LAYOUT_INPUTS) trim-force
+	$(call trim_key,$(TRIM_LAYOUT_INPUTS),$(TOP_ROUTE_THREADS))
+
+TRIM_FINAL_FILES := $(addprefix $(TRIM_FINAL)/xbar_top.,odb def v spef sdc gds)
+
+$(TRIM_FINAL_FILES) &: $(TRIM_KEYS)/layout.key $(TRIM_DECIDE)/edits.txt
+	@rm -rf $(TRIM_WORK) $(TRIM_FINAL) && mkdir -p $(TRIM_RESULTS) $(TRIM_REPORTS) $(TRIM_LOGS)
+	@for name in 6_1_fill 5_route 6_final; do cp $(TOP_RESULTS)/6_final.sdc $(TRIM_RESULTS)/$$name.sdc; done
+	$(call top_timed,trim layout,$(TRIM_FLOW) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(TRIM_DIR)/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_trim TRIM_START=$(TRIM_START) TRIM_EDITS=$(TRIM_DECIDE)/edits.txt \
+	  TRIM_OUT=$(TRIM_REPORTS) TRIM_DB_OUT=$(TRIM_RESULTS)/6_1_fill.odb > /dev/null || { tail -20 $(TRIM_LOGS)/6_trim.log; exit 1; })
+	@grep -E "^trim: " $(TRIM_LOGS)/6_trim.log
+	@cp $(TRIM_REPORTS)/trim_route_drc.rpt $(TRIM_REPORTS)/5_route_drc.rpt
+	$(call top_timed,trim final,$(TRIM_FLOW) CORNERS='slow fast' NUM_CORES=$(TOP_ROUTE_THREADS) do-6_report \
+	  > $(TRIM_LOGS)/6_report_make.log 2>&1 || { tail -20 $(TRIM_LOGS)/6_report_make.log; exit 1; })
+	$(call top_timed,trim routed check,$(TRIM_FLOW) CORNERS='slow fast' NUM_CORES=$(TOP_ROUTE_THREADS) run \
+	  RUN_SCRIPT=$(TOP_HOOKS)/final_check.tcl RUN_LOG_NAME_STEM=6_check > /dev/null \
+	  || { grep -E "^Figures|FAILED" $(TRIM_LOGS)/6_check.log; exit 1; })
+	@grep -E "^Figures|passed" $(TRIM_LOGS)/6_check.log
+	@$(TOOLS_DIR)/check_layout_log.sh $(TRIM_LOGS) 6_check
+	$(call top_timed,trim gds,$(TRIM_FLOW) do-gds > $(TRIM_LOGS)/6_gds.log 2>&1 || { tail -20 $(TRIM_LOGS)/6_gds.log; exit 1; })
+	@mkdir -p $(TRIM_FINAL)
+	@for kind in odb def v spef sdc gds; do cp $(TRIM_RESULTS)/6_final.$$kind $(TRIM_FINAL)/xbar_top.$$kind; done
+	@cp $(TOP_FINAL)/xbar_top_scan_chains.txt $(TRIM_FINAL)/
+	@cp $(TRIM_REPORTS)/trim_changes.txt $(TRIM_FINAL)/
+	@echo "trim: removed $$(grep -c '^removed ' $(TRIM_FINAL)/trim_changes.txt), resized $$(grep -c '^resized ' $(TRIM_FINAL)/trim_changes.txt), $$(grep '^rerouted' $(TRIM_FINAL)/trim_changes.txt) nets"
+
+# Time the trimmed layout in the same four sessions: every load of a changed
+# net must keep the hold margin and the release's worst setup, unless it is
+# no worse than in the release
+$(TRIM_BUILD)/verify/passed: $(TRIM_FINAL)/xbar_top.odb $(TRIM_DECIDE)/edits.txt
+	@rm -rf $(TRIM_BUILD)/verify && mkdir -p $(TRIM_BUILD)/verify
+	$(call top_timed,trim verification,$(TRIM_TIMING) verify --db $(TRIM_FINAL)/xbar_top.odb --spef $(TRIM_FINAL)/xbar_top.spef \
+	  --start-db $(TRIM_START) --start-spef $(TRIM_START_SPEF) --decisions $(TRIM_DECIDE) --out $(TRIM_BUILD)/verify \
+	  > $(TRIM_BUILD)/verify/verify.log 2>&1; status=$$?; grep -E "^(trim|PASS|FAIL)" $(TRIM_BUILD)/verify/verify.log | tail -40; exit $$status)
+	@touch $@
+
+trim-verify: $(TRIM_BUILD)/verify/passed
+
+# Timing views of the trimmed top, each corner in a session of its own
+TRIM_VIEW_FILES := $(foreach corner,$(TILE_VIEW_CORNERS),$(TRIM_VIEWS)/xbar_top_$(corner).lib $(TRIM_VIEWS)/xbar_top_shift_$(corner).lib)
+
+$(TRIM_VIEWS)/xbar_top_%.lib: $(TRIM_FINAL)/xbar_top.odb $(TOP_HOOKS)/views.tcl $(TOP_VIEWS)/xbar_top_views.sdc \
+  $(TOP_VIEWS)/xbar_top_shift_views.sdc $(ECO1_TILE_VIEW_FILES)
+	@mkdir -p $(TRIM_VIEWS) $(TRIM_LOGS) && rm -f $@
+	@case "$*" in shift_*) sdc=$(TOP_VIEWS)/xbar_top_shift_views.sdc; \
+	  tile=TOP_VIEW_TILE_LIB=$(ECO1_TILE_VIEWS)/xbar_tile_$*.lib ;; \
+	  *) sdc=$(TOP_VIEWS)/xbar_top_views.sdc; tile= ;; esac; \
+	$(TRIM_FLOW) run RUN_SCRIPT=$(TOP_HOOKS)/views.tcl RUN_LOG_NAME_STEM=7_view_$* \
+	  TOP_VIEW=$(patsubst shift_%,%,$*) TOP_VIEW_OUT=$@ TOP_VIEW_SDC=$$sdc TOP_VIEW_LIBRARY=xbar_top_$* $$tile > /dev/null \
+	  || { tail $(TRIM_LOGS)/7_view_$*.log; exit 1; }
+	@$(TOOLS_DIR)/check_layout_log.sh $(TRIM_LOGS) 7_view_$* || { rm -f $@; exit 1; }
+
+trim-views: $(TRIM_VIEW_FILES)
+
+trim-layout: $(TRIM_FINAL_FILES) trim-verify trim-views
+
+# Cells that the trim removes, for the frozen check of its sign-off. The file
+# is committed, and the sign-off refuses to start where it differs from the
+# build's list.
+TRIM_EXCEPT := $(TOP_ROOT)/signoff/xbar_top_trim.except.toml
+
+define trim_except_write
+{ echo "# Cells removed by the hold trim, written by make trim-except from its change list"; \
+  echo "[frozen]"; echo "except = ["; \
+  grep '^removed ' $(TRIM_FINAL)/trim_changes.txt | awk '{print "  \"" $$2 "\","}' | sort -V; echo "]"; } > $(1)
+endef
+
+trim-except: $(TRIM_FINAL_FILES)
+	@$(call trim_except_write,$(TRIM_EXCEPT))
+	@echo "trim: $$(grep -c '^  "' $(TRIM_EXCEPT)) removed cells listed in $(TRIM_EXCEPT)"
+
+trim-except-check: $(TRIM_FINAL_FILES)
+	@$(call trim_except_write,$(TRIM_BUILD)/except.toml)
+	@cmp -s $(TRIM_BUILD)/except.toml $(TRIM_EXCEPT) \
+	  || { echo "FAILED: $(TRIM_EXCEPT) differs from this build's removed cells; run make trim-except"; exit 1; }
+	@echo "PASS: the committed except list names this build's $$(grep -c '^  "' $(TRIM_EXCEPT)) removed cells"
+
+# Sign-off of the trimmed top, after the tile's
+trim-signoff: trim-layout trim-except-check
+	cd $(TOP_ROOT) && signoff run signoff/xbar_top_trim.toml -j 8 --out build/signoff/xbar_top_trim $(TOP_SIGNOFF_ARGS)
+
+# The shipped layouts of release 1.4 as one tree of levels for the project's
+# own checks: the ECO'd tile and the trimmed top
+TRIM_TREE := build/trim/layouts
+
+trim-tree: trim-layout
+	@rm -rf $(TOP_ROOT)/$(TRIM_TREE) && mkdir -p $(TOP_ROOT)/$(TRIM_TREE)/xbar_top/final $(TOP_ROOT)/$(TRIM_TREE)/xbar_top/views
+	@ln -s ../../xbar_tile_eco1 $(TOP_ROOT)/$(TRIM_TREE)/xbar_tile
+	@for kind in odb def v spef sdc gds; do ln -s ../../../../xbar_top_trim/final/xbar_top.$$kind $(TOP_ROOT)/$(TRIM_TREE)/xbar_top/final/; done
+	@ln -s ../../../../xbar_top_trim/final/xbar_top_scan_chains.txt $(TOP_ROOT)/$(TRIM_TREE)/xbar_top/final/
+	@ln -s ../../../../xbar_top/views/xbar_top.lef $(TOP_ROOT)/$(TRIM_TREE)/xbar_top/views/
+	@for view in $(notdir $(TRIM_VIEW_FILES)); do \
+	  ln -s ../../../../xbar_top_trim/views/$$view $(TOP_ROOT)/$(TRIM_TREE)/xbar_top/views/; done
+	@ls -lR $(TOP_ROOT)/$(TRIM_TREE) | grep -- "->" | sed 's/.* \([^ ]* -> .*\)/\1/'
+
+trim-own-checks: trim-tree
+	$(MAKE) --no-print-directory own-checks CHECK_BUILD=$(TRIM_TREE)
+	$(MAKE) --no-print-directory eco1-xstate
+
+trim-ir-maps: trim-tree
+	$(MAKE) --no-print-directory ir-maps CHECK_BUILD=$(TRIM_TREE) IR_RUN_xbar_tile=xbar_tile_eco1 IR_RUN_xbar_top=xbar_top_trim \
+	  IR_TILE_LEF=$(ECO1_TILE_VIEWS)/xbar_tile.lef
