@@ -1077,11 +1077,13 @@ The ECO has targets of its own, as goals in ``signoff/xbar_tile_eco1.toml``:
 Release 1.3 is commit c1b7c0b. It was built in a clean clone by ``make
 signoff FLOW_THREADS=8``, with ``--record`` at both levels, and ``make
 handoff`` followed in the same clone. The ECO'd tile (layout tile-eco1-1,
-sign-off tile-eco1-2) gave SIGNOFF PASS. The top around it (top-eco1-2) gave
-SIGNOFF OPEN with 29 checks passed: sign-off refuses to compare a frozen
-start that equals the final layout, which the ECO leaves the top's layout by
-design, so ``make eco1-top-frozen`` compares the two DEFs instead
-(``signoff/pending``).
+sign-off tile-eco1-2) gave SIGNOFF PASS. ECO 1 leaves the top's layout
+exactly as released: ``make eco1-top-frozen`` finds the top's DEF equal to
+release 1.2's, byte for byte, and refuses a copy with one cell moved. The
+top's configuration therefore has no frozen table, since there is no change
+for sign-off to judge. Its whole sign-off on the layouts of that clean build, with
+the configuration as it now stands (run top-eco1-3), gave SIGNOFF PASS with
+29 checks, and its figures equal those recorded in ``runs/signoff.csv``.
 
 .. list-table:: Sign-off, release 1.2 against release 1.3
    :header-rows: 1
