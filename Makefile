@@ -19,13 +19,14 @@ export FLOW_HOME
 -include flow/eco1.mk
 -include flow/trim.mk
 
-.PHONY: help ci signoff signoff-1.2 lock views
+.PHONY: help ci signoff signoff-1.3 signoff-1.2 lock views
 
 help:
-	@echo "make ci        checks run on every landing"
-	@echo "make model     protocol models (outside CI)"
-	@echo "make signoff   every level from a clean checkout to GDS, ECO 1 included, and sign-off"
-	@echo "make handoff   hand-off files of both levels and their manifest in build/handoff"
+	@echo "make ci           checks run on every landing"
+	@echo "make model        protocol models (outside CI)"
+	@echo "make signoff      every level from a clean checkout to GDS, ECO 1 and the hold trim included, and sign-off"
+	@echo "make signoff-1.3  release 1.3: release 1.2 with ECO 1 on the tile, and sign-off"
+	@echo "make handoff      hand-off files of both levels and their manifest in build/handoff"
 
 ci:
 	bash scripts/ci.sh
@@ -33,11 +34,24 @@ ci:
 lock:
 	signoff lock
 
-# Rebuild release 1.2's layouts from their sources, apply ECO 1 to the tile,
-# and sign off what ships: the ECO'd tile, then the top around it
+# Rebuild release 1.2's layouts from their sources, apply ECO 1 to the tile
+# and the hold trim to the top, and sign off what ships: the ECO'd tile, then
+# the trimmed top around it
 signoff:
 	$(MAKE) --no-print-directory xbar_tile-layout
 	@# let the tile's views age past the minute in which the top refuses them
+	@sleep 61
+	$(MAKE) --no-print-directory top-layout
+	$(MAKE) --no-print-directory eco1-layout
+	$(MAKE) --no-print-directory eco1-tile-signoff
+	$(MAKE) --no-print-directory trim-layout
+	$(MAKE) --no-print-directory trim-signoff
+	$(MAKE) --no-print-directory trim-ir-maps
+	$(MAKE) --no-print-directory trim-own-checks
+
+# Release 1.3: release 1.2 with ECO 1 on the tile, and the released top
+signoff-1.3:
+	$(MAKE) --no-print-directory xbar_tile-layout
 	@sleep 61
 	$(MAKE) --no-print-directory top-layout
 	$(MAKE) --no-print-directory eco1-layout

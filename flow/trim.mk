@@ -23,14 +23,14 @@ TRIM_MARGINS := func_FF=14.5 func_SS=22.5 shift_FF=18.5 shift_SS=24.5
 # Allowances for the flop's hold time in the model of the stated count
 TRIM_ALLOWANCES := 4.1 8.2
 
-TRIM_TIMING = python3 $(TRIM_DIR)/trim.py --timer "$(LAYOUT_TOOL)" --session $(TRIM_DIR)/session.tcl \
+TRIM_TIMING = python3 $(TRIM_DIR)/trim.py --timer "$(LAYOUT_TOOL) -threads 1" --session $(TRIM_DIR)/session.tcl \
   --func-sdc $(TOP_ROOT)/constraints/xbar_top_func.sdc --shift-sdc $(TOP_ROOT)/constraints/xbar_top_shift.sdc \
   --tile-views $(ECO1_TILE_VIEWS) $(addprefix --margin ,$(TRIM_MARGINS))
 
 TRIM_FLOW = $(subst WORK_HOME=$(ECO1_TOP_WORK),WORK_HOME=$(TRIM_WORK),$(ECO1_TOP_VIEW_FLOW))
 
-.PHONY: trim-survey trim-margin trim-expect trim-decide trim-layout trim-verify trim-views trim-signoff trim-tree trim-own-checks trim-ir-maps \
-  trim-except trim-except-check trim-force
+.PHONY: trim-model-test trim-survey trim-margin trim-expect trim-decide trim-layout trim-verify trim-views trim-signoff trim-tree trim-own-checks trim-ir-maps \
+  trim-except trim-except-check trim-except-rejects trim-force
 
 trim-force:
 
@@ -57,35 +57,49 @@ trim-expect: trim-survey
 	python3 $(TRIM_DIR)/trim.py expect --survey $(TRIM_SURVEY) $(addprefix --margin ,$(TRIM_MARGINS)) \
 	  $(addprefix --allowance ,$(TRIM_ALLOWANCES))
 
-# Decide each removal and resize in four timing sessions of the released
-# layout, one mode at one corner each
-TRIM_DECIDE_INPUTS := $(TRIM_START) $(TRIM_START_SPEF) $(TRIM_SDCS) $(TRIM_TILE_LIBS) $(TRIM_DIR)/trim.py $(TRIM_DIR)/session.tcl
+# The stage runs in rounds. Each round decides every removal and resize in
+# four timing sessions of the released layout, one mode at one corner each,
+# applies them to the routed database, routes the changed nets, fills, and
+# times the result in the same four sessions. Every load of a changed net must
+# keep the hold margin and the release's worst setup, or be no worse than in
+# the release. Where one does not, the next round keeps the edited cells
+# on the release's paths through it as they are.
+TRIM_ROUNDS := 5
+TRIM_INPUTS := $(TRIM_START) $(TRIM_START_SPEF) $(TRIM_SDCS) $(TRIM_TILE_LIBS) $(TRIM_DIR)/trim.py $(TRIM_DIR)/session.tcl \
+  $(TRIM_DIR)/eco.tcl $(TOP_HOOKS)/final_check.tcl $(TOOLS_DIR)/check_layout_log.sh
 
-$(TRIM_KEYS)/decide.key: $(TRIM_DECIDE_INPUTS) trim-force
-	$(call trim_key,$(TRIM_DECIDE_INPUTS),$(TRIM_MARGINS) $(LAYOUT_VERSION))
-
-$(TRIM_DECIDE)/edits.txt: $(TRIM_KEYS)/decide.key
-	@rm -rf $(TRIM_DECIDE) && mkdir -p $(TRIM_DECIDE)
-	$(call top_timed,trim decisions,$(TRIM_TIMING) decide --db $(TRIM_START) --spef $(TRIM_START_SPEF) --out $(TRIM_DECIDE) \
-	  > $(TRIM_DECIDE)/decide.log 2>&1 || { tail -20 $(TRIM_DECIDE)/decide.log; exit 1; })
-	@grep -E "^trim: (func|shift|removed|resized|[0-9])" $(TRIM_DECIDE)/decide.log
-
-trim-decide: $(TRIM_DECIDE)/edits.txt
-
-# Apply the edits to the routed database, route the changed nets, fill, and
-# write the final files and the GDS
-TRIM_LAYOUT_INPUTS := $(TRIM_KEYS)/decide.key $(TRIM_DIR)/eco.tcl $(TOP_HOOKS)/final_check.tcl $(TOOLS_DIR)/check_layout_log.sh
-
-$(TRIM_KEYS)/layout.key: $(TRIM_LAYOUT_INPUTS) trim-force
-	$(call trim_key,$(TRIM_LAYOUT_INPUTS),$(TOP_ROUTE_THREADS))
+$(TRIM_KEYS)/layout.key: $(TRIM_INPUTS) trim-force
+	$(call trim_key,$(TRIM_INPUTS),$(TRIM_MARGINS) $(TRIM_ROUNDS) $(TOP_ROUTE_THREADS) $(LAYOUT_VERSION))
 
 TRIM_FINAL_FILES := $(addprefix $(TRIM_FINAL)/xbar_top.,odb def v spef sdc gds)
 
-$(TRIM_FINAL_FILES) &: $(TRIM_KEYS)/layout.key $(TRIM_DECIDE)/edits.txt
-	@rm -rf $(TRIM_WORK) $(TRIM_FINAL) && mkdir -p $(TRIM_RESULTS) $(TRIM_REPORTS) $(TRIM_LOGS)
+$(TRIM_FINAL_FILES) &: $(TRIM_KEYS)/layout.key
+	@rm -rf $(TRIM_BUILD)/round* $(TRIM_DECIDE) $(TRIM_FINAL) && mkdir -p $(TRIM_BUILD)/round1 && touch $(TRIM_BUILD)/round1/keep.txt
+	@for round in $$(seq 1 $(TRIM_ROUNDS)); do \
+	  dir=$(TRIM_BUILD)/round$$round; echo "trim: round $$round, $$(grep -c . $$dir/keep.txt) cells kept by earlier rounds"; \
+	  $(MAKE) --no-print-directory trim-round TRIM_ROUND_DIR=$$dir || exit 1; \
+	  if [ -e $$dir/verify/passed ]; then ln -sfn round$$round $(TRIM_DECIDE); exit 0; fi; \
+	  mkdir -p $(TRIM_BUILD)/round$$((round + 1)); cp $$dir/verify/keep.txt $(TRIM_BUILD)/round$$((round + 1))/keep.txt; \
+	done; echo "FAILED: the trim left loads below the margin after $(TRIM_ROUNDS) rounds"; exit 1
+	$(call top_timed,trim gds,$(TRIM_FLOW) do-gds > $(TRIM_LOGS)/6_gds.log 2>&1 || { tail -20 $(TRIM_LOGS)/6_gds.log; exit 1; })
+	@mkdir -p $(TRIM_FINAL)
+	@for kind in odb def v spef sdc gds; do cp $(TRIM_RESULTS)/6_final.$$kind $(TRIM_FINAL)/xbar_top.$$kind; done
+	@cp $(TOP_FINAL)/xbar_top_scan_chains.txt $(TRIM_FINAL)/
+	@cp $(TRIM_REPORTS)/trim_changes.txt $(TRIM_DECIDE)/decide/decisions.tsv $(TRIM_FINAL)/
+	@echo "trim: removed $$(grep -c '^removed ' $(TRIM_FINAL)/trim_changes.txt), resized $$(grep -c '^resized ' $(TRIM_FINAL)/trim_changes.txt), $$(grep '^rerouted' $(TRIM_FINAL)/trim_changes.txt) nets"
+
+# One round, in TRIM_ROUND_DIR
+.PHONY: trim-round
+trim-round:
+	@test -n "$(TRIM_ROUND_DIR)" || { echo "FAILED: no TRIM_ROUND_DIR"; exit 1; }
+	$(call top_timed,trim decisions,$(TRIM_TIMING) decide --db $(TRIM_START) --spef $(TRIM_START_SPEF) \
+	  --keep $(TRIM_ROUND_DIR)/keep.txt --out $(TRIM_ROUND_DIR)/decide > $(TRIM_ROUND_DIR)/decide.log 2>&1 \
+	  || { tail -20 $(TRIM_ROUND_DIR)/decide.log; exit 1; })
+	@grep -E "^trim: (func|shift|removed|resized|[0-9])" $(TRIM_ROUND_DIR)/decide.log
+	@rm -rf $(TRIM_WORK) && mkdir -p $(TRIM_RESULTS) $(TRIM_REPORTS) $(TRIM_LOGS)
 	@for name in 6_1_fill 5_route 6_final; do cp $(TOP_RESULTS)/6_final.sdc $(TRIM_RESULTS)/$$name.sdc; done
 	$(call top_timed,trim layout,$(TRIM_FLOW) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(TRIM_DIR)/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_trim TRIM_START=$(TRIM_START) TRIM_EDITS=$(TRIM_DECIDE)/edits.txt \
+	  RUN_LOG_NAME_STEM=6_trim TRIM_START=$(TRIM_START) TRIM_EDITS=$(TRIM_ROUND_DIR)/decide/edits.txt \
 	  TRIM_OUT=$(TRIM_REPORTS) TRIM_DB_OUT=$(TRIM_RESULTS)/6_1_fill.odb > /dev/null || { tail -20 $(TRIM_LOGS)/6_trim.log; exit 1; })
 	@grep -E "^trim: " $(TRIM_LOGS)/6_trim.log
 	@cp $(TRIM_REPORTS)/trim_route_drc.rpt $(TRIM_REPORTS)/5_route_drc.rpt
@@ -96,27 +110,29 @@ $(TRIM_FINAL_FILES) &: $(TRIM_KEYS)/layout.key $(TRIM_DECIDE)/edits.txt
 	  || { grep -E "^Figures|FAILED" $(TRIM_LOGS)/6_check.log; exit 1; })
 	@grep -E "^Figures|passed" $(TRIM_LOGS)/6_check.log
 	@$(TOOLS_DIR)/check_layout_log.sh $(TRIM_LOGS) 6_check
-	$(call top_timed,trim gds,$(TRIM_FLOW) do-gds > $(TRIM_LOGS)/6_gds.log 2>&1 || { tail -20 $(TRIM_LOGS)/6_gds.log; exit 1; })
-	@mkdir -p $(TRIM_FINAL)
-	@for kind in odb def v spef sdc gds; do cp $(TRIM_RESULTS)/6_final.$$kind $(TRIM_FINAL)/xbar_top.$$kind; done
-	@cp $(TOP_FINAL)/xbar_top_scan_chains.txt $(TRIM_FINAL)/
-	@cp $(TRIM_REPORTS)/trim_changes.txt $(TRIM_FINAL)/
-	@echo "trim: removed $$(grep -c '^removed ' $(TRIM_FINAL)/trim_changes.txt), resized $$(grep -c '^resized ' $(TRIM_FINAL)/trim_changes.txt), $$(grep '^rerouted' $(TRIM_FINAL)/trim_changes.txt) nets"
+	@rm -rf $(TRIM_ROUND_DIR)/verify && mkdir -p $(TRIM_ROUND_DIR)/verify
+	$(call top_timed,trim verification,$(TRIM_TIMING) verify --db $(TRIM_RESULTS)/6_final.odb --spef $(TRIM_RESULTS)/6_final.spef \
+	  --start-db $(TRIM_START) --start-spef $(TRIM_START_SPEF) --decisions $(TRIM_ROUND_DIR)/decide \
+	  --keep $(TRIM_ROUND_DIR)/keep.txt --out $(TRIM_ROUND_DIR)/verify > $(TRIM_ROUND_DIR)/verify/verify.log 2>&1; status=$$?; \
+	  grep -E "^(trim|PASS|FAIL)" $(TRIM_ROUND_DIR)/verify/verify.log | grep -v "below the margin" | tail -40; \
+	  if [ $$status -eq 0 ]; then touch $(TRIM_ROUND_DIR)/verify/passed; \
+	  elif ! grep -q "^FAIL: " $(TRIM_ROUND_DIR)/verify/verify.log; then exit 1; fi)
 
-# Time the trimmed layout in the same four sessions: every load of a changed
-# net must keep the hold margin and the release's worst setup, unless it is
-# no worse than in the release
-$(TRIM_BUILD)/verify/passed: $(TRIM_FINAL)/xbar_top.odb $(TRIM_DECIDE)/edits.txt
-	@rm -rf $(TRIM_BUILD)/verify && mkdir -p $(TRIM_BUILD)/verify
-	$(call top_timed,trim verification,$(TRIM_TIMING) verify --db $(TRIM_FINAL)/xbar_top.odb --spef $(TRIM_FINAL)/xbar_top.spef \
-	  --start-db $(TRIM_START) --start-spef $(TRIM_START_SPEF) --decisions $(TRIM_DECIDE) --out $(TRIM_BUILD)/verify \
-	  > $(TRIM_BUILD)/verify/verify.log 2>&1; status=$$?; grep -E "^(trim|PASS|FAIL)" $(TRIM_BUILD)/verify/verify.log | tail -40; exit $$status)
-	@touch $@
+trim-decide trim-verify: $(TRIM_FINAL)/xbar_top.odb
 
-trim-verify: $(TRIM_BUILD)/verify/passed
+# Views of the trimmed top: the abstract as release 1.2's was written, and a
+# timing model for each corner and mode, each in a session of its own
+TRIM_VIEW_FILES := $(TRIM_VIEWS)/xbar_top.lef \
+  $(foreach corner,$(TILE_VIEW_CORNERS),$(TRIM_VIEWS)/xbar_top_$(corner).lib $(TRIM_VIEWS)/xbar_top_shift_$(corner).lib)
 
-# Timing views of the trimmed top, each corner in a session of its own
-TRIM_VIEW_FILES := $(foreach corner,$(TILE_VIEW_CORNERS),$(TRIM_VIEWS)/xbar_top_$(corner).lib $(TRIM_VIEWS)/xbar_top_shift_$(corner).lib)
+$(TRIM_VIEWS)/xbar_top.lef: $(TRIM_FINAL)/xbar_top.odb $(TOP_HOOKS)/views.tcl $(TOP_ROOT)/flow/abstract.py \
+  $(TOP_ROOT)/scripts/check_abstract.py
+	@mkdir -p $(TRIM_VIEWS) && rm -f $@ $@.tool
+	$(TRIM_FLOW) run RUN_SCRIPT=$(TOP_HOOKS)/views.tcl RUN_LOG_NAME_STEM=7_view_lef TOP_VIEW=lef TOP_VIEW_OUT=$@.tool > /dev/null \
+	  || { tail $(TRIM_LOGS)/7_view_lef.log; exit 1; }
+	python3 $(TOP_ROOT)/flow/abstract.py $(TOP_TECH_LEF) $@.tool $@.new
+	python3 $(TOP_ROOT)/scripts/check_abstract.py $@.new
+	@rm $@.tool && mv $@.new $@
 
 $(TRIM_VIEWS)/xbar_top_%.lib: $(TRIM_FINAL)/xbar_top.odb $(TOP_HOOKS)/views.tcl $(TOP_VIEWS)/xbar_top_views.sdc \
   $(TOP_VIEWS)/xbar_top_shift_views.sdc $(ECO1_TILE_VIEW_FILES)
@@ -167,7 +183,6 @@ trim-tree: trim-layout
 	@ln -s ../../xbar_tile_eco1 $(TOP_ROOT)/$(TRIM_TREE)/xbar_tile
 	@for kind in odb def v spef sdc gds; do ln -s ../../../../xbar_top_trim/final/xbar_top.$$kind $(TOP_ROOT)/$(TRIM_TREE)/xbar_top/final/; done
 	@ln -s ../../../../xbar_top_trim/final/xbar_top_scan_chains.txt $(TOP_ROOT)/$(TRIM_TREE)/xbar_top/final/
-	@ln -s ../../../../xbar_top/views/xbar_top.lef $(TOP_ROOT)/$(TRIM_TREE)/xbar_top/views/
 	@for view in $(notdir $(TRIM_VIEW_FILES)); do \
 	  ln -s ../../../../xbar_top_trim/views/$$view $(TOP_ROOT)/$(TRIM_TREE)/xbar_top/views/; done
 	@ls -lR $(TOP_ROOT)/$(TRIM_TREE) | grep -- "->" | sed 's/.* \([^ ]* -> .*\)/\1/'
@@ -179,3 +194,25 @@ trim-own-checks: trim-tree
 trim-ir-maps: trim-tree
 	$(MAKE) --no-print-directory ir-maps CHECK_BUILD=$(TRIM_TREE) IR_RUN_xbar_tile=xbar_tile_eco1 IR_RUN_xbar_top=xbar_top_trim \
 	  IR_TILE_LEF=$(ECO1_TILE_VIEWS)/xbar_tile.lef
+
+# The model behind the stated count, on a small case with a known answer: a
+# chain of three HB1xp67 that can lose two, and an HB2xp67 that can only be
+# resized. A cut line must stop it.
+TRIM_MODEL = python3 $(TRIM_DIR)/trim.py expect $(addprefix --margin ,$(TRIM_MARGINS)) --allowance 4.1
+
+trim-model-test:
+	@$(TRIM_MODEL) --survey $(TOP_ROOT)/tests/cases/trim_model > $(TOP_ROOT)/build/trim_model.log 2>&1; status=$$?; \
+	  tail -1 $(TOP_ROOT)/build/trim_model.log; \
+	  if [ $$status -eq 0 ] && grep -q "allowance 4.1 ps: 2 removed (HB1xp67 2), 1 resized, 2 of 4 left" $(TOP_ROOT)/build/trim_model.log; \
+	  then echo "PASS: the model removes two cells and resizes one"; else echo "FAIL: the model's count is wrong (exit $$status)"; exit 1; fi
+	@$(TRIM_MODEL) --survey $(TOP_ROOT)/tests/cases/trim_model_unparsed > $(TOP_ROOT)/build/trim_model_unparsed.log 2>&1; status=$$?; \
+	  tail -1 $(TOP_ROOT)/build/trim_model_unparsed.log; \
+	  if [ $$status -eq 1 ] && grep -q "unparsed line" $(TOP_ROOT)/build/trim_model_unparsed.log; \
+	  then echo "PASS: the model refused the cut line"; else echo "FAIL: the model took a cut line (exit $$status)"; exit 1; fi
+
+# The comparison must refuse a committed list with one removed cell missing
+trim-except-rejects: $(TRIM_FINAL_FILES)
+	@sed '4d' $(TRIM_EXCEPT) > $(TRIM_BUILD)/except_missing.toml
+	@$(MAKE) --no-print-directory trim-except-check TRIM_EXCEPT=$(TRIM_BUILD)/except_missing.toml; status=$$?; \
+	  if [ $$status -ne 0 ]; then echo "PASS: the comparison refused a list with one cell missing"; \
+	  else echo "FAIL: the comparison took a list with one cell missing"; exit 1; fi

@@ -48,6 +48,8 @@ eco1_checks() {
   run_step eco1_top_bench signoff run signoff/xbar_top_eco1.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_eco1_top_bench
   run_step eco1_tests make --no-print-directory eco1-tests
   run_step eco1_xstate make --no-print-directory eco1-xstate
+  run_step trim_model make --no-print-directory trim-model-test
+  run_step trim_config signoff validate signoff/xbar_top_trim.toml
 }
 
 # tile flow through global placement, then proofs and constraint checks

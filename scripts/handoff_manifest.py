@@ -32,6 +32,14 @@ ECO1_TILE_LAYOUT = {
 ECO1_TOP_LAYOUT = dict(RELEASE_LAYOUT, gds="GDS merged from release 1.2's final DEF, the cells' layouts and "
                                            "the tile's GDS with ECO 1 (flow stage gds)")
 
+TRIM_TOP_LAYOUT = {
+    "odb": "release 1.2's final database with the hold trim: hold cells removed or resized, changed nets routed "
+           "again and fill (flow/trim/eco.tcl), then flow stage 6_final",
+    "v": "routed netlist with the hold trim and the scan chains of release 1.2 (flow/trim/eco.tcl, then flow stage "
+         "6_final)",
+    "gds": "GDS merged from the trimmed final DEF, the cells' layouts and the tile's GDS with ECO 1 (flow stage gds)",
+}
+
 # Make targets and layout steps of each level, by release. The make rule
 # names the tree of levels and the sign-off run of each level.
 RELEASES = {
@@ -59,6 +67,19 @@ RELEASES = {
                          "signoff": "eco1-top-signoff", "ir": "eco1-ir-maps",
                          "abstract": "flow/xbar_top/views.tcl", "timing": "flow/xbar_top/views.tcl",
                          "layout": ECO1_TOP_LAYOUT},
+        },
+    },
+    "1.4": {
+        "tree": "trim-tree",
+        "levels": {
+            "xbar_tile": {"final": "eco1-layout", "gds": "eco1-layout", "views": "eco1-layout",
+                          "signoff": "eco1-tile-signoff", "ir": "trim-ir-maps",
+                          "abstract": "flow/xbar_tile/views.tcl", "timing": "flow/xbar_tile/views_eco1.tcl",
+                          "layout": ECO1_TILE_LAYOUT},
+            "xbar_top": {"final": "trim-layout", "gds": "trim-layout", "views": "trim-layout",
+                         "signoff": "trim-signoff", "ir": "trim-ir-maps",
+                         "abstract": "flow/xbar_top/views.tcl", "timing": "flow/xbar_top/views.tcl",
+                         "layout": TRIM_TOP_LAYOUT},
         },
     },
 }

@@ -37,7 +37,8 @@ proc signal_iterm {inst direction} {
 }
 
 # Apply the edits: a removed hold cell hands its loads to its input net, and
-# a resized one takes the smaller delay cell where it stands
+# a resized one takes the smaller delay cell where it stands. A net that a
+# later removal merges into its input net leaves the list to reroute.
 set touched {}
 set removed {}
 set resized {}
@@ -58,6 +59,7 @@ foreach line [split [read $channel] \n] {
       $iterm connect $in_net
     }
     lappend removed "$name [[$inst getMaster] getName]"
+    dict unset touched [$out_net getName]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $out_net
     dict set touched [$in_net getName] 1

@@ -203,6 +203,36 @@ proc net_load_slacks {names_file out_file} {
   return $count
 }
 
+# Net of each named pin, read from a file of names
+proc pin_nets {names_file out_file} {
+  set in [open $names_file]
+  set out [open $out_file w]
+  set count 0
+  foreach name [split [read $in] \n] {
+    if {$name eq ""} { continue }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { error "no pin $name" }
+    puts $out [join [list $name [get_full_name [get_nets -of_objects $pin]]] \t]
+    incr count
+  }
+  close $in
+  close $out
+  return $count
+}
+
+# Hold slack through a cell and its own delay, to pass over a cell that
+# cannot go without editing
+proc probe {name} {
+  set inst [get_cells $name]
+  set in [input_pin $inst]
+  set out [output_pin $inst]
+  set delays {}
+  foreach edge [get_timing_edges -from $in -to $out] {
+    lappend delays [get_property $edge delay_min_rise] [get_property $edge delay_min_fall]
+  }
+  list [get_property $out slack_min] [tcl::mathfunc::max {*}$delays]
+}
+
 # Worst hold and setup slack of each path group
 proc groups {} {
   set result {}

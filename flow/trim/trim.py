@@ -174,11 +174,36 @@ def decide(args):
         if set(cells[name]) != set(first):
             raise Failed(f"sessions {names[0]} and {name} find different hold cells")
 
-    # Take out the cheapest cells first, so that more of them go
+    # Cells that an earlier round's verification kept as they are
+    held = set()
+    if args.keep:
+        held = {line.strip() for line in open(args.keep) if line.strip()}
+        unknown = held - set(first)
+        if unknown:
+            raise Failed(f"{len(unknown)} cells to keep are no hold cells of the inputs, such as {sorted(unknown)[0]}")
+        say(f"{len(held)} cells kept as they are, from {args.keep}")
+
+    # Take out the cheapest cells first, so that more of them go. A cell whose
+    # own delay exceeds what its path can spare is kept without an edit.
     order = sorted(first, key=lambda cell: (max(cells[name][cell]["delay"] for name in names), cell))
     decisions = open(out / "decisions.tsv", "w")
     removed, kept = [], []
     for index, cell in enumerate(order, 1):
+        if cell in held:
+            kept.append(cell)
+            decisions.write(f"keep\t{cell}\t{first[cell]['master']}\t{first[cell]['in_net']}\t"
+                            f"{first[cell]['out_net']}\tkept by an earlier verification\n")
+            continue
+        short = []
+        for session, answer in zip(sessions, ask(sessions, f"probe {cell}")):
+            hold, delay = map(number, tcl_list(answer))
+            if hold - delay < args.margins[session.name]:
+                short.append(f"{session.name} {hold - delay:.1f} ps after its delay")
+        if short:
+            kept.append(cell)
+            decisions.write(f"keep\t{cell}\t{first[cell]['master']}\t{first[cell]['in_net']}\t"
+                            f"{first[cell]['out_net']}\t{short[0]}\n")
+            continue
         answers = ask(sessions, f"remove {cell}")
         problems = []
         for session, answer in zip(sessions, answers):
@@ -202,6 +227,8 @@ def decide(args):
     # Give the kept cells smaller delay cells, one step at a time
     resized = {}
     for cell in kept:
+        if cell in held:
+            continue
         master = first[cell]["master"]
         while master in SMALLER:
             smaller = SMALLER[master]
@@ -400,6 +427,46 @@ def expect(args):
             + f"), {resized} resized, {len(first) - len(removed)} of {len(first)} left")
 
 
+def write_keep(args, session, pins, out):
+    """Edited hold cells on the release's paths through each pin below the
+    margin, for the next round to keep as they are"""
+    pins = sorted(set(pins))
+    (out / "failing_pins.txt").write_text("".join(f"{pin}\n" for pin in pins))
+    session.send(f"pin_nets {out}/failing_pins.txt {out}/failing_nets.tsv")
+    session.answer()
+    cells = read_cells(Path(args.decisions) / f"cells_{session.name}.tsv")
+    by_output = {cell["out_net"]: name for name, cell in cells.items()}
+    edited = set()
+    for line in open(Path(args.decisions) / "decisions.tsv"):
+        action, cell = line.split("\t")[:2]
+        if action in ("remove", "resize"):
+            edited.add(cell)
+    keep = set()
+    if args.keep:
+        keep = {line.strip() for line in open(args.keep) if line.strip()}
+    by_input = collections.defaultdict(list)
+    for name, cell in cells.items():
+        by_input[cell["in_net"]].append(name)
+    for line in open(out / "failing_nets.tsv"):
+        pin, net = line.rstrip("\n").split("\t")
+
+        # the paths through the pin: edited cells before it, and after it
+        # where the pin is a hold cell's input
+        while net in by_output:
+            cell = by_output[net]
+            if cell in edited:
+                keep.add(cell)
+            net = cells[cell]["in_net"]
+        below = [pin.split("/")[0]] if pin.split("/")[0] in cells else []
+        while below:
+            cell = below.pop()
+            if cell in edited:
+                keep.add(cell)
+            below += by_input.get(cells[cell]["out_net"], [])
+    (out / "keep.txt").write_text("".join(f"{cell}\n" for cell in sorted(keep)))
+    say(f"{len(keep)} edited cells upstream of {len(pins)} pins below the margin written to {out}/keep.txt")
+
+
 def verify(args):
     """Time the trimmed layout and the release side by side: every load of
     a changed net must keep the margin and the release's worst setup, or
@@ -458,15 +525,18 @@ def verify(args):
     for session, answer in zip(final, ask(final, "worst")):
         hold, setup = map(number, tcl_list(answer))
         say(f"{session.name}: worst hold {hold:.1f} ps, worst setup {setup:.1f} ps, trimmed")
-    for session in final + start:
-        session.close()
     margins = ", ".join(f"{name} {value} ps" for name, value in args.margins.items())
     for problem in problems[:50]:
         say(f"below the margin: {problem}")
     if problems:
+        write_keep(args, start[0], [problem.split()[1] for problem in problems], out)
+        for session in final + start:
+            session.close()
         print(f"FAIL: {len(problems)} of {checked} load slacks on changed nets below the margin "
               f"({margins}) or the release's worst setup", flush=True)
         return 1
+    for session in final + start:
+        session.close()
     print(f"PASS: {checked} load slacks on changed nets keep the margin ({margins}) and the release's worst setup, "
           f"or are no worse than in the release", flush=True)
     return 0
@@ -489,6 +559,7 @@ def main():
     parser.add_argument("--survey", help="folder of a survey")
     parser.add_argument("--signoff-timing", help="sign-off's timing folder of the released top")
     parser.add_argument("--allowance", type=float, action="append", help="hold time allowance of the model, ps")
+    parser.add_argument("--keep", help="cells that decide must keep, one a line")
     parser.add_argument("--out")
     args = parser.parse_args()
     needs = {
