@@ -11,8 +11,26 @@ The figures on this page are measured on release 1.2: the tile of run
 tile-route-12 and the top of run top-route-17, built around it, both from a
 clean checkout of commit 04002cd. Both levels pass the whole sign-off. ``runs/README.rst`` lists
 the runs and ``runs/signoff.csv`` their recorded figures. Release 1.3 is
-release 1.2 with ECO 1 on the tile, and the next section says what it changes
-for you.
+release 1.2 with ECO 1 on the tile, release 1.4 adds the hold trim on the
+top, and the next sections say what they change for you.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 ships the tile of release 1.3 and a top whose agent-input hold
+padding is trimmed on its routed layout (``runs/hold-trim.rst``).
+
+- Hold cells on the paths that only the agent and host inputs reach are
+  removed or given smaller delay cells where each path keeps its stated hold
+  margin (``doc/specification.rst``, Hold trim and release 1.4). Every other
+  cell of the top keeps its place and size. The ports, budgets and agent
+  obligations do not change: an agent must still meet a minimum input delay
+  of 0 from the mean clock arrival.
+- The top's netlist, DEF, GDS, parasitics and Liberty views are new, and its
+  abstract is written again from the trimmed layout. Pins, pin order and
+  outline are those of release 1.2.
+- ``make handoff`` collects release 1.4, ``make handoff-1.3`` release 1.3
+  and ``make handoff-1.2`` release 1.2.
 
 Changes in release 1.3
 ----------------------
