@@ -62,8 +62,8 @@ trim-expect: trim-survey
 # applies them to the routed database, routes the changed nets, fills, and
 # times the result in the same four sessions. Every load of a changed net must
 # keep the hold margin and the release's worst setup, or be no worse than in
-# the release. Where one does not, the next round keeps the edited cells
-# on the release's paths through it as they are.
+# the release. Where one does not, the next round keeps the edited hold
+# cells joined to it through hold cells as they are.
 TRIM_ROUNDS := 5
 TRIM_INPUTS := $(TRIM_START) $(TRIM_START_SPEF) $(TRIM_SDCS) $(TRIM_TILE_LIBS) $(TRIM_DIR)/trim.py $(TRIM_DIR)/session.tcl \
   $(TRIM_DIR)/eco.tcl $(TOP_HOOKS)/final_check.tcl $(TOOLS_DIR)/check_layout_log.sh

@@ -88,7 +88,8 @@ make rebuilds from the committed sources (``flow/trim.mk``):
 #. ``trim.py verify`` times the trimmed layout and the release in the same
    four sessions, on the new extraction. Every load of a changed net must
    keep the margin and the release's worst setup, or be no worse than in the
-   release. Where a load does not, the next round keeps the edited cells
-   on the release's paths through it as they were, and the stage fails after five rounds.
+   release. Where a load does not, the next round keeps every edited hold
+   cell joined to it through hold cells (before it, after it or beside it on
+   a shared net) as it was, and the stage fails after five rounds.
 #. The GDS is merged around the ECO'd tile, and the views are written one
    corner a session.

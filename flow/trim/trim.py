@@ -428,8 +428,8 @@ def expect(args):
 
 
 def write_keep(args, session, pins, out):
-    """Edited hold cells on the release's paths through each pin below the
-    margin, for the next round to keep as they are"""
+    """Edited hold cells joined to each pin below the margin through the
+    release's hold cells, for the next round to keep as they are"""
     pins = sorted(set(pins))
     (out / "failing_pins.txt").write_text("".join(f"{pin}\n" for pin in pins))
     session.send(f"pin_nets {out}/failing_pins.txt {out}/failing_nets.tsv")
@@ -444,27 +444,27 @@ def write_keep(args, session, pins, out):
     keep = set()
     if args.keep:
         keep = {line.strip() for line in open(args.keep) if line.strip()}
-    by_input = collections.defaultdict(list)
+    by_net = collections.defaultdict(list)
     for name, cell in cells.items():
-        by_input[cell["in_net"]].append(name)
+        by_net[cell["in_net"]].append(name)
+        by_net[cell["out_net"]].append(name)
     for line in open(out / "failing_nets.tsv"):
-        pin, net = line.rstrip("\n").split("\t")
+        _, net = line.rstrip("\n").split("\t")
 
-        # the paths through the pin: edited cells before it, and after it
-        # where the pin is a hold cell's input
-        while net in by_output:
-            cell = by_output[net]
-            if cell in edited:
-                keep.add(cell)
-            net = cells[cell]["in_net"]
-        below = [pin.split("/")[0]] if pin.split("/")[0] in cells else []
-        while below:
-            cell = below.pop()
-            if cell in edited:
-                keep.add(cell)
-            below += by_input.get(cells[cell]["out_net"], [])
+        # every hold cell joined to the pin's net through hold cells: those
+        # before and after it, and those beside it on a shared net
+        nets, seen = [net], set()
+        while nets:
+            net = nets.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for cell in by_net.get(net, []):
+                if cell in edited:
+                    keep.add(cell)
+                nets += [cells[cell]["in_net"], cells[cell]["out_net"]]
     (out / "keep.txt").write_text("".join(f"{cell}\n" for cell in sorted(keep)))
-    say(f"{len(keep)} edited cells upstream of {len(pins)} pins below the margin written to {out}/keep.txt")
+    say(f"{len(keep)} edited cells joined to {len(pins)} pins below the margin written to {out}/keep.txt")
 
 
 def verify(args):
