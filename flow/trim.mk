@@ -79,6 +79,8 @@ $(TRIM_FINAL_FILES) &: $(TRIM_KEYS)/layout.key
 	  dir=$(TRIM_BUILD)/round$$round; echo "trim: round $$round, $$(grep -c . $$dir/keep.txt) cells kept by earlier rounds"; \
 	  $(MAKE) --no-print-directory trim-round TRIM_ROUND_DIR=$$dir || exit 1; \
 	  if [ -e $$dir/verify/passed ]; then ln -sfn round$$round $(TRIM_DECIDE); exit 0; fi; \
+	  if cmp -s $$dir/verify/keep.txt $$dir/keep.txt; then \
+	    echo "FAILED: no edited hold cell is joined to the loads below the margin in round $$round"; exit 1; fi; \
 	  mkdir -p $(TRIM_BUILD)/round$$((round + 1)); cp $$dir/verify/keep.txt $(TRIM_BUILD)/round$$((round + 1))/keep.txt; \
 	done; echo "FAILED: the trim left loads below the margin after $(TRIM_ROUNDS) rounds"; exit 1
 	$(call top_timed,trim gds,$(TRIM_FLOW) do-gds > $(TRIM_LOGS)/6_gds.log 2>&1 || { tail -20 $(TRIM_LOGS)/6_gds.log; exit 1; })
