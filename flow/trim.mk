@@ -20,6 +20,12 @@ TRIM_TILE_LIBS := $(addprefix $(ECO1_TILE_VIEWS)/,xbar_tile_fast.lib xbar_tile_s
 # the constraints' hold uncertainty of 8 ps (doc/specification.rst, Hold trim)
 TRIM_MARGINS := func_FF=14.5 func_SS=22.5 shift_FF=18.5 shift_SS=24.5
 
+# Each decision keeps 3 ps above the margin. In the first trial of the stage
+# the router's estimate of a changed net read a median of 0.1 ps and in one
+# case of ten over 5.3 ps more hold slack than the net's routed extraction.
+# The rounds catch what the allowance leaves.
+TRIM_ESTIMATE_ALLOWANCE := 3
+
 # Allowances for the flop's hold time in the model of the stated count
 TRIM_ALLOWANCES := 4.1 8.2
 
@@ -64,12 +70,12 @@ trim-expect: trim-survey
 # keep the hold margin and the release's worst setup, or be no worse than in
 # the release. Where one does not, the next round keeps the edited hold
 # cells joined to it through hold cells as they are.
-TRIM_ROUNDS := 5
+TRIM_ROUNDS := 8
 TRIM_INPUTS := $(TRIM_START) $(TRIM_START_SPEF) $(TRIM_SDCS) $(TRIM_TILE_LIBS) $(TRIM_DIR)/trim.py $(TRIM_DIR)/session.tcl \
   $(TRIM_DIR)/eco.tcl $(TOP_HOOKS)/final_check.tcl $(TOOLS_DIR)/check_layout_log.sh
 
 $(TRIM_KEYS)/layout.key: $(TRIM_INPUTS) trim-force
-	$(call trim_key,$(TRIM_INPUTS),$(TRIM_MARGINS) $(TRIM_ROUNDS) $(TOP_ROUTE_THREADS) $(LAYOUT_VERSION))
+	$(call trim_key,$(TRIM_INPUTS),$(TRIM_MARGINS) $(TRIM_ESTIMATE_ALLOWANCE) $(TRIM_ROUNDS) $(TOP_ROUTE_THREADS) $(LAYOUT_VERSION))
 
 TRIM_FINAL_FILES := $(addprefix $(TRIM_FINAL)/xbar_top.,odb def v spef sdc gds)
 
@@ -95,7 +101,8 @@ $(TRIM_FINAL_FILES) &: $(TRIM_KEYS)/layout.key
 trim-round:
 	@test -n "$(TRIM_ROUND_DIR)" || { echo "FAILED: no TRIM_ROUND_DIR"; exit 1; }
 	$(call top_timed,trim decisions,$(TRIM_TIMING) decide --db $(TRIM_START) --spef $(TRIM_START_SPEF) \
-	  --keep $(TRIM_ROUND_DIR)/keep.txt --out $(TRIM_ROUND_DIR)/decide > $(TRIM_ROUND_DIR)/decide.log 2>&1 \
+	  --keep $(TRIM_ROUND_DIR)/keep.txt --estimate-allowance $(TRIM_ESTIMATE_ALLOWANCE) --out $(TRIM_ROUND_DIR)/decide \
+	  > $(TRIM_ROUND_DIR)/decide.log 2>&1 \
 	  || { tail -20 $(TRIM_ROUND_DIR)/decide.log; exit 1; })
 	@grep -E "^trim: (func|shift|removed|resized|[0-9])" $(TRIM_ROUND_DIR)/decide.log
 	@rm -rf $(TRIM_WORK) && mkdir -p $(TRIM_RESULTS) $(TRIM_REPORTS) $(TRIM_LOGS)

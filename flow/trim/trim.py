@@ -197,7 +197,7 @@ def decide(args):
         short = []
         for session, answer in zip(sessions, ask(sessions, f"probe {cell}")):
             hold, delay = map(number, tcl_list(answer))
-            if hold - delay < args.margins[session.name]:
+            if hold - delay < args.margins[session.name] + args.estimate_allowance:
                 short.append(f"{session.name} {hold - delay:.1f} ps after its delay")
         if short:
             kept.append(cell)
@@ -209,7 +209,8 @@ def decide(args):
         for session, answer in zip(sessions, answers):
             before, after = (pin_slacks(part) for part in tcl_list(answer))
             problems += [f"{session.name} {problem}" for problem in
-                         judge(before, after, args.margins[session.name], floors[session.name])]
+                         judge(before, after, args.margins[session.name] + args.estimate_allowance,
+                               floors[session.name])]
         if problems:
             ask(sessions, f"restore {cell}")
             kept.append(cell)
@@ -236,7 +237,8 @@ def decide(args):
             problems = []
             for session, answer in zip(sessions, answers):
                 before, after = (pin_slacks(part) for part in tcl_list(answer))
-                problems += judge(before, after, args.margins[session.name], floors[session.name])
+                problems += judge(before, after, args.margins[session.name] + args.estimate_allowance,
+                                  floors[session.name])
             if problems:
                 ask(sessions, f"swap {cell} {master}")
                 break
@@ -560,13 +562,16 @@ def main():
     parser.add_argument("--signoff-timing", help="sign-off's timing folder of the released top")
     parser.add_argument("--allowance", type=float, action="append", help="hold time allowance of the model, ps")
     parser.add_argument("--keep", help="cells that decide must keep, one a line")
+    parser.add_argument("--estimate-allowance", type=float,
+                        help="ps that decide adds to each margin for the estimated wires of changed nets")
     parser.add_argument("--out")
     args = parser.parse_args()
     needs = {
         "survey": ["timer", "session", "db", "spef", "func_sdc", "shift_sdc", "tile_views", "out"],
         "margin": ["survey", "signoff_timing"],
         "expect": ["survey", "margin", "allowance"],
-        "decide": ["timer", "session", "db", "spef", "func_sdc", "shift_sdc", "tile_views", "margin", "out"],
+        "decide": ["timer", "session", "db", "spef", "func_sdc", "shift_sdc", "tile_views", "margin",
+                   "estimate_allowance", "out"],
         "verify": ["timer", "session", "db", "spef", "start_db", "start_spef", "decisions", "func_sdc", "shift_sdc",
                    "tile_views", "margin", "out"],
     }[args.command]

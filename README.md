@@ -35,12 +35,14 @@ equal, file for file, those of a clean clone of 2823f5a built beside it (the
 GDS files but for their time stamps), whose sign-offs passed the record check
 against tile-eco1-1 and top-eco1-1. The
 ECO'd tile gave **SIGNOFF PASS** (28 checks, `signoff/xbar_tile_eco1.toml`).
-The top around it gave SIGNOFF OPEN (29 checks passed): its one
-open item is the frozen check, which sign-off cannot run on a top that the
-ECO leaves exactly as released (see What is closed and what is open). Commit
-c1b7c0b differs from e459ddb in documents, in the ECO's sign-off
-configurations, which now run the onset tests as an extra bench, and in the
-skew trace (`make top-skew-trace`).
+ECO 1 leaves the top's layout exactly as released (`make eco1-top-frozen`
+finds its DEF equal to release 1.2's, byte for byte), so the top's
+configuration has no frozen table. Its whole sign-off on the layouts of the
+same clean build (run top-eco1-3, `signoff/xbar_top_eco1.toml` as it now
+stands) gave **SIGNOFF PASS** (29 checks), with the figures recorded for
+top-eco1-1. Commit c1b7c0b differs from e459ddb in documents, in the ECO's
+sign-off configurations, which now run the onset tests as an extra bench,
+and in the skew trace (`make top-skew-trace`).
 
 | Target of ECO 1 | Bound | Tile (tile-eco1-1) |
 |---|---|---|
