@@ -1152,7 +1152,11 @@ router's own extraction. Each removal is made in all four sessions and the
 changed net is timed again before the next one is judged. A removal or a
 resize stands only if every load of the changed net keeps the margin of its
 session and the session's worst setup slack of the release, or is no worse
-than before.
+than before. The router estimates the wires of a changed net until it is
+routed, so a decision keeps 3 ps more than the margin. Once the changed nets
+are routed and extracted, every load of a changed net must keep the margin
+itself. Where one does not, the stage decides again from the release with
+the hold cells joined to that load kept as they are.
 
 The margin of each session is the largest amount by which that session reads
 more hold slack than sign-off on release 1.3's layout, over the 3,406

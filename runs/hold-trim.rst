@@ -77,9 +77,9 @@ make rebuilds from the committed sources (``flow/trim.mk``):
    an edit. Otherwise the cell is removed in all four sessions, its loads
    moving to its input net, whose wire the router estimates anew, and the
    timer times the changed net again. The removal stands if every load of
-   that net keeps the session's margin and its worst setup slack of the
-   release, or is no worse than before; otherwise the cell is put back where
-   it stood. Each kept cell then tries the next smaller delay cell in the
+   that net keeps the session's margin plus 3 ps, for the estimated wires,
+   and its worst setup slack of the release, or is no worse than before.
+   Otherwise the cell is put back where it stood. Each kept cell then tries the next smaller delay cell in the
    same way.
 #. ``flow/trim/eco.tcl`` applies the removals and resizes to the routed
    database with every other cell locked in place, routes the changed nets
