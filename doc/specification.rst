@@ -1289,6 +1289,45 @@ in the lock:
    * - Static drop at 1.25 times power-virus power
      - not above release 1.3's 1.76% (VDD) and 1.78% (VSS)
 
+The setup goals compare at the 0.1 ps to which release 1.3's figures are
+recorded, since the router's rework of wires beside the changed nets moves
+untouched paths by a few fs.
+
+Release 1.4 is commit b4c3747, built in a clean clone by ``make signoff
+FLOW_THREADS=8`` with ``--record`` at both levels. The trim's third round
+kept every load of a changed net above its margin, and the trimmed top's
+whole sign-off (run top-trim-5) gave SIGNOFF PASS with 30 checks, its frozen
+check and every goal included. The ECO'd tile's sign-off (tile-eco1-3) gave
+SIGNOFF PASS as in release 1.3.
+
+.. list-table:: The trim's goals, release 1.4
+   :header-rows: 1
+
+   * - Target
+     - Release 1.3
+     - Release 1.4
+   * - Hold cells on the agent-input paths
+     - 3,244
+     - 2,029
+   * - Cells removed and resized
+     -
+     - 1,401 (1,215 removed, 186 resized), against 1,240 expected
+   * - Start cells moved
+     -
+     - none
+   * - Worst hold, FF and SS, both modes
+     - +7.6 ps, +25.3 ps
+     - +7.6 ps, +25.3 ps
+   * - Worst setup at SS, func and shift
+     - +154.0 ps, +295.60 ps
+     - +154.2 ps, +295.58 ps
+   * - Die power over the streaming cycles at TT
+     - 300.3 mW
+     - 299.9 mW
+   * - Drop at 1.25 times power, VDD and VSS
+     - 1.76%, 1.78%
+     - 1.76%, 1.78%
+
 Verification
 ------------
 

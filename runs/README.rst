@@ -570,6 +570,114 @@ this page give the paths, the diagnosis and the fix of each run.
      -
      -
      - ``eco1-views.rst``
+   * - top-eco1-3
+     - c1b7c0b clean build, configuration of 5a2766b
+     - top
+     - release 1.3's top, whole sign-off without a frozen table (SIGNOFF
+       PASS, 29 checks; figures as recorded)
+     - +154.0
+     - 0
+     - +7.6
+     -
+     - 0
+     - 4,989
+     - ``hold-trim.rst``
+   * - tile-eco1-gate
+     - c1b7c0b clean build, target of 8c4668c
+     - tile
+     - the onset test at gate level on tile-eco1-1's netlist (pass), and on
+       tile-route-12's (fails, 10 errors)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco1-tests.rst``
+   * - top-trim-1
+     - 97f8722, working tree
+     - top
+     - hold trim in one pass: 1,573 removed, 142 resized; 222 loads below
+       the margin after routing (not kept)
+     -
+     -
+     - +1.0 (flow, both corners)
+     -
+     - 0
+     - 4,894 (flow)
+     - ``hold-trim.rst``
+   * - top-trim-2
+     - fc10c2c
+     - top
+     - hold trim in rounds; 175, 24 and 1 loads below the margin, the last
+       never kept (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``hold-trim.rst``
+   * - top-trim-3
+     - ed48aee
+     - top
+     - rounds keeping every joined cell; 175, 23, 4 and 3 loads below the
+       margin (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``hold-trim.rst``
+   * - top-trim-4
+     - b936e29
+     - top
+     - decisions 3 ps above the margin; 46, 3, then none below it in the
+       third round: 1,215 removed, 186 resized
+     - +92.9 (flow, both corners)
+     - 0
+     - +5.1 (flow, both corners)
+     -
+     - 0
+     - 4,914 (flow)
+     - ``hold-trim.rst``
+   * - top-trim-p1
+     - b936e29 with 8a66c06's list
+     - top
+     - top-trim-4, sign-off's frozen check alone, then slack, power and ir
+       (setup in shift +295.58 ps)
+     - +154.2
+     - 0
+     - +7.6
+     -
+     -
+     -
+     - ``hold-trim.rst``
+   * - tile-eco1-3
+     - b4c3747, clean checkout, release 1.4
+     - tile
+     - the ECO'd tile, whole sign-off (SIGNOFF PASS, 28 checks; figures as
+       recorded)
+     - +31.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 4,717.2
+     - ``eco1.rst``
+   * - top-trim-5
+     - b4c3747, clean checkout, release 1.4
+     - top
+     - the trim in three rounds as top-trim-4 (same DEF), whole sign-off
+       (SIGNOFF PASS, 30 checks, frozen and nine goals; recorded)
+     - +154.2
+     - 0
+     - +7.6
+     -
+     - 0
+     - 4,915.3
+     - ``hold-trim.rst``
 
 The slacks of top-place-1 and top-place-2 rest on a provisional timing view
 of the tile (link pins at their 360 ps budgets, ring and scan outputs at an

@@ -377,6 +377,20 @@ a clean clone of 2823f5a), with the same answer::
     OPEN  frozen       0 of 1 items passed, 4 s
             error run: frozen.start is the final layout itself [open: tool: ...]
 
+A frozen table judges a level that an ECO changes, and ECO 1 leaves the top
+exactly as released, so the table was taken out of the top's configuration
+(5a2766b). The top's whole sign-off on release 1.3's clean build then passed
+(run top-eco1-3)::
+
+    PASS  mutants      2 of 2 items passed, 2063 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS xbar_top-eco1: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures it wrote left ``runs/signoff.csv`` unchanged, and the item left
+``signoff/pending``.
+
 Setup, hold and skew of the top are those of release 1.2 to the 0.1 ps, but
 for setup in shift at SS (+296.4 against +295.6 ps), and the die draws 0.1 mW
 more.

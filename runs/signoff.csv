@@ -67,3 +67,23 @@ xbar_top-eco1,setup_slack_ns,0.154037
 xbar_top-eco1,synth_cells,18100
 xbar_top-eco1,timed_endpoints,58807
 xbar_top-eco1,wire_length_um,451575
+xbar_top-trim,agent_hold_cells,2029
+xbar_top-trim,bench_latency_cycles,1
+xbar_top-trim,bench_port_gbps,70.4
+xbar_top-trim,bench_virus_end_ns,1961.28
+xbar_top-trim,bench_virus_start_ns,145.28
+xbar_top-trim,cell_area_um2,4915.25
+xbar_top-trim,core_area_um2,87589.8
+xbar_top-trim,die_area_um2,88071.6
+xbar_top-trim,drop_at_125_pct,1.77679
+xbar_top-trim,excepted_endpoints,670
+xbar_top-trim,exceptions,17
+xbar_top-trim,hold_slack_ns,0.007649
+xbar_top-trim,max_delays_ns,0.909
+xbar_top-trim,period_ns,0.909
+xbar_top-trim,power_mw,299.892
+xbar_top-trim,setup_slack_ns,0.154164
+xbar_top-trim,synth_cells,18100
+xbar_top-trim,timed_endpoints,58807
+xbar_top-trim,trimmed_cells,1401
+xbar_top-trim,wire_length_um,450998
