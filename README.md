@@ -435,7 +435,8 @@ its sign-off configuration. CI ends with a line that counts the passed and
 failed steps. A clean clone of b4c3747, release 1.4's commit, with an empty
 HOME passed all 22 steps in 22 minutes (1,310 s) on the present machine,
 beside release 1.4's own build; the top's function checks took 1,081 s of
-them. A clean clone of c1b7c0b, release 1.3's commit, with an empty
+them. A clean clone of f345172, with release 1.4's records, passed all 22 in
+22 minutes (1,314 s) on its own. A clean clone of c1b7c0b, release 1.3's commit, with an empty
 HOME passed all 20 steps in 20 minutes (1,186 s) on the present machine,
 beside release 1.3's own build; the top's function checks took 985 s of
 them. A clean clone of e459ddb, the first build of release 1.3, passed all 20
