@@ -18,6 +18,7 @@ export FLOW_HOME
 -include eco/eco1.mk
 -include flow/eco1.mk
 -include flow/trim.mk
+-include eco/base2.mk
 
 .PHONY: help ci signoff signoff-1.3 signoff-1.2 lock views
 
