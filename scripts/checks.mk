@@ -342,3 +342,39 @@ shift-views-rejects:
 .PHONY: top-skew-trace
 top-skew-trace:
 	$(CHECK_ENV) FLOW_THREADS=$(FLOW_THREADS) scripts/skew_trace.sh
+
+# Spare cells of a level's final DEF: every register within SPARE_RADIUS um of
+# every cell of one spare group, and at least SPARE_FLOOR spare cells, at most
+# 3% of the level's cells. The tile is held to 20 um and the top to 40 um. The
+# top reads the tile's abstract through SPARE_LEF, and SPARE_LIST names the
+# spare list of the hand-off, which is written only when the check passes.
+.PHONY: spare-check spare-check-rejects
+
+spare-check:
+	@test -n "$(SPARE_DEF)" || { echo "FAIL: set SPARE_DEF to the level's final DEF"; exit 1; }
+	@test -n "$(SPARE_RADIUS)" -a -n "$(SPARE_FLOOR)" || { echo "FAIL: set SPARE_RADIUS (um) and SPARE_FLOOR (cells)"; exit 1; }
+	$(CHECK_ENV) python3 scripts/spare_check.py $(SPARE_DEF) --radius $(SPARE_RADIUS) --floor $(SPARE_FLOOR) \
+	  $(addprefix --lef ,$(SPARE_LEF)) $(if $(SPARE_LIST),--list $(SPARE_LIST))
+
+# The hand-written layout must pass and write its list. A register too far
+# from a group, a group cut to one cell and a cut component line must each be
+# refused with their own message and no list. The cases hold a few cells, so
+# their share limit is raised.
+SPARE_CASES := far:"1 register beyond 20 um" single:"group spare_g02 has fewer than two cells" \
+  unparsed:"unparsed line in COMPONENTS"
+spare_case = python3 scripts/spare_check.py tests/cases/spare_check_$(1).def --radius 20 --floor 5 --max-percent 50 \
+  --lef tests/cases/spare_check_block.lef --list build/checks/spare_check/$(1).csv > build/checks/spare_check/$(1).log 2>&1
+
+spare-check-rejects:
+	@mkdir -p $(CHECKS_ROOT)/build/checks/spare_check
+	@rm -f $(CHECKS_ROOT)/build/checks/spare_check/*.csv
+	@$(CHECK_ENV) $(call spare_case,pass); status=$$?; tail -1 build/checks/spare_check/pass.log; \
+	  if [ $$status -eq 0 ] && [ -s build/checks/spare_check/pass.csv ]; then echo "PASS: the check took the good layout"; \
+	  else echo "FAIL: the check refused the good layout (exit $$status)"; exit 1; fi
+	@cd $(CHECKS_ROOT) && failures=0; for case in $(SPARE_CASES); do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  $(call spare_case,$$name); status=$$?; tail -1 build/checks/spare_check/$$name.log; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL: .*$$message" build/checks/spare_check/$$name.log \
+	    && [ ! -e build/checks/spare_check/$$name.csv ]; then echo "PASS: the check refused $$name"; \
+	  else echo "FAIL: the check took $$name (exit $$status)"; failures=$$((failures + 1)); fi; \
+	done; [ $$failures -eq 0 ]
