@@ -19,13 +19,15 @@ export FLOW_HOME
 -include flow/eco1.mk
 -include flow/trim.mk
 -include eco/base2.mk
+-include flow/base2.mk
 
-.PHONY: help ci signoff signoff-1.3 signoff-1.2 lock views
+.PHONY: help ci signoff signoff-1.4 signoff-1.3 signoff-1.2 lock views
 
 help:
 	@echo "make ci           checks run on every landing"
 	@echo "make model        protocol models (outside CI)"
-	@echo "make signoff      every level from a clean checkout to GDS, ECO 1 and the hold trim included, and sign-off"
+	@echo "make signoff      release 2.0: both levels of the spare base from a clean checkout to GDS, and sign-off"
+	@echo "make signoff-1.4  release 1.4: release 1.2 with ECO 1 on the tile and the hold trim on the top, and sign-off"
 	@echo "make signoff-1.3  release 1.3: release 1.2 with ECO 1 on the tile, and sign-off"
 	@echo "make handoff      hand-off files of both levels and their manifest in build/handoff"
 
@@ -35,10 +37,19 @@ ci:
 lock:
 	signoff lock
 
-# Rebuild release 1.2's layouts from their sources, apply ECO 1 to the tile
-# and the hold trim to the top, and sign off what ships: the ECO'd tile, then
-# the trimmed top around it
+# Release 2.0: build the spare base of both levels from the patched tree, sign
+# off each level, draw the IR maps and run the project's own checks
 signoff:
+	$(MAKE) --no-print-directory base2-layout
+	$(MAKE) --no-print-directory base2-tile-signoff
+	$(MAKE) --no-print-directory base2-top-signoff
+	$(MAKE) --no-print-directory base2-ir-maps
+	$(MAKE) --no-print-directory base2-own-checks
+
+# Release 1.4: rebuild release 1.2's layouts from their sources, apply ECO 1
+# to the tile and the hold trim to the top, and sign off what ships: the
+# ECO'd tile, then the trimmed top around it
+signoff-1.4:
 	$(MAKE) --no-print-directory xbar_tile-layout
 	@# let the tile's views age past the minute in which the top refuses them
 	@sleep 61

@@ -13,7 +13,19 @@ TRIM_DIR := $(TOP_ROOT)/flow/trim
 TRIM_START := $(TOP_FINAL)/xbar_top.odb
 TRIM_START_SPEF := $(TOP_FINAL)/xbar_top.spef
 TRIM_SDCS := $(TOP_ROOT)/constraints/xbar_top_func.sdc $(TOP_ROOT)/constraints/xbar_top_shift.sdc
-TRIM_TILE_LIBS := $(addprefix $(ECO1_TILE_VIEWS)/,xbar_tile_fast.lib xbar_tile_slow.lib xbar_tile_shift_fast.lib xbar_tile_shift_slow.lib)
+
+# The tile around the trimmed top: ECO 1's tile in release 1.4, the tile of
+# the same build in base 2.0
+ifdef XBAR_BASE2
+TRIM_TILE_VIEWS := $(TILE_VIEWS)
+TRIM_TILE_GDS := $(TILE_FINAL)/xbar_tile.gds
+TRIM_TILE_VIEW_FILES := $(TILE_VIEW_FILES)
+else
+TRIM_TILE_VIEWS := $(ECO1_TILE_VIEWS)
+TRIM_TILE_GDS := $(ECO1_TILE_FINAL)/xbar_tile.gds
+TRIM_TILE_VIEW_FILES := $(ECO1_TILE_VIEW_FILES)
+endif
+TRIM_TILE_LIBS := $(addprefix $(TRIM_TILE_VIEWS)/,xbar_tile_fast.lib xbar_tile_slow.lib xbar_tile_shift_fast.lib xbar_tile_shift_slow.lib)
 
 # Hold margin of each session, in ps: the most by which that session read
 # more hold slack than sign-off on release 1.3's agent-input endpoints, plus
@@ -31,9 +43,12 @@ TRIM_ALLOWANCES := 4.1 8.2
 
 TRIM_TIMING = python3 $(TRIM_DIR)/trim.py --timer "$(LAYOUT_TOOL) -threads 1" --session $(TRIM_DIR)/session.tcl \
   --func-sdc $(TOP_ROOT)/constraints/xbar_top_func.sdc --shift-sdc $(TOP_ROOT)/constraints/xbar_top_shift.sdc \
-  --tile-views $(ECO1_TILE_VIEWS) $(addprefix --margin ,$(TRIM_MARGINS))
+  --tile-views $(TRIM_TILE_VIEWS) $(addprefix --margin ,$(TRIM_MARGINS))
 
-TRIM_FLOW = $(subst WORK_HOME=$(ECO1_TOP_WORK),WORK_HOME=$(TRIM_WORK),$(ECO1_TOP_VIEW_FLOW))
+TRIM_FLOW = $(subst WORK_HOME=$(TOP_WORK),WORK_HOME=$(TRIM_WORK),$(subst $(TOP_TILE_GDS),$(TRIM_TILE_GDS),$(subst \
+  $(TOP_TILE_LEF),$(TRIM_TILE_VIEWS)/xbar_tile.lef,$(subst $(TOP_TILE_LIB),$(TRIM_TILE_VIEWS)/xbar_tile_slow.lib,$(subst \
+  $(TOP_TILE_FAST_LIB),$(TRIM_TILE_VIEWS)/xbar_tile_fast.lib,$(subst \
+  $(TOP_TILE_TYPICAL_LIB),$(TRIM_TILE_VIEWS)/xbar_tile_typical.lib,$(TOP_FLOW)))))))
 
 .PHONY: trim-model-test trim-survey trim-margin trim-expect trim-decide trim-layout trim-verify trim-views trim-signoff trim-tree trim-own-checks trim-ir-maps \
   trim-except trim-except-check trim-except-rejects trim-force
@@ -144,10 +159,10 @@ $(TRIM_VIEWS)/xbar_top.lef: $(TRIM_FINAL)/xbar_top.odb $(TOP_HOOKS)/views.tcl $(
 	@rm $@.tool && mv $@.new $@
 
 $(TRIM_VIEWS)/xbar_top_%.lib: $(TRIM_FINAL)/xbar_top.odb $(TOP_HOOKS)/views.tcl $(TOP_VIEWS)/xbar_top_views.sdc \
-  $(TOP_VIEWS)/xbar_top_shift_views.sdc $(ECO1_TILE_VIEW_FILES)
+  $(TOP_VIEWS)/xbar_top_shift_views.sdc $(TRIM_TILE_VIEW_FILES)
 	@mkdir -p $(TRIM_VIEWS) $(TRIM_LOGS) && rm -f $@
 	@case "$*" in shift_*) sdc=$(TOP_VIEWS)/xbar_top_shift_views.sdc; \
-	  tile=TOP_VIEW_TILE_LIB=$(ECO1_TILE_VIEWS)/xbar_tile_$*.lib ;; \
+	  tile=TOP_VIEW_TILE_LIB=$(TRIM_TILE_VIEWS)/xbar_tile_$*.lib ;; \
 	  *) sdc=$(TOP_VIEWS)/xbar_top_views.sdc; tile= ;; esac; \
 	$(TRIM_FLOW) run RUN_SCRIPT=$(TOP_HOOKS)/views.tcl RUN_LOG_NAME_STEM=7_view_$* \
 	  TOP_VIEW=$(patsubst shift_%,%,$*) TOP_VIEW_OUT=$@ TOP_VIEW_SDC=$$sdc TOP_VIEW_LIBRARY=xbar_top_$* $$tile > /dev/null \

@@ -26,7 +26,8 @@ TILE_SOURCES := $(addprefix $(TILE_ROOT)/,$(shell python3 -c 'import json; print
 TILE_RTL := $(TILE_ROOT)/rtl
 TILE_RTL_FILES := $(sort $(TILE_SOURCES) $(wildcard $(TILE_RTL)/*.sv))
 TILE_HOOKS := $(TILE_ROOT)/flow/xbar_tile
-TILE_FLOORPLAN_HOOKS := $(addprefix $(TILE_HOOKS)/,floorplan.tcl scan_swap.tcl pdn.tcl pins.tcl)
+TILE_FLOORPLAN_HOOKS := $(addprefix $(TILE_HOOKS)/,floorplan.tcl scan_swap.tcl pdn.tcl pins.tcl) \
+  $(if $(XBAR_BASE2),$(TILE_HOOKS)/revision_ties.tcl)
 
 # Cells barred in synthesis stay barred in layout
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* FAx1* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
@@ -34,7 +35,8 @@ TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* FAx1* SDF* ICG* DFFHQx4* DFFLQx4* DFFA
 TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(LAYOUT_TOOL) DONT_USE_CELLS='$(TILE_DONT_USE)' \
-  TILE_CLOCK_SETTINGS=$(TILE_CLOCK_SETTINGS) TILE_ROUTED_REPAIR=$(TILE_ROUTED_REPAIR)
+  TILE_CLOCK_SETTINGS=$(TILE_CLOCK_SETTINGS) TILE_ROUTED_REPAIR=$(TILE_ROUTED_REPAIR) \
+  $(if $(XBAR_BASE2),PRE_FLOORPLAN_TCL=$(TILE_HOOKS)/revision_ties.tcl)
 
 # Run a stage and log its wall time: $(call tile_timed,STAGE,COMMANDS)
 define tile_timed
@@ -91,13 +93,33 @@ xbar_tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 # tree stage reads.
 TILE_PLACE_HOOKS := $(addprefix $(TILE_HOOKS)/,scan_stitch.tcl scan_enable_tree.tcl regroup.tcl repair.tcl) $(TOOLS_DIR)/xbar_tile_repair.tcl
 
+# Base 2.0 (XBAR_BASE2=1) adds the spare groups after global placement and
+# keeps the global placement without them as 3_3_place_gp_nospares.odb. The
+# spare settings are derived in the specification (Spare cells).
+TILE_SPARE_SETTINGS := SPARE_SITES=$(TILE_HOOKS)/spare_sites.tcl SPARE_COVER=13 SPARE_MERGE=10 SPARE_STEP=1 \
+  SPARE_EDGE=2 SPARE_REVISION='u_ring_core.u_copy*.u_revision.u_bit*_tie' SPARE_FLOW_DIR=$(TILE_ROOT)/flow
+ifdef XBAR_BASE2
+TILE_PLACE_HOOKS += $(addprefix $(TILE_ROOT)/flow/,spares.tcl spare_plan.py) $(TILE_HOOKS)/spare_sites.tcl
+TILE_PLACE_SETTINGS := $(TILE_SPARE_SETTINGS)
+endif
+
 $(TILE_KEYS)/place.key: $(TILE_KEYS)/floorplan.key $(TILE_PLACE_HOOKS) tile-force
-	$(call tile_key,$(TILE_KEYS)/floorplan.key $(TILE_PLACE_HOOKS),$(TILE_PLACE_THREADS))
+	$(call tile_key,$(TILE_KEYS)/floorplan.key $(TILE_PLACE_HOOKS),$(TILE_PLACE_THREADS)$(if $(XBAR_BASE2), $(TILE_PLACE_SETTINGS)))
 
 $(TILE_RESULTS)/3_6_place_repaired.odb: $(TILE_KEYS)/place.key $(TILE_RESULTS)/2_floorplan.odb
 	@rm -f $@
-	$(call tile_timed,placement,$(TILE_FLOW) NUM_CORES=$(TILE_PLACE_THREADS) do-3_1_place_gp_skip_io \
-	  do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call tile_timed,global placement,$(TILE_FLOW) NUM_CORES=$(TILE_PLACE_THREADS) do-3_1_place_gp_skip_io \
+	  do-3_2_place_iop do-3_3_place_gp)
+ifdef XBAR_BASE2
+	@cp $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_RESULTS)/3_3_place_gp_nospares.odb
+	$(call tile_timed,spares,$(TILE_FLOW) NUM_CORES=$(TILE_PLACE_THREADS) run RUN_SCRIPT=$(TILE_ROOT)/flow/spares.tcl \
+	  RUN_LOG_NAME_STEM=3_3_spares SPARE_DB_IN=$(TILE_RESULTS)/3_3_place_gp_nospares.odb \
+	  SPARE_DB_OUT=$(TILE_RESULTS)/3_3_place_gp.odb $(TILE_PLACE_SETTINGS) > /dev/null \
+	  || { tail $(TILE_LOGS)/3_3_spares.log; exit 1; })
+	@grep "^spare" $(TILE_LOGS)/3_3_spares.log | tail -2
+endif
+	$(call tile_timed,legal placement,$(TILE_FLOW) NUM_CORES=$(TILE_PLACE_THREADS) do-3_4_place_resized \
+	  do-3_5_place_dp do-3_place do-3_place.sdc)
 	$(call tile_timed,repair,$(TILE_FLOW) NUM_CORES=$(TILE_PLACE_THREADS) run \
 	  RUN_SCRIPT=$(TILE_HOOKS)/repair.tcl RUN_LOG_NAME_STEM=3_6_repair TILE_REPAIR_SETTINGS=$(TOOLS_DIR)/xbar_tile_repair.tcl)
 	@cp $@ $(TILE_RESULTS)/3_place.odb
@@ -202,7 +224,7 @@ $(TILE_RESULTS)/5_2_route.odb: $(TILE_KEYS)/route.key $(TILE_RESULTS)/5_1_grt.od
 xbar_tile-route: $(TILE_RESULTS)/5_2_route.odb
 
 # Fill, final database, DEF, netlist and parasitics, and their checks
-TILE_FINAL_HOOKS := $(addprefix $(TILE_HOOKS)/,final_check.tcl) $(TOOLS_DIR)/check_layout_log.sh
+TILE_FINAL_HOOKS := $(addprefix $(TILE_HOOKS)/,final_check.tcl) $(TILE_ROOT)/flow/spare_audit.tcl $(TOOLS_DIR)/check_layout_log.sh
 
 $(TILE_KEYS)/final.key: $(TILE_KEYS)/route.key $(TILE_SDCS) $(TILE_FINAL_HOOKS) tile-force
 	$(call tile_key,$(TILE_KEYS)/route.key $(TILE_SDCS) $(TILE_FINAL_HOOKS),)

@@ -74,7 +74,16 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_TOOL) TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) \
   TOP_TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TOP_TILE_TYPICAL_LIB=$(TOP_TILE_TYPICAL_LIB) TOP_TILE_GDS=$(TOP_TILE_GDS) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' CORNERS= TOP_REPAIR_SETTINGS=$(TOP_REPAIR_SETTINGS) \
-  XBAR_TOP_POWER_SOURCES=$(TOP_RESULTS)/power_sources.toml
+  XBAR_TOP_POWER_SOURCES=$(TOP_RESULTS)/power_sources.toml $(TOP_HOLD_SETTINGS)
+
+# Base 2.0 repairs hold at the agent and host inputs against the fast
+# corner's reference register, and to the constraints alone, without the
+# 5 ps margin (doc/specification.rst, Hold padding at the top). The attempts
+# of runs/spare-base.rst set TOP_BASE2_HOLD to TOP_GRT_HOLD_MARGIN=0 (the
+# margin dropped on the global routes only) and to TOP_CTS_SETUP_ONLY=1 (hold
+# repaired on the global routes only).
+TOP_BASE2_HOLD ?= HOLD_SLACK_MARGIN=0
+TOP_HOLD_SETTINGS := $(if $(XBAR_BASE2),TOP_HOLD_REFERENCE=1 $(TOP_BASE2_HOLD))
 
 # From the clock tree on, setup and hold are repaired at SS and FF together
 TOP_FLOW_CORNERS = $(TOP_FLOW) CORNERS='slow fast' NUM_CORES=$(TOP_ROUTE_THREADS)
@@ -181,12 +190,30 @@ top-power-sources: $(TOP_RESULTS)/2_floorplan.odb
 
 # Global placement of the top's own cells around the fixed tiles, with the
 # scan chains stitched after a first placement and the scan enable tree
+# Base 2.0 (XBAR_BASE2=1) adds the spare groups after global placement and
+# keeps the global placement without them as 3_3_place_gp_nospares.odb. The
+# spare settings are derived in the specification (Spare cells).
+TOP_SPARE_SETTINGS := SPARE_SITES=$(TOP_HOOKS)/spare_sites.tcl SPARE_COVER=34 SPARE_MERGE=20 SPARE_STEP=2 \
+  SPARE_EDGE=2 SPARE_FLOW_DIR=$(TOP_ROOT)/flow
+ifdef XBAR_BASE2
+TOP_PLACE_HOOKS += $(addprefix $(TOP_ROOT)/flow/,spares.tcl spare_plan.py) $(TOP_HOOKS)/spare_sites.tcl
+TOP_PLACE_SETTINGS := $(TOP_SPARE_SETTINGS)
+endif
+
 $(TOP_KEYS)/place.key: $(TOP_KEYS)/floorplan.key $(TOP_PLACE_HOOKS) top-force
-	$(call top_key,$(TOP_KEYS)/floorplan.key $(TOP_PLACE_HOOKS),$(TOP_THREADS))
+	$(call top_key,$(TOP_KEYS)/floorplan.key $(TOP_PLACE_HOOKS),$(TOP_THREADS)$(if $(XBAR_BASE2), $(TOP_PLACE_SETTINGS)))
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_KEYS)/place.key $(TOP_RESULTS)/2_floorplan.odb
+	@rm -f $@
 	$(call top_timed,global placement,$(TOP_FLOW) NUM_CORES=$(TOP_THREADS) do-3_1_place_gp_skip_io \
 	  do-3_2_place_iop do-3_3_place_gp)
+ifdef XBAR_BASE2
+	@mv $@ $(TOP_RESULTS)/3_3_place_gp_nospares.odb
+	$(call top_timed,spares,$(TOP_FLOW) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(TOP_ROOT)/flow/spares.tcl \
+	  RUN_LOG_NAME_STEM=3_3_spares SPARE_DB_IN=$(TOP_RESULTS)/3_3_place_gp_nospares.odb \
+	  SPARE_DB_OUT=$@ $(TOP_PLACE_SETTINGS) > /dev/null || { tail $(TOP_LOGS)/3_3_spares.log; exit 1; })
+	@grep "^spare" $(TOP_LOGS)/3_3_spares.log | tail -2
+endif
 
 top-place: $(TOP_RESULTS)/3_3_place_gp.odb
 
@@ -250,8 +277,12 @@ top-legal: $(TOP_RESULTS)/3_place.odb
 TOP_CTS_HOOKS := $(addprefix $(TOP_HOOKS)/,clock.mk clock_tree.tcl post_cts.tcl shift_mode.tcl report.tcl delay_cells.tcl) \
   $(TOP_ROOT)/flow/scan_regroup.tcl $(TOP_ROOT)/constraints/xbar_top_shift.sdc
 
+ifdef XBAR_BASE2
+TOP_CTS_HOOKS += $(TOP_HOOKS)/hold_reference.tcl
+endif
+
 $(TOP_KEYS)/cts.key: $(TOP_KEYS)/legal.key $(TOP_CTS_HOOKS) top-force
-	$(call top_key,$(TOP_KEYS)/legal.key $(TOP_CTS_HOOKS),)
+	$(call top_key,$(TOP_KEYS)/legal.key $(TOP_CTS_HOOKS),$(TOP_HOLD_SETTINGS))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_KEYS)/cts.key $(TOP_RESULTS)/3_place.odb
 	@rm -f $@
@@ -285,8 +316,12 @@ top-cts-check: $(TOP_RESULTS)/4_cts.odb
 # Global route, with repair on its parasitics
 TOP_GRT_HOOKS := $(addprefix $(TOP_HOOKS)/,route.mk global_route.tcl post_global_route.tcl)
 
+ifdef XBAR_BASE2
+TOP_GRT_HOOKS += $(TOP_HOOKS)/hold_reference.tcl
+endif
+
 $(TOP_KEYS)/grt.key: $(TOP_KEYS)/cts.key $(TOP_GRT_HOOKS) top-force
-	$(call top_key,$(TOP_KEYS)/cts.key $(TOP_GRT_HOOKS),)
+	$(call top_key,$(TOP_KEYS)/cts.key $(TOP_GRT_HOOKS),$(TOP_HOLD_SETTINGS))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_KEYS)/grt.key $(TOP_RESULTS)/4_cts.odb
 	@rm -f $@
@@ -337,7 +372,7 @@ top-gds: $(TOP_FINAL_FILES)
 
 # Checks of the routed top: slack in both modes at both corners on the
 # extracted parasitics, router markers, and skew at each corner
-TOP_ROUTED_CHECK_HOOKS := $(addprefix $(TOP_HOOKS)/,final_check.tcl clock_check.tcl) $(TOOLS_DIR)/check_layout_log.sh
+TOP_ROUTED_CHECK_HOOKS := $(addprefix $(TOP_HOOKS)/,final_check.tcl clock_check.tcl) $(TOP_ROOT)/flow/spare_audit.tcl $(TOOLS_DIR)/check_layout_log.sh
 
 top-routed-check: $(TOP_RESULTS)/6_final.odb $(TOP_ROUTED_CHECK_HOOKS)
 	$(call top_timed,routed check,$(TOP_FLOW_CORNERS) run RUN_SCRIPT=$(TOP_HOOKS)/final_check.tcl \

@@ -91,6 +91,7 @@ IR_MACRO_LEF_xbar_top = --macro-lef $(IR_TILE_LEF)
 IR_TILE_LEF ?= build/xbar_top/tile/routed/xbar_tile.lef
 IR_RUN_xbar_tile ?= xbar_tile
 IR_RUN_xbar_top ?= xbar_top
+IR_IMAGES ?= doc/images
 ir_map_args = --title "$(1): static IR drop at $(IR_SCALE) times power-virus power (make ir-map-$(1))" \
   --supply $(IR_SUPPLY_V) --scale $(IR_SCALE) \
   --limits signoff/$(1).limits.toml --def $(call check_def,$(1)) $(IR_MACRO_LEF_$(1))
@@ -106,7 +107,7 @@ ir-maps: $(addprefix ir-map-,$(CHECK_LEVELS))
 $(addprefix ir-map-,$(CHECK_LEVELS)): ir-map-%: $(IR_PYTHON)
 	$(CHECK_ENV) $(IR_PYTHON) scripts/ir_map.py $(call ir_map_args,$*) \
 	  --net VDD=build/signoff/$(IR_RUN_$*)/ir/VDD.voltage.csv --net VSS=build/signoff/$(IR_RUN_$*)/ir/VSS.voltage.csv \
-	  --out doc/images/$*_ir.png
+	  --out $(IR_IMAGES)/$*_ir.png
 
 # The map refuses an unparsed row: it must fail on this case and draw nothing
 ir-map-rejects:

@@ -51,7 +51,11 @@ foreach region [$block getRegions] {
 set in_strip 0
 foreach inst [$block getInsts] {
   if {[[$inst getBBox] yMax] <= $strip_bottom} continue
-  set clocked [expr {[$inst findITerm CLK] ne "NULL"}]
+  set clock [$inst findITerm CLK]
+  set clocked [expr {$clock ne "NULL"}]
+
+  # Skip a spare flop while its clock pin stays on its group's tie net
+  if {$clocked && [$clock getNet] ne "NULL" && [string match spare_g*_low* [[$clock getNet] getName]]} { set clocked 0 }
   set output [$inst getFirstOutput]
   if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} { set clocked 1 }
   if {$clocked} {
@@ -77,6 +81,7 @@ foreach scene [sta::scenes] {
     if {[sta::worst_slack_scene $scene $side] < 0} { lappend failures "[$scene name] $side slack below 0" }
   }
 }
+source $::env(TILE_FLOW_DIR)/../spare_audit.tcl
 if {[llength $failures]} {
   foreach failure $failures { puts "FAILED: $failure" }
   exit 1

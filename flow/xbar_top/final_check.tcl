@@ -44,6 +44,7 @@ foreach scene [sta::scenes] {
     if {$slack < 0} { lappend failures [format "%s %s slack %.1f ps" [$scene name] $side $slack] }
   }
 }
+source $::env(TOP_FLOW_DIR)/../spare_audit.tcl
 if {[llength $failures]} {
   foreach failure $failures { puts "FAILED: $failure" }
   exit 1

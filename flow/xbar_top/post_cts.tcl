@@ -8,6 +8,7 @@ puts "Reading constraints $::env(TOP_SDC)"
 read_sdc $::env(TOP_SDC)
 puts "Constraints read"
 source $::env(TOP_FLOW_DIR)/shift_mode.tcl
+if {[info exists ::env(TOP_HOLD_REFERENCE)]} { source $::env(TOP_FLOW_DIR)/hold_reference.tcl }
 set ::env(SCAN_ORDER_FILE) $::env(RESULTS_DIR)/scan_chains.txt
 source $::env(TOP_FLOW_DIR)/../scan_regroup.tcl
 estimate_parasitics -placement
@@ -16,7 +17,12 @@ source $::env(TOP_FLOW_DIR)/report.tcl
 
 # Repair setup and hold at both corners in both modes
 source $::env(TOP_FLOW_DIR)/delay_cells.tcl
-repair_timing_helper
+# Leave hold to the repair on the global routes where TOP_CTS_SETUP_ONLY is set
+if {[info exists ::env(TOP_CTS_SETUP_ONLY)]} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 
 # Legalize the new cells inside the copy bands they stand in
 source $::env(TOP_FLOW_DIR)/regroup.tcl

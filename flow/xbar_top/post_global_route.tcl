@@ -10,6 +10,7 @@ source $::env(TOP_FLOW_DIR)/report.tcl
 set_mode func
 read_sdc $::env(TOP_SDC)
 read_sdc -mode shift $::env(TOP_SHIFT_SDC)
+if {[info exists ::env(TOP_HOLD_REFERENCE)]} { source $::env(TOP_FLOW_DIR)/hold_reference.tcl }
 set_mode func
 puts "xbar_top: port budgets from the mean arrival on the global routes"
 source $::env(TOP_FLOW_DIR)/report.tcl
@@ -18,6 +19,9 @@ source $::env(TOP_FLOW_DIR)/report.tcl
 global_route -start_incremental
 source $::env(TOP_FLOW_DIR)/delay_cells.tcl
 repair_design_helper
+
+# Repair hold here to another margin where TOP_GRT_HOLD_MARGIN names one
+if {[info exists ::env(TOP_GRT_HOLD_MARGIN)]} { set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN) }
 repair_timing_helper
 
 # Legalize the new cells inside the copy bands and route what moved
