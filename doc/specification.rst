@@ -1328,6 +1328,201 @@ SIGNOFF PASS as in release 1.3.
      - 1.76%, 1.78%
      - 1.76%, 1.78%
 
+Base 2.0 and release 2.0
+------------------------
+
+Release 2.0 is a new base of both levels, built from release 1.4's RTL (ECO 1
+applied) with spare cells designed into the flow, so that a fix after
+tape-out can be made in metal alone. Its RTL and testbench are patched copies
+(``eco/base2_rtl.patch``, ``eco/base2_tb.patch`` on top of ECO 1's), and
+``make base2-tree`` builds them into a copy of the checkout in which the flow
+runs with ``XBAR_BASE2=1``. Releases 1.4, 1.3 and 1.2 still build from
+``rtl/`` and ``tb/``.
+
+Spare group
+~~~~~~~~~~~
+
+Every spare group holds the same 17 cells. The mix follows the cells that the
+design's control logic uses: its only flop kind, the scan flop ``SDFHx1``
+(resets are synchronous, built in the data path), and the gates of its
+counters, pointers, grants and votes.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cells
+     - Kind
+     - Inputs tied to
+   * - 2
+     - ``SDFHx1_ASAP7_75t_L`` (D, SI, SE and CLK tied)
+     - tie 0
+   * - 2, 2, 2
+     - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - tie 1
+   * - 1, 1, 1, 1, 1
+     - ``XOR2x1``, ``AO22x1`` (a two-input mux, select from a spare
+       inverter), ``AOI21x1``, ``OAI21x1``, ``BUFx2``
+     - tie 2
+   * - 3
+     - ``TIELOx1``, one for each tie net
+     -
+   * - 1
+     - ``TIEHIx1``, output open, a constant 1 for a fix
+     -
+
+All cells are LVT (``_L``), as the design's flops and most of its gates are.
+The group is 7.24 um of row, 1.95 um2, in two rows of about 3.6 um. One group
+can build a small fix beside a state register, for example a changed next
+state of one counter bit (a flop with its reset gate, an XOR and two NANDs),
+a new enable term or a qualified flag.
+
+Cells are named ``spare_gNN_ROLEi`` (``spare_g07_nand2_1``), and their tie
+nets ``spare_gNN_lowK``. Every input is tied low through the group's
+``TIELOx1`` cells, and every output is open. The gates and tie cells carry
+dont_touch, so repair and resizing leave them as they are. The flops do not,
+because the tree builder stops on a flop under dont_touch. A spare flop's
+clock pin is on a tie net rather than a clock net, so the tree builder never
+sees it, and with no clock and no load, repair has nothing to change in it.
+The flow's routed checks (``flow/spare_audit.tcl``) fail if any spare cell has
+changed its connections or lost dont_touch.
+
+To use a spare flop, a fix moves its CLK pin from the tie net to the nearest
+leaf net of the copy's clock tree, its D and SE pins to the new logic, and
+its SI pin to a tie or a chain neighbour. One added sink on a leaf adds a few
+ps of delay to that leaf's flops, which the fix's own sign-off times. The
+flop has no reset pin, so a reset is built with a spare gate, as the design
+builds its own.
+
+Number and placement
+~~~~~~~~~~~~~~~~~~~~
+
+Every register of the tile must lie within 20 um of a whole spare group, and
+every register of the top within 40 um: measured from the register's centre
+to the centre of each cell of the group, on the final DEF, by
+``scripts/spare_check.py``. The groups are created after global placement by
+a stage of each level's flow (``flow/spares.tcl``), then legalized, routed and
+filled with the rest. The stage places groups in two steps:
+
+#. At data-flow sites, found by query on the global placement
+   (``flow/xbar_tile/spare_sites.tcl``, ``flow/xbar_top/spare_sites.tcl``).
+   In the tile: two along each port's voters in the pin strip (the centre of
+   the cells that drive the port's outputs), one beside each copy's pointers
+   of each input FIFO, one beside each copy's grant and credit registers of
+   each output, and one beside each mismatch counter. At the top: one beside
+   each link's pipeline stages along the spine, and one beside the ring
+   master and one beside the scrub sequencer. Sites closer than 10 um (tile)
+   or 20 um (top) share one group.
+#. Groups that serve the registers still farther than a cover radius from
+   every group, each placed where it serves the most of them
+   (``flow/spare_plan.py``).
+
+The cover radius leaves room for the group's own size and for legalization,
+which spreads a group where the rows around it are full. In a development run
+of the tile's stage the cells of a group landed up to 6.05 um from the
+group's planned centre, so the cover radius is 13 um in the tile (20 - 6.05,
+less 0.95 um to spare). At the top the rows beside the spine are as full, and
+the cover radius is 34 um (40 - 6).
+
+Run on release 1.2's global placements (the first layouts that release 1.4's
+build makes), the stage gives:
+
+.. list-table:: Spare plan
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - Site groups
+     - Cover groups
+     - Spare cells
+     - Share of the level's cells
+   * - Tile
+     - 5,867
+     - 20 (35 sites)
+     - 13
+     - 561
+     - 2.0%
+   * - Top
+     - 10,247
+     - 16 (34 sites)
+     - 2
+     - 306
+     - 1.7%
+
+The new base places its own registers, so its counts can differ. The floor
+is 425 spare cells (25 groups) in the tile and 238 (14 groups) at the top,
+and the ceiling 3% of the level's cells, both judged by
+``scripts/spare_check.py``. The die carries about 8 x 33 + 18 = 282 groups,
+whose leakage at TT is 8.4 nW each, 2.4 uW in all.
+
+Revision field
+~~~~~~~~~~~~~~
+
+``TILE_INFO`` bits 15:12 read 2 on the new base. Each bit comes from a tie
+cell of its own, placed and kept with dont_touch, and the spare stage places
+a tie cell of the other value beside each (``spare_revisionN``), so that a
+metal-only fix sets the next revision by moving one bit's connection to its
+neighbour. The equivalence proof of each tile netlist covers the field.
+
+Hold padding at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's flow left 3,244 hold cells on the paths that only the agent and
+host inputs reach, and release 1.4's trim took them to 2,029 on the routed
+layout (``runs/hold-trim.rst``). Two of the three causes found there are
+fixed in the base flow:
+
+- The repairs ran with both corners loaded, where the constraints count the
+  agent and host inputs' budgets from a register 8.8 ps earlier at FF than
+  the one that sign-off takes with FF alone. Base 2.0's repair sessions name
+  the fast corner's register for these ports' minimum input delays
+  (``flow/xbar_top/hold_reference.tcl``), as sign-off does. The maximum
+  delays and the constraints themselves stay as they are.
+- Both repairs padded the paths to the flow's hold margin of 5 ps, although
+  the routed wires then gave the agent-input paths more delay than the
+  estimates did: 18.6 ps at the median from the repair behind the tree to
+  the routed layout. Base 2.0 repairs hold to the constraints alone, without
+  the margin, in both repairs.
+
+The third cause, padding in whole delay cells, stays: the smallest delay cell
+gives 12 ps at FF. With the two fixes the count is expected near 2,500, since
+the 8.8 ps and the 5 ps reach only the paths that stood within one cell of
+the margin. The goal of at most 2,029 is therefore not expected from the flow
+alone. If three attempts in the flow miss it, the trim stage of release 1.4
+runs on the new routed top (``make base2-layout`` runs it), and the record
+gives the best figure of the flow (``runs/spare-base.rst``).
+
+Goals of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+Stated before the first run that judges them, each in the sign-off
+configuration of its level or in the check named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Bound
+     - Judged by
+   * - Spare cells
+     - at least 425 (tile) and 238 (top), at most 3% of the level's cells
+     - ``scripts/spare_check.py``
+   * - Every register within 20 um (tile) or 40 um (top) of a whole group
+     - no register beyond
+     - ``scripts/spare_check.py``
+   * - Tile die area
+     - inside the locked goal, 7,490 to 7,645 um2
+     - sign-off of the tile
+   * - Die power over the workload's streaming cycles at TT
+     - at most 299.9 mW (release 1.4) plus 0.0024 mW of spare leakage
+     - sign-off of the top
+   * - Hold cells on the agent and host inputs' paths
+     - at most 2,029
+     - ``make base2-agent-hold``
+   * - Worst setup at SS, both modes
+     - at least +26.9 ps (tile) and +149.2 ps (top), 5 ps below release
+       1.4's +31.9 and +154.2 ps
+     - sign-off of each level
+
 Verification
 ------------
 
