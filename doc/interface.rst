@@ -422,7 +422,7 @@ Tile registers
      - ``TILE_INFO``
      - read
      - ``tile_id`` in bits 2:0, ``FIFO_DEPTH`` (5) in bits 10:8, the design
-       revision (1) in bits 15:12
+       revision (2) in bits 15:12
      - Read only. Other bits read 0.
 
 A write to a route entry takes effect at the edge that ends the access. A head
@@ -447,13 +447,21 @@ tile of a die has the same revision.
    * - Revision
      - Releases
      - Difference
+   * - 2
+     - 2.0 (base 2.0)
+     - None at the ports or in the registers other than ``TILE_INFO`` bits
+       15:12.
    * - 1
-     - 1.3 (release 1.2 with ECO 1)
+     - 1.3 and 1.4 (release 1.2 with ECO 1)
      - A clear and an onset of the same cycle leave ``MISMATCH[k]`` at 1.
    * - 0
      - 1.0 to 1.2
      - The clear won over an onset of the same cycle, and the onset was lost.
        ``TILE_INFO`` bits 15:12 read 0.
+
+From revision 2 on, a revision can also be set by a metal-only fix, which
+leaves everything else in the tile as it was. You can therefore tell such a
+die only by ``TILE_INFO`` bits 15:12.
 
 Top registers and host port
 ---------------------------

@@ -1457,11 +1457,48 @@ whose leakage at TT is 8.4 nW each, 2.4 uW in all.
 Revision field
 ~~~~~~~~~~~~~~
 
-``TILE_INFO`` bits 15:12 read 2 on the new base. Each bit comes from a tie
-cell of its own, placed and kept with dont_touch, and the spare stage places
-a tie cell of the other value beside each (``spare_revisionN``), so that a
-metal-only fix sets the next revision by moving one bit's connection to its
-neighbour. The equivalence proof of each tile netlist covers the field.
+``TILE_INFO`` bits 15:12 read 2 on the new base. Each bit is driven by a kit
+tie cell of its own inside the wrapper ``xbar_revision``
+(``rtl/xbar_revision.sv`` in the patched tree), and every copy of the ring
+core has its own wrapper, so the tile holds twelve tie cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance (``k`` is the copy, 0 to 2)
+     - Cell at revision 2
+     - Bit
+   * - ``u_ring_core.u_copy{k}.u_revision.u_bit0_tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 12
+   * - ``u_ring_core.u_copy{k}.u_revision.u_bit1_tie``
+     - ``TIEHIx1_ASAP7_75t_L``
+     - 13
+   * - ``u_ring_core.u_copy{k}.u_revision.u_bit2_tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 14
+   * - ``u_ring_core.u_copy{k}.u_revision.u_bit3_tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 15
+
+The copies do not share their ties. Each copy loads the register data into
+its own ``read_data`` register, and the copies' values are voted. A tie shared
+by the three copies would reach all three alike and pass the vote unseen,
+while a fault in one copy's tie is outvoted and counted in that copy's
+``MISMATCH[k]``.
+
+The floorplan's tie repair replaces every tie cell with a new one for each
+load unless the cell is marked dont_touch before it, so the base flow marks
+the twelve cells first (``flow/xbar_tile/revision_ties.tcl``). The spare stage
+places a tie cell of the other value beside each (``spare_revisionN``).
+
+A metal-only fix sets the next revision by moving one bit's net in each copy
+from its tie to the spare tie beside it. Revision 3, for example, moves bit
+12 of every copy onto its tie-high neighbour. The fix must change all three
+copies: a copy left out reads the old revision, is outvoted, and counts a
+mismatch at every read of ``TILE_INFO``. The RTL of the fixed revision
+connects the bit the same way, so the equivalence proof of the layout
+against the RTL covers the fix.
 
 Hold padding at the top
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1477,11 +1514,11 @@ fixed in the base flow:
   the fast corner's register for these ports' minimum input delays
   (``flow/xbar_top/hold_reference.tcl``), as sign-off does. The maximum
   delays and the constraints themselves stay as they are.
-- Both repairs padded the paths to the flow's hold margin of 5 ps, although
-  the routed wires then gave the agent-input paths more delay than the
-  estimates did: 18.6 ps at the median from the repair behind the tree to
-  the routed layout. Base 2.0 repairs hold to the constraints alone, without
-  the margin, in both repairs.
+- The repair on the global routes padded paths that the routes' estimates
+  read short, by a median of 6.4 ps at these inputs. Base 2.0 repairs hold
+  there to the constraints alone, without the flow's 5 ps margin, and keeps
+  the margin in the repair behind the tree, where the clock leaves can still
+  move once routed.
 
 The third cause, padding in whole delay cells, stays: the smallest delay cell
 gives 12 ps at FF. With the two fixes the count is expected near 2,500, since
