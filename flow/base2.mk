@@ -90,3 +90,38 @@ base2-agent-hold: base2-layout
 	  test -n "$$cells" || { echo "FAIL: no count of hold cells in the survey"; exit 1; }; \
 	  if [ $$cells -le $(B2_AGENT_HOLD_MAX) ]; then echo "PASS: $$cells hold cells on the agent and host inputs' paths, at most $(B2_AGENT_HOLD_MAX)"; \
 	  else echo "FAIL: $$cells hold cells on the agent and host inputs' paths, above $(B2_AGENT_HOLD_MAX)"; exit 1; fi
+
+# Gate-level runs of the onset test on the routed netlists, at zero delay with
+# the kit's cell models and the clock gate probes: the tile's netlist alone,
+# and the top's with the tile's. A run past its time limit fails.
+B2_GATE := build/base2/gate_onset
+B2_GATE_NETLISTS_tile := $(B2_TILE)/final/xbar_tile.v
+B2_GATE_NETLISTS_top := $(B2_TOP)/final/xbar_top.v $(B2_TILE)/final/xbar_tile.v
+B2_GATE_SECONDS_tile := 600
+B2_GATE_SECONDS_top := 3600
+
+.PHONY: base2-gate-onset-tile base2-gate-onset-top
+
+base2-gate-onset: base2-gate-onset-tile base2-gate-onset-top
+
+base2-gate-onset-tile base2-gate-onset-top: base2-gate-onset-%: base2-layouts
+	@run=$(B2_ROOT)/$(B2_GATE)/$*; rm -rf $$run && mkdir -p $$run; \
+	  echo "base2: $* netlists $(B2_GATE_NETLISTS_$*)"; \
+	  for netlist in $(addprefix $(B2_ROOT)/,$(B2_GATE_NETLISTS_$*)); do \
+	    test -s $$netlist || { echo "FAIL: $$netlist is missing"; exit 1; }; done; \
+	  [ $(words $(ECO1_KIT_MODELS)) -eq 5 ] \
+	    || { echo "FAIL: expected 5 RVT model files under $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }; \
+	  cat $(addprefix $(B2_ROOT)/,$(B2_GATE_NETLISTS_$*)) | grep -ohE '^ *[A-Za-z0-9]+_ASAP7_75t_S?L ' | tr -d ' ' | sort -u > $$run/cells.txt; \
+	  awk -v wanted=$$run/cells.txt "$$ECO1_WRAPPERS_AWK" $(ECO1_KIT_MODELS) > $$run/thresholds.v || { echo "FAIL: cell models"; exit 1; }; \
+	  { echo $$run/thresholds.v; printf '%s\n' $(addprefix $(B2_ROOT)/,$(B2_GATE_NETLISTS_$*)); \
+	    for file in xbar_ref_model xbar_tb_link xbar_tb_gates xbar_tb_probes xbar_$*_tb; do echo $(B2_TREE)/tb/$$file.sv; done; \
+	    printf '%s\n' $(ECO1_KIT_MODELS); } > $$run/$*.f; \
+	  log=$$run/$*-mismatch_onset.log; echo "base2: simulating mismatch_onset at the $*, log $$log"; \
+	  start=$$(date +%s); \
+	  timeout $(B2_GATE_SECONDS_$*) $(ECO1_GATE_SIMULATE) $$run/$*.f xbar_$*_tb 1 +test=mismatch_onset > $$log 2>&1; status=$$?; \
+	  echo "base2: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  grep "BENCH FAIL" $$log | head -20 | sed 's/^/    /'; \
+	  if [ $$status -eq 124 ]; then echo "FAIL: mismatch_onset at the $* passed its limit of $(B2_GATE_SECONDS_$*) s"; exit 1; fi; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "PASS: mismatch_onset on the $*'s routed netlist"; \
+	  else echo "FAIL: mismatch_onset on the $*'s routed netlist (exit $$status)"; exit 1; fi

@@ -77,12 +77,12 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   XBAR_TOP_POWER_SOURCES=$(TOP_RESULTS)/power_sources.toml $(TOP_HOLD_SETTINGS)
 
 # Base 2.0 repairs hold at the agent and host inputs against the fast
-# corner's reference register, and to the constraints alone, without the
-# 5 ps margin (doc/specification.rst, Hold padding at the top). The attempts
-# of runs/spare-base.rst set TOP_BASE2_HOLD to TOP_GRT_HOLD_MARGIN=0 (the
-# margin dropped on the global routes only) and to TOP_CTS_SETUP_ONLY=1 (hold
-# repaired on the global routes only).
-TOP_BASE2_HOLD ?= HOLD_SLACK_MARGIN=0
+# corner's reference register, and to the constraints alone on the global
+# routes, where the 5 ps margin is dropped (doc/specification.rst, Hold
+# padding at the top). The attempts of runs/spare-base.rst also set
+# TOP_BASE2_HOLD to TOP_CTS_SETUP_ONLY=1 (hold repaired on the global routes
+# only) and to HOLD_SLACK_MARGIN=0 (no margin in either repair).
+TOP_BASE2_HOLD ?= TOP_GRT_HOLD_MARGIN=0
 TOP_HOLD_SETTINGS := $(if $(XBAR_BASE2),TOP_HOLD_REFERENCE=1 $(TOP_BASE2_HOLD))
 
 # From the clock tree on, setup and hold are repaired at SS and FF together
@@ -372,7 +372,7 @@ top-gds: $(TOP_FINAL_FILES)
 
 # Checks of the routed top: slack in both modes at both corners on the
 # extracted parasitics, router markers, and skew at each corner
-TOP_ROUTED_CHECK_HOOKS := $(addprefix $(TOP_HOOKS)/,final_check.tcl clock_check.tcl) $(TOP_ROOT)/flow/spare_audit.tcl $(TOOLS_DIR)/check_layout_log.sh
+TOP_ROUTED_CHECK_HOOKS := $(addprefix $(TOP_HOOKS)/,final_check.tcl clock_check.tcl hold_reference.tcl) $(TOP_ROOT)/flow/spare_audit.tcl $(TOOLS_DIR)/check_layout_log.sh
 
 top-routed-check: $(TOP_RESULTS)/6_final.odb $(TOP_ROUTED_CHECK_HOOKS)
 	$(call top_timed,routed check,$(TOP_FLOW_CORNERS) run RUN_SCRIPT=$(TOP_HOOKS)/final_check.tcl \

@@ -18,6 +18,10 @@ read_sdc $::env(TOP_SDC)
 puts "Constraints read"
 source $::env(TOP_FLOW_DIR)/shift_mode.tcl
 read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# Count the agent and host inputs' hold budgets from the fast corner's
+# register, as sign-off does, where the repairs did so too
+if {[info exists ::env(TOP_HOLD_REFERENCE)]} { source $::env(TOP_FLOW_DIR)/hold_reference.tcl }
 source $::env(TOP_FLOW_DIR)/report.tcl
 foreach scene [sta::scenes] {
   set name [$scene name]
