@@ -27,53 +27,62 @@ run_step() {
   fi
 }
 
-# function checks of both levels
-function_checks() {
-  run_step tile_function signoff run signoff/xbar_tile.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_tile_function
+# Release 2.0 builds from the base tree, a copy of the checkout with the
+# patched rtl/ and tb/, which every group below reads
+tree=build/base2/tree
+tree_make() {
+  make --no-print-directory -C "$tree" XBAR_BASE2=1 FLOW_THREADS="$threads" "$@"
+}
+run_step base2_tree make --no-print-directory base2-tree
+
+# function checks of the tile, the function tests of the tree and the
+# checks that must refuse bad inputs
+tile_checks() {
+  run_step tile_function signoff run signoff/xbar_tile_base2.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_tile_function
+  run_step base2_tests make --no-print-directory base2-tests
+  run_step base2_tests_release14 make --no-print-directory base2-tests-release14
+  run_step base2_xstate make --no-print-directory base2-xstate
   run_step upset_bench make --no-print-directory upset
-  run_step xstate make --no-print-directory xstate
   run_step ir_map_rejects make --no-print-directory ir-map-rejects
   run_step tile_id_ties_rejects make --no-print-directory tile-id-ties-rejects
   run_step activity_toggle_rejects make --no-print-directory activity-toggle-rejects
   run_step abstract_rejects make --no-print-directory abstract-check-rejects
-  run_step top_function signoff run signoff/xbar_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_top_function
-}
-
-# ECO 1 on its patched copies: sign-off's bench at both levels, then the onset
-# tests and the four-state run, which need the simulator's own runs. They run
-# beside the other two groups, so that CI takes no longer.
-eco1_checks() {
-  run_step eco1_sources make --no-print-directory eco1-sources
-  run_step eco1_tile_bench signoff run signoff/xbar_tile_eco1.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_eco1_tile_bench
-  run_step eco1_top_bench signoff run signoff/xbar_top_eco1.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_eco1_top_bench
-  run_step eco1_tests make --no-print-directory eco1-tests
-  run_step eco1_xstate make --no-print-directory eco1-xstate
+  run_step spare_check_rejects make --no-print-directory spare-check-rejects
   run_step trim_model make --no-print-directory trim-model-test
-  run_step trim_config signoff validate signoff/xbar_top_trim.toml
+  run_step earlier_configs bash -c 'for config in signoff/xbar_tile.toml signoff/xbar_top.toml signoff/xbar_tile_eco1.toml signoff/xbar_top_eco1.toml signoff/xbar_top_trim.toml; do signoff validate "$config" || exit 1; done'
 }
 
-# tile flow through global placement, then proofs and constraint checks
+# The top's coverage and its mutants run apart, because the mutants alone
+# take most of a trial
+top_coverage() {
+  run_step top_function signoff run signoff/xbar_top_base2.toml --only lock,design,bench,coverage -j "$threads" --out build/signoff/ci_top_function
+}
+top_mutants() {
+  run_step top_mutants signoff run signoff/xbar_top_base2.toml --only mutants -j "$threads" --out build/signoff/ci_top_mutants
+}
+
+# tile flow through global placement, then proofs and constraint checks, and
+# the top placed around the routed tile
 layout_checks() {
-  run_step tile_place make --no-print-directory tile-place FLOW_THREADS="$threads"
-  run_step tile_equivalence make --no-print-directory xbar_tile-equivalence
-  run_step tile_floorplan make --no-print-directory tile-check-floorplan
-  run_step tile_early make --no-print-directory tile-early
-  run_step tile_layout make --no-print-directory xbar_tile-layout FLOW_THREADS="$threads"
+  run_step tile_place tree_make tile-place
+  run_step tile_equivalence tree_make xbar_tile-equivalence
+  run_step tile_floorplan tree_make tile-check-floorplan
+  run_step tile_early signoff run signoff/xbar_tile_base2.toml --early "$tree/build/xbar_tile/orfs/results/asap7/xbar_tile/base/xbar_tile_placed.def"
+  run_step tile_layout tree_make xbar_tile-layout
 
   # Let the tile's views age past the minute in which the top refuses them
   # as still being written.
   sleep 61
-  run_step top_place make --no-print-directory top-check FLOW_THREADS="$threads"
-  run_step top_early make --no-print-directory top-early-placed
+  run_step top_place tree_make top-check
+  run_step top_early signoff run signoff/xbar_top_base2.toml --early "$tree/build/xbar_top/orfs/results/asap7/xbar_top/base/xbar_top_placed.def"
 }
 
-function_checks &
-function_pid=$!
-layout_checks &
-layout_pid=$!
-eco1_checks &
-eco1_pid=$!
-wait $function_pid $layout_pid $eco1_pid
+pids=()
+for group in tile_checks top_coverage top_mutants layout_checks; do
+  "$group" &
+  pids+=($!)
+done
+wait "${pids[@]}"
 
 passed=$(grep -l PASS "$log_dir"/*.verdict 2>/dev/null | wc -l)
 failed=$(grep -l FAIL "$log_dir"/*.verdict 2>/dev/null | wc -l)
