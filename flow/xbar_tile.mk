@@ -127,7 +127,7 @@ endif
 xbar_tile-place: $(TILE_RESULTS)/3_6_place_repaired.odb
 
 # Checks of the placed tile, its timing at SS, and the placed DEF and netlist
-TILE_CHECK_HOOKS := $(addprefix $(TILE_HOOKS)/,check.tcl check_mode.tcl) $(TOOLS_DIR)/check_layout_log.sh
+TILE_CHECK_HOOKS := $(addprefix $(TILE_HOOKS)/,check.tcl check_mode.tcl) $(TILE_ROOT)/flow/spare_clock.tcl $(TOOLS_DIR)/check_layout_log.sh
 
 $(TILE_KEYS)/check.key: $(TILE_KEYS)/place.key $(TILE_SDCS) $(TILE_CHECK_HOOKS) tile-force
 	$(call tile_key,$(TILE_KEYS)/place.key $(TILE_SDCS) $(TILE_CHECK_HOOKS),)

@@ -218,8 +218,8 @@ endif
 top-place: $(TOP_RESULTS)/3_3_place_gp.odb
 
 # Checks of the placed top, its timing at SS, and the placed DEF
-$(TOP_KEYS)/check.key: $(TOP_KEYS)/place.key $(TOP_SDC) $(TOP_HOOKS)/check.tcl top-force
-	$(call top_key,$(TOP_KEYS)/place.key $(TOP_SDC) $(TOP_HOOKS)/check.tcl,)
+$(TOP_KEYS)/check.key: $(TOP_KEYS)/place.key $(TOP_SDC) $(TOP_HOOKS)/check.tcl $(TOP_ROOT)/flow/spare_clock.tcl top-force
+	$(call top_key,$(TOP_KEYS)/place.key $(TOP_SDC) $(TOP_HOOKS)/check.tcl $(TOP_ROOT)/flow/spare_clock.tcl,)
 
 $(TOP_RESULTS)/xbar_top_placed.def: $(TOP_KEYS)/check.key $(TOP_RESULTS)/3_3_place_gp.odb
 	@rm -f $@

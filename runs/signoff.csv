@@ -16,6 +16,23 @@ xbar_tile,setup_slack_ns,0.035731
 xbar_tile,synth_cells,27446
 xbar_tile,timed_endpoints,30180
 xbar_tile,wire_length_um,317696
+xbar_tile-base2,bench_latency_cycles,1
+xbar_tile-base2,bench_port_gbps,70.4
+xbar_tile-base2,bench_virus_end_ns,1911.34
+xbar_tile-base2,bench_virus_start_ns,95.34
+xbar_tile-base2,cell_area_um2,4785.7
+xbar_tile-base2,core_area_um2,7498.38
+xbar_tile-base2,die_area_um2,7566.41
+xbar_tile-base2,excepted_endpoints,720
+xbar_tile-base2,exceptions,11
+xbar_tile-base2,hold_slack_ns,0.007041
+xbar_tile-base2,max_delays_ns,0.909
+xbar_tile-base2,period_ns,0.909
+xbar_tile-base2,power_mw,30.2707
+xbar_tile-base2,setup_slack_ns,0.038512
+xbar_tile-base2,synth_cells,27547
+xbar_tile-base2,timed_endpoints,30180
+xbar_tile-base2,wire_length_um,318055
 xbar_tile-eco1,bench_latency_cycles,1
 xbar_tile-eco1,bench_port_gbps,70.4
 xbar_tile-eco1,bench_virus_end_ns,1911.34

@@ -24,9 +24,29 @@ proc clean_report {file what} {
   }
 }
 
-# Constraints cover every endpoint and clock pin
+source $::env(TILE_FLOW_DIR)/../spare_clock.tcl
+
+# Constraints cover every endpoint and clock pin, spare flops aside
 check_setup -verbose > $reports/3_6_check_setup.rpt
-clean_report $reports/3_6_check_setup.rpt "constraints"
+set channel [open $reports/3_6_check_setup.rpt]
+set section ""
+set spare_clocks 0
+foreach line [split [read $channel] \n] {
+  if {[regexp {unclocked register/latch pins} $line]} {
+    set section unclocked
+  } elseif {[regexp -nocase {warning|error} $line]} {
+    set section ""
+    lappend failures "constraints: $line (see $reports/3_6_check_setup.rpt)"
+  } elseif {$section eq "unclocked" && [regexp {^\s+(\S+)$} $line -> name]} {
+    if {[spare_clock $block $name]} {
+      incr spare_clocks
+    } else {
+      lappend failures "constraints: $name is unclocked (see $reports/3_6_check_setup.rpt)"
+    }
+  }
+}
+close $channel
+puts "Spare flop clock pins tied low: $spare_clocks"
 report_checks -unconstrained -format end -path_delay max > $reports/3_6_unconstrained.rpt
 
 # Every cell pin of a supply is on its net

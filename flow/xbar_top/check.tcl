@@ -65,18 +65,27 @@ proc bounded {option name} {
   return [string match "*max_delay*" $text]
 }
 
+source $::env(TOP_FLOW_DIR)/../spare_clock.tcl
 check_setup -verbose > $reports/3_6_check_setup.rpt
 set channel [open $reports/3_6_check_setup.rpt]
 set section ""
+set spare_clocks 0
 foreach line [split [read $channel] \n] {
   if {[regexp {^Warning: (.*)$} $line -> message]} {
     switch -glob -- $message {
       "*missing set_input_delay*" { set section -from }
       "*unconstrained endpoints*" { set section -to }
+      "*unclocked register/latch pins*" { set section spare }
       default {
         set section ""
         lappend failures "constraints: $message (see $reports/3_6_check_setup.rpt)"
       }
+    }
+  } elseif {[regexp {^\s+(\S+)$} $line -> name] && $section eq "spare"} {
+    if {[spare_clock $block $name]} {
+      incr spare_clocks
+    } else {
+      lappend failures "constraints: $name is unclocked (see $reports/3_6_check_setup.rpt)"
     }
   } elseif {[regexp {^\s+(\S+)$} $line -> name] && $section ne ""} {
     if {[bounded $section $name]} {
@@ -89,6 +98,7 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
+puts "Spare flop clock pins tied low: $spare_clocks"
 report_checks -unconstrained -format end -path_delay max > $reports/3_6_unconstrained.rpt
 
 # Every cell pin of a supply is on its net, and each rail's grid is whole.
@@ -223,9 +233,13 @@ proc driver_through_buffers {net} {
   return ""
 }
 
+# Count the scan flops that chains must reach. Spare flops stay off the
+# chains with their clock tied low.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[spare_clock $block "[$inst getName]/CLK"]} continue
+  incr scan_flops
 }
 set visited {}
 set end_limit $::env(TOP_SCAN_END_DISTANCE)
