@@ -67,6 +67,23 @@ xbar_top,setup_slack_ns,0.154037
 xbar_top,synth_cells,18100
 xbar_top,timed_endpoints,58807
 xbar_top,wire_length_um,451575
+xbar_top-base2,bench_latency_cycles,1
+xbar_top-base2,bench_port_gbps,70.4
+xbar_top-base2,bench_virus_end_ns,1961.28
+xbar_top-base2,bench_virus_start_ns,145.28
+xbar_top-base2,cell_area_um2,4939.51
+xbar_top-base2,core_area_um2,87589.8
+xbar_top-base2,die_area_um2,88071.6
+xbar_top-base2,excepted_endpoints,670
+xbar_top-base2,exceptions,17
+xbar_top-base2,hold_slack_ns,0.003478
+xbar_top-base2,max_delays_ns,0.909
+xbar_top-base2,period_ns,0.909
+xbar_top-base2,power_mw,299.441
+xbar_top-base2,setup_slack_ns,0.026647
+xbar_top-base2,synth_cells,18100
+xbar_top-base2,timed_endpoints,58807
+xbar_top-base2,wire_length_um,454165
 xbar_top-eco1,bench_latency_cycles,1
 xbar_top-eco1,bench_port_gbps,70.4
 xbar_top-eco1,bench_virus_end_ns,1961.28
