@@ -81,15 +81,22 @@ proc um {value} {
   expr {$value / $micron}
 }
 
-# Registers, by liberty, with their centres
+# Registers, by liberty, with their centres. Spare flops are left out,
+# because they stay off the tree and the chains until a metal fix uses them.
+source [file join [file dirname [info script]] .. flow spare_clock.tcl]
 set registers {}
+set spare_flops 0
 foreach cell [all_registers -cells] {
   set inst [sta::sta_to_db_inst $cell]
+  if {[spare_clock $block "[$inst getName]/CLK"]} {
+    incr spare_flops
+    continue
+  }
   set box [$inst getBBox]
   dict set registers $inst [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
-puts "Registers: [dict size $registers]"
+puts "Registers: [dict size $registers], and $spare_flops spare flops"
 
 puts "Outline and utilization"
 set width [um [expr {[$die xMax] - [$die xMin]}]]
