@@ -29,7 +29,8 @@ help:
 	@echo "make signoff      release 2.0: both levels of the spare base from a clean checkout to GDS, and sign-off"
 	@echo "make signoff-1.4  release 1.4: release 1.2 with ECO 1 on the tile and the hold trim on the top, and sign-off"
 	@echo "make signoff-1.3  release 1.3: release 1.2 with ECO 1 on the tile, and sign-off"
-	@echo "make handoff      hand-off files of both levels and their manifest in build/handoff"
+	@echo "make handoff      release 2.0: hand-off files of both levels, spare lists and manifest in build/handoff"
+	@echo "make handoff-1.4  release 1.4: hand-off files of both levels and their manifest in build/handoff-1.4"
 
 ci:
 	bash scripts/ci.sh

@@ -29,8 +29,8 @@ padding is trimmed on its routed layout (``runs/hold-trim.rst``).
 - The top's netlist, DEF, GDS, parasitics and Liberty views are new, and its
   abstract is written again from the trimmed layout. Pins, pin order and
   outline are those of release 1.2.
-- ``make handoff`` collects release 1.4, ``make handoff-1.3`` release 1.3
-  and ``make handoff-1.2`` release 1.2.
+- ``make handoff-1.4`` collects release 1.4 into ``build/handoff-1.4``,
+  ``make handoff-1.3`` release 1.3 and ``make handoff-1.2`` release 1.2.
 
 Changes in release 1.3
 ----------------------
@@ -57,14 +57,15 @@ ECO 1, and the top of run top-route-17 around it.
   those of the tile's own register paths (``flow/xbar_tile/views_eco1.tcl``).
   At SS ``clk_core`` needs 877.4 ps, against 878.6 ps in release 1.2
   (``runs/eco1-views.rst``).
-- ``make handoff`` collects release 1.3, and ``make handoff-1.2`` release
+- ``make handoff-1.3`` collects release 1.3, and ``make handoff-1.2`` release
   1.2.
 
 Hand-off files
 --------------
 
-``make handoff`` collects the files of both levels into ``build/handoff``,
-one folder for each level, and writes ``build/handoff/MANIFEST.txt``. The
+``make handoff`` collects release 2.0's files of both levels into
+``build/handoff``, one folder for each level, and writes
+``build/handoff/MANIFEST.txt``. The
 manifest gives each level's sign-off verdict and, for each file, its size,
 SHA-256, commit, the make target that made it and its source. The collection
 stops on a file that is missing or on a layout that sign-off did not judge.

@@ -2,6 +2,7 @@
 
 import argparse
 import atexit
+import csv
 import datetime
 import hashlib
 import json
@@ -40,8 +41,28 @@ TRIM_TOP_LAYOUT = {
     "gds": "GDS merged from the trimmed final DEF, the cells' layouts and the tile's GDS with ECO 1 (flow stage gds)",
 }
 
+BASE2_TILE_LAYOUT = {
+    "odb": "final database after fill, with the revision ties kept from before the floorplan "
+           "(flow/xbar_tile/revision_ties.tcl) and the spare groups placed after global placement (flow/spares.tcl), "
+           "then flow stage 6_final",
+    "v": "routed netlist with the spare groups, the revision ties and the scan chains stitched (flow stage 6_final)",
+    "gds": "GDS merged from the final DEF and the cells' layouts (flow stage gds)",
+}
+
+BASE2_TOP_LAYOUT = {
+    "odb": "base 2.0's final database with the spare groups placed after global placement (flow/spares.tcl), then "
+           "the hold trim: hold cells removed or resized, changed nets routed again and fill (flow/trim/eco.tcl), "
+           "then flow stage 6_final",
+    "v": "routed netlist with the spare groups, the hold trim and the scan chains (flow/trim/eco.tcl, then flow stage "
+         "6_final)",
+    "gds": "GDS merged from the trimmed final DEF, the cells' layouts and base 2.0's tile GDS (flow stage gds)",
+}
+
 # Make targets and layout steps of each level, by release. The make rule
-# names the tree of levels and the sign-off run of each level.
+# names the tree of levels and the sign-off run of each level. Release 2.0
+# builds in a source tree of its own (tree) and links its layouts into the
+# tree of levels with another target (links), and it hands off the spare
+# lists of both levels.
 RELEASES = {
     "1.2": {
         "tree": None,
@@ -82,7 +103,23 @@ RELEASES = {
                          "layout": TRIM_TOP_LAYOUT},
         },
     },
+    "2.0": {
+        "tree": "base2-tree",
+        "links": "base2-layouts",
+        "spares": {"folder": "build/base2/spares", "target": "base2-spare-check"},
+        "levels": {
+            "xbar_tile": {"final": "base2-layout", "gds": "base2-layout", "views": "base2-layout",
+                          "signoff": "base2-tile-signoff", "ir": "base2-ir-images",
+                          "abstract": "flow/xbar_tile/views.tcl", "timing": "flow/xbar_tile/views.tcl",
+                          "layout": BASE2_TILE_LAYOUT},
+            "xbar_top": {"final": "base2-layout", "gds": "base2-layout", "views": "base2-layout",
+                         "signoff": "base2-top-signoff", "ir": "base2-ir-images",
+                         "abstract": "flow/xbar_top/views.tcl", "timing": "flow/xbar_top/views.tcl",
+                         "layout": BASE2_TOP_LAYOUT},
+        },
+    },
 }
+SPARE_COLUMNS = ("name", "master", "x_um", "y_um", "orientation")
 
 
 def fail(message):
@@ -155,9 +192,11 @@ def levels_of(args):
     if set(runs) != set(release["levels"]):
         fail(f"release {args.release} needs a sign-off run for each of {', '.join(release['levels'])}, "
              f"and --run gave {', '.join(args.run) or 'none'}")
+    tree, links = release["tree"], release.get("links", release["tree"])
+    built = f" in the source tree of make {tree}" if links != tree else ""
+    linked = f"{built}, linked into {args.build} by make {links}" if links else ""
     levels = {}
     for level, targets in release["levels"].items():
-        linked = f", linked into {args.build} by make {release['tree']}" if release["tree"] else ""
         levels[level] = {
             "targets": targets,
             "makers": {key: f"make {targets[key]}{linked}" for key in ("final", "gds", "views")},
@@ -239,6 +278,25 @@ def ir_map_state(level, info):
             fail(f"{picture} is older than {solved}, so it was not drawn from this sign-off; run {maker}")
 
 
+def spare_list_state(level, info, spares):
+    # Refuse a list older than the final DEF, because an earlier layout gave
+    # it, and a list that lacks a column named in the manifest
+    path = f"{spares['folder']}/{level}_spares.csv"
+    maker = f"make {spares['target']}"
+    definition = need(f"{info['final']}.def", info["makers"]["final"])
+    need(path, maker)
+    if os.path.getmtime(path) < os.path.getmtime(definition):
+        fail(f"{path} is older than {definition}, so it was not written from this layout; run {maker}")
+    with open(path, newline="") as file:
+        rows = list(csv.reader(file))
+    missing = [column for column in SPARE_COLUMNS if column not in rows[0]]
+    if missing:
+        fail(f"{path} has no column {', '.join(missing)}; run {maker}")
+    if len(rows) < 2:
+        fail(f"{path} lists no spare cell; run {maker}")
+    return path, len(rows) - 1
+
+
 def activity_window(level, info, report):
     folder = f"{info['folder']}/activity"
     maker = f"make {info['targets']['signoff']}"
@@ -307,14 +365,18 @@ def main():
     commit = head + ("-dirty" if dirty else "")
     print(f"handoff: commit {commit}")
 
-    # Check each level's sign-off against the layout, tile and IR maps handed off
-    state = {}
+    # Check each level's sign-off against the layout, tile, IR maps and spare lists handed off
+    spares = RELEASES[args.release].get("spares")
+    state, spare_lists = {}, {}
     for level, info in levels.items():
         state[level] = signoff_state(level, info, levels["xbar_tile"])
         ir_map_state(level, info)
+        if spares:
+            spare_lists[level] = spare_list_state(level, info, spares)
         print(f"handoff: {level} sign-off {state[level][0]['verdict']} in {info['folder']} on the final DEF and GDS"
               + (", with the tile's views and GDS" if level == "xbar_top" else "")
-              + "; IR map drawn after it")
+              + "; IR map drawn after it"
+              + (f"; {spare_lists[level][1]} spare cells listed after the final DEF" if spares else ""))
 
     # Every source file, its hand-off name, its generator and step
     entries = []
@@ -347,6 +409,9 @@ def main():
                             f"static IR drop at 1.25 times power-virus power; {step}"))
         entries.append((level, f"{level}_activity.tcl", f"{signoff}/activity/activity.tcl", make_signoff,
                         "sign-off check power: toggle rate and duty of every pin in the workload run's gate-level simulation"))
+        if spares:
+            entries.append((level, f"{level}_spares.csv", spare_lists[level][0], f"make {spares['target']}",
+                            "spare cells of the level, scripts/spare_check.py on the final DEF"))
 
     # Check every source before anything is written
     for level, name, source, maker, step in entries:
@@ -400,6 +465,14 @@ def main():
                  "against clk_core. Sign-off takes one Liberty per corner for a macro, so the top's sign-off timed "
                  "both of its modes on the tile's func views; make shift-views-timing"
                  f"{check_build} times its shift mode on the shift views")
+
+    # Spare cells
+    if spares:
+        counts = ", ".join(f"{count} in {level}/{level}_spares.csv" for level, (_, count) in spare_lists.items())
+        notes.append(f"Spare lists: {counts}. Each row gives a spare cell's instance name, its master, its group, "
+                     "x_um and y_um of its lower-left corner and its orientation as placed in the final DEF, its "
+                     "centre and its placement status. The check writes a list only when every register of the "
+                     f"level lies within its radius of a whole spare group (make {spares['target']})")
 
     # Parasitics: the kit's rules hold one process model
     for level, info in levels.items():

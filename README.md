@@ -99,17 +99,18 @@ and early sign-off on those views, and the hold trim's model on a small case
 with its sign-off configuration.
 
 `make signoff` builds release 1.4 from a clean checkout at the default
-`FLOW_THREADS=8`, and `make handoff` then collects its hand-off files. `make
-signoff-1.3` and `make signoff-1.2` build the earlier releases, and `make
-handoff-1.3` and `make handoff-1.2` collect theirs. `doc/releases.rst` gives
-each release's commit, its build command and the commands of its own stages.
+`FLOW_THREADS=8`. `make signoff-1.3` and `make signoff-1.2` build the earlier
+releases. `make handoff` collects release 2.0's hand-off files, and `make
+handoff-1.4`, `make handoff-1.3` and `make handoff-1.2` collect those of the
+earlier releases. `doc/releases.rst` gives each release's commit, its build
+command and the commands of its own stages.
 
 | Command | What it does |
 |---|---|
 | `make ci` | The checks run on every landing |
 | `make signoff` | Release 1.4: release 1.2's layouts, ECO 1, the hold trim, the whole sign-off of both levels, the IR maps and the own checks |
 | `make signoff-1.3`, `make signoff-1.2` | Release 1.3 (ECO 1 and the released top) and release 1.2, each with its sign-off, IR maps and own checks |
-| `make handoff`, `make handoff-1.3`, `make handoff-1.2` | A release's hand-off files and manifest in `build/handoff`, `build/handoff-1.3` or `build/handoff-1.2` |
+| `make handoff`, `make handoff-1.4`, `make handoff-1.3`, `make handoff-1.2` | A release's hand-off files and manifest in `build/handoff` (release 2.0), `build/handoff-1.4`, `build/handoff-1.3` or `build/handoff-1.2` |
 | `make xbar_tile-layout`, `make top-layout` | The tile, then the top on the tile's views, from RTL to GDS and views |
 | `make views` | The hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make upset`, `make xstate` | The upset testbench (forced upsets in one copy, masking, resynchronization and one count per upset), and the four-state reset simulation |
