@@ -159,14 +159,17 @@ set_propagated_clock [all_clocks]
 # Refuse a net that the SPEF files leave without parasitics
 if {$parasitics eq "spef"} {
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
       || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     puts $annotation
     finish FAIL "the parasitic annotation report could not be read"
   }
-  puts "clock_skew: $unannotated unannotated and $partial partially annotated drivers"
+  # Leave out the open outputs of spare cells, which drive no wire
+  set spare_outputs [llength [regexp -all -inline -line {^ (?:\S*/)?spare_[^/ ]*/[^/ ]+$} $annotation]]
+  set unannotated [expr {$unannotated - $spare_outputs}]
+  puts "clock_skew: $unannotated unannotated and $partial partially annotated drivers, besides $spare_outputs open spare outputs"
   if {$unannotated + $partial > 0} {
     finish FAIL "[expr {$unannotated + $partial}] drivers lack parasitics"
   }

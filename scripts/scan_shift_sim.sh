@@ -90,22 +90,24 @@ grep -ohE '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*_ASAP7_75t_[A-Z]+ ' "${netlists
 chains=$(awk -v top="$level" '/^module /{sub(/\(.*/, "", $2); module = $2}
   module == top && /^ *input +\[[0-9]+:0\] +scan_in *;/ {match($0, /\[[0-9]+/); print substr($0, RSTART + 1, RLENGTH - 1) + 1}' "$netlist")
 [ -n "$chains" ] || fail "$netlist has no scan_in bus on $level"
-read -r scan_flops plain_flops < <(awk -v top="$level" '
+read -r scan_flops plain_flops spare_flops < <(awk -v top="$level" '
   /^module /{sub(/\(.*/, "", $2); module = $2; next}
+  /^ *[A-Za-z_][A-Za-z0-9_]* +spare_[^ ]* *\(.*\.CLK\(spare_/ {count[module, "spare"]++; types[module] = types[module] " spare"; next}
   /^ *[A-Za-z_][A-Za-z0-9_]* +[^ ]+ *\(/ && $1 !~ /^(module|input|output|inout|wire|assign)$/ {count[module, $1]++; types[module] = types[module] " " $1}
   function flops(name, kind,    total, n, list, i, seen) {
     n = split(types[name], list, " ")
     for (i = 1; i <= n; i++) {
       if (list[i] in seen) continue
       seen[list[i]] = 1
-      if (kind == "scan" && list[i] ~ /^SDF/) total += count[name, list[i]]
+      if (list[i] == "spare") total += (kind == "spare") ? count[name, list[i]] : 0
+      else if (kind == "scan" && list[i] ~ /^SDF/) total += count[name, list[i]]
       else if (kind == "plain" && list[i] ~ /^DFF/) total += count[name, list[i]]
       else if (list[i] in types) total += count[name, list[i]] * flops(list[i], kind)
     }
     return total
   }
-  END {print flops(top, "scan") + 0, flops(top, "plain") + 0}' "${netlists[@]}")
-echo "scan_shift: $chains chains, $scan_flops scan flops, $plain_flops flops without scan"
+  END {print flops(top, "scan") + 0, flops(top, "plain") + 0, flops(top, "spare") + 0}' "${netlists[@]}")
+echo "scan_shift: $chains chains, $scan_flops scan flops, $plain_flops flops without scan, $spare_flops spare flops with their clock tied low left out"
 [ "$scan_flops" -gt 0 ] || fail "no scan flops in $level"
 [ "$plain_flops" -eq 0 ] || fail "$plain_flops flops have no scan input"
 
