@@ -14,6 +14,31 @@ the runs and ``runs/signoff.csv`` their recorded figures. Release 1.3 is
 release 1.2 with ECO 1 on the tile, release 1.4 adds the hold trim on the
 top, and the next sections say what they change for you.
 
+Changes in release 2.0
+----------------------
+
+Release 2.0 is a new base of both levels, built from release 1.4's RTL with
+ECO 1 and the revision patch, with spare cells placed in the flow
+(``runs/spare-base.rst``). It is not yet signed off at the top, where one
+setup goal stays open in ``signoff/pending``.
+
+- Both levels carry groups of 17 spare cells named ``spare_*`` with their
+  inputs tied low and their outputs open: 32 groups (556 cells) in each
+  tile and 17 groups (289 cells) in the top's own logic. Every register lies
+  within 20 um (tile) or 40 um (top) of a whole group, so a later fix can be
+  made in metal alone. The spare flops' clock, reset and scan pins are tied
+  low, so they are on no scan chain and in no clock tree.
+- ``TILE_INFO`` bits 15:12 read revision 2 (``doc/interface.rst``). Each bit
+  comes from its own tie cell, and a twin tie of the other value stands
+  beside each, so a metal-only fix can set revision 3.
+- Every view of both levels is new. Pins, pin order, outline, grid and clock
+  structure are those of release 1.4, and the agent obligations do not
+  change.
+- ``make handoff`` collects release 2.0 into ``build/handoff``, with each
+  level's spare list (``LEVEL_spares.csv``: name, cell, group, place and
+  orientation). ``make handoff-1.4`` collects release 1.4 into
+  ``build/handoff-1.4``.
+
 Changes in release 1.4
 ----------------------
 

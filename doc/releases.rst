@@ -20,9 +20,13 @@ since every stage's result depends on it:
    * - Release
      - Commit
      - Command
+   * - 2.0
+     - see ``runs/README.rst``
+     - ``make signoff FLOW_THREADS=8``
    * - 1.4
      - b4c3747
-     - ``make signoff FLOW_THREADS=8``
+     - ``make signoff FLOW_THREADS=8`` (``make signoff-1.4`` from release
+       2.0 on)
    * - 1.3
      - c1b7c0b
      - ``make signoff FLOW_THREADS=8`` (``make signoff-1.3`` from b4c3747
@@ -43,6 +47,21 @@ since every stage's result depends on it:
 ``build/handoff-1.3`` and ``make handoff-1.2`` those of release 1.2 into
 ``build/handoff-1.2``. They check only that the layouts exist and never
 rebuild them.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base of both levels with spare cells, built from
+release 1.4's RTL with ECO 1 and the revision patch in the base tree
+(``make base2-tree``). The spare plan, the revision field and the goals are
+stated in ``doc/specification.rst`` (Base 2.0 and release 2.0), and
+``runs/spare-base.rst`` records the build.
+
+The tile (tile-base2-1) gave SIGNOFF PASS with 27 checks, at +38.5 ps setup
+and 30.27 mW. The top (top-base2-2 with the hold trim) passed every check
+but one goal: its worst setup is +26.6 ps in scan shift against at least
++149.2 ps, which ``signoff/pending`` lists. The flow left 2,500 hold cells
+on the agent and host inputs, and the trim 1,890, against at most 2,029.
 
 Release 1.4
 -----------
