@@ -206,6 +206,88 @@ Open items of the hold trim
   the agent inputs alone. The padding that stays (2,029 cells) comes from
   the locked minimum input delay of 0, which the trim does not change.
 
+Release 1.4's targets against its measured figures, from the clean build at b4c3747 (tile-eco1-3, top-trim-5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Tile (tile-eco1-3)
+     - Top (top-trim-5)
+   * - Payload rate of the slowest port, power-virus workload
+     - at least 70 Gb/s
+     - 70.4 Gb/s
+     - 70.4 Gb/s
+   * - Flit latency without contention, port register to port register
+     - at most 5 cycles
+     - 1 cycle
+     - 1 cycle per tile crossed
+   * - Setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV
+     - no negative slack
+     - +31.9 ps
+     - +154.2 ps, flat +41.4 ps
+   * - Hold at SS and FF, 8 ps uncertainty
+     - no negative slack
+     - +7.2 ps (FF)
+     - +7.6 ps (FF, both modes), flat +7.4 ps (FF)
+   * - Link port input and output delay
+     - 360 ps
+     - met
+     - met
+   * - Ring port delay
+     - 2.2 ns
+     - met
+     - met
+   * - Clock skew within a tile and among the top's own flops
+     - 80 ps
+     - 23.1 ps
+     - 20.4 ps, flat 24.0 to 24.1 ps in each tile
+   * - Skew from a tile's port registers to the spine flops
+     - 100 ps, and the 50 ps budget of the tile's link minimums
+     - 
+     - flat 28.1 ps at SS, 25.4 ps at FF
+   * - SLVT share of cells
+     - at most 32%
+     - 0% (0 of 30,872)
+     - 0.8% (198 of 24,517)
+   * - Static IR drop per rail at 1.25 times power-virus power (3% shared out)
+     - 1.0% tile, 2.0% top
+     - 0.72% VDD, 0.66% VSS
+     - 1.76% VDD, 1.78% VSS
+   * - Cells after synthesis
+     - 54,000 tile, 28,000 top's own
+     - 27,529 (patched RTL)
+     - 18,100
+   * - Tile outline
+     - 7,490 to 7,645 um2
+     - 7,566 um2 (137.54 x 55.01 um)
+     - 
+   * - Lines and branches covered
+     - 90%
+     - 100%, 100%
+     - 98.7%, 98.8%
+   * - Mutants caught (failed or hung), all and control
+     - 85% of 30, 70% of 20
+     - 30 of 30, 20 of 20
+     - 28 of 30 (93.3%), 20 of 20
+   * - Worst paths with the grid against the grid before its changes
+     - no slack lost
+     - +35.7 against +29.9 ps setup, +7.2 against +8.4 ps hold (FF), inside the 2.2 ps spread of three draws (tile-route-12, tile-grid-before-2, tile-spread-2)
+     - +154.0 against +119.0 ps setup, +7.6 against +4.9 ps hold (top-route-17, top-grid-before-4)
+   * - Power over the workload's 2,000 streaming cycles at TT
+     - none, plan 16 mW tile and 195 mW die
+     - 30.33 mW
+     - 299.9 mW, of which the tiles 242.6 mW
+   * - Cells after layout
+     - none, plan about 24,000 tile
+     - 30,872, of which 278 hold buffers
+     - 24,517 own, of which 2,363 hold buffers and 1,074 repair cells
+   * - Die
+     - none, plan about 590 x 144 um
+     - 
+     - 599.62 x 146.88 um
+
 Release 1.3
 -----------
 
