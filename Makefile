@@ -42,8 +42,8 @@ lock:
 # off each level, draw the IR maps and run the project's own checks
 signoff:
 	$(MAKE) --no-print-directory base2-layout
-	$(MAKE) --no-print-directory base2-tile-signoff
-	$(MAKE) --no-print-directory base2-top-signoff
+	$(MAKE) --no-print-directory base2-tile-signoff TILE_SIGNOFF_ARGS=--record
+	$(MAKE) --no-print-directory base2-top-signoff TOP_SIGNOFF_ARGS=--record
 	$(MAKE) --no-print-directory base2-ir-maps
 	$(MAKE) --no-print-directory base2-own-checks
 
