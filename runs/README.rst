@@ -678,6 +678,42 @@ this page give the paths, the diagnosis and the fix of each run.
      - 0
      - 4,915.3
      - ``hold-trim.rst``
+   * - tile-base2-1
+     - 0383165
+     - tile
+     - base 2.0 with 32 spare groups, whole sign-off (SIGNOFF PASS, 27
+       checks; recorded)
+     - +38.5
+     - 0
+     - +7.0
+     -
+     - 0
+     - 4,785.7
+     - ``spare-base.rst``
+   * - top-base2-1
+     - 0383165
+     - top
+     - base 2.0 with 17 spare groups, routed; routed check failed on func
+       port budgets without the tree's latency
+     - -577.5
+     - -161,854
+     - +29.0
+     -
+     - 0
+     -
+     - ``spare-base.rst``
+   * - top-base2-2
+     - 4a020f6
+     - top
+     - as top-base2-1 with each mode's own scenes on the global routes, the
+       trim, whole sign-off (FAIL on the setup goal alone; recorded)
+     - +26.6
+     - 0
+     - +3.5
+     -
+     - 0
+     - 4,939.5
+     - ``spare-base.rst``
 
 The slacks of top-place-1 and top-place-2 rest on a provisional timing view
 of the tile (link pins at their 360 ps budgets, ring and scan outputs at an
