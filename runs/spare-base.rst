@@ -122,6 +122,14 @@ Before and after
 
 Drop is the worst of the IR maps (``make base2-ir-images``) over 0.7 V.
 
+Gate level
+----------
+
+``make base2-gate-onset`` ran ``mismatch_onset`` at zero delay on the tile's
+routed netlist (6 s) and on the top's routed netlist with the tile's (43 s).
+Both ended with ``BENCH PASS``. It is the first run of this test on a top
+netlist.
+
 Sign-off
 --------
 
@@ -141,6 +149,6 @@ Not checked
 -----------
 
 - The top's sign-off was not run again with the pending row, so its OPEN verdict is not on record.
-- The own checks on the new layouts (scan shift, flat timing, skew, SLVT share, abstract and shift views) and the gate-level onset runs had not finished at this record.
+- Of the own checks on the new layouts, scan shift and SLVT share passed at both levels and skew at the tile. The top's skew, flat timing, abstract and shift-view checks had not finished at this record.
 - No layout picture with the spare groups marked was drawn.
 - The hand-off of release 2.0 was not written from a clean commit.

@@ -52,12 +52,12 @@ These items are closed:
 
 - `signoff run signoff/xbar_tile_base2.toml` gave SIGNOFF PASS (27 checks) on the new tile.
 - The spare check passed at both levels, and the trim brought the agent-input hold cells to 1,890.
+- `mismatch_onset` passed at zero delay on the tile's routed netlist and on the top's with the tile's (`make base2-gate-onset`).
 - The RTL is frozen at commit cfb8e29. ECO 1 and the revision patch change it only through `eco/`.
 
 These items are open:
 
 - The top's worst setup is +26.6 ps in scan shift, from `u_tile7`'s ring output to the ring master, against the goal of +149.2 ps. Its cause is not traced (`signoff/pending`, `runs/spare-base.rst`).
-- The gate-level runs of `mismatch_onset` on the new netlists (`make base2-gate-onset`) have not run.
 - No layout picture with the spare groups marked is committed.
 - The items that release 1.4 left open stand (`doc/releases.rst`).
 
