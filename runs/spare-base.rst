@@ -122,6 +122,13 @@ Before and after
 
 Drop is the worst of the IR maps (``make base2-ir-images``) over 0.7 V.
 
+Hand-off
+--------
+
+``make handoff`` at the clean commit 6261ea1 wrote 40 files (764.3 MB) with
+both spare lists, and its manifest names that commit and the top's FAIL
+verdict on the goal.
+
 Gate level
 ----------
 
@@ -151,4 +158,3 @@ Not checked
 - The top's sign-off was not run again with the pending row, so its OPEN verdict is not on record.
 - Of the own checks on the new layouts, scan shift and SLVT share passed at both levels and skew at the tile. The top's skew, flat timing, abstract and shift-view checks had not finished at this record.
 - No layout picture with the spare groups marked was drawn.
-- The hand-off of release 2.0 was not written from a clean commit.
