@@ -609,6 +609,11 @@ all of its steps:
      - Time
      - Conditions
      - Top's function checks
+   * - 2d88c2f, release 2.0's checks
+     - 22
+     - 27 minutes (1,596 s)
+     - empty HOME, beside release 2.0's own checks, hand-off and gate-level runs
+     - 304 s coverage, 1,595 s mutants (-j 4)
    * - f345172, with release 1.4's records
      - 22
      - 22 minutes (1,314 s)

@@ -8,6 +8,11 @@ rm -rf "$log_dir"
 mkdir -p "$log_dir"
 threads=${CI_THREADS:-4}
 
+# The top's mutants are the longest step, so they get twice the threads
+# where the machine has them
+mutant_threads=$((threads * 2))
+[ "$(nproc)" -ge $((threads * 4)) ] || mutant_threads=$threads
+
 # Every step builds at the same thread count, which the stages' keys hold
 export FLOW_THREADS=$threads
 
@@ -58,7 +63,7 @@ top_coverage() {
   run_step top_function signoff run signoff/xbar_top_base2.toml --only lock,design,bench,coverage -j "$threads" --out build/signoff/ci_top_function
 }
 top_mutants() {
-  run_step top_mutants signoff run signoff/xbar_top_base2.toml --only mutants -j "$threads" --out build/signoff/ci_top_mutants
+  run_step top_mutants signoff run signoff/xbar_top_base2.toml --only mutants -j "$mutant_threads" --out build/signoff/ci_top_mutants
 }
 
 # tile flow through global placement, then proofs and constraint checks, and

@@ -37,7 +37,7 @@ same layouts. Release 1.4's table is in `doc/releases.rst`.
 | Cells after synthesis | 54,000 tile, 28,000 top's own | 27,547 | 18,100 |
 | Tile outline | 7,490 to 7,645 um2 | 7,566 um2 (137.54 x 55.01 um) | |
 | Lines and branches covered | 90% | 100%, 100% | 98.7%, 98.8% |
-| Mutants caught, all and control | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | see `doc/releases.rst` |
+| Mutants caught, all and control | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 28 of 30 (93.3%), 20 of 20 |
 | Power over the workload's 2,000 streaming cycles at TT | at most 299.9 mW plus the spares' leakage | 30.27 mW | 299.44 mW |
 | Die | none, plan about 590 x 144 um | | 599.62 x 146.88 um |
 
