@@ -609,6 +609,11 @@ all of its steps:
      - Time
      - Conditions
      - Top's function checks
+   * - e88dfa2, release 2.0's checks
+     - 22
+     - 25 minutes (1,522 s)
+     - empty HOME, beside release 2.0's flat timing check
+     - 313 s coverage, mutants at -j 8
    * - 2d88c2f, release 2.0's checks
      - 22
      - 27 minutes (1,596 s)
