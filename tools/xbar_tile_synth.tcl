@@ -33,13 +33,15 @@ set_design_rules -same_polarity
 # Read the listed sources and take the other modules from the RTL folder
 read_rtl -top $top -library_dir $::env(SYNTH_LIBRARY) {*}$::env(SYNTH_SOURCES)
 
-# Build the switch copy once and keep it, so that no logic serves two
-# copies, and keep the wrappers of voters, synchronizers and clock cells
+# Build the switch copy and the ring handshake's core-side copy once and keep
+# them, so that no logic serves two copies, and keep the wrappers of voters,
+# synchronizers and clock cells. A flattened copy that computes its next state
+# from the vote would share that logic with the other copies.
 set source [open [lsearch -inline $::env(SYNTH_SOURCES) */$top.sv]]
 regexp {(\w+)\s*(?:#\s*\([^;]*?\)\s*)?u_copy0\s*\(} [read $source] -> copy_module
 close $source
 puts "switch copy module: $copy_module"
-set_keep_hierarchy -ports [list $copy_module xbar_voter xbar_sync2 xbar_clock_gate xbar_clock_mux]
+set_keep_hierarchy -ports [list $copy_module xbar_ring_core_copy xbar_voter xbar_sync2 xbar_clock_gate xbar_clock_mux]
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

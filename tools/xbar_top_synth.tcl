@@ -37,7 +37,10 @@ set_design_rules -same_polarity
 
 read_rtl -top $top {*}$::env(SYNTH_SOURCES)
 
-# keep voters, synchronizers and the clock mux whole
+# Keep the copies of the top registers and of the scrub sequencer apart, so
+# that each computes its own next state from the vote, and keep the
+# synchronizers and the clock mux whole
+set_keep_hierarchy -ports {xbar_top_register_copy xbar_top_scrub_copy}
 set_keep_hierarchy {xbar_sync2 xbar_clock_mux}
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
