@@ -5,7 +5,8 @@ BASE2_BUILD := $(BASE2_ROOT)/build/base2
 BASE2_TREE := $(BASE2_BUILD)/tree
 BASE2_STAGE := $(BASE2_BUILD)/stage
 BASE2_PATCHES := $(BASE2_ROOT)/eco/eco1_rtl.patch $(BASE2_ROOT)/eco/eco1_tb.patch \
-  $(BASE2_ROOT)/eco/base2_rtl.patch $(BASE2_ROOT)/eco/base2_tb.patch
+  $(BASE2_ROOT)/eco/base2_rtl.patch $(BASE2_ROOT)/eco/base2_tb.patch \
+  $(BASE2_ROOT)/eco/repair_rtl.patch $(BASE2_ROOT)/eco/repair_tb.patch
 
 .PHONY: base2-tree
 
@@ -39,10 +40,13 @@ base2-tree:
 # ECO 1's runs.
 BASE2_SIMULATE := $(BASE2_ROOT)/tools/xbar_sim.sh
 BASE2_RUNS := $(BASE2_BUILD)/runs
-BASE2_TESTS := tile:mismatch_clear tile:mismatch_onset top:mismatch_clear top:mismatch_onset
+BASE2_TESTS := tile:mismatch_clear tile:mismatch_onset top:mismatch_clear top:mismatch_onset \
+  tile:ring_reset_answer top:ring_reset_answer
 BASE2_RELEASE14_TESTS := tile:mismatch_clear top:mismatch_clear
+BASE2_RELEASE20_TESTS := tile:ring_reset_answer top:ring_reset_answer
+BASE2_RELEASE20 := $(BASE2_BUILD)/release20
 
-.PHONY: base2-tests base2-tests-release14 base2-xstate
+.PHONY: base2-tests base2-tests-release14 base2-tests-release20 base2-xstate
 
 # Write a file list for each level, on the tree's RTL or on another RTL
 # folder, with the tree's testbench and cell models: $(call base2_lists,FOLDER,RTL_FOLDER)
@@ -93,6 +97,28 @@ base2-tests-release14: base2-tree eco1-sources
 	if [ $$passed -eq 0 ] && [ -z "$$missing" ] && [ $$other -eq 0 ]; then \
 	  echo "PASS: every test failed on release 1.4's RTL, on the revision alone"; \
 	else echo "FAIL: $$passed passed, without the revision's fail line: $$missing, other fail lines: $$other"; exit 1; fi
+
+# The ring reset tests on release 2.0's RTL, without the repair patch, where
+# a ring reset one ring cycle after the take answers with cleared data. Every
+# run must fail, and only on an access answered done.
+base2-tests-release20: base2-tree
+	@rm -rf $(BASE2_RELEASE20) $(BASE2_RUNS)/release20 && mkdir -p $(BASE2_RELEASE20)
+	@cp -r $(BASE2_ROOT)/rtl $(BASE2_RELEASE20)/
+	@for patch in eco1_rtl base2_rtl; do \
+	  patch -s -d $(BASE2_RELEASE20) -p1 --forward --no-backup-if-mismatch --reject-file=- < $(BASE2_ROOT)/eco/$$patch.patch \
+	    || { echo "FAILED: eco/$$patch.patch does not apply"; exit 1; }; \
+	done
+	@$(call base2_lists,$(BASE2_RUNS)/release20,$(BASE2_RELEASE20)/rtl)
+	@$(call base2_run,$(BASE2_RUNS)/release20,$(BASE2_RELEASE20_TESTS))
+	@for log in $(BASE2_RUNS)/release20/*.log; do \
+	  echo "$$(basename $$log .log):"; grep "BENCH FAIL" $$log | head -3 | sed 's/^/    /'; done
+	@passed=$$(grep -c ' pass$$' $(BASE2_RUNS)/release20/verdicts); \
+	missing=$$(for log in $(BASE2_RUNS)/release20/*.log; do \
+	  grep -q "^BENCH FAIL .* after the \(take\|request\): answered done" $$log || echo $$log; done); \
+	other=$$(grep -h "^BENCH FAIL .* edge " $(BASE2_RUNS)/release20/*.log | grep -v -c ": answered done"); \
+	if [ $$passed -eq 0 ] && [ -z "$$missing" ] && [ $$other -eq 0 ]; then \
+	  echo "PASS: every test failed on release 2.0's RTL, on accesses answered done alone"; \
+	else echo "FAIL: $$passed passed, without an answered-done fail line: $$missing, other fail lines: $$other"; exit 1; fi
 
 # Four-state reset run of both levels, by the upset rules of the tree's
 # testbench, which find their root from their own place
