@@ -379,3 +379,39 @@ spare-check-rejects:
 	    && [ ! -e build/checks/spare_check/$$name.csv ]; then echo "PASS: the check refused $$name"; \
 	  else echo "FAIL: the check took $$name (exit $$status)"; failures=$$((failures + 1)); fi; \
 	done; [ $$failures -eq 0 ]
+
+# Copy triples of a synthesized netlist: the copies of a triple may share a
+# next-state driver only when no register of their own family feeds it, as in
+# a link stage or a synchronizer's first stage. COPY_TOP defaults to the
+# netlist's file name, and COPY_MACRO_LIBS adds the tile's Liberty at the top.
+.PHONY: copy-check copy-check-rejects
+
+COPY_TOP ?= $(basename $(notdir $(COPY_NETLIST)))
+COPY_LIBS ?= $(wildcard $(foreach vt,LVT RVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*))
+COPY_MACRO_LIBS ?=
+
+copy-check:
+	@test -n "$(COPY_NETLIST)" || { echo "FAIL: set COPY_NETLIST to a synthesized netlist"; exit 1; }
+	@test -f "$(COPY_NETLIST)" || { echo "FAIL: no netlist $(COPY_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECKS_ROOT)/build/checks/copy_check
+	@$(CHECK_ENV) python3 scripts/copy_check.py $(abspath $(COPY_NETLIST)) --top $(COPY_TOP) \
+	  --liberty $(abspath $(COPY_LIBS) $(COPY_MACRO_LIBS)) 2>&1 | tee build/checks/copy_check/$(COPY_TOP).log; \
+	  exit $${PIPESTATUS[0]}
+
+# A voted triple with a next-state gate per copy and a link stage must pass,
+# the same triple on one shared gate must fail by name, and a line that is no
+# gate-level netlist must stop the check (exit 2)
+COPY_CASES := pass:0: merged:1:u_counter.u_copy*.held unparsed:2:
+copy_case = python3 scripts/copy_check.py tests/cases/copy_check_$(1).v --top copy_case \
+  --liberty tests/cases/copy_check_cells.lib > build/checks/copy_check/$(1).log 2>&1
+
+copy-check-rejects:
+	@mkdir -p $(CHECKS_ROOT)/build/checks/copy_check
+	@cd $(CHECKS_ROOT) && set -f && failures=0; for case in $(COPY_CASES); do \
+	  name=$${case%%:*}; rest=$${case#*:}; expected=$${rest%%:*}; triple=$${rest#*:}; \
+	  $(call copy_case,$$name); status=$$?; tail -1 build/checks/copy_check/$$name.log; \
+	  if [ $$status -eq $$expected ] && { [ -z "$$triple" ] || grep "^FAIL: " build/checks/copy_check/$$name.log | grep -qF "$$triple"; }; \
+	  then echo "PASS: the check ended $$name with exit $$status$${triple:+, naming $$triple}"; \
+	  else echo "FAIL: the check ended $$name with exit $$status, not $$expected$${triple:+ naming $$triple}"; \
+	    failures=$$((failures + 1)); fi; \
+	done; [ $$failures -eq 0 ]
