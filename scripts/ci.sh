@@ -46,6 +46,7 @@ tile_checks() {
   run_step tile_function signoff run signoff/xbar_tile_base2.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_tile_function
   run_step base2_tests make --no-print-directory base2-tests
   run_step base2_tests_release14 make --no-print-directory base2-tests-release14
+  run_step base2_tests_release20 make --no-print-directory base2-tests-release20
   run_step base2_xstate make --no-print-directory base2-xstate
   run_step upset_bench make --no-print-directory upset
   run_step ir_map_rejects make --no-print-directory ir-map-rejects
@@ -53,6 +54,7 @@ tile_checks() {
   run_step activity_toggle_rejects make --no-print-directory activity-toggle-rejects
   run_step abstract_rejects make --no-print-directory abstract-check-rejects
   run_step spare_check_rejects make --no-print-directory spare-check-rejects
+  run_step copy_check_rejects make --no-print-directory copy-check-rejects
   run_step trim_model make --no-print-directory trim-model-test
   run_step earlier_configs bash -c 'for config in signoff/xbar_tile.toml signoff/xbar_top.toml signoff/xbar_tile_eco1.toml signoff/xbar_top_eco1.toml signoff/xbar_top_trim.toml; do signoff validate "$config" || exit 1; done'
 }
@@ -70,6 +72,7 @@ top_mutants() {
 # the top placed around the routed tile
 layout_checks() {
   run_step tile_place tree_make tile-place
+  run_step tile_copy_check make --no-print-directory copy-check COPY_NETLIST="$tree/build/xbar_tile/synth/xbar_tile.v"
   run_step tile_equivalence tree_make xbar_tile-equivalence
   run_step tile_floorplan tree_make tile-check-floorplan
   run_step tile_early signoff run signoff/xbar_tile_base2.toml --early "$tree/build/xbar_tile/orfs/results/asap7/xbar_tile/base/xbar_tile_placed.def"
@@ -79,6 +82,8 @@ layout_checks() {
   # as still being written.
   sleep 61
   run_step top_place tree_make top-check
+  run_step top_copy_check make --no-print-directory copy-check COPY_NETLIST="$tree/build/xbar_top/synth/xbar_top.v" \
+    COPY_MACRO_LIBS="$tree/build/xbar_top/tile/routed/xbar_tile_slow.lib"
   run_step top_early signoff run signoff/xbar_top_base2.toml --early "$tree/build/xbar_top/orfs/results/asap7/xbar_top/base/xbar_top_placed.def"
 }
 
