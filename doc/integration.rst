@@ -9,10 +9,10 @@ M2 to M7 and carries its own M8 and M9 power mesh.
 
 The figures on this page are measured on release 1.2: the tile of run
 tile-route-12 and the top of run top-route-17, built around it, both from a
-clean checkout of commit 04002cd. Both levels pass the whole sign-off. ``runs/README.rst`` lists
-the runs and ``runs/signoff.csv`` their recorded figures. Release 1.3 is
-release 1.2 with ECO 1 on the tile, release 1.4 adds the hold trim on the
-top, and the next sections say what they change for you.
+clean checkout of commit 04002cd. Both levels pass the whole sign-off.
+``runs/README.rst`` lists the runs and ``runs/signoff.csv`` their recorded
+figures. Release 1.3 is release 1.2 with ECO 1 on the tile, release 1.4 adds
+the hold trim on the top, and the next sections say what they change for you.
 
 Changes in release 2.0
 ----------------------
@@ -330,11 +330,15 @@ Resets
        at least four ring cycles.
 
 Both resets are synchronized inside each level. Every agent must be reset
-together with the fabric by ``rst_core_n``, entering reset within 8 core
-cycles after the fabric and leaving it within 8 core cycles after the fabric.
-If you distribute the reset to the agents through your own synchronizers or
-buffers, their delay must stay inside this window. A ring reset alone does not
-disturb traffic, and a core reset alone loses every flit in flight.
+together with the fabric by ``rst_core_n``. It may enter reset earlier than the
+fabric, and no later than 8 core cycles after it. It must leave reset no
+earlier than the first edge at which ``rst_core_n`` is sampled high, so that it
+presents no flit or credit pulse before the cycle after edge R
+(``doc/interface.rst``, Clocks and resets), and no later than 8 core cycles
+after edge R. If you distribute the reset to the agents through your own
+synchronizers or buffers, their delay must stay inside this window. A ring
+reset alone does not disturb traffic, and a core reset alone loses every flit
+in flight.
 
 Scan
 ----
@@ -411,9 +415,11 @@ Each agent must:
 - accept every flit addressed to it, whatever it can send itself,
 - reserve buffer space for the responses it has requested.
 
-You may rewrite the route tables under traffic only where the union of the
-old and new tables is free of deadlock. Otherwise you must drain the fabric
-first. The link protocol and route tables are in ``doc/interface.rst``.
+You may rewrite the route tables under traffic only where the union of the new
+tables with every table written since the fabric was last empty is free of
+deadlock. Otherwise you must wait until the packets routed by the earlier
+tables have arrived, or drain the fabric first. The link protocol and route
+tables are in ``doc/interface.rst``.
 
 Measured figures
 ----------------

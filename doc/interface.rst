@@ -38,16 +38,21 @@ Clocks and resets
 
 Each reset is sampled by two-stage synchronizers in every domain that it
 resets, at each level. The core logic of a tile leaves reset at the second
-edge at which ``rst_core_n`` is sampled high (edge R). The core-side registers
-of the ring handshake are reset by ``rst_ring_n`` through synchronizers on
-``clk_core``, never by ``rst_core_n``.
+edge at which ``rst_core_n`` is sampled high (edge R). At the top, every tile
+and every spine stage takes the top's ``rst_core_n`` pin through a
+synchronizer of its own, so edge R is the same edge for the tiles and the
+spine. The core-side registers of the ring handshake are reset by
+``rst_ring_n`` through synchronizers on ``clk_core``, never by ``rst_core_n``.
 
-Every register has a synchronous reset. While ``rst_core_n`` is low and for
-the two synchronizer edges after it rises, a tile accepts no flit and no
-credit: ``rx{p}_valid`` and ``tx{p}_credit`` are ignored, every FIFO is empty,
-every credit counter is zero, every output is idle and the route table is
-loaded with its reset contents. While ``rst_ring_n`` is low, ring frames are
-dropped and ``ring_out`` carries idle frames.
+Every register has a synchronous reset, which acts at the third edge of its
+domain's clock that samples the pin low. At the two edges before, a tile still
+takes and forwards flits and credits, the ring runs and the master can take a
+host request. All that is then lost with the reset. From the edge at which
+the core reset acts until edge R, a tile accepts no flit and no credit:
+``rx{p}_valid`` and ``tx{p}_credit`` are ignored, every FIFO is empty, every
+credit counter is zero, every output is idle and the route table is loaded
+with its reset contents. From the ring edge at which the ring reset acts until
+it ends, ring frames are dropped and ``ring_out`` carries idle frames.
 
 A core reset alone clears the switch and its route table and loses every flit
 in flight. The ring node and an access in progress are kept. An access that
@@ -170,8 +175,11 @@ Agent ``a`` is 00 to 15, always written with two digits.
      - out
      - 1, 66
      - core
-     - Flit from the fabric to agent ``a``. ``ag{a}_tx_flit`` holds while
-       ``ag{a}_tx_valid`` is low.
+     - Flit from the fabric to agent ``a``. The spine stage has no reset and
+       loads the tile's ``tx{p}_flit`` at every edge, so ``ag{a}_tx_flit``
+       follows it one edge later. It holds while ``ag{a}_tx_valid`` is low,
+       and after a core reset it is zero, from one edge after the tile's,
+       until the first flit.
    * - ``ag{a}_tx_credit``
      - in
      - 1
@@ -300,7 +308,8 @@ in the same cycle.
 
 Among competing heads, the round-robin pointer of ``q`` picks the first input
 at or after it, in the order 0, 1, 2, 3. After a head is granted, the pointer
-moves to the input after the winner. The pointer is 0 after reset.
+moves to the input after the winner. The pointer is 0 after reset. An output
+without a credit grants no input, and its pointer stays.
 
 A head without tail locks ``q`` to its input. The lock is released in the
 cycle in which the tail leaves, so a head of any input can leave on ``q`` in the
@@ -331,14 +340,20 @@ port 0. A packet crosses the link between tiles 7 and 0 only to end at the
 tile on its far side, so the channel dependencies stay acyclic and every link
 carries traffic.
 
+A head that waits is looked up again in every cycle, so it follows a
+rewritten entry from the cycle after the edge that ends the write.
+
 A table is free of deadlock when its channel dependency graph has no cycle. A
-change under traffic is allowed only where the union of the old and the new
-tables is free of deadlock. Otherwise the fabric must be drained first. Packets
-from one source to one destination arrive in order only while that
-destination's route is unchanged, so a source must stop sending to a
-destination whose route changes until its packets have arrived. Every
-agent must accept every flit addressed to it, whatever it can send itself,
-and a requester must reserve buffer space for the responses it has asked for.
+change under traffic is allowed only where the union of the new table with
+every table written since the fabric was last empty is free of deadlock, since
+packets of each of them may still be in flight. Otherwise the change must wait
+until the packets routed by the tables before the current one have arrived, or
+the fabric must be drained first. Packets from one source to one destination
+arrive in order only while that destination's route is unchanged, so a source
+must stop sending to a destination whose route changes until its packets have
+arrived. Every agent must accept every flit addressed to it, whatever it can
+send itself, and a requester must reserve buffer space for the responses it has
+asked for.
 
 Ring frames
 -----------
@@ -475,36 +490,49 @@ handshake into the core domain as a tile's:
    * - Addr
      - Name
      - Access
-     - Reset
+     - Core reset
      - Description
    * - 0x00
      - ``SCRUB_INTERVAL``
      - read, write
      - 256
-     - Core cycles between two scrub steps of the same tile, bits 15:0.
+     - Core cycles between two scrub steps of the same tile, bits 15:0. Bits
+       31:16 are ignored on write and read as zero.
    * - 0x01
      - ``SCRUB_ENABLE``
      - read, write
      - 1
-     - Bit 0 enables the scrub steps.
+     - Bit 0 enables the scrub steps. Bits 31:1 are ignored on write and read
+       as zero.
+
+A core reset restores both registers, and a ring reset keeps them.
 
 While the scrub is enabled, the sequencer pulses ``scrub_step`` of tile ``i``
 once each interval, at ``i * (SCRUB_INTERVAL / 8)`` cycles into it, so the tiles
 are staggered. Another address of node 8 fails with an error.
 
 The master keeps one request outstanding. ``host_req_ready`` is low while a
-request is outstanding, while the ring is in reset and, after a ring reset,
-until a marker frame (request, node 15, address 0xFF) has returned round the
-ring. A request to node 9 to 15 ends with an error in the next ring cycle and
-sends no frame. A request to nodes 0 to 7 sends a frame. The master accepts a
-returning frame as the answer only if its status is done or error and its
-node, address and write bit equal the outstanding request's, and its parity
-is right. Other frames are dropped. An answer with status error ends with
-``host_rsp_err``. An answer whose parity was damaged on the way is dropped, and
-its request ends by the timeout. A request that ends by the timeout may still
-take effect at its tile later, so you must read back a register after a
-timed-out write. A request that has no answer after 1024 ring cycles ends with
-an error, and so does a marker, which is then sent again.
+request is outstanding, while the ring is in reset, after a ring reset until a
+marker frame (request, node 15, address 0xFF) has returned round the ring, and
+after an answer from node 8 for up to two ring cycles (five in test mode),
+while the handshake into the core domain returns to rest. After a tile's answer
+it is high in the next cycle. A request to node 9 to 15 ends with an error,
+with ``host_rsp_valid`` high in the ring cycle that follows the edge that takes
+the request, and sends no frame. A request to nodes 0 to 7 sends a frame. The
+master accepts a returning frame as the answer only if its status is done or
+error and its node, address and write bit equal the outstanding request's, and
+its parity is right. Other frames are dropped. An answer with status error ends
+with ``host_rsp_err``. An answer whose parity was damaged on the way is
+dropped, and its request ends by the timeout. A request that ends by the
+timeout may still take effect at its tile later, so you must read back a
+register after a timed-out write. A request that has no answer after 1024 ring
+cycles ends with an error, and so does a marker, which is then sent again.
+
+A request outstanding at a ring reset, or taken at the two ring edges before
+the master's reset acts, ends without an answer, unless its answer leaves
+before the master's reset acts, within two ring cycles of the fall of
+``rst_ring_n``. Such an answer carries the request's right outcome. You must
+reset the host with the ring, or take a ring reset as the end of its request.
 
 Scrub and mismatch counters
 ---------------------------
@@ -531,15 +559,19 @@ counts once.
 Agents and link partners
 ------------------------
 
-Every link partner, agents included, is reset by ``rst_core_n``. It must enter
-reset no later than 8 core cycles after the tile enters it, and leave reset no
-later than 8 core cycles after the tile leaves it. It may do either earlier.
-It then holds no old flit or credit when the tile leaves reset, and is out of
-reset when the tile's first credits reach it. A partner returns its own
-initial credits, at most 7, from the first edge after it leaves reset. An agent reaches full rate only if it spends a credit in the
-cycle in which it arrives, writes an arriving flit into its buffer at that
-edge, and holds at least five slots. ``ag{a}_rx_credit`` leaves the top 549 ps
-before the agent's edge, as long as a tile has for the same path.
+Every link partner, agents included, is reset by ``rst_core_n``. It may enter
+reset earlier than the tile, and no later than 8 core cycles after the tile
+enters it. It must present no flit and no credit pulse before the cycle after
+edge R, because the tile and the spine stage ignore both until then, so it must
+not leave reset before the first edge at which ``rst_core_n`` is sampled high.
+It must leave reset no later than 8 core cycles after edge R. It then holds no
+old flit or credit when the tile leaves reset, and is out of reset when the
+tile's first credits reach it. A partner returns its own initial credits, at
+most 7, from the first edge after it leaves reset. An agent reaches full rate
+only if it spends a credit in the cycle in which it arrives, writes an arriving
+flit into its buffer at that edge, and holds at least five slots.
+``ag{a}_rx_credit`` leaves the top 549 ps before the agent's edge, as long as a
+tile has for the same path.
 
 Where requests meet
 -------------------

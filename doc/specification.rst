@@ -5,9 +5,9 @@ Sarmiento-XBAR is the fabric of a radiation-tolerant payload processor. It
 joins sixteen agents (compute clusters, memory and I/O ports) through eight
 switch tiles placed along a central spine, in ASAP7 at 1.1 GHz. Each tile is a
 4-port switch built three times in lockstep, with a majority voter on every
-output and on the feedback of every state register. A single upset in one
-copy is therefore masked at the outputs and is gone from the voted state one
-cycle later. The tile is hardened once and placed eight times. The spine top holds a
+output and on the feedback of every state register. A single upset in one copy
+is therefore masked at the outputs and is gone from the voted state one cycle
+later. The tile is hardened once and placed eight times. The spine top holds a
 pipeline stage on every link, the ring master and the scrub sequencer.
 
 This page is the plan of both levels, with the power, cells and IR drop of
@@ -187,10 +187,14 @@ link carries traffic.
 
 You can rewrite the table over the ring. A table is free of deadlock when its
 channel dependency graph has no cycle. A change under traffic is allowed only
-where the union of the old and the new tables is free of deadlock, because
-packets routed by both tables are in flight together. Moving the cut from the
-link between tiles 7 and 0 to the link between tiles 3 and 4 one tile at a
-time, for example, passes a mixed table with a westward cycle of four
+where the union of the new table with every table written since the fabric was
+last empty is free of deadlock, because packets routed by each of them can be
+in flight together. Otherwise the change must wait until the packets routed by
+the tables before the current one have arrived. Three changes in a row, each
+free of cycles in its union with the table before it, can still close a cycle
+through packets of the first table that wait in a west input. Moving the cut
+from the link between tiles 7 and 0 to the link between tiles 3 and 4 one tile
+at a time, for example, passes a mixed table with a westward cycle of four
 packets. For such a change you must drain the fabric first.
 
 Every agent must accept each flit addressed to it, whatever it can send
@@ -284,16 +288,20 @@ the master. The switch keeps running on its current route table, and the
 counters keep their counts.
 
 The core reset must be held low for at least 16 core cycles. Every link
-partner, agents included, is reset by ``rst_core_n`` and must enter reset
-within 8 core cycles after the tile and leave it within 8 core cycles after the
-tile. The fabric and its agents are one core reset domain, so no handshake on
-the links is needed. A four-cycle minimum with a window only on the exit is not
-enough. An agent whose reset arrives seven cycles late still runs on its old
-state while the tile is already out of reset. It sends body flits without a
-head into the fresh FIFO and returns old credits, so the tile holds seven
-credits for five slots. With 16 cycles and an entry window of 8, every partner
-is in reset together with the tile, and it leaves reset before the tile's
-first credit reaches it.
+partner, agents included, is reset by ``rst_core_n``. It may enter reset
+earlier than the tile and no later than 8 core cycles after it, and it must
+leave reset no earlier than the first edge at which the pin is sampled high and
+no later than 8 core cycles after the tile leaves it at the second such edge
+(edge R). The tile and the spine stage ignore
+flits and credits until edge R, so a credit pulse that a partner presents
+before the cycle after edge R is lost for good. The fabric and its agents are
+one core reset domain, so no handshake on the links is needed. A four-cycle
+minimum with a window only on the exit is not enough. An agent whose reset
+arrives seven cycles late still runs on its old state while the tile is already
+out of reset. It sends body flits without a head into the fresh FIFO and
+returns old credits, so the tile holds seven credits for five slots. With 16
+cycles and an entry window of 8, every partner is in reset together with the
+tile, and it leaves reset before the tile's first credit reaches it.
 
 Test and clock gating
 ---------------------
@@ -1005,10 +1013,10 @@ top-route-17 and from ``make power-breakdown`` on them.
      - 1.92%, 1.95%
      - 1.76%, 1.78%
 
-The die draws 10.6% less than in release 1.1, each tile 6.7% less and the
-top's own cells 24% less (57.7 mW against 76.0 mW). The tile's hold buffers fell by 88%. The
-top's drop lies 0.24 points below its 2.0% share on VDD and 0.22 points on
-VSS at 1.25 times power.
+The die draws 10.6% less than in release 1.1, each tile 6.7% less and the top's
+own cells 24% less (57.7 mW against 76.0 mW). The tile's hold buffers fell by
+88%. The top's drop lies 0.24 points below its 2.0% share on VDD and 0.22
+points on VSS at 1.25 times power.
 
 The tile's link budgets assume at most 50 ps of skew between a tile's port
 registers and the spine flops. ``make clock-skew-xbar_top`` measures that
@@ -1074,16 +1082,16 @@ The ECO has targets of its own, as goals in ``signoff/xbar_tile_eco1.toml``:
      - hold within 0.1 ps; setup loses 7.8 ps on the input paths and 15.9 ps
        on the core-to-ring crossings, explained in ``runs/eco1.rst``
 
-Release 1.3 is commit c1b7c0b. It was built in a clean clone by ``make
-signoff FLOW_THREADS=8``, with ``--record`` at both levels, and ``make
-handoff`` followed in the same clone. The ECO'd tile (layout tile-eco1-1,
-sign-off tile-eco1-2) gave SIGNOFF PASS. ECO 1 leaves the top's layout
-exactly as released: ``make eco1-top-frozen`` finds the top's DEF equal to
-release 1.2's, byte for byte, and refuses a copy with one cell moved. The
-top's configuration therefore has no frozen table, since there is no change
-for sign-off to judge. Its whole sign-off on the layouts of that clean build, with
-the configuration as it now stands (run top-eco1-3), gave SIGNOFF PASS with
-29 checks, and its figures equal those recorded in ``runs/signoff.csv``.
+Release 1.3 is commit c1b7c0b. It was built in a clean clone by ``make signoff
+FLOW_THREADS=8``, with ``--record`` at both levels, and ``make handoff``
+followed in the same clone. The ECO'd tile (layout tile-eco1-1, sign-off
+tile-eco1-2) gave SIGNOFF PASS. ECO 1 leaves the top's layout exactly as
+released: ``make eco1-top-frozen`` finds the top's DEF equal to release 1.2's,
+byte for byte, and refuses a copy with one cell moved. The top's configuration
+therefore has no frozen table, since there is no change for sign-off to judge.
+Its whole sign-off on the layouts of that clean build, with the configuration
+as it now stands (run top-eco1-3), gave SIGNOFF PASS with 29 checks, and its
+figures equal those recorded in ``runs/signoff.csv``.
 
 .. list-table:: Sign-off, release 1.2 against release 1.3
    :header-rows: 1
@@ -1684,10 +1692,13 @@ following, and each counterexample is a directed case in ``tests/cases/``.
   reset.
 * At depth 5 the last initial credit (after edge R+12) comes one cycle before
   the credit of the first forwarded flit (after R+13).
-* A route change whose union with the old table is free of cycles stays free
-  of deadlock with the entries written one at a time under traffic. A change
-  whose union has a cycle deadlocked three two-flit packets on a ring of three
-  tiles before its last entry was written.
+* One route change whose union with the table before it is free of cycles
+  stays free of deadlock with the entries written one at a time under traffic,
+  from a fabric that holds packets of that table alone. A change whose union
+  has a cycle deadlocked three two-flit packets on a ring of three tiles before
+  its last entry was written. The model checks one change, so the rule covers
+  every table written since the fabric was last empty (see Route table and
+  reset routing).
 * Even an allowed route change can reorder the packets of one source and
   destination whose old and new paths differ. Order is kept only while the
   destination's route is unchanged, so a source must stop sending to a
