@@ -120,6 +120,15 @@ reloads the vote at the next edge. The voted state is:
 - the core side of the ring handshake and its held request,
 - the reset and request synchronizers.
 
+Synthesis keeps every copy module whose copies compute their next state from
+the vote as a block of its own (``xbar_switch`` and ``xbar_ring_core_copy`` in
+the tile, ``xbar_top_register_copy`` and ``xbar_top_scrub_copy`` at the top).
+Flattened, the three copies' identical next-state logic would be built once,
+and a transient in it would reach all three copies, pass the vote unseen and
+count in no ``MISMATCH`` register. ``make copy-check`` holds each level's
+synthesized netlist to this: no two copies of a register may share a
+next-state driver that registers of their own copies feed.
+
 FIFO data are not voted every cycle, because a vote in the feedback of every
 slot bit would add 3,960 voters to a tile and their wiring across the copies.
 An upset in one copy's slot is masked by the output voter when the flit
@@ -266,7 +275,11 @@ cross between the two clocks are bounded by a maximum delay of one core period
 and are not cut. The core side of the handshake is reset by the ring reset
 through its own synchronizers, never by the core reset. A core reset that
 cleared it in the middle of a read would complete the read with zero data and
-no error.
+no error. For the same reason the ring reset clears the core side's ack at
+once but its held answer only once the request has fallen. The core side's
+reset acts about three core edges after ``rst_ring_n`` falls, and the ring
+node's or the master's up to three ring edges after it, and until then their
+ack synchronizers can still show ack and take the held answer.
 
 Resets
 ------
@@ -1476,16 +1489,16 @@ core has its own wrapper, so the tile holds twelve tie cells:
    * - Instance (``k`` is the copy, 0 to 2)
      - Cell at revision 2
      - Bit
-   * - ``u_ring_core.u_copy{k}.u_revision.u_bit0_tie``
+   * - ``u_ring_core.u_copy{k}/u_revision.u_bit0_tie``
      - ``TIELOx1_ASAP7_75t_L``
      - 12
-   * - ``u_ring_core.u_copy{k}.u_revision.u_bit1_tie``
+   * - ``u_ring_core.u_copy{k}/u_revision.u_bit1_tie``
      - ``TIEHIx1_ASAP7_75t_L``
      - 13
-   * - ``u_ring_core.u_copy{k}.u_revision.u_bit2_tie``
+   * - ``u_ring_core.u_copy{k}/u_revision.u_bit2_tie``
      - ``TIELOx1_ASAP7_75t_L``
      - 14
-   * - ``u_ring_core.u_copy{k}.u_revision.u_bit3_tie``
+   * - ``u_ring_core.u_copy{k}/u_revision.u_bit3_tie``
      - ``TIELOx1_ASAP7_75t_L``
      - 15
 

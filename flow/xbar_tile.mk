@@ -97,7 +97,7 @@ TILE_PLACE_HOOKS := $(addprefix $(TILE_HOOKS)/,scan_stitch.tcl scan_enable_tree.
 # keeps the global placement without them as 3_3_place_gp_nospares.odb. The
 # spare settings are derived in the specification (Spare cells).
 TILE_SPARE_SETTINGS := SPARE_SITES=$(TILE_HOOKS)/spare_sites.tcl SPARE_COVER=13 SPARE_MERGE=10 SPARE_STEP=1 \
-  SPARE_EDGE=2 SPARE_REVISION='u_ring_core.u_copy*.u_revision.u_bit*_tie' SPARE_FLOW_DIR=$(TILE_ROOT)/flow
+  SPARE_EDGE=2 SPARE_REVISION='u_ring_core.u_copy?/u_revision.u_bit?_tie' SPARE_FLOW_DIR=$(TILE_ROOT)/flow
 ifdef XBAR_BASE2
 TILE_PLACE_HOOKS += $(addprefix $(TILE_ROOT)/flow/,spares.tcl spare_plan.py) $(TILE_HOOKS)/spare_sites.tcl
 TILE_PLACE_SETTINGS := $(TILE_SPARE_SETTINGS)

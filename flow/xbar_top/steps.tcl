@@ -29,7 +29,7 @@ proc supply_y {inst} {
 
 set placed 0
 foreach inst [$block getInsts] {
-  if {![regexp {u_scrub_sequencer\.u_copy([0-2])\.step\\?\[([0-7])\\?\]} [$inst getName] -> copy tile]} continue
+  if {![regexp {u_scrub_sequencer\.u_copy([0-2])/step\\?\[([0-7])\\?\]} [$inst getName] -> copy tile]} continue
   set pin [[$block findInst u_tile$tile] findITerm scrub_step]
   set box [$pin getBBox]
   set x [::xbar_top::microns [expr {([$box xMin] + [$box xMax]) / 2}]]
