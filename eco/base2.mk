@@ -10,8 +10,8 @@ BASE2_PATCHES := $(BASE2_ROOT)/eco/eco1_rtl.patch $(BASE2_ROOT)/eco/eco1_tb.patc
 
 .PHONY: base2-tree
 
-# A copy of the checkout in which the RTL and the testbench carry ECO 1 and
-# the revision patch. The flow runs in it unchanged, with the spare stages
+# A copy of the checkout in which the RTL and the testbench carry ECO 1, the
+# revision patch and the repair patch. The flow runs in it unchanged, with the spare stages
 # switched on, so that rtl/ and tb/ here still rebuild the earlier releases.
 # Files are copied only where their content differs, and the stages' keys
 # follow content, so a refresh reruns only what changed.

@@ -2,37 +2,23 @@
 
 HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
-# Release 2.0 ships base 2.0's tile and trimmed top, with their spare lists,
-# from the base's tree of levels (make base2-layouts). Releases 1.4, 1.3 and
-# 1.2 stay buildable from their own layouts and go to folders of their own,
-# so that no hand-off removes another.
-HANDOFF_RELEASE ?= 2.0
+# Release 2.1 ships base 2.0's tile and trimmed top, with their spare lists,
+# from the base's tree of levels (make base2-layouts)
+HANDOFF_RELEASE ?= 2.1
 HANDOFF_CALLER ?= make handoff
 
-HANDOFF_BUILD_2.0 := build/base2/layouts
-HANDOFF_RUNS_2.0 := xbar_tile=xbar_tile_base2 xbar_top=xbar_top_base2
-HANDOFF_OUT_2.0 := build/handoff
-
-HANDOFF_BUILD_1.4 := build/trim/layouts
-HANDOFF_RUNS_1.4 := xbar_tile=xbar_tile_eco1 xbar_top=xbar_top_trim
-HANDOFF_OUT_1.4 := build/handoff-1.4
-
-HANDOFF_BUILD_1.3 := build/eco1/layouts
-HANDOFF_RUNS_1.3 := xbar_tile=xbar_tile_eco1 xbar_top=xbar_top_eco1
-HANDOFF_OUT_1.3 := build/handoff-1.3
-
-HANDOFF_BUILD_1.2 := build
-HANDOFF_RUNS_1.2 := xbar_tile=xbar_tile xbar_top=xbar_top
-HANDOFF_OUT_1.2 := build/handoff-1.2
+HANDOFF_BUILD_2.1 := build/base2/layouts
+HANDOFF_RUNS_2.1 := xbar_tile=xbar_tile_base2 xbar_top=xbar_top_base2
+HANDOFF_OUT_2.1 := build/handoff
 
 HANDOFF_BUILD = $(HANDOFF_BUILD_$(HANDOFF_RELEASE))
 HANDOFF_RUNS = $(HANDOFF_RUNS_$(HANDOFF_RELEASE))
 HANDOFF_OUT = $(HANDOFF_OUT_$(HANDOFF_RELEASE))
-handoff_release_check = test -n "$(HANDOFF_BUILD)" || { echo "FAILED: no release $(HANDOFF_RELEASE); HANDOFF_RELEASE is 2.0, 1.4, 1.3 or 1.2"; exit 1; }
+handoff_release_check = test -n "$(HANDOFF_BUILD)" || { echo "FAILED: no release $(HANDOFF_RELEASE); HANDOFF_RELEASE is 2.1"; exit 1; }
 handoff_collect = cd $(HANDOFF_ROOT) && python3 scripts/handoff_manifest.py --release $(HANDOFF_RELEASE) \
   --build $(HANDOFF_BUILD) $(addprefix --run ,$(HANDOFF_RUNS))
 
-.PHONY: handoff handoff-1.4 handoff-1.3 handoff-1.2 activity-toggles activity-toggle-rejects
+.PHONY: handoff activity-toggles activity-toggle-rejects
 
 # The hand-off never rebuilds a layout, so it asks only that the files exist.
 # As prerequisites the flows' rules would rebuild any stage whose key differs,
@@ -43,22 +29,13 @@ handoff_collect = cd $(HANDOFF_ROOT) && python3 scripts/handoff_manifest.py --re
 # relative paths, which the flows' rules do not match, so they run in a make
 # of their own. The sign-off outputs (SPEF, activity) and the IR maps are not
 # rebuilt here either, and the collector refuses them when they are missing or
-# when sign-off judged another layout. Release 2.0's spare lists are refused
+# when sign-off judged another layout. The spare lists are refused
 # when they are older than their final DEF.
 handoff:
 	@$(handoff_release_check)
 	$(handoff_collect) --check
 	$(MAKE) --no-print-directory -C $(HANDOFF_ROOT) xbar_tile-sdc top-sdc CHECK_BUILD=$(HANDOFF_BUILD)
 	$(handoff_collect) --out $(HANDOFF_OUT) --caller "$(HANDOFF_CALLER)"
-
-handoff-1.4:
-	$(MAKE) --no-print-directory -C $(HANDOFF_ROOT) handoff HANDOFF_RELEASE=1.4 HANDOFF_CALLER="make handoff-1.4"
-
-handoff-1.3:
-	$(MAKE) --no-print-directory -C $(HANDOFF_ROOT) handoff HANDOFF_RELEASE=1.3 HANDOFF_CALLER="make handoff-1.3"
-
-handoff-1.2:
-	$(MAKE) --no-print-directory -C $(HANDOFF_ROOT) handoff HANDOFF_RELEASE=1.2 HANDOFF_CALLER="make handoff-1.2"
 
 # Toggle rate of the link flit bits in the activity of sign-off's power check,
 # on the sign-off runs of HANDOFF_RELEASE

@@ -19,28 +19,6 @@ SDC_TARGETS = {"xbar_tile": "xbar_tile-sdc", "xbar_top": "top-sdc"}
 BENCH_TIME = re.compile(r"^\[([0-9.]+) ns edge (\d+)\]")
 
 # Layout steps behind the final files
-RELEASE_LAYOUT = {
-    "odb": "final database after fill (flow stage 6_final)",
-    "v": "routed netlist with the scan chains stitched (flow stage 6_final)",
-    "gds": "GDS merged from the final DEF and the cells' layouts (flow stage gds)",
-}
-ECO1_TILE_LAYOUT = {
-    "odb": "release 1.2's final database with ECO 1: changed cones copied, new cells placed, incremental route "
-           "and fill (flow/eco1/eco.tcl), then flow stage 6_final",
-    "v": "routed netlist with ECO 1 and the scan chains of release 1.2 (flow/eco1/eco.tcl, then flow stage 6_final)",
-    "gds": "GDS merged from the final DEF with ECO 1 and the cells' layouts (flow stage gds)",
-}
-ECO1_TOP_LAYOUT = dict(RELEASE_LAYOUT, gds="GDS merged from release 1.2's final DEF, the cells' layouts and "
-                                           "the tile's GDS with ECO 1 (flow stage gds)")
-
-TRIM_TOP_LAYOUT = {
-    "odb": "release 1.2's final database with the hold trim: hold cells removed or resized, changed nets routed "
-           "again and fill (flow/trim/eco.tcl), then flow stage 6_final",
-    "v": "routed netlist with the hold trim and the scan chains of release 1.2 (flow/trim/eco.tcl, then flow stage "
-         "6_final)",
-    "gds": "GDS merged from the trimmed final DEF, the cells' layouts and the tile's GDS with ECO 1 (flow stage gds)",
-}
-
 BASE2_TILE_LAYOUT = {
     "odb": "final database after fill, with the revision ties kept from before the floorplan "
            "(flow/xbar_tile/revision_ties.tcl) and the spare groups placed after global placement (flow/spares.tcl), "
@@ -58,52 +36,12 @@ BASE2_TOP_LAYOUT = {
     "gds": "GDS merged from the trimmed final DEF, the cells' layouts and base 2.0's tile GDS (flow stage gds)",
 }
 
-# Make targets and layout steps of each level, by release. The make rule
-# names the tree of levels and the sign-off run of each level. Release 2.0
-# builds in a source tree of its own (tree) and links its layouts into the
-# tree of levels with another target (links), and it hands off the spare
-# lists of both levels.
+# Make targets and layout steps of each level. The make rule names the tree
+# of levels and the sign-off run of each level. Release 2.1 builds in a source
+# tree of its own (tree) and links its layouts into the tree of levels with
+# another target (links), and it hands off the spare lists of both levels.
 RELEASES = {
-    "1.2": {
-        "tree": None,
-        "levels": {
-            "xbar_tile": {"final": "xbar_tile-final", "gds": "xbar_tile-final", "views": "xbar_tile-views",
-                          "signoff": "xbar_tile-signoff", "ir": "ir-map-xbar_tile",
-                          "abstract": "flow/xbar_tile/views.tcl", "timing": "flow/xbar_tile/views.tcl",
-                          "layout": RELEASE_LAYOUT},
-            "xbar_top": {"final": "top-final", "gds": "top-final", "views": "top-views",
-                         "signoff": "top-signoff", "ir": "ir-map-xbar_top",
-                         "abstract": "flow/xbar_top/views.tcl", "timing": "flow/xbar_top/views.tcl",
-                         "layout": RELEASE_LAYOUT},
-        },
-    },
-    "1.3": {
-        "tree": "eco1-tree",
-        "levels": {
-            "xbar_tile": {"final": "eco1-layout", "gds": "eco1-layout", "views": "eco1-layout",
-                          "signoff": "eco1-tile-signoff", "ir": "eco1-ir-maps",
-                          "abstract": "flow/xbar_tile/views.tcl", "timing": "flow/xbar_tile/views_eco1.tcl",
-                          "layout": ECO1_TILE_LAYOUT},
-            "xbar_top": {"final": "top-final", "gds": "eco1-layout", "views": "top-views",
-                         "signoff": "eco1-top-signoff", "ir": "eco1-ir-maps",
-                         "abstract": "flow/xbar_top/views.tcl", "timing": "flow/xbar_top/views.tcl",
-                         "layout": ECO1_TOP_LAYOUT},
-        },
-    },
-    "1.4": {
-        "tree": "trim-tree",
-        "levels": {
-            "xbar_tile": {"final": "eco1-layout", "gds": "eco1-layout", "views": "eco1-layout",
-                          "signoff": "eco1-tile-signoff", "ir": "trim-ir-maps",
-                          "abstract": "flow/xbar_tile/views.tcl", "timing": "flow/xbar_tile/views_eco1.tcl",
-                          "layout": ECO1_TILE_LAYOUT},
-            "xbar_top": {"final": "trim-layout", "gds": "trim-layout", "views": "trim-layout",
-                         "signoff": "trim-signoff", "ir": "trim-ir-maps",
-                         "abstract": "flow/xbar_top/views.tcl", "timing": "flow/xbar_top/views.tcl",
-                         "layout": TRIM_TOP_LAYOUT},
-        },
-    },
-    "2.0": {
+    "2.1": {
         "tree": "base2-tree",
         "links": "base2-layouts",
         "spares": {"folder": "build/base2/spares", "target": "base2-spare-check"},
