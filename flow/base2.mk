@@ -91,10 +91,12 @@ base2-agent-hold: base2-layout
 	  if [ $$cells -le $(B2_AGENT_HOLD_MAX) ]; then echo "PASS: $$cells hold cells on the agent and host inputs' paths, at most $(B2_AGENT_HOLD_MAX)"; \
 	  else echo "FAIL: $$cells hold cells on the agent and host inputs' paths, above $(B2_AGENT_HOLD_MAX)"; exit 1; fi
 
-# Gate-level runs of the onset test on the routed netlists, at zero delay with
-# the kit's cell models and the clock gate probes: the tile's netlist alone,
-# and the top's with the tile's. A run past its time limit fails.
+# Gate-level runs of the onset test and the ring reset test on the routed
+# netlists, at zero delay with the kit's cell models and the clock gate
+# probes: the tile's netlist alone, and the top's with the tile's. A run past
+# its time limit fails.
 B2_GATE := build/base2/gate_onset
+B2_GATE_TESTS := mismatch_onset ring_reset_answer
 B2_GATE_NETLISTS_tile := $(B2_TILE)/final/xbar_tile.v
 B2_GATE_NETLISTS_top := $(B2_TOP)/final/xbar_top.v $(B2_TILE)/final/xbar_tile.v
 B2_GATE_SECONDS_tile := 600
@@ -116,12 +118,14 @@ base2-gate-onset-tile base2-gate-onset-top: base2-gate-onset-%: base2-layouts
 	  { echo $$run/thresholds.v; printf '%s\n' $(addprefix $(B2_ROOT)/,$(B2_GATE_NETLISTS_$*)); \
 	    for file in xbar_ref_model xbar_tb_link xbar_tb_gates xbar_tb_probes xbar_$*_tb; do echo $(B2_TREE)/tb/$$file.sv; done; \
 	    printf '%s\n' $(ECO1_KIT_MODELS); } > $$run/$*.f; \
-	  log=$$run/$*-mismatch_onset.log; echo "base2: simulating mismatch_onset at the $*, log $$log"; \
-	  start=$$(date +%s); \
-	  timeout $(B2_GATE_SECONDS_$*) $(ECO1_GATE_SIMULATE) $$run/$*.f xbar_$*_tb 1 +test=mismatch_onset > $$log 2>&1; status=$$?; \
-	  echo "base2: exit $$status after $$(( $$(date +%s) - start )) s"; \
-	  grep "BENCH FAIL" $$log | head -20 | sed 's/^/    /'; \
-	  if [ $$status -eq 124 ]; then echo "FAIL: mismatch_onset at the $* passed its limit of $(B2_GATE_SECONDS_$*) s"; exit 1; fi; \
-	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
-	    echo "PASS: mismatch_onset on the $*'s routed netlist"; \
-	  else echo "FAIL: mismatch_onset on the $*'s routed netlist (exit $$status)"; exit 1; fi
+	  failed=0; for test in $(B2_GATE_TESTS); do \
+	    log=$$run/$*-$$test.log; echo "base2: simulating $$test at the $*, log $$log"; \
+	    start=$$(date +%s); \
+	    timeout $(B2_GATE_SECONDS_$*) $(ECO1_GATE_SIMULATE) $$run/$*.f xbar_$*_tb 1 +test=$$test > $$log 2>&1; status=$$?; \
+	    echo "base2: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	    grep "BENCH FAIL" $$log | head -20 | sed 's/^/    /'; \
+	    if [ $$status -eq 124 ]; then echo "FAIL: $$test at the $* passed its limit of $(B2_GATE_SECONDS_$*) s"; failed=1; \
+	    elif [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	      echo "PASS: $$test on the $*'s routed netlist"; \
+	    else echo "FAIL: $$test on the $*'s routed netlist (exit $$status)"; failed=1; fi; \
+	  done; exit $$failed
