@@ -152,7 +152,18 @@ if {[llength $listed] != $unannotated + $partial} {
   puts $annotation
   finish FAIL "the parasitic annotation report lists [llength $listed] drivers, not [expr {$unannotated + $partial}]"
 }
-puts "shift_views: $unannotated unannotated and $partial partially annotated drivers"
+
+# Leave out the open outputs of spare cells, which drive no wire
+set spare_outputs 0
+foreach name $listed {
+  if {![regexp {^(?:\S*/)?spare_[^/ ]*/[^/ ]+$} $name]} continue
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    incr spare_outputs
+  }
+}
+set unannotated [expr {$unannotated - $spare_outputs}]
+puts "shift_views: $unannotated unannotated and $partial partially annotated drivers, besides $spare_outputs open spare outputs"
 set bare 0
 foreach name $scan_pins {
   set net [get_nets -quiet -of_objects [get_pins $name]]
