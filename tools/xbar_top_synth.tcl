@@ -55,7 +55,9 @@ foreach mux [get_cells -hierarchical -filter "ref_name == xbar_clock_mux"] {
 }
 create_clock -name clk_ring -period $ring_period $ring_sources
 
-synthesize -stages $out/stages
+# Build at high effort. At the default effort the kept scrub copies' vote and
+# interval decrement came out as a ripple that set the top's worst setup path.
+synthesize -effort high -stages $out/stages
 write_netlist $out/$top.v
 write_register_record $out/registers.tsv
 
