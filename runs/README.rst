@@ -714,6 +714,42 @@ this page give the paths, the diagnosis and the fix of each run.
      - 0
      - 4,939.5
      - ``spare-base.rst``
+   * - tile-base2-2
+     - d93d85a
+     - tile
+     - release 2.1: the repair patch and the ring core copies kept in
+       synthesis, whole sign-off (SIGNOFF PASS, 27 checks; recorded)
+     - +28.9
+     - 0
+     - +6.7
+     -
+     - 0
+     - 4,856.3
+     - ``release-2.1.rst``
+   * - top-base2-3
+     - d93d85a
+     - top
+     - release 2.1 with the top's copy blocks kept, the trim, whole sign-off
+       (FAIL on the setup and power goals)
+     - +124.2
+     - 0
+     - +6.6
+     -
+     - 0
+     - 5,037.5
+     - ``release-2.1.rst``
+   * - top-base2-4
+     - 734ffc5
+     - top
+     - as top-base2-3 with the top synthesized at high effort, the trim,
+       whole sign-off (FAIL on the setup and power goals; recorded)
+     - +110.7
+     - 0
+     - +1.0
+     -
+     - 0
+     - 5,031.6
+     - ``release-2.1.rst``
 
 The slacks of top-place-1 and top-place-2 rest on a provisional timing view
 of the tile (link pins at their 360 ps budgets, ring and scan outputs at an

@@ -20,19 +20,19 @@ xbar_tile-base2,bench_latency_cycles,1
 xbar_tile-base2,bench_port_gbps,70.4
 xbar_tile-base2,bench_virus_end_ns,1911.34
 xbar_tile-base2,bench_virus_start_ns,95.34
-xbar_tile-base2,cell_area_um2,4785.7
+xbar_tile-base2,cell_area_um2,4856.26
 xbar_tile-base2,core_area_um2,7498.38
 xbar_tile-base2,die_area_um2,7566.41
 xbar_tile-base2,excepted_endpoints,720
 xbar_tile-base2,exceptions,11
-xbar_tile-base2,hold_slack_ns,0.007041
+xbar_tile-base2,hold_slack_ns,0.006652
 xbar_tile-base2,max_delays_ns,0.909
 xbar_tile-base2,period_ns,0.909
-xbar_tile-base2,power_mw,30.2707
-xbar_tile-base2,setup_slack_ns,0.038512
-xbar_tile-base2,synth_cells,27547
+xbar_tile-base2,power_mw,30.4086
+xbar_tile-base2,setup_slack_ns,0.028855
+xbar_tile-base2,synth_cells,28337
 xbar_tile-base2,timed_endpoints,30180
-xbar_tile-base2,wire_length_um,318055
+xbar_tile-base2,wire_length_um,331997
 xbar_tile-eco1,bench_latency_cycles,1
 xbar_tile-eco1,bench_port_gbps,70.4
 xbar_tile-eco1,bench_virus_end_ns,1911.34
@@ -71,19 +71,19 @@ xbar_top-base2,bench_latency_cycles,1
 xbar_top-base2,bench_port_gbps,70.4
 xbar_top-base2,bench_virus_end_ns,1961.28
 xbar_top-base2,bench_virus_start_ns,145.28
-xbar_top-base2,cell_area_um2,4939.51
+xbar_top-base2,cell_area_um2,5031.62
 xbar_top-base2,core_area_um2,87589.8
 xbar_top-base2,die_area_um2,88071.6
 xbar_top-base2,excepted_endpoints,670
 xbar_top-base2,exceptions,17
-xbar_top-base2,hold_slack_ns,0.003478
+xbar_top-base2,hold_slack_ns,0.001032
 xbar_top-base2,max_delays_ns,0.909
 xbar_top-base2,period_ns,0.909
-xbar_top-base2,power_mw,299.441
-xbar_top-base2,setup_slack_ns,0.026647
-xbar_top-base2,synth_cells,18100
+xbar_top-base2,power_mw,300.873
+xbar_top-base2,setup_slack_ns,0.110718
+xbar_top-base2,synth_cells,18923
 xbar_top-base2,timed_endpoints,58807
-xbar_top-base2,wire_length_um,454165
+xbar_top-base2,wire_length_um,464938
 xbar_top-eco1,bench_latency_cycles,1
 xbar_top-eco1,bench_port_gbps,70.4
 xbar_top-eco1,bench_virus_end_ns,1961.28

@@ -1,0 +1,223 @@
+Release 2.1: ring reset answers and copy blocks (tile-base2-2, top-base2-3)
+===========================================================================
+
+Release 2.1 rebuilds both levels with the base flow of release 2.0 after
+three repairs: the ring reset keeps the held answer until the request has
+fallen, at the top's registers and in the tile's ring core
+(``eco/repair_rtl.patch``), and synthesis keeps every copy module with voted
+feedback as a block of its own (``tools/xbar_tile_synth.tcl``,
+``tools/xbar_top_synth.tcl``). Both levels were laid out from the content of
+commit d93d85a at ``FLOW_THREADS=8`` (tile-base2-2, top-base2-3) and signed
+off with ``--record`` (``runs/signoff.csv``, rows ``xbar_tile-base2`` and
+``xbar_top-base2``). The top was laid out again at commit 734ffc5, with its
+synthesis at high effort (top-base2-4), which is the release. Release 2.0's
+figures are those of ``spare-base.rst``.
+
+A ring reset answered a node 8 access with cleared data
+-------------------------------------------------------
+
+The core side of the handshake is reset by ``rst_ring_n`` through a
+synchronizer on ``clk_core``, about three core edges after the fall, and it
+cleared ack, error and read data together. The master is reset at the third
+ring edge after the fall. In between, its ack synchronizer still showed the
+ack, and ``STATE_LOCAL`` answered from the cleared response. The tile's ring
+core was reset the same way ahead of its ring node.
+
+The test ``ring_reset_answer`` (``eco/repair_tb.patch``) takes one access,
+lets ``rst_ring_n`` fall 0.3 to 30.3 ns after the take in 0.5 ns steps, and
+judges every answer until the master or the node is out of reset: the right
+data, an error, or none. At the top it reads ``SCRUB_INTERVAL`` (0x0000d425)
+and reads and writes node 8 address 0xd9. In the tile's bench it reads
+``TILE_INFO`` and reads and writes 0xd9. On release 2.0's RTL both runs fail
+(``make base2-tests-release20``):
+
+.. code-block:: text
+
+   BENCH FAIL 4783.8 ns edge 5269: read of node 8 addr 0x00 with rst_ring_n falling 5.3 ns after the take: answered done with data 0x00000000, expected 0x0000d425, an error or no answer
+   BENCH FAIL 4928.8 ns edge 5428: read of node 8 addr 0xd9 with rst_ring_n falling 5.3 ns after the take: answered done with data 0x00000000, expected an error or no answer
+   BENCH FAIL 7883.8 ns edge 8683: read of 0x13 with rst_ring_n falling 20.3 ns after the request: answered done with data 0x00000000, expected 0x00002506, an error or no answer
+
+The top failed from 5.3 ns after the take on (the bench stops after 25
+fails, at 9.3 ns), and the tile from 20.3 to 22.8 ns after the request.
+
+A first repair cleared ack alone and kept the held answer through the whole
+reset. Every test of both benches then failed on its ``MISMATCH`` reads
+(224 in ``ring_reset`` of the tile, the same in all three copies): in the
+four-state simulation the held answer stays unknown after power-up until the
+first access, and the copies' disagreement flags count it. The repair that
+landed clears ack at once and the held answer once the request has fallen,
+when no ring side can take it any more. With it every test of both benches
+passes: 13 tile tests and 12 top tests run one by one on the tree's RTL,
+``mismatch_clear``, ``mismatch_onset`` and ``ring_reset_answer`` in ``make
+base2-tests``, and sign-off's bench on RTL and netlists. ``ring_reset_answer``
+and ``mismatch_onset`` pass at zero delay on the routed netlists of
+tile-base2-2, top-base2-3 and top-base2-4 (``make base2-gate-onset``).
+
+Synthesis shared the copies' next state
+---------------------------------------
+
+With ``xbar_ring_core_copy``, ``xbar_top_register_copy`` and
+``xbar_top_scrub_copy`` flattened, synthesis built the three copies'
+identical voted next state once. The copy check (``make copy-check``)
+flattens a synthesized netlist, groups its registers into copy triples and
+follows each D pin back through buffers and inverters. It fails where two
+copies share a driver whose fan-in reaches their own family's registers.
+On release 2.0's netlists, synthesized at commit eb7a0b4:
+
+.. code-block:: text
+
+   FAIL: 76 of 1904 copy triples merged in u_ring_core.u_copy (first u_ring_core.u_copy*.ack)
+   FAIL: 77 of 3352 copy triples merged in u_scrub_sequencer.u_copy, u_top_registers.u_copy (first u_scrub_sequencer.u_copy*.state[0])
+
+The top's 77 are all 43 triples of the scrub sequencer and 34 of the 35 of
+the top registers. The 35th, ``handshake[17]`` (ack), also takes one D net
+in all three copies, but its next state is the voted request and the ring
+reset alone, so the check counts it as a shared input. Every one of the 48
+link stages' triples shares its input, as a stage without feedback should.
+With the copy modules kept, both levels' netlists of this release pass:
+
+.. code-block:: text
+
+   PASS: 1904 copy triples in 9 families, none merged, 52 share an input without feedback
+   PASS: 3352 copy triples in 55 families, none merged, 3268 share an input without feedback
+
+The kept blocks cost cells and synthesis slack. The tile synthesizes to
+28,337 cells (27,547) and the top to 19,050 own cells (18,100). The worst
+slack of synthesis is -47.5 ps in the tile, on ``tile_id`` into the ring
+node's output frame, and -40.8 ps at the top, from ``config_state`` of the
+top registers through the scrub sequencer's interval decrement into its
+``state``. Both close in the layout.
+
+The kept blocks also rename their cells: the revision ties are now
+``u_ring_core.u_copy{k}/u_revision.u_bit{n}_tie`` and the scrub step
+registers ``u_scrub_sequencer.u_copy{k}/step[i]``. The tie pattern of the
+spare stage, the dont_touch of the ties and the placement of the step
+registers follow (d93d85a). The floorplan kept the 12 ties, and the spare
+stage placed its 12 revision spares beside them.
+
+Layout and sign-off
+-------------------
+
+The tile's flow ended at +20.2 ps setup at SS (``tile_id[2]`` into
+``u_ring_node.frame[3]``, a maximum delay of one core period), +7.1 ps hold
+at FF and no router violation. Sign-off reads +28.9 ps.
+
+The top's first run (top-base2-3) ended its flow at +87.2 ps setup at SS in
+function, +199.1 ps in shift and +6.6 ps hold at FF. The flow left 2,659 hold
+cells on the agent and host inputs, and the trim 1,963. Its sign-off failed
+on two goals of release 2.0:
+
+.. code-block:: text
+
+   FAIL  goals        1 of 3 items passed, 0 s
+           fail power_mw: 301.13 (at most 299.9)
+           fail setup_slack_ns: 0.12424 (at least 0.1492)
+
+The worst setup path ran from ``u_top_registers.u_copy2/config_state[4]``
+through the vote and the 16-bit interval decrement of
+``u_scrub_sequencer.u_copy0`` into its ``state[1]``: a ripple of ``OR2``
+cells that synthesis, building the kept copy once at its default effort, had
+left at -40.8 ps by its estimate. At high effort the estimate put every
+scrub path above +12 ps, with 18,931 cells instead of 19,058, so the top was
+synthesized that way (734ffc5) and laid out again (top-base2-4). The tile's
+synthesis at high effort was tried too and left out: 27,833 cells, but
+-79.3 ps by the estimate on the ``tile_id`` path, where the tile's sign-off
+has 2 ps above its goal.
+
+top-base2-4 ended its flow at +65.2 ps setup in function, +195.0 ps in shift
+and +3.0 ps hold at FF. The trim took the agent-input hold cells from 3,164
+to 1,831. Sign-off again failed on the same two goals alone:
+
+.. code-block:: text
+
+   SIGNOFF PASS xbar_tile-base2: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   FAIL  goals        1 of 3 items passed, 0 s
+           fail power_mw: 300.87 (at most 299.9)
+           fail setup_slack_ns: 0.11072 (at least 0.1492)
+   SIGNOFF FAIL xbar_top-base2 (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The scrub paths no longer set the worst slack. It now lies on the agent
+ports, ``ag04_tx_credit`` into ``u_stage_t2_p1_tx.copy0_credit`` at
++110.7 ps, then ``ag08_rx_flit[58]`` and ``ag15_rx_credit`` at +120 ps. These
+ports are budgeted from the mean clock arrival of the spine's registers, and
+the flow's clock check reads those arrivals from 376.9 to 447.6 ps at SS,
+following the tiles' own insertion delays, so a port far from the mean loses
+up to its distance. Release 1.2's spine spread 13.7 ps (``eco1-views.rst``).
+The power is 300.87 mW: 243.27 mW in the eight tiles (30.41 mW each, against
+30.27 mW) and 57.60 mW in the top's own logic (57.28 mW). The tile's routed
+wire grew by 4.4% (331,997 um against 318,055 um) and its placed wire by 6.8%
+once the kept ring core copies added 790 cells, but the ring core draws no
+power in the workload (``make power-breakdown``), so the rise lies in the
+switch's wiring. Neither cause is traced further, and both goals stand in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile 2.0
+     - Tile 2.1 (tile-base2-2)
+     - Top 2.0
+     - Top 2.1 (top-base2-4)
+   * - Cells after synthesis
+     - 27,547
+     - 28,337
+     - 18,100
+     - 18,923
+   * - Cell area (um2)
+     - 4,785.7
+     - 4,856.3
+     - 4,939.5
+     - 5,031.6
+   * - Power (mW)
+     - 30.27
+     - 30.41
+     - 299.44
+     - 300.87
+   * - Setup at SS (ps)
+     - +38.5
+     - +28.9
+     - +26.6 (shift)
+     - +110.7
+   * - Hold (ps)
+     - +7.0
+     - +6.7
+     - +3.5
+     - +1.0
+   * - IR drop VDD, VSS
+     - 0.59%, 0.63%
+     - 0.63%, 0.70%
+     - 1.76%, 1.77%
+     - 1.76%, 1.78%
+   * - Spare cells
+     - 556
+     - 573
+     - 289
+     - 306
+   * - Agent-input hold cells
+     -
+     -
+     - 1,890
+     - 1,831
+
+Drop is the worst of the IR maps (``make base2-ir-images``) over 0.7 V.
+
+The spare check passed at both levels: every register lies within 20 um
+(tile, worst 17.19 um) or 40 um (top, worst 33.74 um) of a whole spare group.
+Scan shift, SLVT share and clock skew passed at both levels, and the flat
+timing, the abstract check and the shift timing on the tile's views passed
+at the top (``make base2-own-checks`` on tile-base2-2 and top-base2-3, and
+its top checks again on top-base2-4). The shift-view check first failed on
+the top's 266 open spare outputs, which it now leaves out as the flat timing
+does (f62b823).
+
+The CI trial of 734ffc5, in a clean clone with an empty HOME and the top's
+sign-off of top-base2-4 on the same machine, passed 26 of 26 steps in
+1,144 s, the top's mutants taking 1,140 s.
+
+Not checked
+-----------
+
+- The top's sign-off was not run again with both goals in ``signoff/pending``, so its OPEN verdict is not on record.
+- ``make handoff`` was not run on release 2.1.
+- The layout picture with the spare groups marked is still not drawn.
