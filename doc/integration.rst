@@ -14,6 +14,22 @@ clean checkout of commit 04002cd. Both levels pass the whole sign-off.
 figures. Release 1.3 is release 1.2 with ECO 1 on the tile, release 1.4 adds
 the hold trim on the top, and the next sections say what they change for you.
 
+Changes in release 2.1
+----------------------
+
+Release 2.1 rebuilds both levels of release 2.0 after two repairs
+(``runs/release-2.1.rst``). The ports, pins, pin order, outline, grid, clock
+structure, revision and agent obligations do not change.
+
+- A ring reset that falls while an access is answered no longer ends it as
+  done with cleared data. The answer is right, an error, or absent
+  (``doc/interface.rst``, Top registers and host port).
+- Each copy of the tile's ring core, of the top registers and of the scrub
+  sequencer keeps its own next-state logic in the netlists. The revision tie
+  cells are now named ``u_ring_core.u_copy{k}/u_revision.u_bit{n}_tie``, which
+  a metal-only fix of the revision must use.
+- Every view of both levels is new.
+
 Changes in release 2.0
 ----------------------
 
@@ -34,10 +50,8 @@ setup goal stays open in ``signoff/pending``.
 - Every view of both levels is new. Pins, pin order, outline, grid and clock
   structure are those of release 1.4, and the agent obligations do not
   change.
-- ``make handoff`` collects release 2.0 into ``build/handoff``, with each
-  level's spare list (``LEVEL_spares.csv``: name, cell, group, place and
-  orientation). ``make handoff-1.4`` collects release 1.4 into
-  ``build/handoff-1.4``.
+- The hand-off (``make handoff``, ``build/handoff``) holds each level's spare
+  list (``LEVEL_spares.csv``: name, cell, group, place and orientation).
 
 Changes in release 1.4
 ----------------------
@@ -54,8 +68,6 @@ padding is trimmed on its routed layout (``runs/hold-trim.rst``).
 - The top's netlist, DEF, GDS, parasitics and Liberty views are new, and its
   abstract is written again from the trimmed layout. Pins, pin order and
   outline are those of release 1.2.
-- ``make handoff-1.4`` collects release 1.4 into ``build/handoff-1.4``,
-  ``make handoff-1.3`` release 1.3 and ``make handoff-1.2`` release 1.2.
 
 Changes in release 1.3
 ----------------------
@@ -82,8 +94,6 @@ ECO 1, and the top of run top-route-17 around it.
   those of the tile's own register paths (``flow/xbar_tile/views_eco1.tcl``).
   At SS ``clk_core`` needs 877.4 ps, against 878.6 ps in release 1.2
   (``runs/eco1-views.rst``).
-- ``make handoff-1.3`` collects release 1.3, and ``make handoff-1.2`` release
-  1.2.
 
 Hand-off files
 --------------

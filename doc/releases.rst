@@ -1,11 +1,12 @@
 Releases
 ========
 
-Each release of the fabric is one commit, built in a clean clone by
-``make signoff`` and signed off at both levels. Releases 1.3 and 1.4 rebuild
-release 1.2's layouts and then apply scripted stages to the routed
-databases: ECO 1 on the tile, then the hold trim on the top. The newest
-release comes first below.
+Each release of the fabric is one commit, built in a clean clone by ``make
+signoff``. Releases 1.0 to 1.4 are signed off at both levels, and the sections
+of releases 2.0 and 2.1 say what stays open. Releases 1.3 and 1.4 rebuild
+release 1.2's layouts and then apply scripted stages to the routed databases:
+ECO 1 on the tile, then the hold trim on the top. The newest release comes
+first below.
 
 Building a release
 ------------------
@@ -20,21 +21,24 @@ since every stage's result depends on it:
    * - Release
      - Commit
      - Command
-   * - 2.0
+   * - 2.1
      - see ``runs/README.rst``
+     - ``make signoff FLOW_THREADS=8``
+   * - 2.0
+     - eb7a0b4
      - ``make signoff FLOW_THREADS=8``
    * - 1.4
      - b4c3747
      - ``make signoff FLOW_THREADS=8`` (``make signoff-1.4`` from release
-       2.0 on)
+       2.0 to eb7a0b4)
    * - 1.3
      - c1b7c0b
      - ``make signoff FLOW_THREADS=8`` (``make signoff-1.3`` from b4c3747
-       on)
+       to eb7a0b4)
    * - 1.2
      - 04002cd
      - ``make signoff FLOW_THREADS=8`` (``make signoff-1.2`` from c1b7c0b
-       on)
+       to eb7a0b4)
    * - 1.1
      - d99d756
      - ``make signoff FLOW_THREADS=8`` (the default from 15028cd on)
@@ -42,11 +46,32 @@ since every stage's result depends on it:
      - 0948000
      - ``make signoff``
 
-``make handoff`` then collects the hand-off files of release 1.4 into
-``build/handoff``, ``make handoff-1.3`` those of release 1.3 into
-``build/handoff-1.3`` and ``make handoff-1.2`` those of release 1.2 into
-``build/handoff-1.2``. They check only that the layouts exist and never
-rebuild them.
+``make handoff`` then collects the release's hand-off files into
+``build/handoff``. It checks only that the layouts exist and never rebuilds
+them. From release 2.1 on, the synthesis script keeps the copy blocks, so the
+earlier releases no longer rebuild from later commits. Their scripts, patches
+and configurations stay in the tree, and their targets (``make signoff-1.4``
+and the others, and ``make handoff-1.4`` to ``make handoff-1.2``) run at
+eb7a0b4.
+
+Release 2.1
+-----------
+
+Release 2.1 is the spare base of release 2.0 built again after two repairs
+(``runs/release-2.1.rst``). A ring reset clears the core side's ack at once
+and its held answer only once the request has fallen, at the top's registers
+and in the tile's ring core (``eco/repair_rtl.patch``, with the test
+``ring_reset_answer`` in ``eco/repair_tb.patch``). Synthesis keeps every copy
+module with voted feedback as a block of its own, which ``make copy-check``
+holds both levels' netlists to, and synthesizes the top at high effort.
+
+The tile (tile-base2-2) gave SIGNOFF PASS with 27 checks, at +28.9 ps setup
+and 30.41 mW. The top (top-base2-4 with the hold trim) passed every check
+but two goals of release 2.0: its worst setup is +110.7 ps against at least
++149.2 ps, and the die's power 300.87 mW against at most 299.9 mW. Both
+stand in ``signoff/pending``, so release 2.1 is not signed off at the top.
+The trim left 1,831 hold cells on the agent and host inputs, against at most
+2,029. The own checks and both gate-level tests passed at both levels.
 
 Release 2.0
 -----------
@@ -609,6 +634,11 @@ all of its steps:
      - Time
      - Conditions
      - Top's function checks
+   * - 734ffc5, release 2.1's checks
+     - 26
+     - 19 minutes (1,144 s)
+     - empty HOME, a new machine, beside the top's sign-off of top-base2-4
+     - 184 s coverage, 1,140 s mutants (-j 4)
    * - e88dfa2, release 2.0's checks
      - 22
      - 25 minutes (1,522 s)

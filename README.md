@@ -13,51 +13,57 @@ joins sixteen agents.
 
 ## Targets and results
 
-The current release is release 2.0, a new base of both levels with spare
-cells (`runs/spare-base.rst`). It is not signed off: the tile gave SIGNOFF
-PASS in run tile-base2-1, and the top (top-base2-2 with the hold trim)
-passed every check but its setup goal, which `signoff/pending` lists. The
-figures are from the sign-off runs of commit 0383165 (tile) and 4a020f6
-(top), recorded in `runs/signoff.csv`, and the project's own checks on the
-same layouts. Release 1.4's table is in `doc/releases.rst`.
+The current release is release 2.1, the spare base of release 2.0 built again
+after two repairs: a ring reset no longer ends an access as done with cleared
+data, and synthesis keeps each copy's next-state logic apart
+(`runs/release-2.1.rst`). The tile gave SIGNOFF PASS in run tile-base2-2. The
+top (top-base2-4 with the hold trim) passed every check but two goals of
+release 2.0, its setup and its power, which `signoff/pending` lists, so
+release 2.1 is not signed off at the top. The figures are from the sign-off
+runs of the tile at commit d93d85a and of the top at commit 734ffc5, recorded
+in `runs/signoff.csv`, and the project's own checks on the same layouts.
+Earlier releases are in `doc/releases.rst`.
 
-| Target | Limit | Tile (tile-base2-1) | Top (top-base2-2) |
+| Target | Limit | Tile (tile-base2-2) | Top (top-base2-4) |
 |---|---|---|---|
 | Payload rate of the slowest port, power-virus workload | at least 70 Gb/s | 70.4 Gb/s | 70.4 Gb/s |
 | Flit latency without contention, port register to port register | at most 5 cycles | 1 cycle | 1 cycle per tile crossed |
-| Setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | no negative slack | +38.5 ps | +26.6 ps (shift) |
-| Setup goal of release 2.0 | at most 5 ps below release 1.4 | met (+31.9 ps in 1.4) | missed (+154.2 ps in 1.4), open |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | +7.0 ps (FF) | +3.5 ps (FF) |
-| Clock skew within a tile | 80 ps | 23.4 ps (SS), 19.8 ps (FF) | |
-| SLVT share of cells | at most 32% | 0% (0 of 31,399) | 0.84% (208 of 24,623) |
-| Static IR drop per rail at 1.25 times power-virus power | 1.0% tile, 2.0% top | 0.59% VDD, 0.63% VSS | 1.76% VDD, 1.77% VSS |
-| Spare cells (floor, at most 3%) | 425 tile, 238 top | 556, 1.77% | 289, 1.17% |
-| Registers within reach of a whole spare group | 20 um tile, 40 um top | all, worst 15.74 um | all, worst 35.31 um |
-| Hold cells on the agent and host inputs' paths | at most 2,029 | | 1,890 (2,500 before the trim) |
-| Cells after synthesis | 54,000 tile, 28,000 top's own | 27,547 | 18,100 |
+| Setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | no negative slack | +28.9 ps | +110.7 ps |
+| Setup goal of release 2.0 | at most 5 ps below release 1.4 | met (+31.9 ps in 1.4, goal +26.9 ps) | missed (+154.2 ps in 1.4, goal +149.2 ps), open |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | +6.7 ps (FF) | +1.0 ps (FF) |
+| Clock skew within a tile | 80 ps | 24.7 ps (SS), 21.4 ps (FF) | |
+| SLVT share of cells | at most 32% | 0% (0 of 31,710) | 1.05% (269 of 25,628) |
+| Static IR drop per rail at 1.25 times power-virus power | 1.0% tile, 2.0% top | 0.63% VDD, 0.70% VSS | 1.76% VDD, 1.78% VSS |
+| Spare cells (floor, at most 3%) | 425 tile, 238 top | 573, 1.81% | 306, 1.19% |
+| Registers within reach of a whole spare group | 20 um tile, 40 um top | all, worst 17.19 um | all, worst 33.74 um |
+| Hold cells on the agent and host inputs' paths | at most 2,029 | | 1,831 (3,164 before the trim) |
+| Copies of a register triple sharing a next-state driver with feedback | none | none of 1,904 triples | none of 3,352 triples |
+| Cells after synthesis | 54,000 tile, 28,000 top's own | 28,337 | 18,923 |
 | Tile outline | 7,490 to 7,645 um2 | 7,566 um2 (137.54 x 55.01 um) | |
-| Lines and branches covered | 90% | 100%, 100% | 98.7%, 98.8% |
+| Lines and branches covered | 90% | 100%, 100% | 98.7%, 98.1% |
 | Mutants caught, all and control | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 28 of 30 (93.3%), 20 of 20 |
-| Power over the workload's 2,000 streaming cycles at TT | at most 299.9 mW plus the spares' leakage | 30.27 mW | 299.44 mW |
+| Power over the workload's 2,000 streaming cycles at TT | goal of release 2.0: at most 299.9 mW plus the spares' leakage | 30.41 mW | 300.87 mW, goal missed, open |
 | Die | none, plan about 590 x 144 um | | 599.62 x 146.88 um |
 
-Coverage and mutants are those of the CI trial of commit 2d88c2f, which
-runs sign-off's function checks on the base configurations. Drop is the
-worst pin of each IR map over 0.7 V (`make base2-ir-images`,
+Coverage and mutants are those of the sign-off runs. Drop is the worst pin
+of each IR map over 0.7 V (`make base2-ir-images`,
 `doc/images/xbar_tile_ir.png`, `doc/images/xbar_top_ir.png`).
 
 ## Closed and open
 
 These items are closed:
 
-- `signoff run signoff/xbar_tile_base2.toml` gave SIGNOFF PASS (27 checks) on the new tile.
-- The spare check passed at both levels, and the trim brought the agent-input hold cells to 1,890.
-- `mismatch_onset` passed at zero delay on the tile's routed netlist and on the top's with the tile's (`make base2-gate-onset`).
-- The RTL is frozen at commit cfb8e29. ECO 1 and the revision patch change it only through `eco/`.
+- `signoff run signoff/xbar_tile_base2.toml` gave SIGNOFF PASS (27 checks) on the tile of release 2.1.
+- A ring reset that cuts a node 8 access, or a tile access, gives the right answer, an error, or none. The test `ring_reset_answer` fails on release 2.0's RTL and passes on release 2.1's RTL and on both routed netlists.
+- The copy check (`make copy-check`) passes on both levels' synthesized netlists and fails on release 2.0's.
+- The spare check, scan shift, SLVT share, skew, flat timing, the abstract check and the top's shift timing on the tile's views passed at both levels, and the agent-input hold cells are within their goal.
+- The RTL is frozen at commit cfb8e29. ECO 1, the revision patch and the repair patch change it only through `eco/`.
 
 These items are open:
 
-- The top's worst setup is +26.6 ps in scan shift, from `u_tile7`'s ring output to the ring master, against the goal of +149.2 ps. Its cause is not traced (`signoff/pending`, `runs/spare-base.rst`).
+- The top's worst setup is +110.7 ps at SS, from `ag04_tx_credit` into its spine stage, against release 2.0's goal of +149.2 ps. The agent port paths are budgeted from the mean clock arrival of the spine's registers, and their own arrivals spread by about 70 ps along the spine, so the ports far from the mean lose that much. Before the top was synthesized at high effort (top-base2-3), the kept scrub copies' interval decrement set it at +124.2 ps (`signoff/pending`, `runs/release-2.1.rst`).
+- The die's power is 300.87 mW against release 2.0's goal of 299.9 mW. Each tile takes 30.41 mW (30.27 mW in release 2.0) and the top's own logic 57.60 mW (57.28 mW). The tile's routed wire is 4.4% longer after the kept ring core copies added 790 cells, but the ring core draws no power in the workload, so the rise lies in the switch's wiring, and its cause is not traced further (`signoff/pending`).
+- The top's sign-off was not run again with the power row in `signoff/pending`, so its OPEN verdict is not on record.
 - No layout picture with the spare groups marked is committed.
 - The items that release 1.4 left open stand (`doc/releases.rst`).
 
@@ -68,24 +74,26 @@ ends with a line that counts the passed and failed steps. It refreshes the
 base tree, runs `signoff run --only lock,design,bench,coverage,mutants` on
 both base configurations (the top's mutants in a group of their own), the
 tree's onset and clear tests and four-state run, the upset testbench, the
-rejection cases of the project's own checks, the tree's tile to its views
-with its equivalence proof, floorplan check and early sign-off, the top's
-placement and early sign-off on those views, the hold trim's model, and
-validates the earlier releases' configurations.
+rejection cases of the project's own checks, the ring reset test on release
+2.0's RTL (where it must fail), the tree's tile to its views with its
+equivalence proof, copy check, floorplan check and early sign-off, the top's
+placement, copy check and early sign-off on those views, the hold trim's
+model, and validates the earlier releases' configurations.
 
-`make signoff` builds release 2.0 from a clean checkout at the default
-`FLOW_THREADS=8`. `make signoff-1.4`, `make signoff-1.3` and `make
-signoff-1.2` build the earlier releases. `make handoff` collects release 2.0's hand-off files, and `make
-handoff-1.4`, `make handoff-1.3` and `make handoff-1.2` collect those of the
-earlier releases. `doc/releases.rst` gives each release's commit, its build
+`make signoff` builds release 2.1 from a clean checkout at the default
+`FLOW_THREADS=8`, and `make handoff` collects its hand-off files. Releases
+1.2 to 2.0 build at commit eb7a0b4 (`make signoff` there for release 2.0,
+`make signoff-1.4`, `make signoff-1.3` and `make signoff-1.2` for the
+earlier ones, with their hand-offs), because the synthesis script now keeps
+the copy blocks. `doc/releases.rst` gives each release's commit, its build
 command and the commands of its own stages.
 
 | Command | What it does |
 |---|---|
 | `make ci` | The checks run on every landing |
-| `make signoff` | Release 2.0: the base tree, both levels with spare cells, the hold trim, the whole sign-off of both levels, the IR maps and the own checks |
-| `make signoff-1.4`, `make signoff-1.3`, `make signoff-1.2` | Release 1.4 (release 1.2's layouts, ECO 1 and the hold trim), release 1.3 (ECO 1 and the released top) and release 1.2, each with its sign-off, IR maps and own checks |
-| `make handoff`, `make handoff-1.4`, `make handoff-1.3`, `make handoff-1.2` | A release's hand-off files and manifest in `build/handoff` (release 2.0), `build/handoff-1.4`, `build/handoff-1.3` or `build/handoff-1.2` |
+| `make signoff` | Release 2.1: the base tree, both levels with spare cells, the hold trim, the whole sign-off of both levels, the IR maps and the own checks |
+| `make handoff` | Release 2.1's hand-off files and manifest in `build/handoff` |
+| `make copy-check` | No two copies of a register triple in a synthesized netlist share a next-state driver that their own family's registers feed (`COPY_NETLIST`, `COPY_MACRO_LIBS`) |
 | `make xbar_tile-layout`, `make top-layout` | The tile, then the top on the tile's views, from RTL to GDS and views |
 | `make views` | The hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make upset`, `make xstate` | The upset testbench (forced upsets in one copy, masking, resynchronization and one count per upset), and the four-state reset simulation |
