@@ -610,7 +610,10 @@ FIFO pointer through the read mux, route lookup, arbiter, grant fan-out and
 crossbar. A first estimate at SS puts it at about 700 ps in LVT and about 940
 ps in RVT, against about 878 ps required. Both levels are therefore mapped to
 LVT first, so that flops and clock buffers are LVT, and SLVT serves only
-repair.
+repair. The top's link stages hold no such loop: after the hold trim, each
+link-stage flop whose paths keep at least 200 ps of setup slack at SS with
+the slower cell takes the RVT flop of the same footprint, for power (Power
+recovery at the top, below).
 
 Power and cells as built
 ------------------------
@@ -1176,8 +1179,11 @@ session and the session's worst setup slack of the release, or is no worse
 than before. The router estimates the wires of a changed net until it is
 routed, so a decision keeps 3 ps more than the margin. Once the changed nets
 are routed and extracted, every load of a changed net must keep the margin
-itself. Where one does not, the stage decides again from the release with
-the hold cells joined to that load kept as they are.
+itself. Where one does not, the stage decides again from the release, and
+every edited hold cell joined to that load through hold cells takes what the
+load lacked, plus 1 ps, as an extra margin of its own, so that the chain
+keeps one cell more rather than all of them. Where a load falls below the
+setup floor instead, the cells joined to it are kept as they are.
 
 The margin of each session is the largest amount by which that session reads
 more hold slack than sign-off on release 1.3's layout, over the 3,406
@@ -1548,6 +1554,52 @@ the margin. The goal of at most 2,029 is therefore not expected from the flow
 alone. If three attempts in the flow miss it, the trim stage of release 1.4
 runs on the new routed top (``make base2-layout`` runs it), and the record
 gives the best figure of the flow (``runs/spare-base.rst``).
+
+Trim and power recovery of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's top missed two goals of release 2.0 after the trim of release
+1.4 (``runs/release-2.1.rst``). Its worst setup paths were agent inputs
+whose whole hold chains an earlier round's verification had kept as they
+were, with about 80 ps of hold slack at FF left on them, hold cells behind
+the core reset's gating of the link registers, which registers reach as well
+as an input, and the credit returns ``ag{a}_rx_credit``, whose voted credit
+crosses about 60 um from the spine to the port. The trim of release 2.1
+therefore:
+
+- gives a chain that a round's verification finds short an extra margin of
+  what it lacked, instead of keeping it whole (Hold trim and release 1.4,
+  above),
+- judges every hold cell of the top, not only those that the agent and host
+  inputs alone reach. A cell that drives a port itself stays. The count of
+  the goal below still counts the cells that the inputs alone reach,
+- gives the output buffer of each credit return whose setup slack lies below
+  160 ps in the router's session the strongest of four LVT and SLVT buffers
+  that keeps every load within the margins, and then the buffer ahead of it
+  one of three larger SLVT buffers where the port is still below.
+
+Power recovery at the top
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each of the top's 9,792 link-stage flops is an LVT scan flop. The link stages
+hold no one-cycle loop, and most of their paths keep far more setup slack
+than the goal asks. After the trim, the recovery gives each such flop the
+RVT scan flop of the same footprint (``SDFHx1_ASAP7_75t_R``), whose clock
+and output pins draw 12 to 16% less internal power in the kit's TT Liberty
+tables, where every session keeps:
+
+- at SS, at least 200 ps of setup slack at the flop's D and SI pins and at
+  every load of its output net, 50 ps above the goal below,
+- at FF, the trim's hold margins at the same pins, or no less slack than
+  before.
+
+The recovery times the trimmed, routed layout on its own extraction in the
+trim's four sessions, in batches of 64 flops, each batch split in halves
+until each part passes or holds one refused flop, and asks the refused
+flops again while any pass, since a flop's SI hold gains once the flop
+before it on the scan chain has the slower cell. The cells differ only in
+their threshold implant, so the wires stay as they are (``flow/trim.mk``,
+``flow/trim/recover.tcl``).
 
 Goals of release 2.0
 ~~~~~~~~~~~~~~~~~~~~

@@ -38,6 +38,29 @@ TRIM_MARGINS := func_FF=14.5 func_SS=22.5 shift_FF=18.5 shift_SS=24.5
 # The rounds catch what the allowance leaves.
 TRIM_ESTIMATE_ALLOWANCE := 3
 
+# The trim judges every hold cell of the top, not only those that the agent
+# and host inputs alone reach, such as those behind the core reset's gating
+# of the link registers. It gives the output buffer of each credit return
+# whose setup slack lies below the floor a stronger buffer, and then the
+# buffer ahead of it a larger one. The floor is 160 ps in the router's
+# session, which read 25 to 53 ps less setup slack at these ports than
+# sign-off on release 2.1's routed top (ag15_rx_credit +71.8 against +120.5
+# ps), so that every port near the goal of release 2.0 for the worst setup,
+# +149.2 ps at sign-off (doc/specification.rst, Goals of release 2.0), is
+# taken.
+TRIM_OPTIONS := --every --speed-ports 'ag*_rx_credit' --speed-floor 160 \
+  --speed-masters BUFx4f_ASAP7_75t_L,BUFx6f_ASAP7_75t_L,BUFx4f_ASAP7_75t_SL,BUFx6f_ASAP7_75t_SL \
+  --speed-upstream BUFx8_ASAP7_75t_SL,BUFx10_ASAP7_75t_SL,BUFx12f_ASAP7_75t_SL
+
+# Power recovery on the trimmed top: every link-stage flop whose D and SI
+# pins and QN loads keep at least 200 ps of setup slack at SS in the router's
+# sessions with the slower cell takes the RVT flop of the same footprint, which
+# draws 12 to 16% less internal power at its clock and output pins in the
+# kit's TT Liberty. The floor is 50 ps above the goal of release 2.0 for the
+# worst setup, +149.2 ps (doc/specification.rst, Power recovery at the top).
+TRIM_RECOVER := --recover-pattern 'u_stage_*' --recover-from SDFHx1_ASAP7_75t_L --recover-to SDFHx1_ASAP7_75t_R \
+  --recover-floor 200
+
 # Allowances for the flop's hold time in the model of the stated count
 TRIM_ALLOWANCES := 4.1 8.2
 
@@ -87,28 +110,43 @@ trim-expect: trim-survey
 # cells joined to it through hold cells as they are.
 TRIM_ROUNDS := 8
 TRIM_INPUTS := $(TRIM_START) $(TRIM_START_SPEF) $(TRIM_SDCS) $(TRIM_TILE_LIBS) $(TRIM_DIR)/trim.py $(TRIM_DIR)/session.tcl \
-  $(TRIM_DIR)/eco.tcl $(TOP_HOOKS)/final_check.tcl $(TOOLS_DIR)/check_layout_log.sh
+  $(TRIM_DIR)/eco.tcl $(TRIM_DIR)/recover.tcl $(TOP_HOOKS)/final_check.tcl $(TOOLS_DIR)/check_layout_log.sh
 
 $(TRIM_KEYS)/layout.key: $(TRIM_INPUTS) trim-force
-	$(call trim_key,$(TRIM_INPUTS),$(TRIM_MARGINS) $(TRIM_ESTIMATE_ALLOWANCE) $(TRIM_ROUNDS) $(TOP_ROUTE_THREADS) $(LAYOUT_VERSION))
+	$(call trim_key,$(TRIM_INPUTS),$(TRIM_MARGINS) $(TRIM_ESTIMATE_ALLOWANCE) $(TRIM_OPTIONS) $(TRIM_RECOVER) $(TRIM_ROUNDS) $(TOP_ROUTE_THREADS) $(LAYOUT_VERSION))
 
 TRIM_FINAL_FILES := $(addprefix $(TRIM_FINAL)/xbar_top.,odb def v spef sdc gds)
 
 $(TRIM_FINAL_FILES) &: $(TRIM_KEYS)/layout.key
-	@rm -rf $(TRIM_BUILD)/round* $(TRIM_DECIDE) $(TRIM_FINAL) && mkdir -p $(TRIM_BUILD)/round1 && touch $(TRIM_BUILD)/round1/keep.txt
+	@rm -rf $(TRIM_BUILD)/round* $(TRIM_DECIDE) $(TRIM_FINAL) && mkdir -p $(TRIM_BUILD)/round1 \
+	  && touch $(TRIM_BUILD)/round1/keep.txt $(TRIM_BUILD)/round1/extra.txt
 	@for round in $$(seq 1 $(TRIM_ROUNDS)); do \
-	  dir=$(TRIM_BUILD)/round$$round; echo "trim: round $$round, $$(grep -c . $$dir/keep.txt) cells kept by earlier rounds"; \
+	  dir=$(TRIM_BUILD)/round$$round; echo "trim: round $$round, $$(grep -c . $$dir/keep.txt) cells kept and $$(grep -c . $$dir/extra.txt) with more margin by earlier rounds"; \
 	  $(MAKE) --no-print-directory trim-round TRIM_ROUND_DIR=$$dir || exit 1; \
-	  if [ -e $$dir/verify/passed ]; then ln -sfn round$$round $(TRIM_DECIDE); exit 0; fi; \
-	  if cmp -s $$dir/verify/keep.txt $$dir/keep.txt; then \
+	  if [ -e $$dir/verify/passed ]; then ln -sfn round$$round $(TRIM_DECIDE); break; fi; \
+	  if cmp -s $$dir/verify/keep.txt $$dir/keep.txt && cmp -s $$dir/verify/extra.txt $$dir/extra.txt; then \
 	    echo "FAILED: no edited hold cell is joined to the loads below the margin in round $$round"; exit 1; fi; \
-	  mkdir -p $(TRIM_BUILD)/round$$((round + 1)); cp $$dir/verify/keep.txt $(TRIM_BUILD)/round$$((round + 1))/keep.txt; \
-	done; echo "FAILED: the trim left loads below the margin after $(TRIM_ROUNDS) rounds"; exit 1
+	  mkdir -p $(TRIM_BUILD)/round$$((round + 1)); cp $$dir/verify/keep.txt $$dir/verify/extra.txt $(TRIM_BUILD)/round$$((round + 1))/; \
+	done; test -e $(TRIM_DECIDE)/verify/passed || { echo "FAILED: the trim left loads below the margin after $(TRIM_ROUNDS) rounds"; exit 1; }
+	$(call top_timed,trim recovery,$(TRIM_TIMING) recover --db $(TRIM_RESULTS)/6_final.odb --spef $(TRIM_RESULTS)/6_final.spef \
+	  $(TRIM_RECOVER) --out $(TRIM_BUILD)/recover > $(TRIM_BUILD)/recover.log 2>&1 || { tail -20 $(TRIM_BUILD)/recover.log; exit 1; })
+	@grep -E "^trim: ([0-9]+ (of|flops)|(func|shift)_..: worst)" $(TRIM_BUILD)/recover.log
+	$(call top_timed,trim recovery layout,$(TRIM_FLOW) run RUN_SCRIPT=$(TRIM_DIR)/recover.tcl RUN_LOG_NAME_STEM=6_recover \
+	  TRIM_RECOVER_DB=$(TRIM_RESULTS)/6_1_fill.odb TRIM_RECOVER_EDITS=$(TRIM_BUILD)/recover/recover_edits.txt \
+	  TRIM_OUT=$(TRIM_REPORTS) > /dev/null || { tail -20 $(TRIM_LOGS)/6_recover.log; exit 1; })
+	@grep -E "^trim: " $(TRIM_LOGS)/6_recover.log
+	$(call top_timed,trim recovery final,$(TRIM_FLOW) CORNERS='slow fast' NUM_CORES=$(TOP_ROUTE_THREADS) do-6_report \
+	  > $(TRIM_LOGS)/6_report_recover_make.log 2>&1 || { tail -20 $(TRIM_LOGS)/6_report_recover_make.log; exit 1; })
+	$(call top_timed,trim recovery routed check,$(TRIM_FLOW) CORNERS='slow fast' NUM_CORES=$(TOP_ROUTE_THREADS) run \
+	  RUN_SCRIPT=$(TOP_HOOKS)/final_check.tcl RUN_LOG_NAME_STEM=6_check > /dev/null \
+	  || { grep -E "^Figures|FAILED" $(TRIM_LOGS)/6_check.log; exit 1; })
+	@grep -E "^Figures|passed" $(TRIM_LOGS)/6_check.log
+	@$(TOOLS_DIR)/check_layout_log.sh $(TRIM_LOGS) 6_check
 	$(call top_timed,trim gds,$(TRIM_FLOW) do-gds > $(TRIM_LOGS)/6_gds.log 2>&1 || { tail -20 $(TRIM_LOGS)/6_gds.log; exit 1; })
 	@mkdir -p $(TRIM_FINAL)
 	@for kind in odb def v spef sdc gds; do cp $(TRIM_RESULTS)/6_final.$$kind $(TRIM_FINAL)/xbar_top.$$kind; done
 	@cp $(TOP_FINAL)/xbar_top_scan_chains.txt $(TRIM_FINAL)/
-	@cp $(TRIM_REPORTS)/trim_changes.txt $(TRIM_DECIDE)/decide/decisions.tsv $(TRIM_FINAL)/
+	@cp $(TRIM_REPORTS)/trim_changes.txt $(TRIM_REPORTS)/trim_recovered.txt $(TRIM_DECIDE)/decide/decisions.tsv $(TRIM_FINAL)/
 	@echo "trim: removed $$(grep -c '^removed ' $(TRIM_FINAL)/trim_changes.txt), resized $$(grep -c '^resized ' $(TRIM_FINAL)/trim_changes.txt), $$(grep '^rerouted' $(TRIM_FINAL)/trim_changes.txt) nets"
 
 # One round, in TRIM_ROUND_DIR
@@ -116,7 +154,8 @@ $(TRIM_FINAL_FILES) &: $(TRIM_KEYS)/layout.key
 trim-round:
 	@test -n "$(TRIM_ROUND_DIR)" || { echo "FAILED: no TRIM_ROUND_DIR"; exit 1; }
 	$(call top_timed,trim decisions,$(TRIM_TIMING) decide --db $(TRIM_START) --spef $(TRIM_START_SPEF) \
-	  --keep $(TRIM_ROUND_DIR)/keep.txt --estimate-allowance $(TRIM_ESTIMATE_ALLOWANCE) --out $(TRIM_ROUND_DIR)/decide \
+	  --keep $(TRIM_ROUND_DIR)/keep.txt --extra $(TRIM_ROUND_DIR)/extra.txt --estimate-allowance $(TRIM_ESTIMATE_ALLOWANCE) \
+	  $(TRIM_OPTIONS) --out $(TRIM_ROUND_DIR)/decide \
 	  > $(TRIM_ROUND_DIR)/decide.log 2>&1 \
 	  || { tail -20 $(TRIM_ROUND_DIR)/decide.log; exit 1; })
 	@grep -E "^trim: (func|shift|removed|resized|[0-9])" $(TRIM_ROUND_DIR)/decide.log
@@ -137,7 +176,8 @@ trim-round:
 	@rm -rf $(TRIM_ROUND_DIR)/verify && mkdir -p $(TRIM_ROUND_DIR)/verify
 	$(call top_timed,trim verification,$(TRIM_TIMING) verify --db $(TRIM_RESULTS)/6_final.odb --spef $(TRIM_RESULTS)/6_final.spef \
 	  --start-db $(TRIM_START) --start-spef $(TRIM_START_SPEF) --decisions $(TRIM_ROUND_DIR)/decide \
-	  --keep $(TRIM_ROUND_DIR)/keep.txt --out $(TRIM_ROUND_DIR)/verify > $(TRIM_ROUND_DIR)/verify/verify.log 2>&1; status=$$?; \
+	  --keep $(TRIM_ROUND_DIR)/keep.txt --extra $(TRIM_ROUND_DIR)/extra.txt --out $(TRIM_ROUND_DIR)/verify \
+	  > $(TRIM_ROUND_DIR)/verify/verify.log 2>&1; status=$$?; \
 	  grep -E "^(trim|PASS|FAIL)" $(TRIM_ROUND_DIR)/verify/verify.log | grep -v "below the margin" | tail -40; \
 	  if [ $$status -eq 0 ]; then touch $(TRIM_ROUND_DIR)/verify/passed; \
 	  elif ! grep -q "^FAIL: " $(TRIM_ROUND_DIR)/verify/verify.log; then exit 1; fi)

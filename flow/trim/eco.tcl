@@ -42,13 +42,18 @@ proc signal_iterm {inst direction} {
 set touched {}
 set removed {}
 set resized {}
+set upsized {}
 set channel [open $::env(TRIM_EDITS)]
 foreach line [split [read $channel] \n] {
   if {$line eq ""} { continue }
   lassign $line action name master
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { error "trim: no cell $name" }
-  if {![string match "hold*" $name]} { error "trim: $name is no hold cell" }
+  if {$action eq "upsize"} {
+    if {![string match "BUF*" [[$inst getMaster] getName]] || ![string match "BUF*" $master]} {
+      error "trim: $name is no buffer, or $master is none"
+    }
+  } elseif {![string match "hold*" $name]} { error "trim: $name is no hold cell" }
   set in_net [[signal_iterm $inst input] getNet]
   set out_net [[signal_iterm $inst output] getNet]
   if {$action eq "remove"} {
@@ -70,12 +75,35 @@ foreach line [split [read $channel] \n] {
     $inst swapMaster $new_master
     dict set touched [$in_net getName] 1
     dict set touched [$out_net getName] 1
+  } elseif {$action eq "upsize"} {
+    set new_master [$db findMaster $master]
+    if {$new_master eq "NULL"} { error "trim: no cell $master" }
+    lappend upsized "$name [[$inst getMaster] getName] $master"
+    $inst swapMaster $new_master
+    dict set touched [$in_net getName] 1
+    dict set touched [$out_net getName] 1
   } else {
     error "trim: unknown edit '$line'"
   }
 }
 close $channel
-puts "trim: [llength $removed] cells removed, [llength $resized] cells resized"
+puts "trim: [llength $removed] cells removed, [llength $resized] cells resized, [llength $upsized] buffers upsized"
+
+# An upsized buffer may overlap its neighbours: legalize it alone, with every
+# other cell locked where it stands
+if {[llength $upsized]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact -index 0 $upsized [$inst getName]] >= 0} { continue }
+    if {[$inst getPlacementStatus] in {PLACED}} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  puts "trim: [llength $upsized] upsized buffers legalized, [llength $locked] cells held"
+}
 
 # Every start cell that remains keeps its place and status
 set moved 0
@@ -121,6 +149,7 @@ foreach inst [$block getInsts] {
 set report [open $out/trim_changes.txt w]
 foreach line $removed { puts $report "removed $line" }
 foreach line $resized { puts $report "resized $line" }
+foreach line $upsized { puts $report "upsized $line" }
 foreach name $fillers {
   if {![dict exists $refilled $name]} { puts $report "removed_filler $name" }
 }

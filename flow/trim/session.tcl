@@ -63,8 +63,9 @@ proc endpoints {file} {
 }
 
 # Write every hold cell that only agent and host inputs reach: its cell,
-# nets, the slack through it and its own delay
-proc cells {file} {
+# nets, the slack through it and its own delay. With reach "every", every
+# hold cell is written, with the first input that reaches it, if any.
+proc cells {file {reach only}} {
   set channel [open $file w]
   set count 0
   foreach inst [get_cells hold*] {
@@ -75,7 +76,9 @@ proc cells {file} {
     foreach start $starts {
       if {[get_full_name $start] in $::input_names} { lappend ports [get_full_name $start] }
     }
-    if {![llength $ports] || [llength $ports] != [llength $starts]} { continue }
+    if {$reach ne "every" && (![llength $ports] || [llength $ports] != [llength $starts])} { continue }
+    # A cell that drives a port itself stays: its net is the port's
+    if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $out]]]} { continue }
     set delays {}
     foreach edge [get_timing_edges -from $in -to $out] {
       lappend delays [get_property $edge delay_min_rise] [get_property $edge delay_min_fall]
@@ -165,6 +168,101 @@ proc swap {name master} {
   set before [concat [net_pin_slacks $in_net] [net_pin_slacks $out_net]]
   replace_cell $inst [get_lib_cells */$master]
   list $before [concat [net_pin_slacks $in_net] [net_pin_slacks $out_net]]
+}
+
+# Hold and setup slack at a port, and the cell that drives an output port
+proc port_slacks {name} {
+  set port [get_ports $name]
+  list [get_property $port slack_min] [get_property $port slack_max]
+}
+
+proc port_driver {name} {
+  set drivers [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+  if {[llength $drivers] != 1} { error "port $name has [llength $drivers] driving pins" }
+  get_full_name [get_cells -of_objects [lindex $drivers 0]]
+}
+
+proc cell_info {name} {
+  set inst [get_cells $name]
+  list [get_property $inst ref_name] [get_full_name [get_nets -of_objects [input_pin $inst]]] \
+    [get_full_name [get_nets -of_objects [output_pin $inst]]]
+}
+
+proc port_names {pattern} {
+  lsort [lmap port [get_ports $pattern] { get_full_name $port }]
+}
+
+# Give a port's driver another cell, in place: answer with the slacks at the
+# loads of its input net and at the port, before and after
+proc swap_driver {port master} {
+  set inst [get_cells [port_driver $port]]
+  set in_net [get_nets -of_objects [input_pin $inst]]
+  set before [concat [net_pin_slacks $in_net] $port [port_slacks $port]]
+  replace_cell $inst [get_lib_cells */$master]
+  list $before [concat [net_pin_slacks $in_net] $port [port_slacks $port]]
+}
+
+# Flops of one cell under a name pattern, for the recovery of their power:
+# each one's name, and the worst setup slack at its D pin and at the loads of
+# its QN net, a line each, in the order that later commands number them by
+set ::recover_flops {}
+proc flops {pattern master file} {
+  set channel [open $file w]
+  set ::recover_flops {}
+  foreach inst [get_cells -quiet -filter "ref_name == $master" $pattern] {
+    lappend ::recover_flops $inst
+    set name [get_full_name $inst]
+    lassign [pin_slacks [flop_pin $inst D]] d_hold d_setup
+    lassign [net_slacks [get_nets -of_objects [flop_pin $inst QN]]] q_hold q_setup
+    puts $channel [join [list $name $d_setup $q_setup] \t]
+  }
+  close $channel
+  llength $::recover_flops
+}
+
+proc flop_pin {inst port} {
+  set pin [get_pins -of_objects $inst -filter "lib_pin_name == $port"]
+  if {[llength $pin] != 1} { error "[get_full_name $inst] has no pin $port" }
+  return $pin
+}
+
+# Slacks at a numbered flop's D and SI pins and at the loads of its QN net
+proc flop_slacks {index} {
+  set inst [lindex $::recover_flops $index]
+  set slacks {}
+  foreach port {D SI} {
+    set pin [flop_pin $inst $port]
+    lappend slacks [get_full_name $pin] {*}[pin_slacks $pin]
+  }
+  concat $slacks [net_pin_slacks [get_nets -of_objects [flop_pin $inst QN]]]
+}
+
+# Give numbered flops another cell of the same footprint: answer with their
+# pins' slacks before and after
+proc swap_flops {indices master} {
+  set before {}
+  foreach index $indices { lappend before {*}[flop_slacks $index] }
+  foreach index $indices { replace_cell [lindex $::recover_flops $index] [get_lib_cells */$master] }
+  set after {}
+  foreach index $indices { lappend after {*}[flop_slacks $index] }
+  list $before $after
+}
+
+# The cell that drives the input net of an output port's driver, and a swap
+# of its cell answered like swap_driver
+proc port_upstream {name} {
+  set in_net [get_nets -of_objects [input_pin [get_cells [port_driver $name]]]]
+  set drivers [get_pins -quiet -of_objects $in_net -filter "direction == output"]
+  if {[llength $drivers] != 1} { error "the buffer of port $name has [llength $drivers] driving pins" }
+  get_full_name [get_cells -of_objects [lindex $drivers 0]]
+}
+
+proc swap_upstream {port master} {
+  set inst [get_cells [port_upstream $port]]
+  set in_net [get_nets -of_objects [input_pin $inst]]
+  set before [concat [net_pin_slacks $in_net] $port [port_slacks $port]]
+  replace_cell $inst [get_lib_cells */$master]
+  list $before [concat [net_pin_slacks $in_net] $port [port_slacks $port]]
 }
 
 # Slacks at named pins, read from a file of names, written to another

@@ -134,6 +134,20 @@ def read_cells(path):
     return cells
 
 
+def read_extra(path):
+    """Extra hold margin of each hold cell, in ps, from earlier rounds"""
+    extra = {}
+    if path:
+        for line in open(path):
+            if not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2:
+                raise Failed(f"unparsed line in {path}: {line.strip()}")
+            extra[fields[0]] = number(fields[1])
+    return extra
+
+
 def judge(before, after, margin, setup_floor):
     """Problems with an edit in one session: each load that ends below the
     hold margin or the setup floor and is worse than it was"""
@@ -163,7 +177,7 @@ def decide(args):
         say(f"{session.name}: worst hold {hold:.1f} ps, worst setup {setup:.1f} ps")
     cells = {}
     for session in sessions:
-        session.send(f"cells {out}/cells_{session.name}.tsv")
+        session.send(f"cells {out}/cells_{session.name}.tsv {'every' if args.every else 'only'}")
         session.send(f"endpoints {out}/endpoints_{session.name}.tsv")
     for session in sessions:
         counts = [session.answer(), session.answer()]
@@ -183,6 +197,18 @@ def decide(args):
             raise Failed(f"{len(unknown)} cells to keep are no hold cells of the inputs, such as {sorted(unknown)[0]}")
         say(f"{len(held)} cells kept as they are, from {args.keep}")
 
+    # Extra margins that an earlier round's verification gave the hold cells
+    # of a chain whose routed loads fell below the margin
+    extra = read_extra(args.extra)
+    unknown = set(extra) - set(first)
+    if unknown:
+        raise Failed(f"{len(unknown)} cells with an extra margin are no hold cells of the inputs, such as {sorted(unknown)[0]}")
+    if extra:
+        say(f"{len(extra)} cells with an extra margin of {min(extra.values()):.1f} to {max(extra.values()):.1f} ps, from {args.extra}")
+
+    def need(name, cell):
+        return args.margins[name] + args.estimate_allowance + extra.get(cell, 0.0)
+
     # Take out the cheapest cells first, so that more of them go. A cell whose
     # own delay exceeds what its path can spare is kept without an edit.
     order = sorted(first, key=lambda cell: (max(cells[name][cell]["delay"] for name in names), cell))
@@ -197,7 +223,7 @@ def decide(args):
         short = []
         for session, answer in zip(sessions, ask(sessions, f"probe {cell}")):
             hold, delay = map(number, tcl_list(answer))
-            if hold - delay < args.margins[session.name] + args.estimate_allowance:
+            if hold - delay < need(session.name, cell):
                 short.append(f"{session.name} {hold - delay:.1f} ps after its delay")
         if short:
             kept.append(cell)
@@ -209,8 +235,7 @@ def decide(args):
         for session, answer in zip(sessions, answers):
             before, after = (pin_slacks(part) for part in tcl_list(answer))
             problems += [f"{session.name} {problem}" for problem in
-                         judge(before, after, args.margins[session.name] + args.estimate_allowance,
-                               floors[session.name])]
+                         judge(before, after, need(session.name, cell), floors[session.name])]
         if problems:
             ask(sessions, f"restore {cell}")
             kept.append(cell)
@@ -237,8 +262,7 @@ def decide(args):
             problems = []
             for session, answer in zip(sessions, answers):
                 before, after = (pin_slacks(part) for part in tcl_list(answer))
-                problems += judge(before, after, args.margins[session.name] + args.estimate_allowance,
-                                  floors[session.name])
+                problems += judge(before, after, need(session.name, cell), floors[session.name])
             if problems:
                 ask(sessions, f"swap {cell} {master}")
                 break
@@ -247,8 +271,71 @@ def decide(args):
             resized[cell] = master
             decisions.write(f"resize\t{cell}\t{first[cell]['master']}\t{first[cell]['in_net']}\t"
                             f"{first[cell]['out_net']}\t{master}\n")
-    decisions.close()
     say(f"resizing: {len(resized)} of {len(kept)} kept cells take a smaller delay cell")
+
+    # Give the output buffers of the named ports whose setup slack at the slow
+    # corner lies below the floor the strongest listed cell that keeps every
+    # session's loads and port within the margins
+    upsized = {}
+    if args.speed_ports:
+        slow = [session for session in sessions if session.name == "func_SS"]
+        if not slow:
+            raise Failed("no func_SS session for the speed ports")
+        ports = tcl_list(ask(slow, f"port_names {{{args.speed_ports}}}")[0])
+        if not ports:
+            raise Failed(f"no port matches {args.speed_ports}")
+        for port in ports:
+            _, setup = map(number, tcl_list(ask(slow, f"port_slacks {port}")[0]))
+            if setup >= args.speed_floor:
+                continue
+            driver = ask(slow, f"port_driver {port}")[0]
+            master, in_net, out_net = tcl_list(ask(slow, f"cell_info {driver}")[0])
+            if not driver.startswith("output"):
+                say(f"speed: {port} is driven by {driver}, no output buffer; left as it is")
+                continue
+            best, best_setup = master, setup
+            for candidate in args.speed_masters.split(","):
+                problems = []
+                port_setup = None
+                for session, answer in zip(sessions, ask(sessions, f"swap_driver {port} {candidate}")):
+                    before, after = (pin_slacks(part) for part in tcl_list(answer))
+                    problems += judge(before, after, args.margins[session.name] + args.estimate_allowance,
+                                      floors[session.name])
+                    if session.name == "func_SS":
+                        port_setup = after[port][1]
+                if not problems and port_setup > best_setup:
+                    best, best_setup = candidate, port_setup
+            ask(sessions, f"swap_driver {port} {best}")
+            if best != master:
+                upsized[driver] = best
+                decisions.write(f"upsize\t{driver}\t{master}\t{in_net}\t{out_net}\t{best}\n")
+            say(f"speed: {port} {driver} {master} -> {best}, setup {setup:.1f} -> {best_setup:.1f} ps at func_SS")
+            if best_setup >= args.speed_floor:
+                continue
+
+            # Then the buffer that drives the output buffer, where there is one
+            upstream = ask(slow, f"port_upstream {port}")[0]
+            up_master, up_in, up_out = tcl_list(ask(slow, f"cell_info {upstream}")[0])
+            if not up_master.startswith("BUF"):
+                continue
+            up_best, up_setup = up_master, best_setup
+            for candidate in args.speed_masters.split(",") + args.speed_upstream.split(","):
+                problems = []
+                port_setup = None
+                for session, answer in zip(sessions, ask(sessions, f"swap_upstream {port} {candidate}")):
+                    before, after = (pin_slacks(part) for part in tcl_list(answer))
+                    problems += judge(before, after, args.margins[session.name] + args.estimate_allowance,
+                                      floors[session.name])
+                    if session.name == "func_SS":
+                        port_setup = after[port][1]
+                if not problems and port_setup > up_setup:
+                    up_best, up_setup = candidate, port_setup
+            ask(sessions, f"swap_upstream {port} {up_best}")
+            if up_best != up_master:
+                upsized[upstream] = up_best
+                decisions.write(f"upsize\t{upstream}\t{up_master}\t{up_in}\t{up_out}\t{up_best}\n")
+            say(f"speed: {port} {upstream} {up_master} -> {up_best}, setup {best_setup:.1f} -> {up_setup:.1f} ps at func_SS")
+    decisions.close()
 
     # End figures of each session
     for session, answer in zip(sessions, ask(sessions, "worst")):
@@ -262,6 +349,8 @@ def decide(args):
             edits.write(f"remove {cell}\n")
         for cell, master in resized.items():
             edits.write(f"resize {cell} {master}\n")
+        for cell, master in upsized.items():
+            edits.write(f"upsize {cell} {master}\n")
     by_master = collections.Counter(first[cell]["master"] for cell in removed)
     say("removed by cell: " + ", ".join(f"{master} {count}" for master, count in sorted(by_master.items())))
     by_step = collections.Counter((first[cell]["master"], master) for cell, master in resized.items())
@@ -429,15 +518,16 @@ def expect(args):
             + f"), {resized} resized, {len(first) - len(removed)} of {len(first)} left")
 
 
-def write_keep(args, session, pins, out):
-    """Edited hold cells joined to each pin below the margin through the
-    release's hold cells, for the next round to keep as they are"""
-    pins = sorted(set(pins))
+def write_keep(args, session, setup_pins, short, out):
+    """For each load below the hold margin, the edited hold cells joined to
+    it through the release's hold cells take an extra margin of what the load
+    lacked, for the next round; those joined to a load below the setup floor
+    are kept as they are"""
+    pins = sorted(set(setup_pins) | set(short))
     (out / "failing_pins.txt").write_text("".join(f"{pin}\n" for pin in pins))
     session.send(f"pin_nets {out}/failing_pins.txt {out}/failing_nets.tsv")
     session.answer()
     cells = read_cells(Path(args.decisions) / f"cells_{session.name}.tsv")
-    by_output = {cell["out_net"]: name for name, cell in cells.items()}
     edited = set()
     for line in open(Path(args.decisions) / "decisions.tsv"):
         action, cell = line.split("\t")[:2]
@@ -446,16 +536,18 @@ def write_keep(args, session, pins, out):
     keep = set()
     if args.keep:
         keep = {line.strip() for line in open(args.keep) if line.strip()}
+    extra = read_extra(args.extra)
+    raised = {}
     by_net = collections.defaultdict(list)
     for name, cell in cells.items():
         by_net[cell["in_net"]].append(name)
         by_net[cell["out_net"]].append(name)
     for line in open(out / "failing_nets.tsv"):
-        _, net = line.rstrip("\n").split("\t")
+        pin, net = line.rstrip("\n").split("\t")
 
         # every hold cell joined to the pin's net through hold cells: those
         # before and after it, and those beside it on a shared net
-        nets, seen = [net], set()
+        joined, nets, seen = set(), [net], set()
         while nets:
             net = nets.pop()
             if net in seen:
@@ -463,10 +555,20 @@ def write_keep(args, session, pins, out):
             seen.add(net)
             for cell in by_net.get(net, []):
                 if cell in edited:
-                    keep.add(cell)
+                    joined.add(cell)
                 nets += [cells[cell]["in_net"], cells[cell]["out_net"]]
+        if pin in setup_pins:
+            keep |= joined
+        if pin in short:
+            for cell in joined:
+                raised[cell] = max(raised.get(cell, 0.0), short[pin])
+    for cell, lack in raised.items():
+        extra[cell] = extra.get(cell, 0.0) + lack
     (out / "keep.txt").write_text("".join(f"{cell}\n" for cell in sorted(keep)))
-    say(f"{len(keep)} edited cells joined to {len(pins)} pins below the margin written to {out}/keep.txt")
+    (out / "extra.txt").write_text("".join(f"{cell}\t{extra[cell]:.1f}\n" for cell in sorted(extra)))
+    say(f"{len(keep)} edited cells joined to {len(set(setup_pins))} pins below the setup floor written to {out}/keep.txt")
+    say(f"{len(raised)} edited cells joined to {len(short)} pins below the hold margin take more margin, "
+        f"{len(extra)} in all, written to {out}/extra.txt")
 
 
 def verify(args):
@@ -484,7 +586,7 @@ def verify(args):
         action, cell, master, in_net, out_net, _ = fields
         if action == "remove":
             nets.add(in_net)
-        elif action == "resize":
+        elif action in ("resize", "upsize"):
             nets.update([in_net, out_net])
         edits[action] += 1
     (out / "nets.txt").write_text("".join(f"{net}\n" for net in sorted(nets)))
@@ -496,7 +598,7 @@ def verify(args):
     floors = {}
     for session, answer in zip(start, ask(start, "start")):
         floors[session.name] = number(tcl_list(answer)[1])
-    problems, checked = [], 0
+    problems, checked, short = [], 0, {}
     for session, other in zip(final, start):
         session.send(f"net_load_slacks {out}/nets.txt {out}/loads_{session.name}.tsv")
         count = int(session.answer())
@@ -515,6 +617,7 @@ def verify(args):
             checked += 1
             if hold < args.margins[session.name] and hold < old_hold:
                 problems.append(f"{session.name} {pin} hold {hold:.1f} ps, release {old_hold:.1f} ps")
+                short[pin] = max(short.get(pin, 0.0), args.margins[session.name] - hold + 1.0)
             if setup < floors[session.name] and setup < old_setup:
                 problems.append(f"{session.name} {pin} setup {setup:.1f} ps, release {old_setup:.1f} ps")
         say(f"{session.name}: {count} loads of changed nets timed")
@@ -531,7 +634,8 @@ def verify(args):
     for problem in problems[:50]:
         say(f"below the margin: {problem}")
     if problems:
-        write_keep(args, start[0], [problem.split()[1] for problem in problems], out)
+        write_keep(args, start[0], [problem.split()[1] for problem in problems if problem.split()[2] == "setup"],
+                   short, out)
         for session in final + start:
             session.close()
         print(f"FAIL: {len(problems)} of {checked} load slacks on changed nets below the margin "
@@ -544,9 +648,105 @@ def verify(args):
     return 0
 
 
+def recover(args):
+    """Give the named flops of the trimmed, routed layout the cell of the
+    same footprint that draws less power, wherever every session keeps its
+    loads within the hold margin and, at the slow corner, above the setup
+    floor. The wires stay as they are, so the sessions read the layout's
+    own extraction and no estimate."""
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    started = time.time()
+    sessions = start_sessions(args, args.db, args.spef, out)
+    floors = {}
+    for session, answer in zip(sessions, ask(sessions, "start")):
+        hold, setup = map(number, tcl_list(answer))
+        floors[session.name] = args.recover_floor if session.corner == "SS" else setup
+        say(f"{session.name}: worst hold {hold:.1f} ps, worst setup {setup:.1f} ps")
+    names, slacks = None, {}
+    for session in sessions:
+        session.send(f"flops {{{args.recover_pattern}}} {args.recover_from} {out}/flops_{session.name}.tsv")
+    for session in sessions:
+        session.answer()
+    for session in sessions:
+        rows = [line.rstrip("\n").split("\t") for line in open(out / f"flops_{session.name}.tsv")]
+        if any(len(row) != 3 for row in rows):
+            raise Failed(f"unparsed line in {out}/flops_{session.name}.tsv")
+        if names is None:
+            names = [row[0] for row in rows]
+        elif names != [row[0] for row in rows]:
+            raise Failed(f"sessions {sessions[0].name} and {session.name} list the flops apart")
+        slacks[session.name] = [(number(row[1]), number(row[2])) for row in rows]
+    if not names:
+        raise Failed(f"no {args.recover_from} under {args.recover_pattern}")
+    say(f"{len(names)} flops {args.recover_from} under {args.recover_pattern}")
+
+    # A flop whose D pin or QN loads already lie near the floor at the slow
+    # corner cannot take the slower cell: leave it out unasked
+    clock_to_output = 35.0
+    order = [index for index in range(len(names))
+             if all(slacks[name][index][0] >= args.recover_floor and
+                    slacks[name][index][1] >= args.recover_floor + clock_to_output
+                    for name in slacks if name.endswith("_SS"))]
+    say(f"{len(order)} flops keep the floor of {args.recover_floor} ps with {clock_to_output} ps to spare at SS")
+
+    swapped = []
+
+    def problems_of(answers):
+        found = []
+        for session, answer in zip(sessions, answers):
+            before, after = (pin_slacks(part) for part in tcl_list(answer))
+            found += [f"{session.name} {problem}" for problem in
+                      judge(before, after, args.margins[session.name], floors[session.name])]
+        return found
+
+    def attempt(batch):
+        answers = ask(sessions, "swap_flops {" + " ".join(map(str, batch)) + "} " + args.recover_to)
+        problems = problems_of(answers)
+        if not problems:
+            swapped.extend(batch)
+            return
+        ask(sessions, "swap_flops {" + " ".join(map(str, batch)) + "} " + args.recover_from)
+        if len(batch) == 1:
+            refused[batch[0]] = problems[0]
+            return
+        attempt(batch[:len(batch) // 2])
+        attempt(batch[len(batch) // 2:])
+
+    # A flop refused for the hold of its SI pin may pass once the flop before
+    # it on the scan chain has the slower cell: ask again while any passes
+    refused = {}
+    remaining = order
+    for round_number in range(1, 4):
+        refused = {}
+        before = len(swapped)
+        for start in range(0, len(remaining), 64):
+            attempt(remaining[start:start + 64])
+        say(f"recovery pass {round_number}: {len(swapped) - before} of {len(remaining)} swapped, "
+            f"{time.time() - started:.0f} s")
+        remaining = sorted(refused)
+        if len(swapped) == before or not remaining:
+            break
+    reasons = collections.Counter(f"{problem.split()[1].rsplit('/', 1)[-1]} {problem.split()[2]}"
+                                  for problem in refused.values())
+    for index in remaining[:10]:
+        say(f"kept {names[index]}: {refused[index]}")
+    say(f"{len(remaining)} flops kept, by the pin that refused them: "
+        + ", ".join(f"{pin} {count}" for pin, count in reasons.most_common()))
+    for session, answer in zip(sessions, ask(sessions, "worst")):
+        hold, setup = map(number, tcl_list(answer))
+        say(f"{session.name}: worst hold {hold:.1f} ps, worst setup {setup:.1f} ps after the recovery")
+    for session in sessions:
+        session.close()
+    with open(out / "recover_edits.txt", "w") as edits:
+        for index in sorted(swapped):
+            edits.write(f"{names[index]}\t{args.recover_from}\t{args.recover_to}\n")
+    say(f"{len(swapped)} of {len(names)} flops take {args.recover_to}, in {time.time() - started:.0f} s")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("command", choices=["survey", "margin", "expect", "decide", "verify"])
+    parser.add_argument("command", choices=["survey", "margin", "expect", "decide", "verify", "recover"])
     parser.add_argument("--timer", help="command of the router's timing session")
     parser.add_argument("--session")
     parser.add_argument("--db")
@@ -562,8 +762,20 @@ def main():
     parser.add_argument("--signoff-timing", help="sign-off's timing folder of the released top")
     parser.add_argument("--allowance", type=float, action="append", help="hold time allowance of the model, ps")
     parser.add_argument("--keep", help="cells that decide must keep, one a line")
+    parser.add_argument("--extra", help="extra hold margin of cells, as CELL<tab>PS lines")
+    parser.add_argument("--every", action="store_true",
+                        help="take every hold cell, not only those that the agent and host inputs alone reach")
+    parser.add_argument("--speed-ports", help="output ports whose buffers decide may strengthen")
+    parser.add_argument("--speed-floor", type=float, help="setup slack at func_SS below which a port's buffer is strengthened, ps")
+    parser.add_argument("--speed-masters", help="cells to try for those buffers, with commas between them")
+    parser.add_argument("--speed-upstream", default="",
+                        help="further cells to try for the buffer ahead of an output buffer, with commas between them")
     parser.add_argument("--estimate-allowance", type=float,
                         help="ps that decide adds to each margin for the estimated wires of changed nets")
+    parser.add_argument("--recover-pattern", help="instances whose flops the recovery may swap")
+    parser.add_argument("--recover-from", help="the flop cell to swap from")
+    parser.add_argument("--recover-to", help="the flop cell of the same footprint to swap to")
+    parser.add_argument("--recover-floor", type=float, help="setup slack at SS that every swapped flop's pins keep, ps")
     parser.add_argument("--out")
     args = parser.parse_args()
     needs = {
@@ -574,7 +786,11 @@ def main():
                    "estimate_allowance", "out"],
         "verify": ["timer", "session", "db", "spef", "start_db", "start_spef", "decisions", "func_sdc", "shift_sdc",
                    "tile_views", "margin", "out"],
+        "recover": ["timer", "session", "db", "spef", "func_sdc", "shift_sdc", "tile_views", "margin", "recover_pattern",
+                    "recover_from", "recover_to", "recover_floor", "out"],
     }[args.command]
+    if args.speed_ports:
+        needs = needs + ["speed_floor", "speed_masters"]
     missing = [name for name in needs if getattr(args, name) is None]
     if missing:
         say("FAILED: missing " + ", ".join("--" + name.replace("_", "-") for name in missing))
@@ -607,7 +823,7 @@ def main():
             return 1
     try:
         return {"survey": survey, "margin": margin, "expect": expect, "decide": decide,
-                "verify": verify}[args.command](args) or 0
+                "verify": verify, "recover": recover}[args.command](args) or 0
     except Failed as error:
         say(f"FAILED: {error}")
         return 1
