@@ -1576,7 +1576,11 @@ therefore:
 - gives the output buffer of each credit return whose setup slack lies below
   160 ps in the router's session the strongest of four LVT and SLVT buffers
   that keeps every load within the margins, and then the buffer ahead of it
-  one of three larger SLVT buffers where the port is still below.
+  one of three larger SLVT buffers where the port is still below. Where a
+  logic gate, the credit vote's last gate, drives the long wire to the output
+  buffer instead, the buffer moves beside that gate and drives the wire to
+  the port itself. The session cannot estimate a moved cell's wires, so the
+  routed verification and sign-off judge the move.
 
 Power recovery at the top
 ^^^^^^^^^^^^^^^^^^^^^^^^^

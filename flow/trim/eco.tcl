@@ -43,6 +43,7 @@ set touched {}
 set removed {}
 set resized {}
 set upsized {}
+set moved {}
 set channel [open $::env(TRIM_EDITS)]
 foreach line [split [read $channel] \n] {
   if {$line eq ""} { continue }
@@ -53,6 +54,8 @@ foreach line [split [read $channel] \n] {
     if {![string match "BUF*" [[$inst getMaster] getName]] || ![string match "BUF*" $master]} {
       error "trim: $name is no buffer, or $master is none"
     }
+  } elseif {$action eq "move"} {
+    if {![string match "BUF*" [[$inst getMaster] getName]]} { error "trim: $name is no buffer" }
   } elseif {![string match "hold*" $name]} { error "trim: $name is no hold cell" }
   set in_net [[signal_iterm $inst input] getNet]
   set out_net [[signal_iterm $inst output] getNet]
@@ -75,6 +78,17 @@ foreach line [split [read $channel] \n] {
     $inst swapMaster $new_master
     dict set touched [$in_net getName] 1
     dict set touched [$out_net getName] 1
+  } elseif {$action eq "move"} {
+    # master names the cell that the output buffer moves beside
+    if {![llength [$out_net getBTerms]]} { error "trim: $name drives no port" }
+    set beside [$block findInst $master]
+    if {$beside eq "NULL"} { error "trim: no cell $master" }
+    set box [$beside getBBox]
+    $inst setLocation [$box xMax] [$box yMin]
+    lappend upsized "$name [[$inst getMaster] getName] beside_$master"
+    lappend moved "$name $master"
+    dict set touched [$in_net getName] 1
+    dict set touched [$out_net getName] 1
   } elseif {$action eq "upsize"} {
     set new_master [$db findMaster $master]
     if {$new_master eq "NULL"} { error "trim: no cell $master" }
@@ -87,7 +101,7 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
-puts "trim: [llength $removed] cells removed, [llength $resized] cells resized, [llength $upsized] buffers upsized"
+puts "trim: [llength $removed] cells removed, [llength $resized] cells resized, [expr {[llength $upsized] - [llength $moved]}] buffers upsized, [llength $moved] moved"
 
 # An upsized buffer may overlap its neighbours: legalize it alone, with every
 # other cell locked where it stands
@@ -102,7 +116,7 @@ if {[llength $upsized]} {
   }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
-  puts "trim: [llength $upsized] upsized buffers legalized, [llength $locked] cells held"
+  puts "trim: [llength $upsized] upsized or moved buffers legalized, [llength $locked] cells held"
 }
 
 # Every start cell that remains keeps its place and status
@@ -149,7 +163,8 @@ foreach inst [$block getInsts] {
 set report [open $out/trim_changes.txt w]
 foreach line $removed { puts $report "removed $line" }
 foreach line $resized { puts $report "resized $line" }
-foreach line $upsized { puts $report "upsized $line" }
+foreach line $upsized { if {[string match "* beside_*" $line]} { continue }; puts $report "upsized $line" }
+foreach line $moved { puts $report "moved $line" }
 foreach name $fillers {
   if {![dict exists $refilled $name]} { puts $report "removed_filler $name" }
 }

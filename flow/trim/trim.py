@@ -276,7 +276,7 @@ def decide(args):
     # Give the output buffers of the named ports whose setup slack at the slow
     # corner lies below the floor the strongest listed cell that keeps every
     # session's loads and port within the margins
-    upsized = {}
+    upsized, moved = {}, {}
     if args.speed_ports:
         slow = [session for session in sessions if session.name == "func_SS"]
         if not slow:
@@ -317,6 +317,13 @@ def decide(args):
             upstream = ask(slow, f"port_upstream {port}")[0]
             up_master, up_in, up_out = tcl_list(ask(slow, f"cell_info {upstream}")[0])
             if not up_master.startswith("BUF"):
+                # A logic gate drives the long wire to the output buffer: the
+                # buffer moves beside the gate and drives the wire itself. The
+                # session cannot estimate a moved cell's wires, so the routed
+                # layout's verification and sign-off judge the move.
+                moved[driver] = upstream
+                decisions.write(f"move\t{driver}\t{best}\t{in_net}\t{out_net}\t{upstream}\n")
+                say(f"speed: {port} {driver} moves beside {upstream} ({up_master})")
                 continue
             up_best, up_setup = up_master, best_setup
             for candidate in args.speed_masters.split(",") + args.speed_upstream.split(","):
@@ -351,6 +358,8 @@ def decide(args):
             edits.write(f"resize {cell} {master}\n")
         for cell, master in upsized.items():
             edits.write(f"upsize {cell} {master}\n")
+        for cell, beside in moved.items():
+            edits.write(f"move {cell} {beside}\n")
     by_master = collections.Counter(first[cell]["master"] for cell in removed)
     say("removed by cell: " + ", ".join(f"{master} {count}" for master, count in sorted(by_master.items())))
     by_step = collections.Counter((first[cell]["master"], master) for cell, master in resized.items())
@@ -586,7 +595,7 @@ def verify(args):
         action, cell, master, in_net, out_net, _ = fields
         if action == "remove":
             nets.add(in_net)
-        elif action in ("resize", "upsize"):
+        elif action in ("resize", "upsize", "move"):
             nets.update([in_net, out_net])
         edits[action] += 1
     (out / "nets.txt").write_text("".join(f"{net}\n" for net in sorted(nets)))
