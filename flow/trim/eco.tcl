@@ -43,7 +43,7 @@ set touched {}
 set removed {}
 set resized {}
 set upsized {}
-set moved {}
+set relocated {}
 set channel [open $::env(TRIM_EDITS)]
 foreach line [split [read $channel] \n] {
   if {$line eq ""} { continue }
@@ -86,7 +86,7 @@ foreach line [split [read $channel] \n] {
     set box [$beside getBBox]
     $inst setLocation [$box xMax] [$box yMin]
     lappend upsized "$name [[$inst getMaster] getName] beside_$master"
-    lappend moved "$name $master"
+    lappend relocated "$name $master"
     dict set touched [$in_net getName] 1
     dict set touched [$out_net getName] 1
   } elseif {$action eq "upsize"} {
@@ -101,7 +101,7 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
-puts "trim: [llength $removed] cells removed, [llength $resized] cells resized, [expr {[llength $upsized] - [llength $moved]}] buffers upsized, [llength $moved] moved"
+puts "trim: [llength $removed] cells removed, [llength $resized] cells resized, [expr {[llength $upsized] - [llength $relocated]}] buffers upsized, [llength $relocated] moved"
 
 # An upsized buffer may overlap its neighbours: legalize it alone, with every
 # other cell locked where it stands
@@ -164,7 +164,7 @@ set report [open $out/trim_changes.txt w]
 foreach line $removed { puts $report "removed $line" }
 foreach line $resized { puts $report "resized $line" }
 foreach line $upsized { if {[string match "* beside_*" $line]} { continue }; puts $report "upsized $line" }
-foreach line $moved { puts $report "moved $line" }
+foreach line $relocated { puts $report "moved $line" }
 foreach name $fillers {
   if {![dict exists $refilled $name]} { puts $report "removed_filler $name" }
 }
