@@ -28,6 +28,15 @@ structure, revision and agent obligations do not change.
   sequencer keeps its own next-state logic in the netlists. The revision tie
   cells are now named ``u_ring_core.u_copy{k}/u_revision.u_bit{n}_tie``, which
   a metal-only fix of the revision must use.
+- At the top, 5,334 of the 9,792 link-stage flops are the RVT scan flop
+  ``SDFHx1_ASAP7_75t_R`` of the same footprint, where their paths keep 200 ps
+  of setup at SS, for power. A metal-only fix that loads a link-stage flop
+  more should check the flop's cell in the netlist first.
+- The output buffers of ``ag02_rx_credit``, ``ag03_rx_credit``,
+  ``ag05_rx_credit``, ``ag12_rx_credit`` and ``ag13_rx_credit`` stand beside
+  the credit vote in the spine, 66 to 70 um from their pins, and each drives
+  that wire itself. The other ports keep their buffers at the pins. The
+  ports' budgets and loads are the same.
 - Every view of both levels is new.
 
 Changes in release 2.0

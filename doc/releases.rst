@@ -66,12 +66,16 @@ module with voted feedback as a block of its own, which ``make copy-check``
 holds both levels' netlists to, and synthesizes the top at high effort.
 
 The tile (tile-base2-2) gave SIGNOFF PASS with 27 checks, at +28.9 ps setup
-and 30.41 mW. The top (top-base2-4 with the hold trim) passed every check
-but two goals of release 2.0: its worst setup is +110.7 ps against at least
-+149.2 ps, and the die's power 300.87 mW against at most 299.9 mW. Both
-stand in ``signoff/pending``, so release 2.1 is not signed off at the top.
-The trim left 1,831 hold cells on the agent and host inputs, against at most
-2,029. The own checks and both gate-level tests passed at both levels.
+and 30.41 mW. The top's first trim (top-base2-4) missed two goals of release
+2.0, at +110.7 ps setup and 300.87 mW. The trim of release 2.1 gives a short
+hold chain an extra margin instead of keeping it whole, judges every hold
+cell, repairs the credit ports' output buffers, and gives 5,334 link-stage
+flops the RVT cell of the same footprint (``doc/specification.rst``, Trim and
+power recovery of release 2.1). On the same routed top it gave
+SIGNOFF PASS with 29 checks (top-base2-6), at +149.4 ps setup against at least
++149.2 ps and 299.61 mW against at most 299.9 mW. It left 1,779 hold cells on
+the agent and host inputs, against at most 2,029. The own checks and both
+gate-level tests passed at both levels.
 
 Release 2.0
 -----------

@@ -750,6 +750,31 @@ this page give the paths, the diagnosis and the fix of each run.
      - 0
      - 5,031.6
      - ``release-2.1.rst``
+   * - top-base2-5
+     - 546180d
+     - top
+     - top-base2-4's routed top with the trim of 546180d (per-chain extra
+       margins, every hold cell, credit buffers, power recovery), whole
+       sign-off (FAIL on the setup goal; recorded)
+     - +129.9
+     - 0
+     - +1.2
+     -
+     - 0
+     - 5,023.7
+     - ``release-2.1.rst``
+   * - top-base2-6
+     - 3bb3e48
+     - top
+     - as top-base2-5 with five credit buffers moved beside their vote,
+       whole sign-off (SIGNOFF PASS; recorded)
+     - +149.4
+     - 0
+     - +1.2
+     -
+     - 0
+     - 5,023.7
+     - ``release-2.1.rst``
 
 The slacks of top-place-1 and top-place-2 rest on a provisional timing view
 of the tile (link pins at their 360 ps budgets, ring and scan outputs at an

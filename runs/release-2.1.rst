@@ -1,4 +1,4 @@
-Release 2.1: ring reset answers and copy blocks (tile-base2-2, top-base2-3)
+Release 2.1: ring reset answers and copy blocks (tile-base2-2, top-base2-6)
 ===========================================================================
 
 Release 2.1 rebuilds both levels with the base flow of release 2.0 after
@@ -10,8 +10,9 @@ feedback as a block of its own (``tools/xbar_tile_synth.tcl``,
 commit d93d85a at ``FLOW_THREADS=8`` (tile-base2-2, top-base2-3) and signed
 off with ``--record`` (``runs/signoff.csv``, rows ``xbar_tile-base2`` and
 ``xbar_top-base2``). The top was laid out again at commit 734ffc5, with its
-synthesis at high effort (top-base2-4), which is the release. Release 2.0's
-figures are those of ``spare-base.rst``.
+synthesis at high effort (top-base2-4). Its routed top, trimmed again with
+the trim and power recovery of commit 3bb3e48 (top-base2-6), is the release.
+Release 2.0's figures are those of ``spare-base.rst``.
 
 A ring reset answered a node 8 access with cleared data
 -------------------------------------------------------
@@ -143,13 +144,14 @@ ports are budgeted from the mean clock arrival of the spine's registers, and
 the flow's clock check reads those arrivals from 376.9 to 447.6 ps at SS,
 following the tiles' own insertion delays, so a port far from the mean loses
 up to its distance. Release 1.2's spine spread 13.7 ps (``eco1-views.rst``).
-The power is 300.87 mW: 243.27 mW in the eight tiles (30.41 mW each, against
+The paths themselves, read below, show another cause: hold chains that the
+trim had kept whole, at about three times their FF padding at SS. The power is 300.87 mW: 243.27 mW in the eight tiles (30.41 mW each, against
 30.27 mW) and 57.60 mW in the top's own logic (57.28 mW). The tile's routed
 wire grew by 4.4% (331,997 um against 318,055 um) and its placed wire by 6.8%
 once the kept ring core copies added 790 cells, but the ring core draws no
 power in the workload (``make power-breakdown``), so the rise lies in the
-switch's wiring. Neither cause is traced further, and both goals stand in
-``signoff/pending``.
+switch's wiring. Both goals stood in ``signoff/pending`` until the trim and
+power recovery below met them (top-base2-6).
 
 .. list-table::
    :header-rows: 1
@@ -159,46 +161,55 @@ switch's wiring. Neither cause is traced further, and both goals stand in
      - Tile 2.1 (tile-base2-2)
      - Top 2.0
      - Top 2.1 (top-base2-4)
+     - Top 2.1 (top-base2-6)
    * - Cells after synthesis
      - 27,547
      - 28,337
      - 18,100
+     - 18,923
      - 18,923
    * - Cell area (um2)
      - 4,785.7
      - 4,856.3
      - 4,939.5
      - 5,031.6
+     - 5,023.7
    * - Power (mW)
      - 30.27
      - 30.41
      - 299.44
      - 300.87
+     - 299.61
    * - Setup at SS (ps)
      - +38.5
      - +28.9
      - +26.6 (shift)
      - +110.7
+     - +149.4
    * - Hold (ps)
      - +7.0
      - +6.7
      - +3.5
      - +1.0
+     - +1.2
    * - IR drop VDD, VSS
      - 0.59%, 0.63%
      - 0.63%, 0.70%
      - 1.76%, 1.77%
+     - 1.76%, 1.78%
      - 1.76%, 1.78%
    * - Spare cells
      - 556
      - 573
      - 289
      - 306
+     - 306
    * - Agent-input hold cells
      -
      -
      - 1,890
      - 1,831
+     - 1,779
 
 Drop is the worst of the IR maps (``make base2-ir-images``) over 0.7 V.
 
@@ -215,9 +226,97 @@ The CI trial of 734ffc5, in a clean clone with an empty HOME and the top's
 sign-off of top-base2-4 on the same machine, passed 26 of 26 steps in
 1,144 s, the top's mutants taking 1,140 s.
 
+Trim and power recovery (top-base2-5, top-base2-6)
+--------------------------------------------------
+
+top-base2-4's sign-off (copied aside before the next run) put its 65
+endpoints below the goal of +149.2 ps into three kinds:
+
+- 50 agent input paths (flit and valid bits) into their spine stages, each
+  behind three to five hold cells whose chain still had 71 to 87 ps of hold
+  slack at FF at sign-off. The trim's verification had found one load of
+  each such chain short after routing, and the next round had kept the
+  whole chain as it was: 104 cells in four rounds, and 208 of the 216 hold
+  cells along these 50 paths, counted once a path, were kept that way.
+- six paths from ``ag04_tx_credit`` and ``ag11_tx_credit`` and three from the
+  core reset's synchronizer into ``valid`` stage registers, behind the AND
+  gates of the core reset's gating, whose hold cells the trim did not judge,
+  since a register reaches them as well as an input.
+- six credit returns ``ag{a}_rx_credit`` from +120.5 to +145.9 ps, five of
+  them without a hold cell: the vote's last gate or a buffer beside it drives
+  about 58 um of wire from the spine to the port's output buffer.
+
+A hold cell's padding costs about three times its FF delay at SS, so every
+chain short by one cell at FF lost 30 to 40 ps of setup. The trim now gives a
+short chain an extra margin of what its load lacked instead of keeping it
+whole, judges every hold cell of the top, and gives a credit return below
+160 ps in the router's session a stronger output buffer (546180d). The
+router's session read 25 to 53 ps less setup slack than sign-off at these
+ports. A power recovery then swaps link-stage flops to the RVT flop of the
+same footprint where every session keeps 200 ps of setup at SS
+(``doc/specification.rst``, Power recovery at the top).
+
+top-base2-5 (546180d, on top-base2-4's routed top) passed the trim's
+verification in round 7. It removed 1,459 hold cells and resized 702, of the
+top's 3,352, upsized four credit buffers from ``BUFx2`` to ``BUFx6f_ASAP7_75t_SL``,
+and gave 5,337 of the 9,792 link-stage flops the RVT cell. 1,630 of the
+flops kept were refused by their SI pin's hold at FF, where the flop before
+them on the chain kept the LVT cell. Sign-off put the power at 299.60 mW (the
+top's own 56.33 mW, from 57.60 mW: the link-stage flops 33.62 mW from
+34.78 mW) and the worst setup at +129.9 ps, on ``ag12_rx_credit``. All input
+paths now stood above the goal. Four credit returns stayed below it:
+
+.. code-block:: text
+
+   FAIL  goals        2 of 4 items passed, 0 s
+           fail pending/power_mw: nothing fails under the pending row xbar_top-base2:goals:power_mw: remove the row
+           fail setup_slack_ns: 0.12988 (at least 0.1492) [open: ...]
+
+On ``ag12_rx_credit`` an ``OAI21x1_ASAP7_75t_SL`` drives the long wire to the
+output buffer at 99 ps of slew. Swapping the launching flops to
+``SDFHx4_ASAP7_75t_L`` gave at most +6 ps in a timing session on sign-off's
+extraction, and ``AO21x2`` nothing. Moving the output buffer beside the gate,
+so that the buffer drives the wire, gave 21 to 22 ps on ``ag12`` and
+``ag03`` on the placement's estimates. The trim's speed step now moves such
+a buffer (3bb3e48).
+
+top-base2-6 (3bb3e48, on top-base2-4's routed top) passed the verification in
+round 6: 1,459 removed, 701 resized, four buffers upsized and five moved
+(``ag02``, ``ag03``, ``ag05``, ``ag12``, ``ag13``), and 5,334 link-stage flops
+RVT. Its change report missed the five moves through a name clash in
+``flow/trim/eco.tcl``, which 3b4b0f1 mends without changing the layout.
+Sign-off, with ``signoff/pending`` empty, gave SIGNOFF PASS (run top-base2-6,
+recorded). Its worst setup is +149.4 ps at SS, on ``ag14_rx_credit``, whose
+output buffer stands at its pin and is driven across about 63 um of wire by
+a buffer beside the vote, so that the move did not take it;
+``ag00_rx_credit`` follows at +151.8 ps and the ring crossing into
+``u_top_registers.u_copy0/config_state[3]`` at +151.8 ps. The goal is met by
+0.2 ps. Hold is +1.2 ps at FF, and power 299.61 mW: the eight tiles
+243.27 mW and the top's own logic 56.34 mW.
+
+.. code-block:: text
+
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS xbar_top-base2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... cell_area_um2=5023.7 wire_length_um=4.649e+05 power_mw=299.61 period_ns=0.909 setup_slack_ns=0.14942 hold_slack_ns=0.001187 ...
+
+The tile's power rise of 0.14 mW from release 2.0 lies mostly at its output
+ports: a power-only sign-off run of release 2.0's routed tile, compared
+instance by instance with tile-base2-2, puts the 320 output buffers at
+0.665 mW against 0.532 mW (switching 0.558 against 0.452 mW), with 154
+``HB1xp67`` of them left against 243, and the repair buffers 0.041 mW
+higher. It is not traced further, since the die meets its goal.
+
+The spare check, scan shift, SLVT share (273 of 25,502 cells, 1.07%), clock
+skew, flat timing, the abstract check, the shift timing on the tile's views
+and the four-state reset run passed on top-base2-5 and again on top-base2-6
+(``make base2-own-checks``), with 1,779 hold cells on the agent and host
+inputs. ``make base2-gate-onset`` passed both tests on top-base2-6's routed
+netlist. IR maps are those of top-base2-6's sign-off (VDD 12.33 mV, VSS
+12.46 mV worst, 1.76% and 1.78%).
+
 Not checked
 -----------
 
-- The top's sign-off was not run again with both goals in ``signoff/pending``, so its OPEN verdict is not on record.
 - ``make handoff`` was not run on release 2.1.
 - The layout picture with the spare groups marked is still not drawn.

@@ -71,19 +71,19 @@ xbar_top-base2,bench_latency_cycles,1
 xbar_top-base2,bench_port_gbps,70.4
 xbar_top-base2,bench_virus_end_ns,1961.28
 xbar_top-base2,bench_virus_start_ns,145.28
-xbar_top-base2,cell_area_um2,5031.62
+xbar_top-base2,cell_area_um2,5023.73
 xbar_top-base2,core_area_um2,87589.8
 xbar_top-base2,die_area_um2,88071.6
 xbar_top-base2,excepted_endpoints,670
 xbar_top-base2,exceptions,17
-xbar_top-base2,hold_slack_ns,0.001032
+xbar_top-base2,hold_slack_ns,0.001187
 xbar_top-base2,max_delays_ns,0.909
 xbar_top-base2,period_ns,0.909
-xbar_top-base2,power_mw,300.873
-xbar_top-base2,setup_slack_ns,0.110718
+xbar_top-base2,power_mw,299.605
+xbar_top-base2,setup_slack_ns,0.149422
 xbar_top-base2,synth_cells,18923
 xbar_top-base2,timed_endpoints,58807
-xbar_top-base2,wire_length_um,464938
+xbar_top-base2,wire_length_um,464898
 xbar_top-eco1,bench_latency_cycles,1
 xbar_top-eco1,bench_port_gbps,70.4
 xbar_top-eco1,bench_virus_end_ns,1961.28

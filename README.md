@@ -16,33 +16,34 @@ joins sixteen agents.
 The current release is release 2.1, the spare base of release 2.0 built again
 after two repairs: a ring reset no longer ends an access as done with cleared
 data, and synthesis keeps each copy's next-state logic apart
-(`runs/release-2.1.rst`). The tile gave SIGNOFF PASS in run tile-base2-2. The
-top (top-base2-4 with the hold trim) passed every check but two goals of
-release 2.0, its setup and its power, which `signoff/pending` lists, so
-release 2.1 is not signed off at the top. The figures are from the sign-off
-runs of the tile at commit d93d85a and of the top at commit 734ffc5, recorded
-in `runs/signoff.csv`, and the project's own checks on the same layouts.
-Earlier releases are in `doc/releases.rst`.
+(`runs/release-2.1.rst`). The tile gave SIGNOFF PASS in run tile-base2-2 and
+the top in run top-base2-6, the routed top of top-base2-4 with the hold trim,
+the credit ports' buffer repair and the power recovery of the link-stage flops
+(`doc/specification.rst`, Trim and power recovery of release 2.1). The
+figures are from the sign-off runs of the tile at commit d93d85a and of the
+top laid out at commit 734ffc5 and trimmed at commit 3bb3e48, recorded in
+`runs/signoff.csv`, and the project's own checks on the same layouts. Earlier
+releases are in `doc/releases.rst`.
 
-| Target | Limit | Tile (tile-base2-2) | Top (top-base2-4) |
+| Target | Limit | Tile (tile-base2-2) | Top (top-base2-6) |
 |---|---|---|---|
 | Payload rate of the slowest port, power-virus workload | at least 70 Gb/s | 70.4 Gb/s | 70.4 Gb/s |
 | Flit latency without contention, port register to port register | at most 5 cycles | 1 cycle | 1 cycle per tile crossed |
-| Setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | no negative slack | +28.9 ps | +110.7 ps |
-| Setup goal of release 2.0 | at most 5 ps below release 1.4 | met (+31.9 ps in 1.4, goal +26.9 ps) | missed (+154.2 ps in 1.4, goal +149.2 ps), open |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | +6.7 ps (FF) | +1.0 ps (FF) |
+| Setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | no negative slack | +28.9 ps | +149.4 ps |
+| Setup goal of release 2.0 | at most 5 ps below release 1.4 | met (+31.9 ps in 1.4, goal +26.9 ps) | met (+154.2 ps in 1.4, goal +149.2 ps) |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | +6.7 ps (FF) | +1.2 ps (FF) |
 | Clock skew within a tile | 80 ps | 24.7 ps (SS), 21.4 ps (FF) | |
-| SLVT share of cells | at most 32% | 0% (0 of 31,710) | 1.05% (269 of 25,628) |
+| SLVT share of cells | at most 32% | 0% (0 of 31,710) | 1.07% (273 of 25,502) |
 | Static IR drop per rail at 1.25 times power-virus power | 1.0% tile, 2.0% top | 0.63% VDD, 0.70% VSS | 1.76% VDD, 1.78% VSS |
 | Spare cells (floor, at most 3%) | 425 tile, 238 top | 573, 1.81% | 306, 1.19% |
 | Registers within reach of a whole spare group | 20 um tile, 40 um top | all, worst 17.19 um | all, worst 33.74 um |
-| Hold cells on the agent and host inputs' paths | at most 2,029 | | 1,831 (3,164 before the trim) |
+| Hold cells on the agent and host inputs' paths | at most 2,029 | | 1,779 (3,164 before the trim) |
 | Copies of a register triple sharing a next-state driver with feedback | none | none of 1,904 triples | none of 3,352 triples |
 | Cells after synthesis | 54,000 tile, 28,000 top's own | 28,337 | 18,923 |
 | Tile outline | 7,490 to 7,645 um2 | 7,566 um2 (137.54 x 55.01 um) | |
 | Lines and branches covered | 90% | 100%, 100% | 98.7%, 98.1% |
 | Mutants caught, all and control | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 28 of 30 (93.3%), 20 of 20 |
-| Power over the workload's 2,000 streaming cycles at TT | goal of release 2.0: at most 299.9 mW plus the spares' leakage | 30.41 mW | 300.87 mW, goal missed, open |
+| Power over the workload's 2,000 streaming cycles at TT | goal of release 2.0: at most 299.9 mW plus the spares' leakage | 30.41 mW | 299.61 mW, goal met |
 | Die | none, plan about 590 x 144 um | | 599.62 x 146.88 um |
 
 Coverage and mutants are those of the sign-off runs. Drop is the worst pin
@@ -54,6 +55,7 @@ of each IR map over 0.7 V (`make base2-ir-images`,
 These items are closed:
 
 - `signoff run signoff/xbar_tile_base2.toml` gave SIGNOFF PASS (27 checks) on the tile of release 2.1.
+- `signoff run signoff/xbar_top_base2.toml` gave SIGNOFF PASS (29 checks) on the top of release 2.1 (top-base2-6), with both goals of release 2.0 met: setup +149.4 ps against at least +149.2 ps, and 299.61 mW against at most 299.9 mW. `signoff/pending` is empty.
 - A ring reset that cuts a node 8 access, or a tile access, gives the right answer, an error, or none. The test `ring_reset_answer` fails on release 2.0's RTL and passes on release 2.1's RTL and on both routed netlists.
 - The copy check (`make copy-check`) passes on both levels' synthesized netlists and fails on release 2.0's.
 - The spare check, scan shift, SLVT share, skew, flat timing, the abstract check and the top's shift timing on the tile's views passed at both levels, and the agent-input hold cells are within their goal.
@@ -61,9 +63,10 @@ These items are closed:
 
 These items are open:
 
-- The top's worst setup is +110.7 ps at SS, from `ag04_tx_credit` into its spine stage, against release 2.0's goal of +149.2 ps. The agent port paths are budgeted from the mean clock arrival of the spine's registers, and their own arrivals spread by about 70 ps along the spine, so the ports far from the mean lose that much. Before the top was synthesized at high effort (top-base2-3), the kept scrub copies' interval decrement set it at +124.2 ps (`signoff/pending`, `runs/release-2.1.rst`).
-- The die's power is 300.87 mW against release 2.0's goal of 299.9 mW. Each tile takes 30.41 mW (30.27 mW in release 2.0) and the top's own logic 57.60 mW (57.28 mW). The tile's routed wire is 4.4% longer after the kept ring core copies added 790 cells, but the ring core draws no power in the workload, so the rise lies in the switch's wiring, and its cause is not traced further (`signoff/pending`).
-- The top's sign-off was not run again with the power row in `signoff/pending`, so its OPEN verdict is not on record.
+- The top's setup goal is met by 0.2 ps, on `ag14_rx_credit`, whose output buffer stands at its pin and is driven across about 63 um of wire by a buffer beside the credit vote. The ten worst endpoints lie within 6.3 ps of it: five credit returns and the ring crossing into `u_top_registers.u_copy0/config_state` (`runs/release-2.1.rst`).
+- The trim converged in six rounds at the top; each round of its verification that finds a chain short adds what the load lacked, plus 1 ps, so a chain that the router's estimate reads 8 ps or more too high takes several rounds.
+- The tile draws 0.14 mW more than in release 2.0, most of it at its 320 output buffers (0.665 mW against 0.532 mW); the cause of their longer wires is not traced.
+- `make handoff` was not run on release 2.1.
 - No layout picture with the spare groups marked is committed.
 - The items that release 1.4 left open stand (`doc/releases.rst`).
 
@@ -91,7 +94,7 @@ command and the commands of its own stages.
 | Command | What it does |
 |---|---|
 | `make ci` | The checks run on every landing |
-| `make signoff` | Release 2.1: the base tree, both levels with spare cells, the hold trim, the whole sign-off of both levels, the IR maps and the own checks |
+| `make signoff` | Release 2.1: the base tree, both levels with spare cells, the hold trim and power recovery, the whole sign-off of both levels, the IR maps and the own checks |
 | `make handoff` | Release 2.1's hand-off files and manifest in `build/handoff` |
 | `make copy-check` | No two copies of a register triple in a synthesized netlist share a next-state driver that their own family's registers feed (`COPY_NETLIST`, `COPY_MACRO_LIBS`) |
 | `make xbar_tile-layout`, `make top-layout` | The tile, then the top on the tile's views, from RTL to GDS and views |
