@@ -315,8 +315,24 @@ inputs. ``make base2-gate-onset`` passed both tests on top-base2-6's routed
 netlist. IR maps are those of top-base2-6's sign-off (VDD 12.33 mV, VSS
 12.46 mV worst, 1.76% and 1.78%).
 
+Hand-off
+--------
+
+``make handoff`` at commit 4ee93a9 wrote 40 files (781.5 MB) in
+``build/handoff``. Its manifest names that commit, both levels' SIGNOFF PASS
+(``xbar_tile-base2``, ``xbar_top-base2``) on the final DEF and GDS it lists,
+and no source changed since either sign-off. The top's trim was built from
+the content of 3bb3e48, which differs from 4ee93a9's flow only in the change
+report of ``flow/trim/eco.tcl`` (3b4b0f1).
+
 Not checked
 -----------
 
-- ``make handoff`` was not run on release 2.1.
 - The layout picture with the spare groups marked is still not drawn.
+- The trim was not rebuilt from a clean tree at 3b4b0f1 or later; top-base2-6
+  was built from 3bb3e48's content, whose change report alone differs.
+- The trim's and the recovery's sessions time FF and SS only. Hold at TT is
+  judged by sign-off alone (+8.9 ps in top-base2-6).
+- The extra margins have no rejection case of their own. Rounds 1 to 5 of
+  top-base2-6's trim, whose verification found 78, 31, 23, 7 and 6 loads
+  short, show the verification refusing short chains.

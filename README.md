@@ -56,6 +56,7 @@ These items are closed:
 
 - `signoff run signoff/xbar_tile_base2.toml` gave SIGNOFF PASS (27 checks) on the tile of release 2.1.
 - `signoff run signoff/xbar_top_base2.toml` gave SIGNOFF PASS (29 checks) on the top of release 2.1 (top-base2-6), with both goals of release 2.0 met: setup +149.4 ps against at least +149.2 ps, and 299.61 mW against at most 299.9 mW. `signoff/pending` is empty.
+- `make handoff` at commit 4ee93a9 wrote release 2.1's 40 hand-off files (781.5 MB) in `build/handoff`; its manifest names both levels' SIGNOFF PASS and no source changed since either sign-off.
 - A ring reset that cuts a node 8 access, or a tile access, gives the right answer, an error, or none. The test `ring_reset_answer` fails on release 2.0's RTL and passes on release 2.1's RTL and on both routed netlists.
 - The copy check (`make copy-check`) passes on both levels' synthesized netlists and fails on release 2.0's.
 - The spare check, scan shift, SLVT share, skew, flat timing, the abstract check and the top's shift timing on the tile's views passed at both levels, and the agent-input hold cells are within their goal.
@@ -66,7 +67,6 @@ These items are open:
 - The top's setup goal is met by 0.2 ps, on `ag14_rx_credit`, whose output buffer stands at its pin and is driven across about 63 um of wire by a buffer beside the credit vote. The ten worst endpoints lie within 6.3 ps of it: five credit returns and the ring crossing into `u_top_registers.u_copy0/config_state` (`runs/release-2.1.rst`).
 - The trim converged in six rounds at the top; each round of its verification that finds a chain short adds what the load lacked, plus 1 ps, so a chain that the router's estimate reads 8 ps or more too high takes several rounds.
 - The tile draws 0.14 mW more than in release 2.0, most of it at its 320 output buffers (0.665 mW against 0.532 mW); the cause of their longer wires is not traced.
-- `make handoff` was not run on release 2.1.
 - No layout picture with the spare groups marked is committed.
 - The items that release 1.4 left open stand (`doc/releases.rst`).
 
