@@ -315,6 +315,16 @@ inputs. ``make base2-gate-onset`` passed both tests on top-base2-6's routed
 netlist. IR maps are those of top-base2-6's sign-off (VDD 12.33 mV, VSS
 12.46 mV worst, 1.76% and 1.78%).
 
+Pictures
+--------
+
+``make spare-pictures CHECK_BUILD=build/base2/layouts`` drew both routed
+levels of the release with their spare cells red: 573 in the tile, in 33
+groups and 12 revision spares beside their ties, and 306 at the top in 18
+groups, each ringed from the spare check's list, with the tile's 5,930
+sequential cells yellow (``doc/images/xbar_tile_spares.png``,
+``doc/images/xbar_top_spares.png``).
+
 Hand-off
 --------
 
@@ -328,7 +338,6 @@ report of ``flow/trim/eco.tcl`` (3b4b0f1).
 Not checked
 -----------
 
-- The layout picture with the spare groups marked is still not drawn.
 - The trim was not rebuilt from a clean tree at 3b4b0f1 or later; top-base2-6
   was built from 3bb3e48's content, whose change report alone differs.
 - The trim's and the recovery's sessions time FF and SS only. Hold at TT is

@@ -284,6 +284,33 @@ $(addprefix tile-picture-,$(TILE_PICTURES)): tile-picture-%: $(IR_PYTHON)
 	  build/checks/pictures/xbar_tile_$*.png doc/images/xbar_tile_$*.png "make tile-picture-$* (flow/xbar_tile/image_$*.tcl)"
 	@ls -l $(CHECKS_ROOT)/doc/images/xbar_tile_$*.png
 
+# Pictures of both routed levels with their spare cells marked in red and each
+# spare group ringed from the spare check's list (make base2-spare-check), and
+# the tile's sequential cells in yellow (the top's stand too dense to mark),
+# cut to 48 colours like the tile's pictures
+SPARE_PICTURE_WIDTH_xbar_tile := 1100
+SPARE_PICTURE_WIDTH_xbar_top := 2400
+SPARE_PICTURE_LEF_xbar_top := SPARE_IMAGE_LEF=$(CHECK_BUILD)/xbar_tile/views/xbar_tile.lef
+SPARE_PICTURE_REGISTERS_xbar_tile := 1
+SPARE_PICTURE_REGISTERS_xbar_top := 0
+
+.PHONY: spare-pictures spare-picture-xbar_tile spare-picture-xbar_top
+
+spare-pictures: spare-picture-xbar_tile spare-picture-xbar_top
+
+spare-picture-xbar_tile spare-picture-xbar_top: spare-picture-%: $(IR_PYTHON)
+	@mkdir -p $(CHECKS_ROOT)/build/checks/pictures
+	$(CHECK_ENV) QT_QPA_PLATFORM=offscreen SPARE_IMAGE_DEF=$(call check_def,$*) $(SPARE_PICTURE_LEF_$*) \
+	  SPARE_IMAGE=build/checks/pictures/$*_spares.png SPARE_IMAGE_WIDTH=$(SPARE_PICTURE_WIDTH_$*) \
+	  SPARE_IMAGE_REGISTERS=$(SPARE_PICTURE_REGISTERS_$*) \
+	  openroad -gui -exit -no_splash -threads 2 flow/spares_image.tcl > build/checks/pictures/$*_spares.log 2>&1; \
+	  status=$$?; grep -E "^(spares|Wrote|\[ERROR)" build/checks/pictures/$*_spares.log; \
+	  [ $$status -eq 0 ] && [ -s build/checks/pictures/$*_spares.png ] || { tail build/checks/pictures/$*_spares.log; exit 1; }
+	$(CHECK_ENV) $(IR_PYTHON) scripts/spare_marks.py build/checks/pictures/$*_spares.png build/base2/spares/$*_spares.csv \
+	  $$(sed -n 's/^die \([0-9.]*\) \([0-9.]*\) um$$/--die-width \1 --die-height \2/p' build/checks/pictures/$*_spares.log) \
+	  --out doc/images/$*_spares.png --software "make spare-picture-$* (flow/spares_image.tcl, scripts/spare_marks.py)"
+	@ls -l $(CHECKS_ROOT)/doc/images/$*_spares.png
+
 # Shift timing of the top on the tile's shift views at SS and FF, and the same
 # figures with the tiles linked flat
 .PHONY: shift-views-timing shift-views-flat shift-views-rejects

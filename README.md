@@ -60,6 +60,7 @@ These items are closed:
 - A ring reset that cuts a node 8 access, or a tile access, gives the right answer, an error, or none. The test `ring_reset_answer` fails on release 2.0's RTL and passes on release 2.1's RTL and on both routed netlists.
 - The copy check (`make copy-check`) passes on both levels' synthesized netlists and fails on release 2.0's.
 - The spare check, scan shift, SLVT share, skew, flat timing, the abstract check and the top's shift timing on the tile's views passed at both levels, and the agent-input hold cells are within their goal.
+- Pictures of both routed levels of release 2.1 mark their spare cells in red and ring each spare group (`make spare-pictures CHECK_BUILD=build/base2/layouts`, `doc/images/xbar_tile_spares.png`, `doc/images/xbar_top_spares.png`).
 - The RTL is frozen at commit cfb8e29. ECO 1, the revision patch and the repair patch change it only through `eco/`.
 
 These items are open:
@@ -67,7 +68,6 @@ These items are open:
 - The top's setup goal is met by 0.2 ps, on `ag14_rx_credit`, whose output buffer stands at its pin and is driven across about 63 um of wire by a buffer beside the credit vote. The ten worst endpoints lie within 6.3 ps of it: five credit returns and the ring crossing into `u_top_registers.u_copy0/config_state` (`runs/release-2.1.rst`).
 - The trim converged in six rounds at the top; each round of its verification that finds a chain short adds what the load lacked, plus 1 ps, so a chain that the router's estimate reads 8 ps or more too high takes several rounds.
 - The tile draws 0.14 mW more than in release 2.0, most of it at its 320 output buffers (0.665 mW against 0.532 mW); the cause of their longer wires is not traced.
-- No layout picture with the spare groups marked is committed.
 - The items that release 1.4 left open stand (`doc/releases.rst`).
 
 ## Build and test
@@ -96,6 +96,7 @@ command and the commands of its own stages.
 | `make ci` | The checks run on every landing |
 | `make signoff` | Release 2.1: the base tree, both levels with spare cells, the hold trim and power recovery, the whole sign-off of both levels, the IR maps and the own checks |
 | `make handoff` | Release 2.1's hand-off files and manifest in `build/handoff` |
+| `make spare-pictures` | Both levels' routed pictures with the spare cells red and each spare group ringed from the spare check's list, and the tile's sequential cells yellow (`CHECK_BUILD=build/base2/layouts` for release 2.1) |
 | `make copy-check` | No two copies of a register triple in a synthesized netlist share a next-state driver that their own family's registers feed (`COPY_NETLIST`, `COPY_MACRO_LIBS`) |
 | `make xbar_tile-layout`, `make top-layout` | The tile, then the top on the tile's views, from RTL to GDS and views |
 | `make views` | The hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
