@@ -638,6 +638,11 @@ all of its steps:
      - Time
      - Conditions
      - Top's function checks
+   * - 2b842be, release 2.1 signed off
+     - 26
+     - 20 minutes
+     - empty HOME, beside a rebuild of the top's trim in another tree
+     - 197 s coverage, 1,221 s mutants (-j 4)
    * - 734ffc5, release 2.1's checks
      - 26
      - 19 minutes (1,144 s)
