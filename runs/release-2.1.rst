@@ -315,6 +315,17 @@ inputs. ``make base2-gate-onset`` passed both tests on top-base2-6's routed
 netlist. IR maps are those of top-base2-6's sign-off (VDD 12.33 mV, VSS
 12.46 mV worst, 1.76% and 1.78%).
 
+Rebuild of the trim
+-------------------
+
+The trim was rebuilt from the content of commit c71bf49 in a second worktree,
+from top-base2-4's routed top and tile copied into its build and a trim
+folder emptied by the stage itself (``make base2-top-layout
+FLOW_THREADS=8``). It took the same six rounds and the same 5,334 flops, and
+its final DEF, netlist and SPEF have the same SHA-256 as top-base2-6's; its
+GDS differs only in the dates of its library and structure records. Its
+change report lists the five moved buffers that 3b4b0f1 restored.
+
 Pictures
 --------
 
@@ -338,8 +349,6 @@ report of ``flow/trim/eco.tcl`` (3b4b0f1).
 Not checked
 -----------
 
-- The trim was not rebuilt from a clean tree at 3b4b0f1 or later; top-base2-6
-  was built from 3bb3e48's content, whose change report alone differs.
 - The trim's and the recovery's sessions time FF and SS only. Hold at TT is
   judged by sign-off alone (+8.9 ps in top-base2-6).
 - The extra margins have no rejection case of their own. Rounds 1 to 5 of
