@@ -44,8 +44,8 @@ Changes in release 2.0
 
 Release 2.0 is a new base of both levels, built from release 1.4's RTL with
 ECO 1 and the revision patch, with spare cells placed in the flow
-(``runs/spare-base.rst``). It is not yet signed off at the top, where one
-setup goal stays open in ``signoff/pending``.
+(``runs/spare-base.rst``). It was not signed off at the top, where one setup
+goal stayed open; release 2.1 meets it.
 
 - Both levels carry groups of 17 spare cells named ``spare_*`` with their
   inputs tied low and their outputs open: 32 groups (556 cells) in each

@@ -89,7 +89,7 @@ stated in ``doc/specification.rst`` (Base 2.0 and release 2.0), and
 The tile (tile-base2-1) gave SIGNOFF PASS with 27 checks, at +38.5 ps setup
 and 30.27 mW. The top (top-base2-2 with the hold trim) passed every check
 but one goal: its worst setup is +26.6 ps in scan shift against at least
-+149.2 ps, which ``signoff/pending`` lists. The flow left 2,500 hold cells
++149.2 ps, which ``signoff/pending`` listed until release 2.1 met it. The flow left 2,500 hold cells
 on the agent and host inputs, and the trim 1,890, against at most 2,029.
 
 Release 1.4
